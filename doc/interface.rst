@@ -1,0 +1,150 @@
+Dawsonite-VPC interface
+=======================
+
+This page gives what you see at the ports and in the registers. The function
+and the arithmetic are in the specification (:doc:`spec`).
+
+Ports
+-----
+
+=====================  ===  =====  =========================================
+port                   dir  clock  function
+=====================  ===  =====  =========================================
+clk                    in   --     core clock, 115 MHz
+aclk                   in   --     AXI4-Lite clock, clk divided by two
+rst_n                  in   clk    core reset, active low, asynchronous assert
+aresetn                in   aclk   AXI reset, active low, asynchronous assert
+mat_tdata[127:0]       in   clk    matrix stream data, four entries a beat
+mat_tvalid             in   clk    matrix stream valid
+mat_tlast              in   clk    last beat of a matrix
+mat_tready             out  clk    matrix stream ready
+coef_tdata[127:0]      out  clk    coefficient stream data
+coef_tuser[1:0]        out  clk    bit 0 first beat of a group, bit 1 first beat of a pass
+coef_tvalid            out  clk    coefficient stream valid
+coef_tlast             out  clk    last beat of a group
+coef_tready            in   clk    coefficient stream ready
+s_axi_awaddr[11:0]     in   aclk   write address
+s_axi_awvalid          in   aclk
+s_axi_awready          out  aclk
+s_axi_wdata[31:0]      in   aclk
+s_axi_wstrb[3:0]       in   aclk   byte strobes
+s_axi_wvalid           in   aclk
+s_axi_wready           out  aclk
+s_axi_bresp[1:0]       out  aclk   OKAY (0) or SLVERR (2)
+s_axi_bvalid           out  aclk
+s_axi_bready           in   aclk
+s_axi_araddr[11:0]     in   aclk   read address
+s_axi_arvalid          in   aclk
+s_axi_arready          out  aclk
+s_axi_rdata[31:0]      out  aclk
+s_axi_rresp[1:0]       out  aclk   OKAY (0) or SLVERR (2)
+s_axi_rvalid           out  aclk
+s_axi_rready           in   aclk
+tck                    in   --     test clock, 25 MHz, asynchronous
+tms                    in   tck
+tdi                    in   tck
+tdo                    out  tck    changes on the falling edge of tck
+trst_n                 in   tck    TAP reset, active low, asynchronous
+scan_en                in   tck    scan shift enable
+scan_in[7:0]           in   tck    scan chain inputs
+scan_out[7:0]          out  tck    scan chain outputs
+=====================  ===  =====  =========================================
+
+Streams
+-------
+
+Both streams follow AXI4-Stream: a beat moves in a cycle in which valid and
+ready are both high, and valid, data, last and user stay stable while valid
+is high and ready is low. Beat layout, matrix order and framing are given in
+the specification.
+
+The matrix stream carries the Gram matrices of a factor pass and the channel
+matrices of an update pass, one a group, in group order. ``mat_tready`` is
+low in reset and while no pass runs. After an abort or a core reset it is
+high and every beat is discarded, until the next pass start.
+
+The coefficient stream carries one coefficient matrix a group of an update
+pass. ``coef_tvalid`` is low in reset. A core reset can end a group early; the
+consumer drops that group when the next ``coef_tuser[0]`` arrives.
+
+Registers
+---------
+
+The AXI4-Lite slave serves one access at a time. Addresses are byte addresses
+of 32-bit registers; bits 1:0 of the address are ignored. Every register is a
+core register: while the core is in reset no access is accepted, and an access
+accepted before the reset answers SLVERR. An address outside the table answers
+SLVERR, and a write to a read-only register is ignored with OKAY. Byte strobes
+are honoured.
+
+=======  ================  ======  =========  ==========================================
+offset   name              access  reset      fields
+=======  ================  ======  =========  ==========================================
+0x000    ID                RO      0x44565043 block identifier
+0x004    CTRL              WO      --         0 START_FACTOR, 1 START_UPDATE, 2 ABORT; reads 0
+0x008    STATUS            RO      0x0        0 BUSY, 1 FACTOR_VALID, 2 UPDATE (kind of the
+                                              running or last pass), 3 BIST_BUSY, 4 FLUSHING,
+                                              5 DONE
+0x00C    ERROR             RW1C    0x0        0 FRAMING, 1 PIVOT, 2 OVERFLOW, 3 ABORTED,
+                                              4 REFUSED_BUSY, 5 REFUSED_BIST,
+                                              6 REFUSED_INVALID, 7 REFUSED_MASK
+0x010    ACTIVE_MASK       RW      0xFF       7:0 lines of the next factor pass
+0x014    LEAVE_MASK        RW      0x00       7:0 lines leaving in the next update pass
+0x018    FACTOR_MASK       RO      0x00       7:0 lines of the stored factor
+0x01C    GROUP_FIRST       RW      0x00       7:0 first group of a pass
+0x020    GROUP_COUNT       RW      0x100      8:0 groups in a pass, 1 to 256
+0x024    GROUP_DONE        RO      0x000      8:0 groups finished in the running or last pass
+0x028    PASS_CYCLES       RO      0x0        31:0 cycles of the last completed pass
+0x02C    MAX_GROUP_CYCLES  RO      0x0        15:0 most cycles between group starts, last pass
+0x030    MAX_PIVOT_CYCLES  RO      0x0        15:0 most cycles between pivots of one sweep, last pass
+=======  ================  ======  =========  ==========================================
+
+``DONE`` is set when a pass completes and cleared by the next accepted start.
+``BUSY`` is high from an accepted start until completion or abort. The masks
+and the group range are latched at the start, so writes to them during a pass
+apply to the next pass. The counters ``PASS_CYCLES``, ``MAX_GROUP_CYCLES`` and
+``MAX_PIVOT_CYCLES`` are cleared at an accepted start and hold their values
+after the pass.
+
+Requests that meet
+------------------
+
+=====================================================  ===========================================
+case                                                    outcome
+=====================================================  ===========================================
+write and read accepted in the same aclk cycle          the write is done first; the read returns
+                                                        the value after it
+write to ERROR while a pass sets a bit in that cycle    the new bit is kept; only written ones clear
+CTRL with both START bits                               refused, REFUSED_MASK
+CTRL with ABORT and a START bit                         the abort is done; the start is ignored
+start while a pass runs                                 refused, REFUSED_BUSY; the pass goes on
+start while BIST runs or is pending                     refused, REFUSED_BIST
+update start with factor valid clear                    refused, REFUSED_INVALID
+LEAVE_MASK naming a line outside FACTOR_MASK, or        refused, REFUSED_MASK
+leaving no line
+BIST requested during a pass                            BIST waits for the end of the pass
+ABORT with no pass running                              no effect, except that ERROR.ABORTED is not set
+access while the core is in reset                       not accepted (ready low)
+access accepted just before a core reset                answered with SLVERR
+access in flight at an AXI reset                        dropped; no response
+=====================================================  ===========================================
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 without a boundary-scan register. The instruction
+register is four bits wide and captures ``0001``.
+
+===========  ======  ======  =================================================
+instruction  code    length  data register
+===========  ======  ======  =================================================
+IDCODE       0001    32      0x1D5C0001, selected after a TAP reset
+BYPASS       1111    1       also for every code not listed
+TEST_MODE    1000    1       test_mode; cleared by a TAP reset
+BIST_CTRL    1001    1       writing 1 requests one BIST run; cleared by a TAP reset
+BIST_STATUS  1010    12      read only: 0 done, 1 busy, 11:2 fail flags of macros 0 to 9
+===========  ======  ======  =================================================
+
+A BIST request is taken on the rising edge of the synchronized request bit.
+Done and the fail flags hold until the next BIST run starts. test_mode may
+change only while rst_n and aresetn are asserted.

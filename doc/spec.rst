@@ -1,0 +1,414 @@
+Dawsonite-VPC specification
+===========================
+
+Dawsonite-VPC is the discontinuous-operation precoder update engine of an
+eight-line G.fast vectoring processor. It keeps the LDL factor of every tone
+group's 8x8 Hermitian Gram matrix in ten 512x64 SRAMs. When lines of the
+vectored group go idle, it deletes them from the factor and solves for the
+zero-forcing precoder of the lines that stay, for all 256 tone groups, within
+one 0.75 ms TDD frame. The block is hardened flat in IHP SG13G2 as the level
+``dawsonite_vpc`` and runs at 115 MHz at the slow corner (1.08 V, 125 C).
+
+Port and register details are in the interface description
+(:doc:`interface`). This document gives the function, the arithmetic, the
+clocking, the floorplan and the budgets.
+
+System model
+------------
+
+On each tone the downstream channel is ``y = C x``, where ``C[r][t]`` couples
+transmitter ``t`` into receiver ``r``. Line ``i`` owns transmitter ``i`` and
+receiver ``i``. The precoder maps the symbols ``u`` to ``x = P u``, and zero
+forcing asks for ``C P = I`` over the lines that transmit and receive.
+
+When the lines in the set ``A`` are active and the others are idle, idle
+lines neither transmit nor receive. The precoder is therefore
+``P_AA = inverse(C_AA)``, the inverse of the active-by-active block, and the
+coefficients of idle rows and columns are zero.
+
+The block stores ``G = C^H C`` as its LDL factor ``G = L D L^H``, with ``L``
+unit lower triangular and ``D`` real and positive. Deleting line ``k`` from the
+factor gives the factor of ``G_a = C_a^H C_a``, where ``C_a`` holds the active
+columns of ``C`` and all eight rows. The update pass therefore solves
+``P_full = inverse(G_a) C_a^H`` (an ``n x 8`` matrix for ``n`` active lines),
+and then removes the idle receivers' rows of ``C_a`` one at a time by a
+rank-one correction of ``P_full``. The result is exactly ``inverse(C_AA)`` up to
+rounding.
+
+For one idle receiver ``c`` with active row vector ``v = C[c][A]`` and the
+current column ``p = P_full[:, c]``, the correction of every remaining column
+``j`` is::
+
+    P[:, j] = P[:, j] + p * (v . P[:, j]) / (1 - v . p)
+
+where ``.`` is the unconjugated dot product over the active lines. This follows
+from the Sherman-Morrison identity, and ``1 - v . p`` is real and lies in
+``(0, 1]``. Column ``c`` is then dropped.
+
+Operation
+---------
+
+The host programs the masks and starts a pass over AXI4-Lite. A pass covers
+the groups ``GROUP_FIRST`` to ``GROUP_FIRST + GROUP_COUNT - 1``; normal
+operation uses all 256 groups, and shorter passes serve for test and partial
+refresh. Groups are processed in ascending order, and every group's data
+arrives and leaves in that order on the streams.
+
+Factor pass
+~~~~~~~~~~~
+
+For each group the block reads the Gram matrix ``G`` (16 beats) from the
+matrix stream, factors it over the lines of ``ACTIVE_MASK`` and writes the
+factor to the store. Entries of idle lines are replaced by the idle pattern
+(below). On completion the factor-valid flag is set and ``FACTOR_MASK`` takes
+the value of ``ACTIVE_MASK``. No coefficients are sent.
+
+Update pass
+~~~~~~~~~~~
+
+For each group the block:
+
+1. reads the group's factor from the store into the working buffer,
+2. deletes every line of ``LEAVE_MASK``, highest index first,
+3. writes the reduced factor back to the store,
+4. reads the group's channel matrix ``C`` (16 beats) from the matrix stream,
+5. solves for ``P_full``, applies the corrections for every idle receiver in
+   ascending order, and
+6. sends the coefficient matrix (16 beats) on the coefficient stream.
+
+The block may overlap these steps across groups in any way that keeps the
+stream order. On completion ``FACTOR_MASK`` loses the bits of ``LEAVE_MASK``.
+If the pass covered fewer than 256 groups, the store then holds factors of two
+different masks, so factor valid is cleared.
+
+An empty ``LEAVE_MASK`` is allowed and solves with the stored factor as it is.
+
+Pass refusal
+~~~~~~~~~~~~
+
+A start request is refused, with no effect but a sticky bit in ``ERROR``, when:
+
+* a pass is running (``REFUSED_BUSY``),
+* memory BIST is running or pending (``REFUSED_BIST``),
+* an update pass is requested while factor valid is clear
+  (``REFUSED_INVALID``),
+* ``LEAVE_MASK`` names a line that is not in ``FACTOR_MASK``, or leaves no line
+  active, or a factor pass has an empty ``ACTIVE_MASK`` (``REFUSED_MASK``),
+* ``GROUP_COUNT`` is zero or ``GROUP_FIRST + GROUP_COUNT`` exceeds 256
+  (``REFUSED_MASK``).
+
+Factor valid and the stored mask
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Factor valid guards the store. A completed factor pass sets it. A core reset,
+an aborted pass, an update pass over fewer than 256 groups and memory BIST
+clear it. ``FACTOR_MASK`` is the block's own record of the stored factor's
+lines. The host never writes it, and an update always uses it as the active
+set, so the active mask and the stored factor cannot disagree.
+
+Errors and abort
+~~~~~~~~~~~~~~~~
+
+A pass is aborted by ``CTRL.ABORT``, by a framing error, by a pivot error and
+by a core reset. An aborted pass clears factor valid, sets ``ERROR.ABORTED``,
+and leaves the stored factors of unfinished groups undefined.
+
+Framing. Each matrix is 16 beats with ``mat_tlast`` on the 16th. A
+``mat_tlast`` on another beat, or a 16th beat without it, sets
+``ERROR.FRAMING`` and aborts the pass.
+
+Flushing. After an abort and after a core reset, ``mat_tready`` is held high
+and every beat is discarded until the next pass start. The source must begin
+each pass at its first group, after the start. While no pass runs and no flush
+is pending, ``mat_tready`` is low.
+
+Pivot. A pivot below ``2^-8`` (integer 4096 in its format) in a factor pass,
+or a correction denominator ``1 - v . p`` below ``2^-8`` in an update pass,
+sets ``ERROR.PIVOT`` and aborts the pass. A Gram matrix that is not positive
+definite gives this error.
+
+Overflow. Any saturation in the arithmetic below sets the sticky
+``ERROR.OVERFLOW``. The pass goes on with the saturated value.
+
+Numeric formats
+---------------
+
+Every integer below is two's complement unless it is marked unsigned. A
+complex entry is a pair of 16-bit integers (real, imaginary).
+
+========================  ==========  ======  ===================================
+quantity                  width       scale   notes
+========================  ==========  ======  ===================================
+Gram entry ``G``          16 + 16     2^14    range [-2, 2); diagonal imaginary ignored
+channel entry ``C``       16 + 16     2^14
+coefficient ``P``         16 + 16     2^14
+factor entry ``L``        16 + 16     2^14
+pivot ``d``, ``alpha``    24 unsigned 2^20    range [0, 16)
+reciprocal ``r``, ``q``   24 unsigned 2^15    range [0, 512)
+========================  ==========  ======  ===================================
+
+The helpers used below:
+
+* ``rnd(x, s) = floor((x + 2^(s-1)) / 2^s)`` for ``s >= 1``, round half up.
+* ``sat16(x)`` clamps to ``[-32768, 32767]``, ``usat24(x)`` to
+  ``[0, 2^24 - 1]``. A clamp that changes the value is an overflow.
+* A complex ``sat16`` or ``rnd`` acts on both parts.
+* Complex products are exact: ``(a + jb)(c + jd) = (ac - bd) + j(ad + bc)``.
+  ``conj`` negates the imaginary part; ``conj(-32768)`` gives ``+32768``
+  exactly, inside the wide arithmetic, before any clamp.
+* Sums are exact, so their order is free. Rounding happens only where shown.
+
+Reciprocal
+~~~~~~~~~~
+
+``recip(x)`` returns approximately ``2^35 / x`` for an unsigned 24-bit
+``x > 0``. It maps a pivot (scale 2^20) to its reciprocal (scale 2^15) and a
+``q`` (scale 2^15) to an ``alpha`` (scale 2^20). The seed is read from a table
+and refined by linear interpolation and one Newton step, after the
+table-and-linear-interpolation method in "System Architecture and Software
+Stack for GDDR6-AiM" (section "AiM Concept", activation functions)::
+
+    e  = index of the leading one of x            (0 to 23)
+    m  = (x << (23 - e)) mod 2^24                 (bit 23 set)
+    i  = m[22:17]                                 (6 bits)
+    f  = m[16:9]                                  (8 bits)
+    T[k] = floor(2^22 / (64 + k) + 1/2), k = 0..64   (T[0] = 65536, T[64] = 32768)
+    y0 = T[i] - floor(((T[i] - T[i+1]) * f + 128) / 256)
+    err = floor((2^40 - m * y0) / 2^16)
+    y1 = floor((y0 * err + 2^16) / 2^17)
+    s  = 13 - e
+    y  = y1 * 2^s if s >= 0, else rnd(y1, -s)
+    recip(x) = usat24(y)
+
+``recip(0)`` returns ``2^24 - 1`` and is an overflow. The chord of the table
+lies above ``1/m``, so ``err`` is never negative.
+
+Store field map
+~~~~~~~~~~~~~~~
+
+Group ``g`` occupies store addresses ``2g`` (word 0) and ``2g + 1`` (word 1) of
+the 640-bit store word. Taken together, word 1 above word 0, the 1,280 bits are:
+
+============  ====================================================
+bits          field
+============  ====================================================
+32e + 31:32e  off-diagonal entry ``e`` (0 to 27): real in 15:0, imaginary in 31:16
+896 + 24i     pivot ``d[i]``, 24 bits, line ``i`` = 0 to 7
+1088 + 24i    reciprocal ``r[i]``, 24 bits, line ``i`` = 0 to 7
+============  ====================================================
+
+Entry ``e`` holds ``L[i][j]`` for ``i > j``, numbered by column and then row:
+``e = 7j - j(j-1)/2 + (i - j - 1)``, so ``L[1][0]`` is 0, ``L[7][0]`` is 6,
+``L[2][1]`` is 7 and ``L[7][6]`` is 27. Macro ``k`` (0 to 9) holds bits
+``64k + 63:64k`` of each word.
+
+Idle pattern. Every entry in the row or column of an idle line, its pivot and
+its reciprocal are zero. A line is idle in a stored factor exactly when its
+pivot is zero.
+
+Factor pass arithmetic
+~~~~~~~~~~~~~~~~~~~~~~
+
+Let the active lines be ``a_0 < a_1 < ... < a_(n-1)``, write ``g_ij`` for
+``G[a_i][a_j]`` (lower triangle and diagonal only; the upper triangle is
+ignored), and ``l_ij`` for ``L[a_i][a_j]``. For ``j = 0`` to ``n - 1``::
+
+    d_j  = usat24(rnd(Re(g_jj) * 2^28 - sum_{k<j} Re(l_jk * conj(t_jk)), 8))
+    r_j  = recip(d_j)
+    for i > j:
+        t_ij = sat16(rnd(g_ij * 2^14 - sum_{k<j} l_ik * conj(t_jk), 14))
+        l_ij = sat16(rnd(t_ij * r_j, 15))
+
+``t_ij`` is the entry before division by the pivot, so ``t_jk`` stands for
+``l_jk d_k``. A ``d_j`` below 4096, taken before the clamp, is a pivot error.
+
+Line deletion arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Deleting line ``k`` keeps rows and columns below ``k`` as they are and adds
+``d_k w w^H`` to the trailing block, where ``w`` is column ``k`` of ``L`` below
+the diagonal. This is method C1 of Gill, Golub, Murray and Saunders, "Methods
+for modifying matrix factorizations", Mathematics of Computation 28 (1974),
+with the recurrence for ``alpha`` carried as its reciprocal ``q``. The serial
+step from one column to the next is then one addition, and every
+reciprocal lies outside it.
+
+Let the active lines above ``k`` be ``t_1 < ... < t_m``, and write ``l_ij`` for
+``L[t_i][t_j]``, ``d_j`` and ``r_j`` for line ``t_j``'s pivot and reciprocal.
+The ``z_i`` are exact accumulators at scale 2^28::
+
+    z_i     = L[t_i][k] * 2^14                  for i = 1..m
+    alpha_1 = d[k]
+    q_1     = r[k]
+    for j = 1..m:
+        p_j       = sat16(rnd(z_j, 14))
+        u_j       = Re(p_j)^2 + Im(p_j)^2
+        q_(j+1)   = usat24(q_j + rnd(u_j * r_j, 28))
+        alpha_j   = recip(q_j)                  (for j >= 2)
+        dnew_j    = usat24(d_j + rnd(u_j * alpha_j, 28))
+        rnew_j    = recip(dnew_j)
+        b_j       = usat24(rnd(alpha_j * rnew_j, 20))
+        beta_j    = sat16(rnd(conj(p_j) * b_j, 15))
+        for i > j:
+            z_i   = z_i - l_ij * p_j
+            zr_i  = sat16(rnd(z_i, 14))
+            l_ij  = sat16(rnd(l_ij * 2^14 + beta_j * zr_i, 14))
+        d_j = dnew_j,  r_j = rnew_j
+
+Line ``k`` then takes the idle pattern and leaves the active set. In the
+update the new pivots only grow, so no pivot error can arise here.
+
+Solve arithmetic
+~~~~~~~~~~~~~~~~
+
+With the reduced factor over ``a_0 < ... < a_(n-1)`` and the channel matrix
+``C`` of the group, for every receiver column ``c`` = 0 to 7::
+
+    B[i][c] = conj(C[c][a_i])
+    y[i][c] = sat16(rnd(B[i][c] * 2^14 - sum_{k<i} l_ik * y[k][c], 14))      i ascending
+    s[i][c] = sat16(rnd(y[i][c] * r_i, 15))
+    P[i][c] = sat16(rnd(s[i][c] * 2^14 - sum_{k>i} conj(l_ki) * P[k][c], 14))  i descending
+
+Then for every idle receiver ``c`` (not in the active set), in ascending
+order, with ``v_k = C[c][a_k]``::
+
+    gamma = usat24(rnd(2^28 - sum_k Re(v_k * P[k][c]), 8))
+    ig    = recip(gamma)
+    for every remaining column j != c:
+        h       = sat16(rnd(sum_k v_k * P[k][j], 14))
+        h2      = sat16(rnd(h * ig, 15))
+        P[k][j] = sat16(rnd(P[k][j] * 2^14 + P[k][c] * h2, 14))   for every k
+    drop column c
+
+All ``h`` of one idle receiver are formed from ``P`` before any column of that
+step changes. A ``gamma`` below 4096, taken before the clamp, is a pivot error.
+The coefficient sent for transmitter ``a_i`` and receiver ``a_c`` is
+``P[i][a_c]``; every coefficient in an idle row or column is zero.
+
+Accuracy
+~~~~~~~~
+
+On channels with unit diagonal and off-diagonal entries of magnitude up to
+0.1, every entry of ``C_AA P_AA - I`` lies within the bound that the model's
+accuracy test states, for every leave mask. The bench compares the
+coefficients bit for bit with the reference model.
+
+Streams
+-------
+
+A beat carries four complex entries, entry ``q`` (0 to 3) in bits
+``32q + 31:32q``, with the real part in the low half. A matrix is 16 beats in
+row-major order: beat ``b`` holds row ``b / 2``, columns ``4(b mod 2)`` to
+``4(b mod 2) + 3``. ``tlast`` marks beat 15.
+
+On the coefficient stream ``coef_tuser[0]`` marks the first beat of every
+group and ``coef_tuser[1]`` the first beat of a pass. A consumer discards any
+partial group when it sees ``coef_tuser[0]``, and restarts its group count at
+``coef_tuser[1]``. A core reset can cut a coefficient group short, and this
+rule drops exactly the cut beats.
+
+Cycle budget
+------------
+
+The pass schedule depends only on the masks, never on the data. The block
+counts its own cycles, and the counts can be read as registers:
+
+* ``MAX_GROUP_CYCLES``: the most cycles between the starts of two consecutive
+  groups of the last pass. A group starts when its first store read is issued
+  (update) or its first beat is accepted (factor).
+* ``MAX_PIVOT_CYCLES``: the most cycles from one new pivot to the next pivot of
+  the same sweep of one group, over the last pass. A sweep is the
+  factorization of one group, or the deletion of one line from one group. The
+  count includes the seed read of the reciprocal.
+* ``PASS_CYCLES``: cycles from the start of the last pass to its last
+  coefficient beat (update) or its last store write (factor).
+
+The limits are 300 cycles a group and 76,800 a pass with one line leaving,
+336 cycles a group for every leave mask (the 0.75 ms frame is 86,250 cycles
+for 256 groups), and 20 cycles from one pivot to the next.
+
+Clocks, resets and modes
+------------------------
+
+======  ========  =========  ===============================================
+clock   port      period     notes
+======  ========  =========  ===============================================
+clk     ``clk``   8.696 ns   core, 115 MHz
+aclk    ``aclk``  17.392 ns  AXI4-Lite; clk divided by two outside the block,
+                             rising edges aligned with every other clk edge
+tck     ``tck``   40 ns      test access port and scan shift, asynchronous
+======  ========  =========  ===============================================
+
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. clk and
+aclk are related, and their paths are timed as ordinary synchronous paths.
+Every path between tck and the other clocks passes a two-flop synchronizer or
+a register qualified by one.
+
+Resets
+~~~~~~
+
+=========  ======  =========================================================
+reset      domain  effect when asserted alone
+=========  ======  =========================================================
+rst_n      clk     Aborts any pass and clears factor valid and the registers.
+                   The AXI slave stops accepting accesses at once and
+                   answers every access that it has already accepted with
+                   SLVERR. The coefficient stream stops, and can cut a group.
+                   The matrix stream is flushed after release.
+aresetn    aclk    Clears the AXI4-Lite channel state only. A running pass
+                   goes on. A register access in flight is dropped without a
+                   response, and the core side forgets it.
+trst_n     tck     Resets the TAP controller, the instruction register, the
+                   test-mode and BIST request registers. BIST in progress
+                   completes; its result is kept in the core.
+=========  ======  =========================================================
+
+Each reset asserts asynchronously and is released through a reset
+synchronizer in its own domain. The SRAM control flops and the flops that
+carry requests and responses between clk and aclk have synchronous clears, so
+a reset never cuts a macro write in its hold window. The AXI slave learns of a
+core reset through a synchronizer whose output asserts asynchronously with
+``rst_n`` and releases two aclk cycles after both resets are high; its ready
+outputs are cleared by it directly. The core learns of an AXI reset through a
+two-flop synchronizer and then drops any request in flight.
+
+Modes
+~~~~~
+
+======  ===============  ===============================================
+mode    clocks           held by case analysis
+======  ===============  ===============================================
+func    clk, aclk, tck   test_mode = 0, scan_en = 0, BIST idle
+mbist   clk, aclk, tck   test_mode = 0, scan_en = 0, BIST selected
+shift   tck everywhere   test_mode = 1; scan_en is left free, so that scan
+                         capture on tck is timed with the shift paths
+======  ===============  ===============================================
+
+test_mode comes from the TAP's test-mode register. While it is 1 the clock
+muxes at the roots of the clk and aclk trees select tck, the flops take their
+resets straight from the reset ports, the clock gates are enabled, and the
+reset synchronizers are held in reset. test_mode may change only while rst_n
+and aresetn are asserted, because the root muxes are not glitch-free. Leaving
+test mode therefore always passes through a reset.
+
+Memory BIST
+-----------
+
+The TAP requests BIST. The sequencer grants it when no pass runs; a request
+that arrives during a pass waits until the pass ends, and a pass start during
+BIST is refused. BIST runs March C- (``up(w0); up(r0,w1); up(r1,w0);
+down(r0,w1); down(r1,w0); up(r0)``) with a solid and a checkerboard background,
+on one facing pair of macros at a time through the macros' BIST ports, at
+115 MHz. The five pairs take 51,200 cycles. Each macro has a comparator on its
+staged read data and a sticky fail flag. Every change of ``A_BIST_EN`` has an
+idle cycle on each side with ``A_MEN`` and ``A_BIST_MEN`` low, and
+``A_BIST_EN`` comes from a flop with a synchronous clear. BIST clears factor
+valid. The TAP reads done and the ten fail flags.
+
+Test
+----
+
+The block has eight scan chains of about 800 flops, stitched by location after
+global placement. A chain never joins the clk and aclk trees without a lockup
+latch, and never ends on a synchronizer's first stage. The TAP's own
+registers and the reset synchronizers are not scanned.

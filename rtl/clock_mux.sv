@@ -1,0 +1,18 @@
+// Clock root mux
+
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  // Not glitch-free: select changes only while the domain is in reset
+  sg13g2_mux2_1 u_mux (
+    .A0 (clk_func),
+    .A1 (clk_test),
+    .S  (select_test),
+    .X  (clk_out)
+  );
+
+endmodule
