@@ -412,3 +412,100 @@ The block has eight scan chains of about 800 flops, stitched by location after
 global placement. A chain never joins the clk and aclk trees without a lockup
 latch, and never ends on a synchronizer's first stage. The TAP's own
 registers and the reset synchronizers are not scanned.
+
+Floorplan
+---------
+
+The outline is an L: a 3:2 rectangle ``W x H``, wider than tall, with its
+northeast quarter (``x >= W/2``, ``y >= H/2``) removed. The notch belongs to the
+chip's coefficient memory, which consumes the coefficient stream. It gets no
+rows, a placement blockage and a routing blockage on every layer, and the LEF
+abstract describes the L on the OVERLAP layer.
+
+The ten macros stand in five facing pairs, pins toward a shared channel of
+about 70 um that holds both macros' staging registers and BIST comparators.
+The lower macro of a pair is mirrored (MX) and the upper one is unrotated
+(R0), so their Metal4 supply pins run across the Metal5 straps. Pair A (macros
+0 and 1) is at the southwest corner, pairs B and C (2 to 5) are stacked at the
+west side of the northwest arm, and pairs D and E (6 to 9) at the east end of
+the south strip. Each channel opens toward the hub at the notch's inner
+corner, which holds the lanes, the working buffer, the pivot unit and the
+solve buffer. The sequencer, AXI4-Lite slave and TAP sit at the middle of the
+south edge.
+
+=========================  ===========================================
+pins                       edge
+=========================  ===========================================
+``mat_*``                  west, between pairs A and B
+``coef_*``                 the notch's two inner edges
+clocks, resets, ``s_axi_*``  south, near the middle
+``tck``, ``tms``, ``tdi``,   south
+``tdo``, ``trst_n``, scan
+=========================  ===========================================
+
+Signals route on Metal1 to Metal5. The block grid uses Metal5 and TopMetal1,
+and TopMetal2 belongs to the chip.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+Utilization, counted over the L and not its bounding box, is 52% at RTL
+freeze. The L's area is ``0.75 W H = 1.125 H^2``. With the macros' 1.501 mm2
+(ten of 784.48 x 191.34 um) and an estimate of 0.75 mm2 of placed cells, the
+L is 4.33 mm2, so ``H`` is about 1,962 um and ``W`` about 2,942 um. The flow
+derives the outline from the synthesized cell area, and the README gives the
+frozen figures. A facing pair is 452.7 um tall (two macros and the channel),
+so two pairs fit in the 981 um of a half height with 75 um to spare.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The SRAM read decides the factor path. At the slow corner the macro's clock to
+output is 6.42 to 6.67 ns, 7.0 ns with the 5% late derate. The staging
+register beside each macro then leaves about 1.2 ns of slack at 8.696 ns after
+its setup time and the 0.261 ns uncertainty, less the clock skew between macro
+and register. The macros' clock pins must therefore not arrive later than
+their staging registers' clock, and nothing but the staging register sits on
+the read path. Hold into the SRAM pins is 0.85 to 1.4 ns at the slow corner
+and about 0.4 ns at the fast one, so hold is repaired at both corners with a
+margin at the macro inputs.
+
+The matrix stream is registered at the west edge, and crosses to the hub
+through one register slice. The coefficient outputs are driven straight from
+registers at the notch edges. The 4.35 ns and 3.05 ns port budgets leave about
+4 ns and 5.4 ns inside the block for those flops.
+
+Power grid
+----------
+
+Each rail (VDD, VSS) enters at five taps from the chip's TopMetal2 grid, as
+TopMetal1 pins of 20 um by 20 um: three on the south edge at ``W/6``, ``W/2``
+and ``5W/6``, and two on the west edge at ``H/4`` and ``3H/4``. The grid has
+Metal1 followpin rails, Metal5 horizontal straps and TopMetal1 vertical
+straps. Over the macros the Metal5 straps cross the macros' Metal4 VDD,
+VDDARRAY and VSS pins. Over the macros and the hub the straps take at most 25%
+of Metal5, because Metal5 density may not exceed 60% in any 200 um window and
+the buses need the rest. Widening for current density near the taps and for
+drop at the notch's inner corner is done on TopMetal1.
+
+Peak power is the sustained update pass. The static drop limit is 2% per rail
+at 1.25 times peak power, so the drop at the update pass's own power may be at
+most 1.6%. The lanes and the pivot unit are rarely busy together, so the grid
+note also gives the power of the busiest phase (a group's solve) from the same
+simulation, and the project's drop and current-density scripts hold the grid
+to the same limits at 1.25 times that power too.
+
+Current density in every strap and via stays under 70% of the technology
+LEF's DC limit at 1.25 times peak power:
+
+============  ==============  =============
+layer         LEF limit       70% of it
+============  ==============  =============
+Metal5        2 mA/um         1.4 mA/um
+TopMetal1     15 mA/um        10.5 mA/um
+Via1 to Via4  0.4 mA a cut    0.28 mA a cut
+TopVia1       1.4 mA a cut    0.98 mA a cut
+============  ==============  =============
+
+Memory BIST at one facing pair at a time draws about 17 mW, against about
+86 mW for all ten macros at once, so the update pass stays the grid's peak.

@@ -1,0 +1,65 @@
+# Dawsonite-VPC build
+
+SHELL        := /bin/bash
+BUILD        ?= build
+THREADS      ?= 4
+LANES        ?= 3
+PYTHON       ?= python3
+TOP          := dawsonite_vpc
+SIGNOFF_CFG  := signoff/$(TOP).toml
+
+PLATFORM_DIR := $(PDK_ROOT)/ihp-sg13g2
+STDCELL_DIR  := $(PLATFORM_DIR)/libs.ref/sg13g2_stdcell
+SRAM_DIR     := $(PLATFORM_DIR)/libs.ref/sg13g2_sram
+SRAM_NAME    := RM_IHPSG13_1P_512x64_c2_bm_bist
+TECH_LEF     := $(STDCELL_DIR)/lef/sg13g2_tech.lef
+CELL_LEF     := $(STDCELL_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEF     := $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+SLOW_LIBS    := $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+FAST_LIBS    := $(STDCELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+TYP_LIBS     := $(STDCELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+
+RTL_FILES    := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+
+export BUILD THREADS LANES TOP PDK_ROOT
+
+.PHONY: all help vectors check-vectors model-test test synth floorplan place check-floorplan eqcheck early \
+        signoff signoff-design ci picture FORCE
+all: place
+
+help:
+	@echo "make vectors        regenerate tests/cases from the reference model"
+	@echo "make model-test     reference model tests"
+	@echo "make test           every testbench run on the RTL"
+	@echo "make synth          synthesis netlist in $(BUILD)/synth"
+	@echo "make place          floorplan, grid, scan and placement in $(BUILD)/place"
+	@echo "make check-floorplan  floorplan and scan targets on the placed design"
+	@echo "make eqcheck        placed netlist against the RTL"
+	@echo "make early          sign-off constraint check on the placed design"
+	@echo "make ci             what continuous integration runs"
+	@echo "make signoff        every level from a clean build to GDS, then the sign-off command"
+
+# Content stamps: a stage is redone when the content of its inputs changes, not their dates
+$(BUILD)/stamps/%.sig: FORCE
+	@mkdir -p $(@D)
+	@cat $(STAMP_$*) /dev/null 2>/dev/null | sha256sum > $@.new
+	@echo "$(STAMP_VARS_$*)" | sha256sum >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+FORCE:
+
+# Reference model and vectors
+vectors:
+	$(PYTHON) model/gen_vectors.py tests/cases
+
+check-vectors:
+	@rm -rf $(BUILD)/vectors_check
+	$(PYTHON) model/gen_vectors.py $(BUILD)/vectors_check
+	diff -r --exclude=README.rst tests/cases $(BUILD)/vectors_check/ | head -20; \
+	  diff -rq --exclude=README.rst tests/cases $(BUILD)/vectors_check/ >/dev/null || \
+	  { echo "tests/cases differs from the generator's output"; exit 1; }
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+-include tools/*.mk
