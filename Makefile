@@ -63,3 +63,19 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 -include tools/*.mk
+
+# Sign-off command, in pieces
+SIGNOFF_JOBS ?= 8
+
+signoff-design:
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff_design
+
+signoff-ci:
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+
+early: $(BUILD)/place/$(TOP).def
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff_early
+
+# Continuous integration
+ci:
+	scripts/ci_steps.sh

@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -uo pipefail
+
+passed=0
+failed=0
+failures=()
+
+run_step() {
+  local name="$1"
+  shift
+  echo "=== ${name}: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "=== ${name}: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+run_step model        make model-test
+run_step vectors      make check-vectors
+run_step signoff      make signoff-ci
+run_step place        make place
+run_step floorplan    make check-floorplan
+run_step bad-floorplan make check-floorplan-bad
+run_step equivalence  make eqcheck
+run_step early        make early
+
+if [ "${failed}" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: ${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]
