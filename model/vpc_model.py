@@ -1,0 +1,448 @@
+# Dawsonite-VPC reference model
+
+LINES = 8
+ENTRIES = 28
+BEATS = 16
+PIVOT_MIN = 4096
+
+ERROR_FRAMING = 1 << 0
+ERROR_PIVOT = 1 << 1
+ERROR_OVERFLOW = 1 << 2
+ERROR_ABORTED = 1 << 3
+ERROR_REFUSED_BUSY = 1 << 4
+ERROR_REFUSED_BIST = 1 << 5
+ERROR_REFUSED_INVALID = 1 << 6
+ERROR_REFUSED_MASK = 1 << 7
+
+
+class Flags:
+    def __init__(self):
+        self.overflow = False
+
+
+class PivotError(Exception):
+    def __init__(self, where, line, value):
+        super().__init__(f"{where} pivot error at line {line}: {value}")
+        self.where = where
+        self.line = line
+        self.value = value
+
+
+def note(trace, name, value, *index):
+    if trace is not None:
+        trace.append((name, index, value))
+
+
+# Integer helpers
+
+def rnd(x, s):
+    return (x + (1 << (s - 1))) >> s
+
+
+def sat16(x, flags=None):
+    if x > 32767 or x < -32768:
+        if flags is not None:
+            flags.overflow = True
+        return 32767 if x > 0 else -32768
+    return x
+
+
+def usat24(x, flags=None):
+    if x > 0xFFFFFF or x < 0:
+        if flags is not None:
+            flags.overflow = True
+        return 0xFFFFFF if x > 0 else 0
+    return x
+
+
+def cmul(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def cscale(a, k):
+    return (a[0] * k, a[1] * k)
+
+
+def conj(a):
+    return (a[0], -a[1])
+
+
+def cadd(a, b):
+    return (a[0] + b[0], a[1] + b[1])
+
+
+def csub(a, b):
+    return (a[0] - b[0], a[1] - b[1])
+
+
+def crnd(a, s):
+    return (rnd(a[0], s), rnd(a[1], s))
+
+
+def csat16(a, flags=None):
+    return (sat16(a[0], flags), sat16(a[1], flags))
+
+
+def active_lines(mask):
+    return [line for line in range(LINES) if mask >> line & 1]
+
+
+# Reciprocal
+
+RECIP_TABLE = [(2 ** 22 + (64 + k) // 2) // (64 + k) for k in range(65)]
+
+
+def recip(x, flags=None, trace=None):
+    if x <= 0:
+        if flags is not None:
+            flags.overflow = True
+        return 0xFFFFFF
+    e = x.bit_length() - 1
+    m = (x << (23 - e)) & 0xFFFFFF
+    i = (m >> 17) & 0x3F
+    f = (m >> 9) & 0xFF
+    y0 = RECIP_TABLE[i] - (((RECIP_TABLE[i] - RECIP_TABLE[i + 1]) * f + 128) >> 8)
+    err = ((1 << 40) - m * y0) >> 16
+    y1 = (y0 * err + (1 << 16)) >> 17
+    s = 13 - e
+    y = y1 << s if s >= 0 else rnd(y1, -s)
+    note(trace, "recip", (x, e, m, i, f, y0, err, y1, y))
+    return usat24(y, flags)
+
+
+# Factor representation
+
+class Factor:
+    def __init__(self):
+        self.l = [[(0, 0)] * LINES for _ in range(LINES)]
+        self.d = [0] * LINES
+        self.r = [0] * LINES
+
+    def copy(self):
+        other = Factor()
+        other.l = [list(row) for row in self.l]
+        other.d = list(self.d)
+        other.r = list(self.r)
+        return other
+
+    def mask(self):
+        return sum(1 << line for line in range(LINES) if self.d[line] != 0)
+
+    def __eq__(self, other):
+        return self.l == other.l and self.d == other.d and self.r == other.r
+
+
+def entry_index(i, j):
+    return 7 * j - j * (j - 1) // 2 + (i - j - 1)
+
+
+def entry_lines(e):
+    for j in range(LINES - 1):
+        for i in range(j + 1, LINES):
+            if entry_index(i, j) == e:
+                return i, j
+    raise ValueError(e)
+
+
+# Store field map
+
+def pack_factor(factor):
+    bits = 0
+    for j in range(LINES - 1):
+        for i in range(j + 1, LINES):
+            re, im = factor.l[i][j]
+            field = (re & 0xFFFF) | (im & 0xFFFF) << 16
+            bits |= field << (32 * entry_index(i, j))
+    for line in range(LINES):
+        bits |= factor.d[line] << (896 + 24 * line)
+        bits |= factor.r[line] << (1088 + 24 * line)
+    word_mask = (1 << 640) - 1
+    return bits & word_mask, bits >> 640
+
+
+def signed16(x):
+    return x - 0x10000 if x & 0x8000 else x
+
+
+def unpack_factor(word0, word1):
+    bits = word0 | word1 << 640
+    factor = Factor()
+    for j in range(LINES - 1):
+        for i in range(j + 1, LINES):
+            field = bits >> (32 * entry_index(i, j)) & 0xFFFFFFFF
+            factor.l[i][j] = (signed16(field & 0xFFFF), signed16(field >> 16))
+    for line in range(LINES):
+        factor.d[line] = bits >> (896 + 24 * line) & 0xFFFFFF
+        factor.r[line] = bits >> (1088 + 24 * line) & 0xFFFFFF
+    return factor
+
+
+# Stream beats
+
+def pack_entry(value):
+    return (value[0] & 0xFFFF) | (value[1] & 0xFFFF) << 16
+
+
+def pack_matrix(matrix):
+    beats = []
+    for b in range(BEATS):
+        row = b // 2
+        beat = 0
+        for q in range(4):
+            beat |= pack_entry(matrix[row][4 * (b % 2) + q]) << (32 * q)
+        beats.append(beat)
+    return beats
+
+
+def unpack_matrix(beats):
+    matrix = [[(0, 0)] * LINES for _ in range(LINES)]
+    for b, beat in enumerate(beats):
+        for q in range(4):
+            field = beat >> (32 * q) & 0xFFFFFFFF
+            matrix[b // 2][4 * (b % 2) + q] = (signed16(field & 0xFFFF), signed16(field >> 16))
+    return matrix
+
+
+# Factor pass
+
+def factor_group(gram, active_mask, flags=None, trace=None):
+    lines = active_lines(active_mask)
+    n = len(lines)
+    factor = Factor()
+    l = [[(0, 0)] * n for _ in range(n)]
+    t = [[(0, 0)] * n for _ in range(n)]
+
+    for j in range(n):
+        # Pivot and reciprocal
+        acc = gram[lines[j]][lines[j]][0] << 14
+        for k in range(j):
+            acc -= cmul(l[j][k], conj(t[j][k]))[0]
+        raw = rnd(acc, 8)
+        if raw < PIVOT_MIN:
+            raise PivotError("factor", lines[j], raw)
+        d = usat24(raw, flags)
+        r = recip(d, flags)
+        factor.d[lines[j]] = d
+        factor.r[lines[j]] = r
+        note(trace, "d", d, lines[j])
+        note(trace, "r", r, lines[j])
+
+        # Column below the pivot
+        for i in range(j + 1, n):
+            acc = cscale(gram[lines[i]][lines[j]], 1 << 14)
+            for k in range(j):
+                acc = csub(acc, cmul(l[i][k], conj(t[j][k])))
+            t[i][j] = csat16(crnd(acc, 14), flags)
+            l[i][j] = csat16(crnd(cscale(t[i][j], r), 15), flags)
+            factor.l[lines[i]][lines[j]] = l[i][j]
+            note(trace, "t", t[i][j], lines[i], lines[j])
+            note(trace, "l", l[i][j], lines[i], lines[j])
+    return factor
+
+
+# Line deletion
+
+def delete_line(factor, k, flags=None, trace=None):
+    factor = factor.copy()
+    above = [line for line in active_lines(factor.mask()) if line > k]
+    m = len(above)
+    z = [cscale(factor.l[line][k], 1 << 14) for line in above]
+    alpha = factor.d[k]
+    q = factor.r[k]
+
+    for j in range(m):
+        tj = above[j]
+
+        # Pivot update
+        p = csat16(crnd(z[j], 14), flags)
+        u = p[0] * p[0] + p[1] * p[1]
+        q_next = usat24(q + rnd(u * factor.r[tj], 28), flags)
+        if j > 0:
+            alpha = recip(q, flags)
+        dnew = usat24(factor.d[tj] + rnd(u * alpha, 28), flags)
+        rnew = recip(dnew, flags)
+        b = usat24(rnd(alpha * rnew, 20), flags)
+        beta = csat16(crnd(cscale(conj(p), b), 15), flags)
+        for name, value in (("p", p), ("u", u), ("q", q), ("alpha", alpha), ("dnew", dnew),
+                            ("rnew", rnew), ("b", b), ("beta", beta)):
+            note(trace, name, value, tj)
+
+        # Column update
+        for i in range(j + 1, m):
+            ti = above[i]
+            z[i] = csub(z[i], cmul(factor.l[ti][tj], p))
+            zr = csat16(crnd(z[i], 14), flags)
+            acc = cadd(cscale(factor.l[ti][tj], 1 << 14), cmul(beta, zr))
+            factor.l[ti][tj] = csat16(crnd(acc, 14), flags)
+            note(trace, "zr", zr, ti, tj)
+            note(trace, "l", factor.l[ti][tj], ti, tj)
+
+        factor.d[tj] = dnew
+        factor.r[tj] = rnew
+        q = q_next
+
+    # Idle pattern for the deleted line
+    for line in range(LINES):
+        factor.l[k][line] = (0, 0)
+        factor.l[line][k] = (0, 0)
+    factor.d[k] = 0
+    factor.r[k] = 0
+    return factor
+
+
+def delete_lines(factor, leave_mask, flags=None, trace=None):
+    for k in reversed(active_lines(leave_mask)):
+        note(trace, "delete", k)
+        factor = delete_line(factor, k, flags, trace)
+    return factor
+
+
+# Solve and corrections
+
+def solve_group(factor, chan, flags=None, trace=None):
+    lines = active_lines(factor.mask())
+    n = len(lines)
+    l = factor.l
+    p = [[(0, 0)] * LINES for _ in range(n)]
+
+    # Forward, scale and back substitution
+    for c in range(LINES):
+        y = [(0, 0)] * n
+        for i in range(n):
+            acc = cscale(conj(chan[c][lines[i]]), 1 << 14)
+            for k in range(i):
+                acc = csub(acc, cmul(l[lines[i]][lines[k]], y[k]))
+            y[i] = csat16(crnd(acc, 14), flags)
+            note(trace, "y", y[i], i, c)
+        s = [csat16(crnd(cscale(y[i], factor.r[lines[i]]), 15), flags) for i in range(n)]
+        for i in range(n):
+            note(trace, "s", s[i], i, c)
+        for i in reversed(range(n)):
+            acc = cscale(s[i], 1 << 14)
+            for k in range(i + 1, n):
+                acc = csub(acc, cmul(conj(l[lines[k]][lines[i]]), p[k][c]))
+            p[i][c] = csat16(crnd(acc, 14), flags)
+            note(trace, "P", p[i][c], i, c)
+
+    # Idle receiver corrections
+    columns = list(range(LINES))
+    for c in range(LINES):
+        if c in lines:
+            continue
+        v = [chan[c][line] for line in lines]
+        acc = 1 << 28
+        for k in range(n):
+            acc -= cmul(v[k], p[k][c])[0]
+        raw = rnd(acc, 8)
+        if raw < PIVOT_MIN:
+            raise PivotError("correction", c, raw)
+        gamma = usat24(raw, flags)
+        ig = recip(gamma, flags)
+        note(trace, "gamma", gamma, c)
+        note(trace, "ig", ig, c)
+        columns.remove(c)
+        for j in columns:
+            acc = (0, 0)
+            for k in range(n):
+                acc = cadd(acc, cmul(v[k], p[k][j]))
+            h = csat16(crnd(acc, 14), flags)
+            h2 = csat16(crnd(cscale(h, ig), 15), flags)
+            note(trace, "h", h, c, j)
+            note(trace, "h2", h2, c, j)
+            for k in range(n):
+                acc = cadd(cscale(p[k][j], 1 << 14), cmul(p[k][c], h2))
+                p[k][j] = csat16(crnd(acc, 14), flags)
+                note(trace, "P", p[k][j], k, j)
+
+    # Coefficients by transmitter and receiver
+    coef = [[(0, 0)] * LINES for _ in range(LINES)]
+    for i in range(n):
+        for c in lines:
+            coef[lines[i]][c] = p[i][c]
+    return coef
+
+
+# Source side helpers
+
+def gram_from_channel(chan):
+    gram = [[(0, 0)] * LINES for _ in range(LINES)]
+    for i in range(LINES):
+        for j in range(LINES):
+            acc = (0, 0)
+            for row in range(LINES):
+                acc = cadd(acc, cmul(conj(chan[row][i]), chan[row][j]))
+            gram[i][j] = csat16(crnd(acc, 14))
+    return gram
+
+
+# Block state across passes
+
+class Block:
+    def __init__(self):
+        self.store = {}
+        self.factor_valid = False
+        self.factor_mask = 0
+        self.error = 0
+        self.group_done = 0
+
+    def refuse(self, bit):
+        self.error |= bit
+        return None
+
+    def abort(self, bit):
+        self.error |= bit | ERROR_ABORTED
+        self.factor_valid = False
+
+    def range_ok(self, first, count):
+        return 0 < count and first + count <= 256
+
+    def factor_pass(self, grams, active_mask, first, count, trace=None):
+        if active_mask == 0 or not self.range_ok(first, count):
+            return self.refuse(ERROR_REFUSED_MASK)
+        self.group_done = 0
+        flags = Flags()
+        for index in range(count):
+            try:
+                factor = factor_group(grams[index], active_mask, flags, trace)
+            except PivotError:
+                self.abort(ERROR_PIVOT)
+                break
+            finally:
+                if flags.overflow:
+                    self.error |= ERROR_OVERFLOW
+            self.store[first + index] = pack_factor(factor)
+            self.group_done += 1
+        else:
+            self.factor_valid = True
+            self.factor_mask = active_mask
+        return []
+
+    def update_pass(self, chans, leave_mask, first, count, trace=None):
+        if not self.factor_valid:
+            return self.refuse(ERROR_REFUSED_INVALID)
+        if leave_mask & ~self.factor_mask or leave_mask == self.factor_mask:
+            return self.refuse(ERROR_REFUSED_MASK)
+        if not self.range_ok(first, count):
+            return self.refuse(ERROR_REFUSED_MASK)
+        self.group_done = 0
+        flags = Flags()
+        coefs = []
+        for index in range(count):
+            group = first + index
+            try:
+                factor = unpack_factor(*self.store[group])
+                factor = delete_lines(factor, leave_mask, flags, trace)
+                self.store[group] = pack_factor(factor)
+                coefs.append(solve_group(factor, chans[index], flags, trace))
+            except PivotError:
+                self.abort(ERROR_PIVOT)
+                break
+            finally:
+                if flags.overflow:
+                    self.error |= ERROR_OVERFLOW
+            self.group_done += 1
+        else:
+            self.factor_mask &= ~leave_mask
+            if count < 256:
+                self.factor_valid = False
+        return coefs
