@@ -1,0 +1,117 @@
+# Layout settings by stage
+
+# Design and kit
+set design      dawsonite_vpc
+set build_dir   [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set threads     [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set kit_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+
+set tech_lef    $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef    $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_lef    $kit_dir/sg13g2_sram/lef/$sram_master.lef
+set slow_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/$design.v"}]
+set sdc_func  [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/func.sdc"}]
+set sdc_mbist [expr {[info exists ::env(SDC_MBIST)] ? $::env(SDC_MBIST) : "constraints/mbist.sdc"}]
+
+# Stage folders
+proc stage_dir {stage} {
+  set dir $::build_dir/$stage
+  file mkdir $dir
+  return $dir
+}
+
+# Floorplan: outline
+# The outline is a 3:2 rectangle without its northeast quarter. Its size
+# follows from the utilization over the L, so the notch is left out of the area.
+set outline_utilization 0.52
+set outline_aspect      [expr {2.0 / 3.0}]
+set outline_cell_area   ""
+set site_width          0.48
+set row_height          3.78
+
+proc outline_size {cell_area macro_area} {
+  set l_area [expr {($cell_area + $macro_area) / $::outline_utilization}]
+  set width  [expr {sqrt($l_area / (0.75 * $::outline_aspect))}]
+  set height [expr {$width * $::outline_aspect}]
+  set x_step [expr {2 * $::site_width}]
+  set y_step [expr {2 * $::row_height}]
+  set width  [expr {round($width / $x_step) * $x_step}]
+  set height [expr {round($height / $y_step) * $y_step}]
+  return [list $width $height]
+}
+
+# Floorplan: macros
+# Macro k holds store bits 64k+63:64k. Pairs are (0,1) to (8,9), lower macro
+# mirrored so that both face the channel between them.
+set macro_channel     70.0
+set macro_halo        2.0
+set macro_pairs {
+  A {southwest 0}
+  B {northwest 1}
+  C {northwest 0}
+  D {southeast 0}
+  E {southeast 1}
+}
+set channel_max_density 55
+set channel_mouth_depth 30.0
+
+# Floorplan: pins
+set pin_pitch        4.0
+set pin_min_distance 2.0
+set pin_corner_gap   20.0
+set south_pin_span   {0.38 0.62}
+set pin_layers_vertical_edge   {Metal3}
+set pin_layers_horizontal_edge {Metal2 Metal4}
+
+# Routing layers
+set signal_layers  Metal1-Metal5
+set clock_layers   Metal2-Metal5
+set grid_layers    {Metal1 Metal5 TopMetal1}
+set notch_clearance 0.5
+set notch_layers   {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
+
+# Power grid
+# Metal5 straps take 2 x 3 um in 30.24 um, 20% of the layer, under the 25%
+# that the Metal5 density rule leaves to the grid over macros and hub. The
+# pitch also puts a VDD strap across every macro's short VDD! pin (38.8 um).
+# Pitch and offsets are whole rows, so that each strap lies over a rail of
+# its own net (VSS rails at even multiples of the row height).
+set rail_width       0.44
+set metal5_width     3.0
+set metal5_pitch     [expr {8 * $row_height}]
+set metal5_offset    $row_height
+set metal5_gap       [expr {3 * $row_height}]
+set topmetal1_width  6.0
+set topmetal1_pitch  60.0
+set tap_size         20.0
+set tap_widening     {20.0 120.0}
+set corner_widening  {14.0 200.0}
+
+# Scan
+set scan_chains     8
+set scan_swap {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+# TAP registers, reset synchronizers and synchronizer first stages stay plain
+set scan_exclude {
+  {^u_tap[./]}
+  {reset_sync[^./]*[./]}
+  {sync[^./]*[./]stage1[^./]*$}
+}
+set scan_lockup     sg13g2_dllrq_1
+set scan_tie_high   sg13g2_tiehi
+set scan_buffer     sg13g2_buf_4
+set scan_fanout     8
+
+# Placement
+set place_density     0.62
+set place_seed        1
+set dont_use_cells    {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dlygate4sd1_1}

@@ -1,0 +1,203 @@
+# Floorplan
+
+source flow/config.tcl
+set out_dir [stage_dir floorplan]
+set_thread_count $threads
+
+# Read the synthesized netlist
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_verilog $netlist
+link_design $design
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# Measure cells and macros
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master getName] eq $sram_master} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {[llength $macros] != 10} {
+  error "expected ten $sram_master instances, found [llength $macros]"
+}
+if {$outline_cell_area ne ""} {
+  set cell_area $outline_cell_area
+}
+lassign [outline_size $cell_area $macro_area] die_width die_height
+set half_width  [expr {$die_width / 2.0}]
+set half_height [expr {$die_height / 2.0}]
+puts [format "Outline %.2f x %.2f um from %.0f um2 of cells and %.0f um2 of macros" \
+  $die_width $die_height $cell_area $macro_area]
+
+# Make the die and rows
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] -site CoreSite
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_pitch 0.48 -x_offset 0.24 -y_pitch 0.42 -y_offset 0.21
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# Shorten the rows that reach into the notch
+set notch [list [um $half_width] [um $half_height] [um $die_width] [um $die_height]]
+foreach row [$block getRows] {
+  set origin [$row getOrigin]
+  if {[lindex $origin 1] < [lindex $notch 1]} {
+    continue
+  }
+  set name   [$row getName]
+  set site   [$row getSite]
+  set orient [$row getOrient]
+  set sites  [expr {([lindex $notch 0] - [lindex $origin 0]) / [$site getWidth]}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# Keep cells and wires out of the notch
+# The routing blockage stands back from the inner edges by a spacing, so
+# that the coefficient pins can touch the edge without a spacing fault.
+odb::dbBlockage_create $block {*}$notch
+set tech [ord::get_db_tech]
+set clearance [um $notch_clearance]
+set notch_wires [list [expr {[lindex $notch 0] + $clearance}] [expr {[lindex $notch 1] + $clearance}] \
+  {*}[lrange $notch 2 3]]
+foreach layer_name $notch_layers {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$notch_wires
+}
+
+# Place the macros in facing pairs
+set macro_width  [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
+set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
+set pair_height  [expr {2 * $macro_height + $macro_channel}]
+set pair_box [dict create]
+foreach {pair place} $macro_pairs {
+  lassign $place corner slot
+  switch $corner {
+    southwest {
+      set x 0.0
+      set y [expr {$slot * $pair_height}]
+    }
+    southeast {
+      set x [expr {floor(($die_width - $macro_width) / $site_width) * $site_width}]
+      set y [expr {$slot * $pair_height}]
+    }
+    northwest {
+      set x 0.0
+      set y [expr {$die_height - ($slot + 1) * $pair_height}]
+    }
+  }
+  set y [expr {floor($y / 0.42) * 0.42}]
+  dict set pair_box $pair [list $x $y [expr {$x + $macro_width}] [expr {$y + $pair_height}]]
+}
+
+foreach inst $macros {
+  regexp {(\d+)\D*$} [$inst getName] -> index
+  set pair [lindex [dict keys $pair_box] [expr {$index / 2}]]
+  lassign [dict get $pair_box $pair] x y
+  if {$index % 2 == 0} {
+    $inst setOrient MX
+  } else {
+    $inst setOrient R0
+    set y [expr {$y + $macro_height + $macro_channel}]
+  }
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+  puts [format "Macro %d (%s) at %.2f %.2f %s" $index [$inst getName] $x $y [$inst getOrient]]
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Hold channel density and keep the mouths open
+dict for {pair box} $pair_box {
+  lassign $box x0 y0 x1 y1
+  set channel_bottom [expr {$y0 + $macro_height + $macro_halo}]
+  set channel_top    [expr {$y0 + $macro_height + $macro_channel - $macro_halo}]
+  create_blockage -region [list $x0 $channel_bottom $x1 $channel_top] -max_density $channel_max_density
+  if {$x0 == 0.0} {
+    set mouth [list $x1 $channel_bottom [expr {$x1 + $channel_mouth_depth}] $channel_top]
+  } else {
+    set mouth [list [expr {$x0 - $channel_mouth_depth}] $channel_bottom $x0 $channel_top]
+  }
+  create_blockage -region $mouth -soft
+}
+
+# Place coefficient pins along the notch edges
+proc snap {value offset pitch} {
+  return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
+}
+set coef_pins [lsort -dictionary [lmap term [$block getBTerms] {
+  set name [$term getName]
+  if {![string match coef_* $name]} continue
+  set name
+}]]
+set vertical_count [expr {([llength $coef_pins] + 1) / 2}]
+set index 0
+foreach name $coef_pins {
+  if {$index < $vertical_count} {
+    set y [snap [expr {$half_height + $pin_corner_gap + $index * $pin_pitch}] 0.21 0.42]
+    place_pin -pin_name $name -layer [lindex $pin_layers_vertical_edge 0] \
+      -location [list [expr {$half_width - 0.6}] $y] -pin_size {1.2 0.3}
+  } else {
+    set step [expr {$index - $vertical_count}]
+    set layer [lindex $pin_layers_horizontal_edge [expr {$step % 2}]]
+    set x [snap [expr {$half_width + $pin_corner_gap + $step * $pin_pitch}] 0.24 0.48]
+    place_pin -pin_name $name -layer $layer \
+      -location [list $x [expr {$half_height - 0.6}]] -pin_size {0.3 1.2}
+  }
+  incr index
+}
+puts "Placed [llength $coef_pins] coefficient pins on the notch edges"
+
+# Place the matrix stream west and the rest south
+set mat_low  [expr {[lindex [dict get $pair_box A] 3] + $pin_corner_gap}]
+set mat_high [expr {[lindex [dict get $pair_box B] 1] - $pin_corner_gap}]
+set south_low  [expr {[lindex $south_pin_span 0] * $die_width}]
+set south_high [expr {[lindex $south_pin_span 1] * $die_width}]
+set mat_pins {}
+set south_pins {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[string match coef_* $name] || [$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[string match mat_* $name]} {
+    lappend mat_pins $name
+  } else {
+    lappend south_pins $name
+  }
+}
+set_io_pin_constraint -pin_names $mat_pins -region left:$mat_low-$mat_high
+set_io_pin_constraint -pin_names $south_pins -region bottom:$south_low-$south_high
+place_pins -hor_layers $pin_layers_vertical_edge -ver_layers $pin_layers_horizontal_edge \
+  -min_distance $pin_min_distance
+
+# Save the floorplan
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
+set report [open $out_dir/floorplan.rpt w]
+puts $report [format "die %.2f %.2f" $die_width $die_height]
+puts $report [format "notch %.2f %.2f %.2f %.2f" $half_width $half_height $die_width $die_height]
+puts $report [format "cell_area_um2 %.0f" $cell_area]
+puts $report [format "macro_area_um2 %.0f" $macro_area]
+puts $report [format "utilization_l %.4f" [expr {($cell_area + $macro_area) / (0.75 * $die_width * $die_height)}]]
+dict for {pair box} $pair_box {
+  puts $report "pair $pair [format {%.2f %.2f %.2f %.2f} {*}$box]"
+}
+close $report
+puts "Floorplan written to $out_dir"
