@@ -27,30 +27,30 @@ def from_complex(value):
     return (to_fixed(value.real), to_fixed(value.imag))
 
 
-def channel(rng, magnitude):
-    chan = [[(0, 0)] * vm.LINES for _ in range(vm.LINES)]
+def random_channel(rng, magnitude, fixed=False):
+    channel = [[(0, 0)] * vm.LINES for _ in range(vm.LINES)]
     for row in range(vm.LINES):
         for col in range(vm.LINES):
             if row == col:
-                chan[row][col] = (1 << 14, 0)
+                channel[row][col] = (1 << 14, 0)
             else:
-                size = rng.uniform(0, magnitude)
+                size = magnitude if fixed else rng.uniform(0, magnitude)
                 phase = rng.uniform(0, 2 * math.pi)
-                chan[row][col] = from_complex(size * complex(math.cos(phase), math.sin(phase)))
-    return chan
+                channel[row][col] = from_complex(size * complex(math.cos(phase), math.sin(phase)))
+    return channel
 
 
 def identity_channel():
     return [[(1 << 14, 0) if row == col else (0, 0) for col in range(vm.LINES)] for row in range(vm.LINES)]
 
 
-def set_entries(chan, entries):
+def set_entries(channel, entries):
     for (row, col), value in entries.items():
-        chan[row][col] = from_complex(value)
-    return chan
+        channel[row][col] = from_complex(value)
+    return channel
 
 
-# Output files
+# Output file writers
 
 def write_lines(path, comment, lines, prefix="//"):
     with open(path, "w") as out:
@@ -68,11 +68,11 @@ def write_beats(path, comment, matrices):
     write_lines(path, comment, beat_lines(matrices))
 
 
-def run_case(grams, chans, active_mask, leave_mask, first, trace=None):
+def run_case(grams, channels, active_mask, leave_mask, first, trace=None):
     block = vm.Block()
     count = len(grams)
     block.factor_pass(grams, active_mask, first, count, trace)
-    coefs = block.update_pass(chans, leave_mask, first, count, trace)
+    coefs = block.update_pass(channels, leave_mask, first, count, trace)
     return coefs, block
 
 
@@ -81,89 +81,89 @@ def run_case(grams, chans, active_mask, leave_mask, first, trace=None):
 def workload(folder):
     print("workload: 256 groups, factor pass ACTIVE_MASK 0xff, update pass LEAVE_MASK 0x01")
     rng = random.Random(WORKLOAD_SEED)
-    chans = [channel(rng, 0.1) for _ in range(256)]
-    grams = [vm.gram_from_channel(chan) for chan in chans]
-    coefs, block = run_case(grams, chans, 0xFF, 0x01, 0)
+    channels = [random_channel(rng, 0.1) for _ in range(256)]
+    grams = [vm.gram_from_channel(channel) for channel in channels]
+    coefs, block = run_case(grams, channels, 0xFF, 0x01, 0)
     assert block.error == 0 and len(coefs) == 256
     write_beats(os.path.join(folder, "workload_gram.hex"), "Gram matrices, groups 0 to 255", grams)
-    write_beats(os.path.join(folder, "workload_chan.hex"), "channel matrices, groups 0 to 255", chans)
+    write_beats(os.path.join(folder, "workload_chan.hex"), "channel matrices, groups 0 to 255", channels)
     write_beats(os.path.join(folder, "workload_coef.hex"),
                 "coefficients after LEAVE_MASK 0x01, groups 0 to 255", coefs)
 
     print("chained: the workload's factor, then LEAVE_MASK 0x10, then LEAVE_MASK 0x04")
     block = vm.Block()
     block.factor_pass(grams, 0xFF, 0, 256)
-    first = block.update_pass(chans, 0x10, 0, 256)
+    first = block.update_pass(channels, 0x10, 0, 256)
     assert block.factor_mask == 0xEF and block.factor_valid
-    second = block.update_pass(chans, 0x04, 0, 256)
+    second = block.update_pass(channels, 0x04, 0, 256)
     assert block.error == 0 and block.factor_mask == 0xEB
     write_beats(os.path.join(folder, "chained_coef1.hex"),
                 "coefficients after LEAVE_MASK 0x10 on the workload factor", first)
     write_beats(os.path.join(folder, "chained_coef2.hex"),
                 "coefficients after a second update with LEAVE_MASK 0x04", second)
-    return grams, chans
+    return grams, channels
 
 
 def chained_partial(folder):
     print("chained_7f: factor pass ACTIVE_MASK 0x7f over groups 100 to 103, update with empty LEAVE_MASK")
     rng = random.Random(CHAINED_SEED)
-    chans = [channel(rng, 0.1) for _ in range(4)]
-    grams = [vm.gram_from_channel(chan) for chan in chans]
-    coefs, block = run_case(grams, chans, 0x7F, 0x00, 100)
+    channels = [random_channel(rng, 0.1) for _ in range(4)]
+    grams = [vm.gram_from_channel(channel) for channel in channels]
+    coefs, block = run_case(grams, channels, 0x7F, 0x00, 100)
     assert block.error == 0 and len(coefs) == 4
     write_beats(os.path.join(folder, "chained_7f_gram.hex"), "Gram matrices, groups 100 to 103", grams)
-    write_beats(os.path.join(folder, "chained_7f_chan.hex"), "channel matrices, groups 100 to 103", chans)
+    write_beats(os.path.join(folder, "chained_7f_chan.hex"), "channel matrices, groups 100 to 103", channels)
     write_beats(os.path.join(folder, "chained_7f_coef.hex"),
                 "coefficients, ACTIVE_MASK 0x7f then empty LEAVE_MASK", coefs)
-    return grams, chans
+    return grams, channels
 
 
-# Leave masks
+# Leave-mask cases
 
 def directed_channel():
-    chan = identity_channel()
-    return set_entries(chan, {(2, 0): 0.3, (2, 1): 0.3})
+    channel = identity_channel()
+    return set_entries(channel, {(2, 0): 0.3, (2, 1): 0.3})
 
 
 def mask_cases(folder):
     print(f"masks: {len(MASK_CASES)} cases of 4 groups")
     rng = random.Random(MASKS_SEED)
-    grams_all, chans_all, coefs_all, entries, traces = [], [], [], [], {}
+    grams_all, channels_all, coefs_all, entries, traces = [], [], [], [], {}
     for index, leave_mask in enumerate(MASK_CASES):
         first = 252 if index == len(MASK_CASES) - 1 else 16 * index
-        chans = [channel(rng, 0.1), channel(rng, 0.1), channel(rng, 0.2), channel(rng, 0.2)]
+        channels = [random_channel(rng, magnitude) for magnitude in (0.1, 0.1, 0.2, 0.2)]
         if leave_mask == 0x04:
-            chans[0] = directed_channel()
-        grams = [vm.gram_from_channel(chan) for chan in chans]
-        coefs, block = run_case(grams, chans, 0xFF, leave_mask, first)
+            channels[0] = directed_channel()
+        grams = [vm.gram_from_channel(channel) for channel in channels]
+        coefs, block = run_case(grams, channels, 0xFF, leave_mask, first)
         assert len(coefs) == 4
         offset = 16 * len(grams_all)
         entries.append(f"{offset:04x}{4:04x}{first:02x}{0xFF:02x}{leave_mask:02x}{block.error:02x}")
         grams_all += grams
-        chans_all += chans
+        channels_all += channels
         coefs_all += coefs
-        traces[leave_mask] = (grams[0], chans[0], first)
+        traces[leave_mask] = (grams[0], channels[0], first)
         print(f"  LEAVE_MASK {leave_mask:#04x}: groups {first} to {first + 3}, ERROR {block.error:#04x}")
     entries.append(f"{LIST_END:016x}")
     write_lines(os.path.join(folder, "masks_list.hex"),
                 "first beat, GROUP_COUNT, GROUP_FIRST, ACTIVE_MASK, LEAVE_MASK, ERROR", entries)
     write_beats(os.path.join(folder, "masks_gram.hex"), "Gram matrices of the leave-mask cases", grams_all)
-    write_beats(os.path.join(folder, "masks_chan.hex"), "channel matrices of the leave-mask cases", chans_all)
+    write_beats(os.path.join(folder, "masks_chan.hex"), "channel matrices of the leave-mask cases", channels_all)
     write_beats(os.path.join(folder, "masks_coef.hex"), "coefficients of the leave-mask cases", coefs_all)
     return traces
 
 
-# Error cases
+# Pivot and overflow errors
 
 def error_cases(folder):
     rng = random.Random(ERRORS_SEED)
     results = {}
 
     print("errors_factor: group 2 has two equal columns, so its Gram is singular")
-    chans = [channel(rng, 0.1) for _ in range(4)]
+    channels = [random_channel(rng, 0.1) for _ in range(4)]
     for row in range(vm.LINES):
-        chans[2][row][5] = chans[2][row][3]
-    grams = [vm.gram_from_channel(chan) for chan in chans]
+        channels[2][row][5] = channels[2][row][3]
+    grams = [vm.gram_from_channel(channel) for channel in channels]
     block = vm.Block()
     block.factor_pass(grams, 0xFF, 0, 4)
     assert block.error & vm.ERROR_PIVOT and block.group_done == 2
@@ -171,27 +171,27 @@ def error_cases(folder):
     write_beats(os.path.join(folder, "errors_factor_gram.hex"), "Gram matrices, group 2 singular", grams)
 
     print("errors_update: group 2 loses line 2, and lines 0 and 1 are then nearly dependent")
-    chans = [channel(rng, 0.1) for _ in range(4)]
-    chans[2] = set_entries(identity_channel(), {
+    channels = [random_channel(rng, 0.1) for _ in range(4)]
+    channels[2] = set_entries(identity_channel(), {
         (0, 0): 0.7, (0, 1): 0.67, (1, 0): 0.67, (1, 1): 0.7,
         (2, 0): 0.5, (2, 1): -0.5, (0, 2): -0.5, (1, 2): 0.5})
-    grams = [vm.gram_from_channel(chan) for chan in chans]
-    coefs, block = run_case(grams, chans, 0xFF, 0x04, 0)
+    grams = [vm.gram_from_channel(channel) for channel in channels]
+    coefs, block = run_case(grams, channels, 0xFF, 0x04, 0)
     assert block.error & vm.ERROR_PIVOT and len(coefs) == 2
     results["errors_update"] = (block.error, block.group_done)
     write_beats(os.path.join(folder, "errors_update_gram.hex"), "Gram matrices, groups 0 to 3", grams)
-    write_beats(os.path.join(folder, "errors_update_chan.hex"), "channel matrices, groups 0 to 3", chans)
+    write_beats(os.path.join(folder, "errors_update_chan.hex"), "channel matrices, groups 0 to 3", channels)
     write_beats(os.path.join(folder, "errors_update_coef.hex"), "coefficients of groups 0 and 1", coefs)
 
     print("errors_overflow: group 1 has an inverse entry above 2, which saturates")
-    chans = [channel(rng, 0.1) for _ in range(4)]
-    chans[1] = set_entries(identity_channel(), {(0, 1): 0.75, (1, 0): 0.75})
-    grams = [vm.gram_from_channel(chan) for chan in chans]
-    coefs, block = run_case(grams, chans, 0xFF, 0x80, 0)
+    channels = [random_channel(rng, 0.1) for _ in range(4)]
+    channels[1] = set_entries(identity_channel(), {(0, 1): 0.75, (1, 0): 0.75})
+    grams = [vm.gram_from_channel(channel) for channel in channels]
+    coefs, block = run_case(grams, channels, 0xFF, 0x80, 0)
     assert block.error == vm.ERROR_OVERFLOW and len(coefs) == 4
     results["errors_overflow"] = (block.error, block.group_done)
     write_beats(os.path.join(folder, "errors_overflow_gram.hex"), "Gram matrices, groups 0 to 3", grams)
-    write_beats(os.path.join(folder, "errors_overflow_chan.hex"), "channel matrices, groups 0 to 3", chans)
+    write_beats(os.path.join(folder, "errors_overflow_chan.hex"), "channel matrices, groups 0 to 3", channels)
     write_beats(os.path.join(folder, "errors_overflow_coef.hex"), "coefficients after LEAVE_MASK 0x80", coefs)
 
     for name, (error, done) in results.items():
@@ -199,7 +199,7 @@ def error_cases(folder):
     return results
 
 
-# Unit vectors
+# Unit test vectors
 
 def recip_inputs():
     rng = random.Random(RECIP_SEED)
@@ -242,14 +242,14 @@ def format_value(value):
     return f"{value}"
 
 
-def dump_group(path, title, gram, chan, active_mask, leave_mask):
+def dump_group(path, title, gram, channel, active_mask, leave_mask):
     lines = [f"# {title}", "# name indices value (complex values as real imaginary)"]
     for row in range(vm.LINES):
         for col in range(vm.LINES):
             lines.append(f"gram {row} {col} {format_value(gram[row][col])}")
     for row in range(vm.LINES):
         for col in range(vm.LINES):
-            lines.append(f"chan {row} {col} {format_value(chan[row][col])}")
+            lines.append(f"channel {row} {col} {format_value(channel[row][col])}")
 
     lines.append(f"# factor pass, ACTIVE_MASK {active_mask:#04x}")
     flags = vm.Flags()
@@ -274,7 +274,7 @@ def dump_group(path, title, gram, chan, active_mask, leave_mask):
 
     lines.append(f"# solve over lines {vm.active_lines(factor.mask())}, row index i is the i-th active line")
     trace = []
-    coef = vm.solve_group(factor, chan, flags, trace)
+    coef = vm.solve_group(factor, channel, flags, trace)
     for name, index, value in trace:
         if name == "gamma":
             lines.append(f"# correction for idle receiver {index[0]}")
@@ -288,17 +288,17 @@ def dump_group(path, title, gram, chan, active_mask, leave_mask):
 
 def unit_dumps(folder, workload_data, chained_data, mask_traces):
     print("units: intermediate values")
-    grams, chans = workload_data
+    grams, channels = workload_data
     dump_group(os.path.join(folder, "group_workload0.txt"),
-               "workload group 0, ACTIVE_MASK 0xff, LEAVE_MASK 0x01", grams[0], chans[0], 0xFF, 0x01)
+               "workload group 0, ACTIVE_MASK 0xff, LEAVE_MASK 0x01", grams[0], channels[0], 0xFF, 0x01)
     for leave_mask in (0x07, 0x5A, 0x04):
-        gram, chan, first = mask_traces[leave_mask]
+        gram, channel, first = mask_traces[leave_mask]
         dump_group(os.path.join(folder, f"group_mask{leave_mask:02x}.txt"),
                    f"leave-mask case group {first}, ACTIVE_MASK 0xff, LEAVE_MASK {leave_mask:#04x}",
-                   gram, chan, 0xFF, leave_mask)
-    grams, chans = chained_data
+                   gram, channel, 0xFF, leave_mask)
+    grams, channels = chained_data
     dump_group(os.path.join(folder, "group_chained7f.txt"),
-               "chained_7f group 100, ACTIVE_MASK 0x7f, empty LEAVE_MASK", grams[0], chans[0], 0x7F, 0x00)
+               "chained_7f group 100, ACTIVE_MASK 0x7f, empty LEAVE_MASK", grams[0], channels[0], 0x7F, 0x00)
 
 
 def main():

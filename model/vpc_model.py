@@ -87,7 +87,7 @@ def active_lines(mask):
     return [line for line in range(LINES) if mask >> line & 1]
 
 
-# Reciprocal
+# Reciprocal seed and refinement
 
 RECIP_TABLE = [(2 ** 22 + (64 + k) // 2) // (64 + k) for k in range(65)]
 
@@ -213,11 +213,11 @@ def factor_group(gram, active_mask, flags=None, trace=None):
     t = [[(0, 0)] * n for _ in range(n)]
 
     for j in range(n):
-        # Pivot and reciprocal
-        acc = gram[lines[j]][lines[j]][0] << 14
+        # Form pivot and reciprocal
+        total = gram[lines[j]][lines[j]][0] << 14
         for k in range(j):
-            acc -= cmul(l[j][k], conj(t[j][k]))[0]
-        raw = rnd(acc, 8)
+            total -= cmul(l[j][k], conj(t[j][k]))[0]
+        raw = rnd(total, 8)
         if raw < PIVOT_MIN:
             raise PivotError("factor", lines[j], raw)
         d = usat24(raw, flags)
@@ -227,12 +227,12 @@ def factor_group(gram, active_mask, flags=None, trace=None):
         note(trace, "d", d, lines[j])
         note(trace, "r", r, lines[j])
 
-        # Column below the pivot
+        # Form the column below
         for i in range(j + 1, n):
-            acc = cscale(gram[lines[i]][lines[j]], 1 << 14)
+            total = cscale(gram[lines[i]][lines[j]], 1 << 14)
             for k in range(j):
-                acc = csub(acc, cmul(l[i][k], conj(t[j][k])))
-            t[i][j] = csat16(crnd(acc, 14), flags)
+                total = csub(total, cmul(l[i][k], conj(t[j][k])))
+            t[i][j] = csat16(crnd(total, 14), flags)
             l[i][j] = csat16(crnd(cscale(t[i][j], r), 15), flags)
             factor.l[lines[i]][lines[j]] = l[i][j]
             note(trace, "t", t[i][j], lines[i], lines[j])
@@ -253,7 +253,7 @@ def delete_line(factor, k, flags=None, trace=None):
     for j in range(m):
         tj = above[j]
 
-        # Pivot update
+        # Update pivot and weight
         p = csat16(crnd(z[j], 14), flags)
         u = p[0] * p[0] + p[1] * p[1]
         q_next = usat24(q + rnd(u * factor.r[tj], 28), flags)
@@ -267,13 +267,13 @@ def delete_line(factor, k, flags=None, trace=None):
                             ("rnew", rnew), ("b", b), ("beta", beta)):
             note(trace, name, value, tj)
 
-        # Column update
+        # Update the column below
         for i in range(j + 1, m):
             ti = above[i]
             z[i] = csub(z[i], cmul(factor.l[ti][tj], p))
             zr = csat16(crnd(z[i], 14), flags)
-            acc = cadd(cscale(factor.l[ti][tj], 1 << 14), cmul(beta, zr))
-            factor.l[ti][tj] = csat16(crnd(acc, 14), flags)
+            total = cadd(cscale(factor.l[ti][tj], 1 << 14), cmul(beta, zr))
+            factor.l[ti][tj] = csat16(crnd(total, 14), flags)
             note(trace, "zr", zr, ti, tj)
             note(trace, "l", factor.l[ti][tj], ti, tj)
 
@@ -281,7 +281,7 @@ def delete_line(factor, k, flags=None, trace=None):
         factor.r[tj] = rnew
         q = q_next
 
-    # Idle pattern for the deleted line
+    # Clear the deleted line
     for line in range(LINES):
         factor.l[k][line] = (0, 0)
         factor.l[line][k] = (0, 0)
@@ -299,41 +299,41 @@ def delete_lines(factor, leave_mask, flags=None, trace=None):
 
 # Solve and corrections
 
-def solve_group(factor, chan, flags=None, trace=None):
+def solve_group(factor, channel, flags=None, trace=None):
     lines = active_lines(factor.mask())
     n = len(lines)
     l = factor.l
     p = [[(0, 0)] * LINES for _ in range(n)]
 
-    # Forward, scale and back substitution
+    # Solve by substitution
     for c in range(LINES):
         y = [(0, 0)] * n
         for i in range(n):
-            acc = cscale(conj(chan[c][lines[i]]), 1 << 14)
+            total = cscale(conj(channel[c][lines[i]]), 1 << 14)
             for k in range(i):
-                acc = csub(acc, cmul(l[lines[i]][lines[k]], y[k]))
-            y[i] = csat16(crnd(acc, 14), flags)
+                total = csub(total, cmul(l[lines[i]][lines[k]], y[k]))
+            y[i] = csat16(crnd(total, 14), flags)
             note(trace, "y", y[i], i, c)
         s = [csat16(crnd(cscale(y[i], factor.r[lines[i]]), 15), flags) for i in range(n)]
         for i in range(n):
             note(trace, "s", s[i], i, c)
         for i in reversed(range(n)):
-            acc = cscale(s[i], 1 << 14)
+            total = cscale(s[i], 1 << 14)
             for k in range(i + 1, n):
-                acc = csub(acc, cmul(conj(l[lines[k]][lines[i]]), p[k][c]))
-            p[i][c] = csat16(crnd(acc, 14), flags)
+                total = csub(total, cmul(conj(l[lines[k]][lines[i]]), p[k][c]))
+            p[i][c] = csat16(crnd(total, 14), flags)
             note(trace, "P", p[i][c], i, c)
 
-    # Idle receiver corrections
+    # Correct for idle receivers
     columns = list(range(LINES))
     for c in range(LINES):
         if c in lines:
             continue
-        v = [chan[c][line] for line in lines]
-        acc = 1 << 28
+        v = [channel[c][line] for line in lines]
+        total = 1 << 28
         for k in range(n):
-            acc -= cmul(v[k], p[k][c])[0]
-        raw = rnd(acc, 8)
+            total -= cmul(v[k], p[k][c])[0]
+        raw = rnd(total, 8)
         if raw < PIVOT_MIN:
             raise PivotError("correction", c, raw)
         gamma = usat24(raw, flags)
@@ -342,19 +342,19 @@ def solve_group(factor, chan, flags=None, trace=None):
         note(trace, "ig", ig, c)
         columns.remove(c)
         for j in columns:
-            acc = (0, 0)
+            total = (0, 0)
             for k in range(n):
-                acc = cadd(acc, cmul(v[k], p[k][j]))
-            h = csat16(crnd(acc, 14), flags)
+                total = cadd(total, cmul(v[k], p[k][j]))
+            h = csat16(crnd(total, 14), flags)
             h2 = csat16(crnd(cscale(h, ig), 15), flags)
             note(trace, "h", h, c, j)
             note(trace, "h2", h2, c, j)
             for k in range(n):
-                acc = cadd(cscale(p[k][j], 1 << 14), cmul(p[k][c], h2))
-                p[k][j] = csat16(crnd(acc, 14), flags)
+                total = cadd(cscale(p[k][j], 1 << 14), cmul(p[k][c], h2))
+                p[k][j] = csat16(crnd(total, 14), flags)
                 note(trace, "P", p[k][j], k, j)
 
-    # Coefficients by transmitter and receiver
+    # Place coefficients by line
     coef = [[(0, 0)] * LINES for _ in range(LINES)]
     for i in range(n):
         for c in lines:
@@ -364,14 +364,14 @@ def solve_group(factor, chan, flags=None, trace=None):
 
 # Source side helpers
 
-def gram_from_channel(chan):
+def gram_from_channel(channel):
     gram = [[(0, 0)] * LINES for _ in range(LINES)]
     for i in range(LINES):
         for j in range(LINES):
-            acc = (0, 0)
+            total = (0, 0)
             for row in range(LINES):
-                acc = cadd(acc, cmul(conj(chan[row][i]), chan[row][j]))
-            gram[i][j] = csat16(crnd(acc, 14))
+                total = cadd(total, cmul(conj(channel[row][i]), channel[row][j]))
+            gram[i][j] = csat16(crnd(total, 14))
     return gram
 
 
@@ -417,7 +417,7 @@ class Block:
             self.factor_mask = active_mask
         return []
 
-    def update_pass(self, chans, leave_mask, first, count, trace=None):
+    def update_pass(self, channels, leave_mask, first, count, trace=None):
         if not self.factor_valid:
             return self.refuse(ERROR_REFUSED_INVALID)
         if leave_mask & ~self.factor_mask or leave_mask == self.factor_mask:
@@ -433,7 +433,7 @@ class Block:
                 factor = unpack_factor(*self.store[group])
                 factor = delete_lines(factor, leave_mask, flags, trace)
                 self.store[group] = pack_factor(factor)
-                coefs.append(solve_group(factor, chans[index], flags, trace))
+                coefs.append(solve_group(factor, channels[index], flags, trace))
             except PivotError:
                 self.abort(ERROR_PIVOT)
                 break
