@@ -136,16 +136,16 @@ Numeric formats
 Every integer below is two's complement unless it is marked unsigned. A
 complex entry is a pair of 16-bit integers (real, imaginary).
 
-========================  ==========  ======  ===================================
-quantity                  width       scale   notes
-========================  ==========  ======  ===================================
-Gram entry ``G``          16 + 16     2^14    range [-2, 2); diagonal imaginary ignored
-channel entry ``C``       16 + 16     2^14
-coefficient ``P``         16 + 16     2^14
-factor entry ``L``        16 + 16     2^14
-pivot ``d``, ``alpha``    24 unsigned 2^20    range [0, 16)
-reciprocal ``r``, ``q``   24 unsigned 2^15    range [0, 512)
-========================  ==========  ======  ===================================
+========================  ===========  ======  =========================================
+quantity                  width        scale   notes
+========================  ===========  ======  =========================================
+Gram entry ``G``          16 + 16      2^14    range [-2, 2); diagonal imaginary ignored
+channel entry ``C``       16 + 16      2^14
+coefficient ``P``         16 + 16      2^14
+factor entry ``L``        16 + 16      2^14
+pivot ``d``, ``alpha``    24 unsigned  2^20    range [0, 16)
+reciprocal ``r``, ``q``   24 unsigned  2^15    range [0, 512)
+========================  ===========  ======  =========================================
 
 The helpers used below:
 
@@ -180,8 +180,12 @@ Stack for GDDR6-AiM" (section "AiM Concept", activation functions)::
     y  = y1 * 2^s if s >= 0, else rnd(y1, -s)
     recip(x) = usat24(y)
 
-``recip(0)`` returns ``2^24 - 1`` and is an overflow. The chord of the table
-lies above ``1/m``, so ``err`` is never negative.
+``recip(x)`` saturates for ``x <= 2048`` and returns ``2^24 - 1`` for ``x = 0``,
+and both are overflows. For every ``x`` from 4096 to ``2^24 - 1`` the result
+lies within 0.95 of an output step of ``2^35 / x`` (0.944 at ``x = 8217``,
+found by trying every ``x``). The step is ``2^(13 - e)`` for ``e < 13`` and 1
+otherwise. The relative error stays below ``2.5 * 10^-4``, which is half a
+step at results near 2048.
 
 Store field map
 ~~~~~~~~~~~~~~~
@@ -213,7 +217,7 @@ Let the active lines be ``a_0 < a_1 < ... < a_(n-1)``, write ``g_ij`` for
 ``G[a_i][a_j]`` (lower triangle and diagonal only; the upper triangle is
 ignored), and ``l_ij`` for ``L[a_i][a_j]``. For ``j = 0`` to ``n - 1``::
 
-    d_j  = usat24(rnd(Re(g_jj) * 2^28 - sum_{k<j} Re(l_jk * conj(t_jk)), 8))
+    d_j  = usat24(rnd(Re(g_jj) * 2^14 - sum_{k<j} Re(l_jk * conj(t_jk)), 8))
     r_j  = recip(d_j)
     for i > j:
         t_ij = sat16(rnd(g_ij * 2^14 - sum_{k<j} l_ik * conj(t_jk), 14))
@@ -221,6 +225,8 @@ ignored), and ``l_ij`` for ``L[a_i][a_j]``. For ``j = 0`` to ``n - 1``::
 
 ``t_ij`` is the entry before division by the pivot, so ``t_jk`` stands for
 ``l_jk d_k``. A ``d_j`` below 4096, taken before the clamp, is a pivot error.
+The group's arithmetic stops at that pivot, so its clamp and the values after
+it set no overflow. Saturations earlier in the pass stay flagged.
 
 Line deletion arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -281,17 +287,25 @@ order, with ``v_k = C[c][a_k]``::
     drop column c
 
 All ``h`` of one idle receiver are formed from ``P`` before any column of that
-step changes. A ``gamma`` below 4096, taken before the clamp, is a pivot error.
+step changes. A ``gamma`` below 4096, taken before the clamp, is a pivot error,
+and as in the factor pass the group's arithmetic stops there.
 The coefficient sent for transmitter ``a_i`` and receiver ``a_c`` is
 ``P[i][a_c]``; every coefficient in an idle row or column is zero.
 
 Accuracy
 ~~~~~~~~
 
-On channels with unit diagonal and off-diagonal entries of magnitude up to
-0.1, every entry of ``C_AA P_AA - I`` lies within the bound that the model's
-accuracy test states, for every leave mask. The bench compares the
-coefficients bit for bit with the reference model.
+On channels with unit diagonal and off-diagonal entries of random phase and
+magnitude up to 0.2, every entry of ``C_AA P_AA - I`` has a magnitude of at
+most ``2^-11`` (8 LSB of the coefficient format), for every leave mask and
+for chained updates, and no value saturates. Over 60 random channels for
+each of four settings (magnitude uniform up to 0.1 or 0.2, or fixed at 0.1 or
+0.2) and all 255 leave masks, the reference model gives at most 6.0 LSB, and
+3.7 LSB with no line leaving. The smallest ``gamma`` seen is 0.44.
+Saturation begins where the channel leaves the formats, for example a Gram
+diagonal of 2 or more, or an entry of ``inverse(C_AA)`` of magnitude 2 or
+more. The bench compares the coefficients bit for bit with the reference
+model.
 
 Streams
 -------
