@@ -47,7 +47,7 @@ def ldl(gram):
     return lower, pivots
 
 
-def c1_delete(lower, pivots, k, conj_beta=True):
+def c1_delete(lower, pivots, k, variant="spec"):
     lower = lower.copy()
     pivots = pivots.copy()
     n = len(pivots)
@@ -56,12 +56,12 @@ def c1_delete(lower, pivots, k, conj_beta=True):
     for j in range(k + 1, n):
         p = w[j - k - 1]
         dnew = pivots[j] + alpha * abs(p) ** 2
-        beta = alpha * (np.conj(p) if conj_beta else p) / dnew
+        beta = alpha * (p if variant == "beta" else np.conj(p)) / dnew
         alpha = alpha * pivots[j] / dnew
         pivots[j] = dnew
         for i in range(j + 1, n):
-            w[i - k - 1] -= lower[i, j] * p
-            lower[i, j] += beta * w[i - k - 1]
+            w[i - k - 1] -= (np.conj(lower[i, j]) if variant == "z" else lower[i, j]) * p
+            lower[i, j] += (np.conj(beta) if variant == "l" else beta) * w[i - k - 1]
     keep = [line for line in range(n) if line != k]
     return lower[np.ix_(keep, keep)], pivots[keep]
 
@@ -187,10 +187,12 @@ def test_c1_recurrence_in_float():
             assert np.abs(new_lower @ np.diag(new_pivots) @ new_lower.conj().T - reduced).max() < 1e-9
             assert np.abs(np.triu(new_lower, 1)).max() == 0
 
-            # Check that the conjugate in beta matters
-            wrong_lower, wrong_pivots = c1_delete(lower, pivots, k, conj_beta=False)
-            if k < vm.LINES - 2:
-                assert np.abs(wrong_lower @ np.diag(wrong_pivots) @ wrong_lower.conj().T - reduced).max() > 1e-3
+            # Check that every other conjugate placement fails
+            for variant in ("beta", "z", "l"):
+                wrong_lower, wrong_pivots = c1_delete(lower, pivots, k, variant)
+                if k < vm.LINES - 2:
+                    product = wrong_lower @ np.diag(wrong_pivots) @ wrong_lower.conj().T
+                    assert np.abs(product - reduced).max() > 1e-3, variant
 
 
 @pytest.mark.parametrize("magnitude", [0.1, 0.2])
