@@ -1,0 +1,14 @@
+# Dawsonite-VPC operating environment
+
+# Derate cells and nets for on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drive every input, clocks included
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# Load every output, the two streams heavier
+set_load 0.020 [all_outputs]
+set_load 0.050 [get_ports {mat_tready coef_*}]
