@@ -447,14 +447,14 @@ corner, which holds the lanes, the working buffer, the pivot unit and the
 solve buffer. The sequencer, AXI4-Lite slave and TAP sit at the middle of the
 south edge.
 
-===================================================  ===================================
-pins                                                 edge
-===================================================  ===================================
-``mat_*``                                            west, between pairs A and B
-``coef_*``                                           the notch's two inner edges
-clocks, resets, ``s_axi_*``                          south, near the middle
-``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, scan  south
-===================================================  ===================================
+====================================================  ===================================
+pins                                                  edge
+====================================================  ===================================
+``mat_*``                                             west, between pairs A and B
+``coef_*``                                            the notch's two inner edges
+clocks, resets, ``s_axi_*``                           south, near the middle
+``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, scan   south
+====================================================  ===================================
 
 Signals route on Metal1 to Metal5. The block grid uses Metal5 and TopMetal1,
 and TopMetal2 belongs to the chip.
