@@ -12,6 +12,7 @@
     "rtl/tap_ctrl.sv",
     "rtl/mbist_ctrl.sv",
     "rtl/factor_store.sv",
+    "rtl/reciprocal.sv",
     "rtl/pivot_unit.sv",
     "rtl/cmac_lane.sv",
     "rtl/mac_lanes.sv",
