@@ -1,0 +1,326 @@
+// Pivot unit
+
+module pivot_unit (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               recip_request,
+  input  logic [23:0]        recip_operand,
+  output logic               recip_valid,
+  output logic [23:0]        recip_result,
+
+  output logic               column_ready,
+  input  logic               column_start,
+  input  logic               column_first,
+  input  logic               column_last,
+  input  logic signed [15:0] p_re,
+  input  logic signed [15:0] p_im,
+  input  logic [23:0]        pivot,
+  input  logic [23:0]        pivot_reciprocal,
+  input  logic [23:0]        alpha_first,
+  input  logic [23:0]        q_first,
+
+  output logic               new_pivot_valid,
+  output logic [23:0]        new_pivot,
+  output logic               new_reciprocal_valid,
+  output logic [23:0]        new_reciprocal,
+  output logic               beta_valid,
+  output logic signed [15:0] beta_re,
+  output logic signed [15:0] beta_im,
+
+  output logic               overflow
+);
+
+  // Column timeline, in cycles after the column start. The shared
+  // multiplier and the reciprocal are used at offsets that differ modulo 8,
+  // so columns started a multiple of 8 cycles apart never collide.
+  localparam int GRID        = 8;
+  localparam int DEPTH       = 26;
+  localparam int T_UR        = 3;
+  localparam int T_Q         = 5;
+  localparam int T_ALPHA_IN  = 6;
+  localparam int T_UA        = 7;
+  localparam int T_DNEW      = 9;
+  localparam int T_PIVOT_OUT = 10;
+  localparam int T_RNEW_IN   = 10;
+  localparam int T_ALPHA_OUT = 14;
+  localparam int T_AB        = 18;
+  localparam int T_B         = 20;
+  localparam int T_BRE       = 21;
+  localparam int T_BIM       = 22;
+  localparam int T_BETA_RE   = 23;
+  localparam int T_BETA_IM   = 24;
+  localparam int T_BETA_OUT  = 25;
+
+  // Column history: one entry a cycle, valid, context index and last flag
+  logic [DEPTH-1:0] hist_valid;
+  logic [1:0]       hist_index [DEPTH];
+  logic [DEPTH-1:0] hist_last;
+  logic [1:0]       next_index;
+  logic [4:0]       since_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist_valid  <= '0;
+      hist_last   <= '0;
+      next_index  <= 2'd0;
+      since_start <= 5'd31;
+    end else begin
+      hist_valid <= {hist_valid[DEPTH-2:0], column_start};
+      hist_last  <= {hist_last[DEPTH-2:0], column_last};
+      if (column_start) begin
+        next_index  <= next_index + 2'd1;
+        since_start <= 5'd1;
+      end else if (since_start != 5'd31) begin
+        since_start <= since_start + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hist_index[0] <= next_index;
+    for (int stage = 1; stage < DEPTH; stage++) begin
+      hist_index[stage] <= hist_index[stage-1];
+    end
+  end
+
+  assign column_ready = (since_start >= 5'(DEPTH)) || (since_start[2:0] == 3'd0);
+
+  // Column context, four columns deep
+  logic signed [15:0] ctx_p_re  [4];
+  logic signed [15:0] ctx_p_im  [4];
+  logic [23:0]        ctx_d     [4];
+  logic [23:0]        ctx_r     [4];
+  logic [23:0]        ctx_alpha [4];
+  logic [31:0]        ctx_u     [4];
+  logic [23:0]        ctx_dnew  [4];
+  logic [23:0]        ctx_b     [4];
+  logic [23:0]        q;
+
+  // Capture the column inputs
+  always_ff @(posedge clk) begin
+    if (column_start) begin
+      ctx_p_re[next_index] <= p_re;
+      ctx_p_im[next_index] <= p_im;
+      ctx_d[next_index]    <= pivot;
+      ctx_r[next_index]    <= pivot_reciprocal;
+    end
+  end
+
+  // Square magnitude in two stages
+  logic [1:0]  square_index;
+  logic [1:0]  sum_index;
+  logic [23:0] square_re_low;
+  logic [23:0] square_re_high;
+  logic [23:0] square_im_low;
+  logic [23:0] square_im_high;
+  logic [15:0] magnitude_re;
+  logic [15:0] magnitude_im;
+
+  assign square_index = hist_index[0];
+  assign sum_index    = hist_index[1];
+  assign magnitude_re = ctx_p_re[square_index][15] ? 16'(-ctx_p_re[square_index]) : ctx_p_re[square_index];
+  assign magnitude_im = ctx_p_im[square_index][15] ? 16'(-ctx_p_im[square_index]) : ctx_p_im[square_index];
+
+  always_ff @(posedge clk) begin
+    if (hist_valid[0]) begin
+      square_re_low  <= magnitude_re * magnitude_re[7:0];
+      square_re_high <= magnitude_re * magnitude_re[15:8];
+      square_im_low  <= magnitude_im * magnitude_im[7:0];
+      square_im_high <= magnitude_im * magnitude_im[15:8];
+    end
+    if (hist_valid[1]) begin
+      ctx_u[sum_index] <= 32'(square_re_low) + (32'(square_re_high) << 8) + 32'(square_im_low) + (32'(square_im_high) << 8);
+    end
+  end
+
+  // Shared multiplier operands, one product a cycle
+  logic signed [33:0] mult_a;
+  logic signed [24:0] mult_b;
+  logic [1:0]         ur_index;
+  logic [1:0]         ua_index;
+  logic [1:0]         ab_index;
+  logic [1:0]         bre_index;
+  logic [1:0]         bim_index;
+
+  assign ur_index  = hist_index[T_UR-1];
+  assign ua_index  = hist_index[T_UA-1];
+  assign ab_index  = hist_index[T_AB-1];
+  assign bre_index = hist_index[T_BRE-1];
+  assign bim_index = hist_index[T_BIM-1];
+
+  always_comb begin
+    mult_a = '0;
+    mult_b = '0;
+    if (hist_valid[T_UR-1]) begin
+      mult_a = 34'(ctx_u[ur_index]);
+      mult_b = 25'(ctx_r[ur_index]);
+    end else if (hist_valid[T_UA-1]) begin
+      mult_a = 34'(ctx_u[ua_index]);
+      mult_b = 25'(ctx_alpha[ua_index]);
+    end else if (hist_valid[T_AB-1]) begin
+      mult_a = 34'(ctx_alpha[ab_index]);
+      mult_b = 25'(recip_y);
+    end else if (hist_valid[T_BRE-1]) begin
+      mult_a = 34'(ctx_p_re[bre_index]);
+      mult_b = 25'(ctx_b[bre_index]);
+    end else if (hist_valid[T_BIM-1]) begin
+      mult_a = -34'(ctx_p_im[bim_index]);
+      mult_b = 25'(ctx_b[bim_index]);
+    end
+  end
+
+  logic signed [43:0] part_low;
+  logic signed [42:0] part_mid;
+  logic signed [42:0] part_high;
+  logic signed [59:0] product;
+
+  always_ff @(posedge clk) begin
+    part_low  <= mult_a * $signed({1'b0, mult_b[8:0]});
+    part_mid  <= mult_a * $signed({1'b0, mult_b[16:9]});
+    part_high <= mult_a * $signed(mult_b[24:17]);
+    product   <= 60'(part_low) + (60'(part_mid) <<< 9) + (60'(part_high) <<< 17);
+  end
+
+  // Running q and the new pivot
+  logic [59:0] q_sum;
+  logic [59:0] dnew_sum;
+  logic [1:0]  dnew_index;
+
+  assign q_sum      = 60'(q) + ((product + (60'd1 << 27)) >>> 28);
+  assign dnew_index = hist_index[T_DNEW-1];
+  assign dnew_sum   = 60'(ctx_d[dnew_index]) + ((product + (60'd1 << 27)) >>> 28);
+
+  always_ff @(posedge clk) begin
+    if (column_start && column_first) begin
+      q <= q_first;
+    end else if (hist_valid[T_Q-1]) begin
+      q <= (q_sum > 60'hFFFFFF) ? 24'hFFFFFF : q_sum[23:0];
+    end
+    if (hist_valid[T_DNEW-1]) begin
+      ctx_dnew[dnew_index] <= (dnew_sum > 60'hFFFFFF) ? 24'hFFFFFF : dnew_sum[23:0];
+    end
+  end
+
+  // Reciprocal requests: alpha for the next column, then the new pivot's
+  logic        recip_in_valid;
+  logic [23:0] recip_x;
+  logic        recip_out_valid;
+  logic [23:0] recip_y;
+  logic        recip_overflow;
+  logic        alpha_request;
+  logic        rnew_request;
+
+  assign alpha_request = hist_valid[T_ALPHA_IN-1] & ~hist_last[T_ALPHA_IN-1];
+  assign rnew_request  = hist_valid[T_RNEW_IN-1];
+
+  always_comb begin
+    recip_in_valid = recip_request;
+    recip_x        = recip_operand;
+    if (alpha_request) begin
+      recip_in_valid = 1'b1;
+      recip_x        = q;
+    end else if (rnew_request) begin
+      recip_in_valid = 1'b1;
+      recip_x        = ctx_dnew[hist_index[T_RNEW_IN-1]];
+    end
+  end
+
+  reciprocal u_recip (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (recip_in_valid),
+    .x         (recip_x),
+    .out_valid (recip_out_valid),
+    .y         (recip_y),
+    .overflow  (recip_overflow)
+  );
+
+  // Standalone requests come back after the reciprocal's latency
+  logic [7:0] request_pipe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_pipe <= '0;
+    end else begin
+      request_pipe <= {request_pipe[6:0], recip_request & ~alpha_request & ~rnew_request};
+    end
+  end
+
+  assign recip_valid  = request_pipe[7] & recip_out_valid;
+  assign recip_result = recip_y;
+
+  // Alpha of the next column, reciprocal of the new pivot, and b
+  logic [1:0]  alpha_out_index;
+  logic [1:0]  b_index;
+  logic [59:0] b_sum;
+
+  assign alpha_out_index = hist_index[T_ALPHA_OUT-1];
+  assign b_index         = hist_index[T_B-1];
+  assign b_sum           = (product + (60'd1 << 19)) >>> 20;
+
+  always_ff @(posedge clk) begin
+    if (column_start && column_first) begin
+      ctx_alpha[next_index] <= alpha_first;
+    end
+    if (hist_valid[T_ALPHA_OUT-1] && !hist_last[T_ALPHA_OUT-1]) begin
+      ctx_alpha[alpha_out_index + 2'd1] <= recip_y;
+    end
+    if (hist_valid[T_B-1]) begin
+      ctx_b[b_index] <= (b_sum > 60'hFFFFFF) ? 24'hFFFFFF : b_sum[23:0];
+    end
+  end
+
+  // Beta, both parts rounded and clamped
+  logic signed [59:0] beta_sum;
+  logic signed [15:0] beta_clamped;
+  logic               beta_clamp;
+
+  assign beta_sum = (product + (60'sd1 <<< 14)) >>> 15;
+
+  always_comb begin
+    beta_clamp   = 1'b1;
+    beta_clamped = beta_sum[59] ? -16'sd32768 : 16'sd32767;
+    if (beta_sum >= -60'sd32768 && beta_sum <= 60'sd32767) begin
+      beta_clamp   = 1'b0;
+      beta_clamped = beta_sum[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hist_valid[T_BETA_RE-1]) begin
+      beta_re <= beta_clamped;
+    end
+    if (hist_valid[T_BETA_IM-1]) begin
+      beta_im <= beta_clamped;
+    end
+  end
+
+  // Outputs
+  assign new_pivot_valid      = hist_valid[T_PIVOT_OUT-1];
+  assign new_pivot            = ctx_dnew[hist_index[T_PIVOT_OUT-1]];
+  assign new_reciprocal_valid = hist_valid[T_AB-1];
+  assign new_reciprocal       = recip_y;
+  assign beta_valid           = hist_valid[T_BETA_OUT-1];
+
+  // Saturation anywhere in the column or in a standalone reciprocal
+  always_comb begin
+    overflow = 1'b0;
+    if (hist_valid[T_Q-1] && q_sum > 60'hFFFFFF) begin
+      overflow = 1'b1;
+    end
+    if (hist_valid[T_DNEW-1] && dnew_sum > 60'hFFFFFF) begin
+      overflow = 1'b1;
+    end
+    if (hist_valid[T_B-1] && b_sum > 60'hFFFFFF) begin
+      overflow = 1'b1;
+    end
+    if ((hist_valid[T_BETA_RE-1] || hist_valid[T_BETA_IM-1]) && beta_clamp) begin
+      overflow = 1'b1;
+    end
+    if (recip_out_valid && recip_overflow) begin
+      overflow = 1'b1;
+    end
+  end
+
+endmodule
