@@ -1,0 +1,44 @@
+# Equivalence rules
+
+EQ_NETLIST ?= $(BUILD)/place/$(TOP).v
+EQ_STAGES  ?= $(SYNTH_DIR)/stages
+EQ_DIR     ?= $(BUILD)/eqcheck
+
+.PHONY: eqcheck eqcheck-fails
+
+# Prove a netlist equal to the RTL in a real folder, its inputs one folder below
+# 1: netlist, 2: run folder
+define eq_run
+	@echo "equivalence of $(1) with the RTL at LANES=$(LANES), in $(2)"
+	@rm -rf $(2) && mkdir -p $(2)/in
+	@cp $(SLOW_LIBS) $(2)/in/
+	@cp -r $(EQ_STAGES) $(2)/in/stages
+	@cp tools/eqcheck_job.yaml $(2)/job.yaml
+	@echo "writing the reference without scan_out"
+	@set -o pipefail; gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib $(2)/in/,$(notdir $(SLOW_LIBS))) \
+	  --remove-port scan_out --findings $(2)/in/reference.findings -o $(2)/in/reference.v $(RTL_FILES) 2>&1 \
+	  | grep -v "SV-26[0-9]" | tee $(2)/reference.log
+	@if grep -E "^(x|z|undriven|full_case|parallel_case|latch|stop) " $(2)/in/reference.findings; then \
+	  echo "FAIL: the reference holds values that the job does not allow for"; exit 1; fi
+	@echo "copying the netlist without scan_out"
+	@perl -0pe 's/(module\s+$(TOP)\s*\([^;]*?)\s*,\s*scan_out\b/$$1/; s/\boutput\s+\[7:0\]\s+scan_out\s*;/wire [7:0] scan_out;/' \
+	  $(1) > $(2)/in/netlist.v
+	@if grep -qE "output\s.*\bscan_out\b" $(2)/in/netlist.v; then echo "FAIL: scan_out is still a port of the copy"; exit 1; fi
+	@echo "running the equivalence check"
+	@set -o pipefail; cd $$(realpath $(2)) && start=$$(date +%s) && \
+	  { eqcheck --config job.yaml 2>&1 | tail -4; status=$$?; }; \
+	  echo "equivalence check took $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+endef
+
+eqcheck: $(EQ_NETLIST) $(SYNTH_DIR)/$(TOP).v
+	$(call eq_run,$(EQ_NETLIST),$(EQ_DIR))
+
+# The check must fail on a netlist with one gate changed
+eqcheck-fails: $(EQ_NETLIST) $(SYNTH_DIR)/$(TOP).v
+	@mkdir -p $(EQ_DIR)_fails
+	@perl -0pe 's/\bsg13g2_nand2_1\b/sg13g2_nor2_1/' $(EQ_NETLIST) > $(EQ_DIR)_fails/changed.v
+	@if $(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(EQ_DIR)_fails/changed.v EQ_DIR=$(EQ_DIR)_fails/run; then \
+	  echo "FAIL: the equivalence check passed a netlist with one gate changed"; exit 1; fi
+	@grep -q "Verdict: NOT-EQUIVALENT" $(EQ_DIR)_fails/run/eqcheck.log || \
+	  { echo "FAIL: the equivalence check stopped for another reason"; exit 1; }
+	@echo "the equivalence check failed on the changed netlist, as it must"
