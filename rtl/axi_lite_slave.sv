@@ -1,0 +1,255 @@
+// AXI4-Lite register slave
+
+module axi_lite_slave (
+  input  logic        aclk,
+  input  logic        axi_rst_n,
+  input  logic        clk,
+  input  logic        core_rst_n,
+  input  logic        core_rst_async_n,
+  input  logic        test_mode,
+
+  input  logic [11:0] s_axi_awaddr,
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+  output logic [1:0]  s_axi_bresp,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  input  logic [11:0] s_axi_araddr,
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+
+  output logic        reg_valid,
+  output logic        reg_write,
+  output logic [11:2] reg_addr,
+  output logic [31:0] reg_wdata,
+  output logic [3:0]  reg_wstrb,
+  input  logic [31:0] reg_rdata,
+  input  logic        reg_error
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    REQUEST,
+    RESPOND
+  } access_state_t;
+
+  // aclk side
+  logic          core_ready_clear_n;
+  logic          core_ready;
+  access_state_t state;
+  logic          write_ready_q;
+  logic          read_ready_q;
+  logic          can_offer;
+  logic          write_accept;
+  logic          read_accept;
+  logic          answer;
+  logic          bvalid_q;
+  logic          rvalid_q;
+  logic          slverr_q;
+  logic [31:0]   rdata_q;
+
+  // Requests toward clk
+  logic          request_q;
+  logic          access_write_q;
+  logic [11:2]   access_addr_q;
+  logic [31:0]   access_wdata_q;
+  logic [3:0]    access_wstrb_q;
+
+  // clk side
+  logic          axi_alive_hold_n;
+  logic          axi_alive_sync;
+  logic          axi_alive;
+  logic          request_seen;
+  logic          reg_valid_q;
+  logic          ack_q;
+  logic [31:0]   response_data_q;
+  logic          response_error_q;
+
+  // Synchronize the core reset into aclk, asserting at once and releasing on aclk
+  assign core_ready_clear_n = core_rst_async_n & axi_rst_n;
+
+  reset_sync u_core_ready_sync (
+    .clk         (aclk),
+    .rst_async_n (core_ready_clear_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (core_ready)
+  );
+
+  // Close the address and data channels as soon as the core enters reset
+  assign s_axi_awready = write_ready_q & core_ready;
+  assign s_axi_wready  = write_ready_q & core_ready;
+  assign s_axi_arready = read_ready_q & core_ready;
+
+  assign write_accept = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
+  assign read_accept  = s_axi_arready & s_axi_arvalid;
+  assign can_offer    = (state == IDLE) & ~ack_q & ~write_ready_q & ~read_ready_q;
+  assign answer       = (state == REQUEST) & (ack_q | ~core_ready);
+
+  // Offer one access at a time, the write first
+  always_ff @(posedge aclk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      write_ready_q <= 1'b0;
+      read_ready_q  <= 1'b0;
+    end else begin
+      write_ready_q <= can_offer & s_axi_awvalid & s_axi_wvalid;
+      read_ready_q  <= can_offer & s_axi_arvalid & ~(s_axi_awvalid & s_axi_wvalid);
+    end
+  end
+
+  // Track the access and answer it
+  always_ff @(posedge aclk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      state    <= IDLE;
+      bvalid_q <= 1'b0;
+      rvalid_q <= 1'b0;
+      slverr_q <= 1'b0;
+      rdata_q  <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (write_accept | read_accept) begin
+            state <= REQUEST;
+          end
+        end
+        REQUEST: begin
+          if (answer) begin
+            state    <= RESPOND;
+            bvalid_q <= access_write_q;
+            rvalid_q <= ~access_write_q;
+            slverr_q <= ~core_ready | response_error_q;
+            rdata_q  <= core_ready ? response_data_q : 32'd0;
+          end
+        end
+        default: begin
+          if ((bvalid_q & s_axi_bready) | (rvalid_q & s_axi_rready)) begin
+            state    <= IDLE;
+            bvalid_q <= 1'b0;
+            rvalid_q <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The flops that cross to clk have synchronous clears only, so a reset of
+  // one domain never changes them in the middle of the other domain's cycle.
+  always_ff @(posedge aclk) begin
+    if (!axi_rst_n) begin
+      request_q <= 1'b0;
+    end else if (write_accept | read_accept) begin
+      request_q <= 1'b1;
+    end else if (answer) begin
+      request_q <= 1'b0;
+    end
+  end
+
+  // Hold the access for the core
+  always_ff @(posedge aclk) begin
+    if (write_accept) begin
+      access_write_q <= 1'b1;
+      access_addr_q  <= s_axi_awaddr[11:2];
+      access_wdata_q <= s_axi_wdata;
+      access_wstrb_q <= s_axi_wstrb;
+    end else if (read_accept) begin
+      access_write_q <= 1'b0;
+      access_addr_q  <= s_axi_araddr[11:2];
+    end
+  end
+
+  assign s_axi_bvalid = bvalid_q;
+  assign s_axi_bresp  = {slverr_q, 1'b0};
+  assign s_axi_rvalid = rvalid_q;
+  assign s_axi_rresp  = {slverr_q, 1'b0};
+  assign s_axi_rdata  = rdata_q;
+
+  // Learn of an AXI reset in clk, on assertion and on release, and drop the request
+  assign axi_alive_hold_n = core_rst_n & ~test_mode;
+
+  sync_2ff u_axi_alive_sync (
+    .clk      (clk),
+    .rst_n    (axi_alive_hold_n),
+    .data_in  (axi_rst_n),
+    .data_out (axi_alive_sync)
+  );
+
+  assign axi_alive    = test_mode ? axi_rst_n : axi_alive_sync;
+  assign request_seen = request_q & axi_alive;
+
+  // Issue the one-cycle strobe toward the register file
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reg_valid_q <= 1'b0;
+    end else begin
+      reg_valid_q <= request_seen & ~ack_q & ~reg_valid_q;
+    end
+  end
+
+  // Acknowledge with the response captured in the strobe's cycle
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      ack_q <= 1'b0;
+    end else if (reg_valid_q) begin
+      ack_q <= 1'b1;
+    end else if (!request_seen) begin
+      ack_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_valid_q) begin
+      response_data_q  <= reg_rdata;
+      response_error_q <= reg_error;
+    end
+  end
+
+  assign reg_valid = reg_valid_q;
+  assign reg_write = access_write_q;
+  assign reg_addr  = access_addr_q;
+  assign reg_wdata = access_wdata_q;
+  assign reg_wstrb = access_wstrb_q;
+
+  // Channel rules
+  a_ready_needs_core: assert property (
+    @(posedge aclk)
+    !core_ready |-> !s_axi_awready && !s_axi_wready && !s_axi_arready
+  ) else $error("axi_lite_slave: ready while the core is in reset");
+
+  a_one_response: assert property (
+    @(posedge aclk) disable iff (!axi_rst_n)
+    !(s_axi_bvalid && s_axi_rvalid)
+  ) else $error("axi_lite_slave: two responses at once");
+
+  a_write_first: assert property (
+    @(posedge aclk) disable iff (!axi_rst_n)
+    can_offer && s_axi_awvalid && s_axi_wvalid |=> !read_ready_q
+  ) else $error("axi_lite_slave: read offered ahead of a waiting write");
+
+  a_bresp_held: assert property (
+    @(posedge aclk) disable iff (!axi_rst_n)
+    s_axi_bvalid && !s_axi_bready |=> s_axi_bvalid && $stable(s_axi_bresp)
+  ) else $error("axi_lite_slave: write response dropped before bready");
+
+  a_rresp_held: assert property (
+    @(posedge aclk) disable iff (!axi_rst_n)
+    s_axi_rvalid && !s_axi_rready |=> s_axi_rvalid && $stable(s_axi_rresp) && $stable(s_axi_rdata)
+  ) else $error("axi_lite_slave: read response dropped before rready");
+
+  a_request_held: assert property (
+    @(posedge aclk) disable iff (!axi_rst_n)
+    request_q && !ack_q && core_ready |=> request_q
+  ) else $error("axi_lite_slave: request withdrawn before its acknowledge");
+
+  a_strobe_single: assert property (
+    @(posedge clk) disable iff (!core_rst_n)
+    reg_valid |=> !reg_valid
+  ) else $error("axi_lite_slave: register strobe longer than one cycle");
+
+endmodule
