@@ -58,6 +58,7 @@ set macro_pairs {
   E {southeast 1}
 }
 set channel_max_density 55
+set staging_rows        2
 set channel_mouth_depth 30.0
 
 # Floorplan: pins
@@ -71,6 +72,8 @@ set pin_layers_horizontal_edge {Metal2 Metal4}
 # Routing layers
 set signal_layers  Metal1-Metal5
 set clock_layers   Metal2-Metal5
+set wire_rc_signal {Metal2 Metal3}
+set wire_rc_clock  {Metal4 Metal5}
 set grid_layers    {Metal1 Metal5 TopMetal1}
 set notch_clearance 0.5
 set notch_layers   {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
@@ -109,9 +112,10 @@ set scan_exclude {
 set scan_lockup     sg13g2_dllrq_1
 set scan_tie_high   sg13g2_tiehi
 set scan_buffer     sg13g2_buf_4
+set scan_buffer_out sg13g2_buf_1
 set scan_fanout     8
+set scan_strip_height 40.0
 
 # Placement
 set place_density     0.62
 set place_seed        1
-set dont_use_cells    {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dlygate4sd1_1}

@@ -86,24 +86,24 @@ foreach layer_name $notch_layers {
 set macro_width  [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
 set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
 set pair_height  [expr {2 * $macro_height + $macro_channel}]
+set pair_pitch   [expr {ceil($pair_height / 0.42) * 0.42}]
 set pair_box [dict create]
 foreach {pair place} $macro_pairs {
   lassign $place corner slot
   switch $corner {
     southwest {
       set x 0.0
-      set y [expr {$slot * $pair_height}]
+      set y [expr {$slot * $pair_pitch}]
     }
     southeast {
       set x [expr {floor(($die_width - $macro_width) / $site_width) * $site_width}]
-      set y [expr {$slot * $pair_height}]
+      set y [expr {$slot * $pair_pitch}]
     }
     northwest {
       set x 0.0
-      set y [expr {$die_height - ($slot + 1) * $pair_height}]
+      set y [expr {floor(($die_height - $pair_height) / 0.42) * 0.42 - $slot * $pair_pitch}]
     }
   }
-  set y [expr {floor($y / 0.42) * 0.42}]
   dict set pair_box $pair [list $x $y [expr {$x + $macro_width}] [expr {$y + $pair_height}]]
 }
 
@@ -124,11 +124,14 @@ foreach inst $macros {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Hold channel density and keep the mouths open
+# The rows next to each macro are left out: they take its staging registers.
 dict for {pair box} $pair_box {
   lassign $box x0 y0 x1 y1
   set channel_bottom [expr {$y0 + $macro_height + $macro_halo}]
   set channel_top    [expr {$y0 + $macro_height + $macro_channel - $macro_halo}]
-  create_blockage -region [list $x0 $channel_bottom $x1 $channel_top] -max_density $channel_max_density
+  set inner_bottom [expr {(ceil($channel_bottom / $row_height) + $staging_rows) * $row_height}]
+  set inner_top    [expr {(floor($channel_top / $row_height) - $staging_rows) * $row_height}]
+  create_blockage -region [list $x0 $inner_bottom $x1 $inner_top] -max_density $channel_max_density
   if {$x0 == 0.0} {
     set mouth [list $x1 $channel_bottom [expr {$x1 + $channel_mouth_depth}] $channel_top]
   } else {

@@ -9,14 +9,15 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_def $build_dir/$stage/$design.def
 
-# Show cells, macros and the upper metals only
-gui::set_display_controls "Layers/*" visible false
-foreach layer {Metal5 TopMetal1} {
-  gui::set_display_controls "Layers/$layer" visible true
+# Leave the grid's wires out of the picture
+# Display controls need the GUI, which writes no image offscreen, so the
+# wires are taken out of the loaded design instead; the file is not changed.
+# The cells show as a density map, as they are too small to draw one by one.
+set block [ord::get_db_block]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    odb::dbSWire_destroy $swire
+  }
 }
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-save_image -width 800 $image
+save_image -width 800 -display_option {{Heat Maps/Placement Density} true} $image
 puts "Picture written to $image"
