@@ -31,6 +31,7 @@ proc stage_dir {stage} {
 set outline_utilization 0.52
 set outline_aspect      [expr {2.0 / 3.0}]
 set outline_cell_area   ""
+set utilization_tolerance 0.005
 set site_width          0.48
 set row_height          3.78
 
@@ -92,11 +93,15 @@ set metal5_gap       [expr {3 * $row_height}]
 set topmetal1_width  6.0
 set topmetal1_pitch  60.0
 set tap_size         20.0
+set metal5_share_limit 0.25
+set hub_size         600.0
 set tap_widening     {20.0 120.0}
 set corner_widening  {14.0 200.0}
 
 # Scan
 set scan_chains     8
+set scan_chain_length 800
+set scan_chain_tolerance 0.25
 set scan_swap {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1
   sg13g2_dfrbp_2   sg13g2_sdfrbp_2
