@@ -379,4 +379,29 @@ foreach row $chain_report {
 }
 puts $report "scan_enable_buffers $buffers"
 close $report
+
+# Report cells and utilization over the L
+set cell_count 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    incr cell_count
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set die [$block getDieArea]
+set l_area [expr {0.75 * [$die dx] * [$die dy] / double($dbu * $dbu)}]
+set report [open $out_dir/place.rpt w]
+puts $report "cells $cell_count"
+puts $report [format "cell_area_um2 %.0f" $cell_area]
+puts $report [format "macro_area_um2 %.0f" $macro_area]
+puts $report [format "utilization_l %.4f" [expr {($cell_area + $macro_area) / $l_area}]]
+puts $report "staging_registers [llength $staged]"
+puts $report "lockup_latches $lockups"
+close $report
 puts "Placement written to $out_dir"
