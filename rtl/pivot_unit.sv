@@ -3,6 +3,7 @@
 module pivot_unit (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               flush,
 
   input  logic               recip_request,
   input  logic [23:0]        recip_operand,
@@ -64,6 +65,9 @@ module pivot_unit (
       hist_valid  <= '0;
       hist_last   <= '0;
       next_index  <= 2'd0;
+      since_start <= 5'd31;
+    end else if (flush) begin
+      hist_valid  <= '0;
       since_start <= 5'd31;
     end else begin
       hist_valid <= {hist_valid[DEPTH-2:0], column_start};
@@ -241,6 +245,8 @@ module pivot_unit (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      request_pipe <= '0;
+    end else if (flush) begin
       request_pipe <= '0;
     end else begin
       request_pipe <= {request_pipe[6:0], recip_request & ~alpha_request & ~rnew_request};

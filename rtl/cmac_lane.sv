@@ -1,0 +1,301 @@
+// Complex multiply-accumulate lane
+
+module cmac_lane #(
+  parameter int ROUNDS = 3
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               op_valid,
+  input  logic               op_first,
+  input  logic               op_last,
+  input  logic               op_negate,
+  input  logic [1:0]         op_mode,
+  input  logic [1:0]         op_slot,
+  input  logic [1:0]         op_a_select,
+  input  logic               op_a_conj,
+  input  logic [1:0]         op_init_select,
+  input  logic               op_internal_write,
+  input  logic [31:0]        local_value,
+  input  logic [31:0]        ext_a,
+  input  logic signed [24:0] b_re,
+  input  logic signed [16:0] b_im,
+  input  logic signed [41:0] ext_init_re,
+  input  logic signed [41:0] ext_init_im,
+
+  output logic               result_valid,
+  output logic [31:0]        result,
+  output logic signed [41:0] result_wide_re,
+  output logic signed [41:0] result_wide_im,
+  output logic [23:0]        result_unsigned,
+  output logic               result_small,
+  output logic               result_overflow
+);
+
+  localparam logic [1:0] MODE_ROUND14 = 2'd0;
+  localparam logic [1:0] MODE_ROUND15 = 2'd1;
+  localparam logic [1:0] MODE_PIVOT   = 2'd2;
+  localparam logic [1:0] MODE_EXACT   = 2'd3;
+
+  localparam logic [1:0] A_LOCAL    = 2'd0;
+  localparam logic [1:0] A_INTERNAL = 2'd1;
+
+  localparam logic [1:0] INIT_ZERO  = 2'd0;
+  localparam logic [1:0] INIT_LOCAL = 2'd1;
+  localparam logic [1:0] INIT_EXT   = 2'd2;
+
+  logic [31:0] internal [ROUNDS];
+
+  // Operand selection
+  logic [31:0]        a_word;
+  logic signed [16:0] a_re;
+  logic signed [16:0] a_im;
+  logic signed [41:0] init_re;
+  logic signed [41:0] init_im;
+  logic signed [41:0] round_constant;
+
+  always_comb begin
+    case (op_a_select)
+      A_LOCAL:    a_word = local_value;
+      A_INTERNAL: a_word = internal[op_slot];
+      default:    a_word = ext_a;
+    endcase
+  end
+
+  assign a_re = 17'(signed'(a_word[15:0]));
+  assign a_im = op_a_conj ? -17'(signed'(a_word[31:16])) : 17'(signed'(a_word[31:16]));
+
+  always_comb begin
+    case (op_init_select)
+      INIT_ZERO: begin
+        init_re = '0;
+        init_im = '0;
+      end
+      INIT_LOCAL: begin
+        init_re = 42'(signed'(local_value[15:0])) <<< 14;
+        init_im = 42'(signed'(local_value[31:16])) <<< 14;
+      end
+      INIT_EXT: begin
+        init_re = ext_init_re;
+        init_im = ext_init_im;
+      end
+      default: begin
+        init_re = 42'sd1 <<< 28;
+        init_im = '0;
+      end
+    endcase
+  end
+
+  // The rounding constant is folded into the first term, so the last stage only shifts
+  always_comb begin
+    case (op_mode)
+      MODE_ROUND14: round_constant = 42'sd1 <<< 13;
+      MODE_ROUND15: round_constant = 42'sd1 <<< 14;
+      MODE_PIVOT:   round_constant = 42'sd1 <<< 7;
+      default:      round_constant = '0;
+    endcase
+  end
+
+  // Stage 1: operands
+  logic               s1_valid;
+  logic               s1_first;
+  logic               s1_last;
+  logic               s1_negate;
+  logic [1:0]         s1_mode;
+  logic [1:0]         s1_slot;
+  logic               s1_internal_write;
+  logic signed [16:0] s1_a_re;
+  logic signed [16:0] s1_a_im;
+  logic signed [24:0] s1_b_re;
+  logic signed [16:0] s1_b_im;
+  logic signed [41:0] s1_base_re;
+  logic signed [41:0] s1_base_im;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= op_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_valid) begin
+      s1_first          <= op_first;
+      s1_last           <= op_last;
+      s1_negate         <= op_negate;
+      s1_mode           <= op_mode;
+      s1_slot           <= op_slot;
+      s1_internal_write <= op_internal_write;
+      s1_a_re           <= a_re;
+      s1_a_im           <= a_im;
+      s1_b_re           <= b_re;
+      s1_b_im           <= b_im;
+      s1_base_re        <= init_re + round_constant;
+      s1_base_im        <= (op_mode == MODE_PIVOT) ? init_im : init_im + round_constant;
+    end
+  end
+
+  // Stage 2: partial products, each multiplier split in two
+  logic               s2_valid;
+  logic               s2_first;
+  logic               s2_last;
+  logic               s2_negate;
+  logic [1:0]         s2_mode;
+  logic [1:0]         s2_slot;
+  logic               s2_internal_write;
+  logic signed [41:0] s2_base_re;
+  logic signed [41:0] s2_base_im;
+  logic signed [30:0] rr_low;
+  logic signed [28:0] rr_high;
+  logic signed [26:0] ii_low;
+  logic signed [24:0] ii_high;
+  logic signed [26:0] ri_low;
+  logic signed [24:0] ri_high;
+  logic signed [30:0] ir_low;
+  logic signed [28:0] ir_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      s2_first          <= s1_first;
+      s2_last           <= s1_last;
+      s2_negate         <= s1_negate;
+      s2_mode           <= s1_mode;
+      s2_slot           <= s1_slot;
+      s2_internal_write <= s1_internal_write;
+      s2_base_re        <= s1_base_re;
+      s2_base_im        <= s1_base_im;
+      rr_low            <= s1_a_re * $signed({1'b0, s1_b_re[12:0]});
+      rr_high           <= s1_a_re * $signed(s1_b_re[24:13]);
+      ii_low            <= s1_a_im * $signed({1'b0, s1_b_im[8:0]});
+      ii_high           <= s1_a_im * $signed(s1_b_im[16:9]);
+      ri_low            <= s1_a_re * $signed({1'b0, s1_b_im[8:0]});
+      ri_high           <= s1_a_re * $signed(s1_b_im[16:9]);
+      ir_low            <= s1_a_im * $signed({1'b0, s1_b_re[12:0]});
+      ir_high           <= s1_a_im * $signed(s1_b_re[24:13]);
+    end
+  end
+
+  // Stage 3: complex product
+  logic               s3_valid;
+  logic               s3_first;
+  logic               s3_last;
+  logic               s3_negate;
+  logic [1:0]         s3_mode;
+  logic [1:0]         s3_slot;
+  logic               s3_internal_write;
+  logic signed [41:0] s3_base_re;
+  logic signed [41:0] s3_base_im;
+  logic signed [41:0] s3_product_re;
+  logic signed [41:0] s3_product_im;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      s3_first          <= s2_first;
+      s3_last           <= s2_last;
+      s3_negate         <= s2_negate;
+      s3_mode           <= s2_mode;
+      s3_slot           <= s2_slot;
+      s3_internal_write <= s2_internal_write;
+      s3_base_re        <= s2_base_re;
+      s3_base_im        <= s2_base_im;
+      s3_product_re     <= 42'(rr_low) + (42'(rr_high) <<< 13) - 42'(ii_low) - (42'(ii_high) <<< 9);
+      s3_product_im     <= 42'(ri_low) + (42'(ri_high) <<< 9) + 42'(ir_low) + (42'(ir_high) <<< 13);
+    end
+  end
+
+  // Stage 4: accumulate, round and clamp
+  logic signed [41:0] accumulator_re [ROUNDS];
+  logic signed [41:0] accumulator_im [ROUNDS];
+  logic signed [41:0] sum_re;
+  logic signed [41:0] sum_im;
+  logic signed [41:0] start_re;
+  logic signed [41:0] start_im;
+  logic signed [41:0] shifted_re;
+  logic signed [41:0] shifted_im;
+  logic [15:0]        clamped_re;
+  logic [15:0]        clamped_im;
+  logic               clamp_re;
+  logic               clamp_im;
+  logic [23:0]        pivot_value;
+  logic               pivot_small;
+  logic               pivot_clamp;
+
+  assign start_re = s3_first ? s3_base_re : accumulator_re[s3_slot];
+  assign start_im = s3_first ? s3_base_im : accumulator_im[s3_slot];
+  assign sum_re   = s3_negate ? start_re - s3_product_re : start_re + s3_product_re;
+  assign sum_im   = s3_negate ? start_im - s3_product_im : start_im + s3_product_im;
+
+  assign shifted_re = (s3_mode == MODE_ROUND15) ? (sum_re >>> 15) : (s3_mode == MODE_PIVOT) ? (sum_re >>> 8) : (sum_re >>> 14);
+  assign shifted_im = (s3_mode == MODE_ROUND15) ? (sum_im >>> 15) : (sum_im >>> 14);
+
+  always_comb begin
+    clamp_re   = 1'b1;
+    clamped_re = shifted_re[41] ? 16'h8000 : 16'h7FFF;
+    if (shifted_re >= -42'sd32768 && shifted_re <= 42'sd32767) begin
+      clamp_re   = 1'b0;
+      clamped_re = shifted_re[15:0];
+    end
+    clamp_im   = 1'b1;
+    clamped_im = shifted_im[41] ? 16'h8000 : 16'h7FFF;
+    if (shifted_im >= -42'sd32768 && shifted_im <= 42'sd32767) begin
+      clamp_im   = 1'b0;
+      clamped_im = shifted_im[15:0];
+    end
+  end
+
+  // A pivot below 2^-8 is reported before the clamp, so it never counts as an overflow
+  assign pivot_small = (shifted_re < 42'sd4096);
+  assign pivot_clamp = (shifted_re > 42'sd16777215);
+  assign pivot_value = pivot_clamp ? 24'hFFFFFF : shifted_re[23:0];
+
+  always_ff @(posedge clk) begin
+    if (s3_valid && !(s3_first && s3_last)) begin
+      accumulator_re[s3_slot] <= sum_re;
+      accumulator_im[s3_slot] <= sum_im;
+    end
+    if (s3_valid && s3_last && s3_internal_write) begin
+      internal[s3_slot] <= {clamped_im, clamped_re};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= s3_valid & s3_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_valid && s3_last) begin
+      result          <= {clamped_im, clamped_re};
+      result_wide_re  <= sum_re;
+      result_wide_im  <= sum_im;
+      result_unsigned <= pivot_value;
+      result_small    <= pivot_small;
+      case (s3_mode)
+        MODE_PIVOT: result_overflow <= ~pivot_small & pivot_clamp;
+        MODE_EXACT: result_overflow <= 1'b0;
+        default:    result_overflow <= clamp_re | clamp_im;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,321 @@
+// Multiply-accumulate lanes and solve buffer
+
+module mac_lanes #(
+  parameter int LANES  = 3,
+  parameter int ROUNDS = 3,
+  parameter int TAG    = 8
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          test_mode,
+  input  logic                          flush,
+
+  input  logic [LANES-1:0]              lane_valid,
+  input  logic [LANES-1:0]              lane_first,
+  input  logic [LANES-1:0]              lane_last,
+  input  logic [LANES-1:0]              lane_negate,
+  input  logic [LANES-1:0][1:0]         lane_mode,
+  input  logic [LANES-1:0][1:0]         lane_slot,
+  input  logic [LANES-1:0][1:0]         lane_a_select,
+  input  logic [LANES-1:0]              lane_a_conj,
+  input  logic [LANES-1:0][1:0]         lane_init_select,
+  input  logic [LANES-1:0]              lane_internal_write,
+  input  logic [LANES-1:0][1:0]         lane_b_select,
+  input  logic [LANES-1:0]              lane_b_conj,
+  input  logic [LANES-1:0][2:0]         lane_column,
+  input  logic [LANES-1:0][31:0]        lane_ext_a,
+  input  logic [LANES-1:0][24:0]        lane_ext_b_re,
+  input  logic [LANES-1:0][16:0]        lane_ext_b_im,
+  input  logic [LANES-1:0][41:0]        lane_ext_init_re,
+  input  logic [LANES-1:0][41:0]        lane_ext_init_im,
+
+  input  logic                          row_read,
+  input  logic [2:0]                    row_select,
+  input  logic                          v_load,
+  input  logic [2:0]                    v_index,
+  input  logic [2:0]                    b_column,
+  input  logic [24:0]                   bus_b_re,
+  input  logic [16:0]                   bus_b_im,
+  input  logic [1:0]                    write_kind,
+  input  logic [2:0]                    write_target,
+  input  logic [TAG-1:0]                tag,
+
+  input  logic                          load_valid,
+  input  logic [127:0]                  load_data,
+  input  logic [2:0]                    load_row,
+  input  logic                          load_half,
+  input  logic [7:0]                    load_row_mask,
+  input  logic                          load_transpose,
+
+  output logic [255:0]                  row_value,
+
+  output logic [LANES-1:0]              result_valid,
+  output logic [LANES-1:0][31:0]        result,
+  output logic [LANES-1:0][41:0]        result_wide_re,
+  output logic [LANES-1:0][41:0]        result_wide_im,
+  output logic [LANES-1:0][23:0]        result_unsigned,
+  output logic [LANES-1:0]              result_small,
+  output logic [LANES-1:0]              result_overflow,
+  output logic [TAG-1:0]                result_tag
+);
+
+  localparam logic [1:0] WRITE_ROW    = 2'd1;
+  localparam logic [1:0] WRITE_COLUMN = 2'd2;
+
+  localparam logic [1:0] B_BUS    = 2'd0;
+  localparam logic [1:0] B_ROW    = 2'd1;
+  localparam logic [1:0] B_EXT    = 2'd2;
+
+  // Issue registers
+  logic [LANES-1:0]       q_valid;
+  logic [LANES-1:0]       q_first;
+  logic [LANES-1:0]       q_last;
+  logic [LANES-1:0]       q_negate;
+  logic [LANES-1:0][1:0]  q_mode;
+  logic [LANES-1:0][1:0]  q_slot;
+  logic [LANES-1:0][1:0]  q_a_select;
+  logic [LANES-1:0]       q_a_conj;
+  logic [LANES-1:0][1:0]  q_init_select;
+  logic [LANES-1:0]       q_internal_write;
+  logic [LANES-1:0][1:0]  q_b_select;
+  logic [LANES-1:0]       q_b_conj;
+  logic [LANES-1:0][2:0]  q_column;
+  logic [LANES-1:0][31:0] q_ext_a;
+  logic [LANES-1:0][24:0] q_ext_b_re;
+  logic [LANES-1:0][16:0] q_ext_b_im;
+  logic [LANES-1:0][41:0] q_ext_init_re;
+  logic [LANES-1:0][41:0] q_ext_init_im;
+  logic                   q_v_load;
+  logic [2:0]             q_v_index;
+  logic [2:0]             q_b_column;
+  logic [24:0]            q_bus_b_re;
+  logic [16:0]            q_bus_b_im;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_valid  <= '0;
+      q_v_load <= 1'b0;
+    end else begin
+      q_valid  <= lane_valid;
+      q_v_load <= v_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    q_first          <= lane_first;
+    q_last           <= lane_last;
+    q_negate         <= lane_negate;
+    q_mode           <= lane_mode;
+    q_slot           <= lane_slot;
+    q_a_select       <= lane_a_select;
+    q_a_conj         <= lane_a_conj;
+    q_init_select    <= lane_init_select;
+    q_internal_write <= lane_internal_write;
+    q_b_select       <= lane_b_select;
+    q_b_conj         <= lane_b_conj;
+    q_column         <= lane_column;
+    q_ext_a          <= lane_ext_a;
+    q_ext_b_re       <= lane_ext_b_re;
+    q_ext_b_im       <= lane_ext_b_im;
+    q_ext_init_re    <= lane_ext_init_re;
+    q_ext_init_im    <= lane_ext_init_im;
+    q_v_index        <= v_index;
+    q_b_column       <= b_column;
+    q_bus_b_re       <= bus_b_re;
+    q_bus_b_im       <= bus_b_im;
+  end
+
+  // Solve buffer entries, row t and column c at index 8t + c
+  logic [31:0]  entry [64];
+  logic [255:0] row_q;
+  logic [255:0] v_row;
+
+  always_ff @(posedge clk) begin
+    if (row_read) begin
+      for (int column = 0; column < 8; column++) begin
+        row_q[32*column +: 32] <= entry[8*row_select + column];
+      end
+    end
+    if (q_v_load) begin
+      v_row <= row_q;
+    end
+  end
+
+  assign row_value = row_q;
+
+  // Lanes
+  logic [1:0]       write_kind_pipe   [4];
+  logic [2:0]       write_target_pipe [4];
+  logic [TAG-1:0]   tag_pipe          [4];
+  logic [LANES-1:0][2:0] column_pipe  [4];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [31:0]        local_value;
+    logic [31:0]        b_word;
+    logic signed [24:0] b_re;
+    logic signed [16:0] b_im;
+
+    assign local_value = row_q[32*q_column[lane] +: 32];
+
+    always_comb begin
+      b_re = '0;
+      b_im = '0;
+      case (q_b_select[lane])
+        B_BUS: begin
+          b_re = q_bus_b_re;
+          b_im = q_bus_b_im;
+        end
+        B_ROW: begin
+          b_word = row_q[32*q_b_column +: 32];
+          b_re   = 25'(signed'(b_word[15:0]));
+          b_im   = 17'(signed'(b_word[31:16]));
+        end
+        B_EXT: begin
+          b_re = q_ext_b_re[lane];
+          b_im = q_ext_b_im[lane];
+        end
+        default: begin
+          b_word = v_row[32*q_v_index +: 32];
+          b_re   = 25'(signed'(b_word[15:0]));
+          b_im   = 17'(signed'(b_word[31:16]));
+        end
+      endcase
+      if (q_b_conj[lane]) begin
+        b_im = -b_im;
+      end
+    end
+
+    cmac_lane #(
+      .ROUNDS (ROUNDS)
+    ) u_lane (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .op_valid          (q_valid[lane]),
+      .op_first          (q_first[lane]),
+      .op_last           (q_last[lane]),
+      .op_negate         (q_negate[lane]),
+      .op_mode           (q_mode[lane]),
+      .op_slot           (q_slot[lane]),
+      .op_a_select       (q_a_select[lane]),
+      .op_a_conj         (q_a_conj[lane]),
+      .op_init_select    (q_init_select[lane]),
+      .op_internal_write (q_internal_write[lane]),
+      .local_value       (local_value),
+      .ext_a             (q_ext_a[lane]),
+      .b_re              (b_re),
+      .b_im              (b_im),
+      .ext_init_re       (q_ext_init_re[lane]),
+      .ext_init_im       (q_ext_init_im[lane]),
+      .result_valid      (result_valid[lane]),
+      .result            (result[lane]),
+      .result_wide_re    (result_wide_re[lane]),
+      .result_wide_im    (result_wide_im[lane]),
+      .result_unsigned   (result_unsigned[lane]),
+      .result_small      (result_small[lane]),
+      .result_overflow   (result_overflow[lane])
+    );
+  end
+
+  // Write destination follows the lanes to their results
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < 4; stage++) begin
+        write_kind_pipe[stage] <= 2'd0;
+        tag_pipe[stage]        <= '0;
+      end
+    end else if (flush) begin
+      for (int stage = 0; stage < 4; stage++) begin
+        write_kind_pipe[stage] <= 2'd0;
+        tag_pipe[stage]        <= '0;
+      end
+    end else begin
+      write_kind_pipe[0] <= write_kind;
+      tag_pipe[0]        <= tag;
+      for (int stage = 1; stage < 4; stage++) begin
+        write_kind_pipe[stage] <= write_kind_pipe[stage-1];
+        tag_pipe[stage]        <= tag_pipe[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_target_pipe[0] <= write_target;
+    column_pipe[0]       <= lane_column;
+    for (int stage = 1; stage < 4; stage++) begin
+      write_target_pipe[stage] <= write_target_pipe[stage-1];
+      column_pipe[stage]       <= column_pipe[stage-1];
+    end
+  end
+
+  logic [1:0]            result_write_kind;
+  logic [2:0]            result_target;
+  logic [LANES-1:0][2:0] result_column;
+  logic [TAG-1:0]        result_tag_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_write_kind <= 2'd0;
+      result_tag_q      <= '0;
+    end else if (flush) begin
+      result_write_kind <= 2'd0;
+      result_tag_q      <= '0;
+    end else begin
+      result_write_kind <= write_kind_pipe[3];
+      result_tag_q      <= tag_pipe[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_target <= write_target_pipe[3];
+    result_column <= column_pipe[3];
+  end
+
+  assign result_tag = result_tag_q;
+
+  // Write data by row for column writes, and by column for row writes
+  logic [31:0] row_data    [8];
+  logic [31:0] column_data [8];
+  logic [7:0]  row_lane_hit;
+  logic [7:0]  column_lane_hit;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      row_data[index]        = load_valid ? load_data[32*(index % 4) +: 32] : result[index % LANES];
+      column_data[index]     = load_valid ? load_data[32*(index % 4) +: 32] : result[index % LANES];
+      row_lane_hit[index]    = result_valid[index % LANES] && (result_column[index % LANES] == 3'(index));
+      column_lane_hit[index] = row_lane_hit[index];
+    end
+  end
+
+  for (genvar index = 0; index < 64; index++) begin : g_entry
+    localparam int ROW    = index / 8;
+    localparam int COLUMN = index % 8;
+
+    logic by_column;
+    logic by_row;
+    logic enable;
+    logic gated_clk;
+
+    assign by_column = (load_valid && COLUMN == int'(load_row) && (ROW / 4) == int'(load_half) && load_row_mask[ROW])
+                     || (result_write_kind == WRITE_COLUMN && COLUMN == int'(result_target) && row_lane_hit[ROW]);
+    assign by_row    = (load_valid && load_transpose && ROW == int'(load_row) && (COLUMN / 4) == int'(load_half))
+                     || (result_write_kind == WRITE_ROW && ROW == int'(result_target) && column_lane_hit[COLUMN]);
+    assign enable    = by_column | by_row;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clk)
+    );
+
+    logic [31:0] value;
+
+    always_ff @(posedge gated_clk) begin
+      value <= by_column ? row_data[ROW] : column_data[COLUMN];
+    end
+
+    assign entry[index] = value;
+  end
+
+endmodule
