@@ -124,3 +124,4 @@ set scan_strip_height 40.0
 # Placement
 set place_density     0.62
 set place_seed        1
+set place_modes       {func mbist}

@@ -8,7 +8,14 @@ read_db $build_dir/pdn/$design.odb
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_sdc $sdc_func
+
+# Time both functional modes at the slow corner
+foreach mode $place_modes {
+  read_sdc -mode $mode [set sdc_$mode]
+}
+foreach mode $place_modes {
+  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -signal -layers $wire_rc_signal
 set_wire_rc -clock -layers $wire_rc_clock
@@ -357,6 +364,11 @@ puts "Second global placement took [expr {[clock seconds] - $start}] s"
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Repair setup on the estimated wires
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 foreach flop $staged {
   $flop setPlacementStatus PLACED
@@ -366,7 +378,6 @@ foreach flop $staged {
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
-report_checks -path_delay max -group_path_count 5 -digits 3 > $out_dir/paths_func.rpt
 
 # Save the placement
 write_db $out_dir/$design.odb
