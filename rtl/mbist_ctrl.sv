@@ -1,0 +1,155 @@
+// March C- memory BIST controller
+
+module mbist_ctrl (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       start,
+
+  output logic       running,
+  output logic       done,
+  output logic       starting,
+
+  output logic [4:0] pair_enable,
+  output logic [4:0] pair_access,
+  output logic       write,
+  output logic       read,
+  output logic [8:0] address,
+  output logic       data_even,
+  output logic       data_odd
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    GAP,
+    RISE,
+    MARCH,
+    FALL,
+    FINISH,
+    DRAIN
+  } bist_state_t;
+
+  bist_state_t state;
+  logic [2:0]  pair;
+  logic        checkerboard;
+  logic [2:0]  element;
+  logic [8:0]  count;
+  logic        second_op;
+  logic        done_q;
+
+  logic        single_op;
+  logic        op_read;
+  logic        op_value;
+  logic        descending;
+  logic        last_op;
+  logic        last_address;
+  logic        last_element;
+  logic [8:0]  op_address;
+  logic        op_invert;
+
+  // March C- elements: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
+  assign single_op    = (element == 3'd0) | (element == 3'd5);
+  assign op_read      = (element != 3'd0) & ~second_op;
+  assign op_value     = op_read ? (element == 3'd2) | (element == 3'd4) : (element == 3'd1) | (element == 3'd3);
+  assign descending   = (element == 3'd3) | (element == 3'd4);
+  assign last_op      = single_op | second_op;
+  assign last_address = (count == 9'd511);
+  assign last_element = (element == 3'd5);
+  assign op_address   = descending ? ~count : count;
+  assign op_invert    = op_value ^ (checkerboard & op_address[0]);
+
+  assign starting = start & (state == IDLE);
+
+  // Sequence the pairs, backgrounds, elements and addresses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state     <= IDLE;
+      pair      <= 3'd0;
+      checkerboard   <= 1'b0;
+      element   <= 3'd0;
+      count     <= 9'd0;
+      second_op <= 1'b0;
+      done_q    <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state  <= GAP;
+            pair   <= 3'd0;
+            done_q <= 1'b0;
+          end
+        end
+        GAP: begin
+          state <= RISE;
+        end
+        RISE: begin
+          state <= MARCH;
+        end
+        MARCH: begin
+          second_op <= ~last_op;
+          if (last_op) begin
+            count <= count + 9'd1;
+            if (last_address) begin
+              element <= last_element ? 3'd0 : element + 3'd1;
+              if (last_element) begin
+                checkerboard <= ~checkerboard;
+                if (checkerboard) begin
+                  state <= FALL;
+                end
+              end
+            end
+          end
+        end
+        FALL: begin
+          pair  <= pair + 3'd1;
+          state <= (pair == 3'd4) ? FINISH : RISE;
+        end
+        FINISH: begin
+          state <= DRAIN;
+        end
+        default: begin
+          state  <= IDLE;
+          done_q <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // Drive the macros' BIST pins from flops with synchronous clears. In reset
+  // A_BIST_EN falls one cycle after A_BIST_MEN, so that it never changes next
+  // to an access.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_enable <= pair_enable & pair_access;
+      pair_access <= 5'd0;
+      write       <= 1'b0;
+      read        <= 1'b0;
+      address     <= 9'd0;
+      data_even   <= 1'b0;
+      data_odd    <= 1'b0;
+    end else begin
+      for (int index = 0; index < 5; index++) begin
+        pair_enable[index] <= (pair == 3'(index)) & ((state == RISE) | (state == MARCH) | (state == FALL));
+        pair_access[index] <= (pair == 3'(index)) & (state == MARCH);
+      end
+      write     <= (state == MARCH) & ~op_read;
+      read      <= (state == MARCH) & op_read;
+      address   <= op_address;
+      data_even <= op_invert;
+      data_odd  <= op_invert ^ checkerboard;
+    end
+  end
+
+  assign running = (state != IDLE);
+  assign done    = done_q;
+
+  a_one_pair: assert property (
+    @(posedge clk)
+    $onehot0(pair_enable)
+  ) else $error("mbist_ctrl: more than one pair selected");
+
+  a_access_enabled: assert property (
+    @(posedge clk)
+    (pair_access & ~pair_enable) == 5'd0
+  ) else $error("mbist_ctrl: BIST access without A_BIST_EN");
+
+endmodule
