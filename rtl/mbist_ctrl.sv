@@ -143,12 +143,12 @@ module mbist_ctrl (
   assign done    = done_q;
 
   a_one_pair: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     $onehot0(pair_enable)
   ) else $error("mbist_ctrl: more than one pair selected");
 
   a_access_enabled: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     (pair_access & ~pair_enable) == 5'd0
   ) else $error("mbist_ctrl: BIST access without A_BIST_EN");
 
