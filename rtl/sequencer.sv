@@ -311,6 +311,9 @@ module sequencer #(
   logic        first_group;
 
   logic [1:0]  store_step;
+  logic [1:0]  read_step;
+  logic [1:0]  write_step;
+  logic        read_go;
   logic [1:0]  read_returned;
   logic        factor_compute_done;
   logic        delete_done;
@@ -420,12 +423,8 @@ module sequencer #(
           end
         end
         UPDATE_READ: begin
-          if (store_step != 2'd2) begin
-            store_step <= store_step + 2'd1;
-          end
           if (read_returned == 2'd2) begin
             pass_state <= UPDATE_DELETE;
-            store_step <= '0;
           end
         end
         UPDATE_DELETE: begin
@@ -434,15 +433,11 @@ module sequencer #(
           end
         end
         UPDATE_WRITE: begin
-          if (store_step != 2'd2) begin
-            store_step <= store_step + 2'd1;
-          end
-          if (store_step == 2'd2 && side_state == SIDE_READY) begin
+          if (side_state == SIDE_READY) begin
             pass_state <= UPDATE_SOLVE;
           end
         end
         UPDATE_SOLVE: begin
-          store_step <= '0;
           if (solve_done) begin
             pass_state <= UPDATE_CORRECT;
           end
@@ -450,7 +445,13 @@ module sequencer #(
         UPDATE_CORRECT: begin
           if (correct_done) begin
             group_index <= group_index + 9'd1;
-            pass_state  <= last_group ? UPDATE_FINISH : UPDATE_READ;
+            if (last_group) begin
+              pass_state <= UPDATE_FINISH;
+            end else if (read_returned == 2'd2) begin
+              pass_state <= UPDATE_DELETE;
+            end else begin
+              pass_state <= UPDATE_READ;
+            end
           end
         end
         UPDATE_FINISH: begin
@@ -470,7 +471,7 @@ module sequencer #(
 
   // Group starts and finishes
   assign group_started  = (pass_state == FACTOR_LOAD && factor_load_beat && in_index == 4'd0)
-                        || (pass_state == UPDATE_READ && store_step == 2'd0);
+                        || (read_go && read_step == 2'd0);
   assign group_finished = (pass_state == FACTOR_STORE && store_step == 2'd1) || drain_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -492,13 +493,38 @@ module sequencer #(
     store_read_next    = 1'b0;
     store_write_next   = 1'b0;
     store_address_next = {group_number, 1'b0};
-    if (pass_state == UPDATE_READ && store_step < 2'd2) begin
+    if (read_go && read_step < 2'd2) begin
       store_read_next    = 1'b1;
-      store_address_next = {group_number, store_step[0]};
+      store_address_next = {(pass_state == UPDATE_CORRECT) ? group_number + 8'd1 : group_number, read_step[0]};
     end
-    if ((pass_state == UPDATE_WRITE && store_step < 2'd2) || pass_state == FACTOR_STORE) begin
+    if ((pass_state == UPDATE_WRITE || pass_state == UPDATE_SOLVE) && write_step < 2'd2) begin
+      store_write_next   = 1'b1;
+      store_address_next = {group_number, write_step[0]};
+    end
+    if (pass_state == FACTOR_STORE) begin
       store_write_next   = 1'b1;
       store_address_next = {group_number, store_step[0]};
+    end
+  end
+
+  // The next group's factor is read during the corrections, when the working buffer is free
+  assign read_go = (pass_state == UPDATE_READ) || (pass_state == UPDATE_CORRECT && !last_group);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_step  <= '0;
+      write_step <= '0;
+    end else begin
+      if (pass_state == UPDATE_DELETE || pass_state == PASS_IDLE) begin
+        read_step <= '0;
+      end else if (read_go && read_step != 2'd2) begin
+        read_step <= read_step + 2'd1;
+      end
+      if (pass_state == UPDATE_DELETE || pass_state == PASS_IDLE) begin
+        write_step <= '0;
+      end else if ((pass_state == UPDATE_WRITE || pass_state == UPDATE_SOLVE) && write_step != 2'd2) begin
+        write_step <= write_step + 2'd1;
+      end
     end
   end
 
@@ -525,7 +551,7 @@ module sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_returned <= '0;
-    end else if (pass_state != UPDATE_READ) begin
+    end else if (pass_state == UPDATE_DELETE || pass_state == PASS_IDLE) begin
       read_returned <= '0;
     end else if (store_read_valid) begin
       read_returned <= read_returned + 2'd1;
@@ -642,7 +668,7 @@ module sequencer #(
   working_buffer u_wbuf (
     .clk                    (clk),
     .test_mode              (test_mode),
-    .load_valid             (store_read_valid && pass_state == UPDATE_READ),
+    .load_valid             (store_read_valid && busy && pass_update),
     .load_word              (read_returned[0]),
     .load_data              (store_read_data),
     .word0                  (buffer_word0),
@@ -839,12 +865,14 @@ module sequencer #(
   // Solve buffer hazards: rows and internal slots with writes in flight
   //--------------------------------------------------------------------------
 
-  logic [7:0] row_pending [5];
-  logic [3:0] slot_pending [3];
-  logic [7:0] issue_rows;
-  logic [3:0] issue_slots;
-  logic [7:0] row_busy;
-  logic [3:0] slot_busy;
+  // Entries are tracked by row and by the round that owns their column
+  logic [31:0] row_pending [5];
+  logic [3:0]  slot_pending [3];
+  logic [31:0] issue_rows;
+  logic [3:0]  issue_slots;
+  logic [31:0] row_busy;
+  logic [7:0]  row_any_busy;
+  logic [3:0]  slot_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -875,7 +903,18 @@ module sequencer #(
     for (int stage = 0; stage < 3; stage++) begin
       slot_busy = slot_busy | slot_pending[stage];
     end
+    for (int row = 0; row < 8; row++) begin
+      row_any_busy[row] = (row_busy[4*row +: 4] != '0);
+    end
   end
+
+  function automatic logic [31:0] mark(input logic [2:0] row, input logic [1:0] round);
+    return 32'(1) << (4 * int'(row) + int'(round));
+  endfunction
+
+  function automatic logic entry_busy(input logic [31:0] busy_bits, input logic [2:0] row, input logic [1:0] round);
+    return busy_bits[4 * int'(row) + int'(round)];
+  endfunction
 
   //--------------------------------------------------------------------------
   // Matrix load and coefficient drain
@@ -901,9 +940,9 @@ module sequencer #(
   end
 
   // Side of the update group: drain the last coefficients, then load the channel
-  assign side_kick        = (pass_state == UPDATE_READ && store_step == 2'd0) || (pass_state == UPDATE_CORRECT && correct_done && last_group);
-  assign side_drain_first = !first_group || pass_state == UPDATE_CORRECT;
-  assign side_consume     = (pass_state == UPDATE_WRITE && store_step == 2'd2 && side_state == SIDE_READY);
+  assign side_kick        = (pass_state == UPDATE_READ && first_group && read_step == 2'd0) || (pass_state == UPDATE_CORRECT && correct_done);
+  assign side_drain_first = (pass_state == UPDATE_CORRECT);
+  assign side_consume     = (pass_state == UPDATE_WRITE && side_state == SIDE_READY);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -962,18 +1001,18 @@ module sequencer #(
     end
   end
 
-  // The first row is read on entry, each later row as the previous one's second half leaves
+  // The first row is read once the last corrections have landed, each later row as the previous one's second half leaves
   logic drain_started;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_started <= 1'b0;
     end else begin
-      drain_started <= (side_state == SIDE_DRAIN);
+      drain_started <= (side_state == SIDE_DRAIN) && (drain_started || drain_read);
     end
   end
 
-  assign drain_read = (side_state == SIDE_DRAIN) && (!drain_started || (out_ready && drain_half && drain_row != 3'd7));
+  assign drain_read = (side_state == SIDE_DRAIN) && (drain_started ? (out_ready && drain_half && drain_row != 3'd7) : (row_any_busy == '0));
   assign drain_done = (side_state == SIDE_DRAIN) && drain_started && out_ready && drain_half && drain_row == 3'd7;
 
   assign coefficient_row_mask = run_final;
@@ -1087,7 +1126,10 @@ module sequencer #(
   // Issue conditions: rows being written, slots with results in flight, and the scale of the previous column
   always_comb begin
     fac_stall = 1'b0;
-    if (fac_row_read && row_busy[fac_term_init ? fac_column : fac_term]) begin
+    if (fac_term_init && fac_round == fac_first_round && row_any_busy[fac_column]) begin
+      fac_stall = 1'b1;
+    end
+    if (fac_row_read && entry_busy(row_busy, fac_term_init ? fac_column : fac_term, fac_round)) begin
       fac_stall = 1'b1;
     end
     if (!fac_term_init && fac_last_term && (!fac_scaled[fac_prev] || slot_busy[fac_round])) begin
@@ -1183,7 +1225,7 @@ module sequencer #(
   end
 
   assign factor_compute_done = (pass_state == FACTOR_COMPUTE) && fac_all_issued && fac_done_columns[fac_last_active]
-                             && !fac_scale_ready && (row_busy == '0);
+                             && !fac_scale_ready && (row_any_busy == '0);
 
   // Copy the finished L from the solve buffer, one column a cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1528,7 +1570,7 @@ module sequencer #(
                         : (sol_phase == SOLVE_BACK) ? (sol_term == lowest(sol_terms)) : (sol_term == highest(sol_terms)));
   assign sol_last_row   = (sol_phase == SOLVE_BACK) ? (sol_row == lowest(run_final)) : (sol_row == highest(run_final));
   assign sol_read_row   = (sol_term_init || sol_phase == SOLVE_SCALE) ? sol_row : sol_term;
-  assign sol_stall      = row_busy[sol_read_row];
+  assign sol_stall      = entry_busy(row_busy, sol_read_row, sol_round);
   assign sol_issue      = (pass_state == UPDATE_SOLVE) && (sol_phase != SOLVE_END) && !sol_stall;
   assign solve_done     = (pass_state == UPDATE_SOLVE) && (sol_phase == SOLVE_END);
 
@@ -1611,9 +1653,9 @@ module sequencer #(
   always_comb begin
     cor_stall = 1'b0;
     case (cor_phase)
-      COR_DOT:    cor_stall = row_busy[cor_term];
+      COR_DOT:    cor_stall = entry_busy(row_busy, cor_term, cor_round);
       COR_SCALE:  cor_stall = !cor_ig_ready || slot_busy[cor_round];
-      COR_UPDATE: cor_stall = row_busy[cor_term] || slot_busy[cor_round];
+      COR_UPDATE: cor_stall = entry_busy(row_busy, cor_term, cor_round) || slot_busy[cor_round];
       default:    cor_stall = 1'b0;
     endcase
   end
@@ -1800,7 +1842,7 @@ module sequencer #(
       op_write_target = fac_scale_column;
       op_tag          = {TAG_WORK, 8'd0};
       op_bus_b_re     = 25'(fac_scale_value);
-      issue_rows      = 8'(1) << fac_scale_column;
+      issue_rows      = mark(fac_scale_column, fac_scale_round);
       issue_slots     = 4'(1) << fac_scale_round;
       for (int lane = 0; lane < LANES; lane++) begin
         lane_line[lane]         = 3'(int'(fac_scale_round) * LANES + lane);
@@ -1820,7 +1862,7 @@ module sequencer #(
     if (fac_issue) begin
       op_row_read   = fac_row_read;
       op_row_select = fac_term_init ? fac_column : fac_term;
-      op_v_load     = fac_term_init;
+      op_v_load     = fac_term_init && fac_round == fac_first_round;
       op_v_index    = fac_last_term && !fac_term_init ? fac_prev : fac_term;
       op_bus_b_re   = 25'd16384;
       if (fac_last_term) begin
@@ -1828,7 +1870,11 @@ module sequencer #(
         op_write_kind   = WRITE_COLUMN;
         op_write_target = fac_column;
         op_tag          = fac_round_rows[fac_column] ? {TAG_PIVOT, 5'd0, fac_column} : {TAG_WORK, 8'd0};
-        issue_rows      = fac_round_rows & ~(8'(1) << fac_column);
+        for (int row = 0; row < 8; row++) begin
+          if (fac_round_rows[row] && 3'(row) != fac_column) begin
+            issue_rows = issue_rows | mark(3'(row), 2'(int'(fac_column) / LANES));
+          end
+        end
       end
       for (int lane = 0; lane < LANES; lane++) begin
         lane_line[lane]         = 3'(int'(fac_round) * LANES + lane);
@@ -1900,7 +1946,7 @@ module sequencer #(
         op_write_kind   = WRITE_ROW;
         op_write_target = sol_row;
         op_tag          = {TAG_WORK, 8'd0};
-        issue_rows      = 8'(1) << sol_row;
+        issue_rows      = mark(sol_row, sol_round);
       end
       for (int lane = 0; lane < LANES; lane++) begin
         lane_line[lane]   = 3'(int'(sol_round) * LANES + lane);
@@ -1973,7 +2019,7 @@ module sequencer #(
           op_write_kind   = WRITE_ROW;
           op_write_target = cor_term;
           op_tag          = {TAG_WORK, 8'd0};
-          issue_rows      = 8'(1) << cor_term;
+          issue_rows      = mark(cor_term, cor_round);
           for (int lane = 0; lane < LANES; lane++) begin
             lane_line[lane]      = 3'(int'(cor_round) * LANES + lane);
             op_valid[lane]       = (int'(cor_round) * LANES + lane < 8) && !cor_dropped[lane_line[lane]]

@@ -223,11 +223,31 @@ module sequencer_tb;
     trace = $test$plusargs("trace");
   end
 
+  logic [3:0] last_state = '0;
+
+  always @(posedge clk) begin
+    if (trace && u_dut.pass_state != last_state) begin
+      $display("%0t state %0d (%s)", $time, u_dut.pass_state, u_dut.pass_state.name());
+    end
+    last_state <= u_dut.pass_state;
+  end
+
   always @(posedge clk) begin
     if (trace && (u_dut.fac_issue || u_dut.fac_scale_issue)) begin
       $display("%0t factor column %0d term %0d init %b round %0d last %b scale %b lanes %b row %0d", $time,
                u_dut.fac_column, u_dut.fac_term, u_dut.fac_term_init, u_dut.fac_round, u_dut.fac_last_term,
                u_dut.fac_scale_issue, u_dut.op_valid, u_dut.op_row_select);
+    end
+    if (trace && u_dut.pass_state == 8 && !u_dut.sol_issue) begin
+      $display("%0t solve stall phase %0d row %0d term %0d init %b round %0d busy %b", $time, u_dut.sol_phase, u_dut.sol_row,
+               u_dut.sol_term, u_dut.sol_term_init, u_dut.sol_round, u_dut.row_busy);
+    end
+    if (trace && u_dut.pass_state == 9) begin
+      $display("%0t correct phase %0d issue %b term %0d round %0d stall %b", $time, u_dut.cor_phase, u_dut.cor_issue, u_dut.cor_term, u_dut.cor_round, u_dut.cor_stall);
+    end
+    if (trace && u_dut.pass_state == 6) begin
+      $display("%0t delete phase %0d z %b/%0d l %b/%0d init %b start %b started %0d betas %0d", $time, u_dut.del_phase, u_dut.z_pick_valid, u_dut.z_pick,
+               u_dut.l_pick_valid, u_dut.l_pick, u_dut.init_issue, u_dut.start_issue, u_dut.del_started, u_dut.del_betas);
     end
     if (trace && u_dut.pivot_event) begin
       $display("%0t pivot %0d", $time, u_dut.wb_pivot_write_value);
