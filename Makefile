@@ -55,9 +55,7 @@ vectors:
 check-vectors:
 	@rm -rf $(BUILD)/vectors_check
 	$(PYTHON) model/gen_vectors.py $(BUILD)/vectors_check
-	diff -r --exclude=README.rst tests/cases $(BUILD)/vectors_check/ | head -20; \
-	  diff -rq --exclude=README.rst tests/cases $(BUILD)/vectors_check/ >/dev/null || \
-	  { echo "tests/cases differs from the generator's output"; exit 1; }
+	$(PYTHON) scripts/compare_vectors.py $(BUILD)/vectors_check tests/cases
 
 model-test:
 	$(PYTHON) -m pytest -q model
