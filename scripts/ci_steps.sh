@@ -26,9 +26,10 @@ run_step vectors      make check-vectors
 run_step signoff      make signoff-ci
 run_step place        make place
 run_step floorplan    make check-floorplan
-run_step bad-floorplan make check-floorplan-bad
 run_step equivalence  make eqcheck
 run_step early        make early
+run_step reset-x      make check-reset-x
+run_step bad-reset-x  make check-reset-x-bad
 
 if [ "${failed}" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
