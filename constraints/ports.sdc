@@ -56,9 +56,9 @@ set_input_delay {*}$outside -max 16.0 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 16.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
-if {$constraint_mode ne "shift"} {
-  # With scan_en held at 0 the flops ignore their scan data pins, so the path from the scan inputs carries nothing in this mode. The scan data setup check has no condition on the enable in the cell library, so cut the path instead.
-  set_false_path -from [get_ports scan_in*]
+if {$constraint_mode ne "shift" && [llength [get_pins -quiet */SCD]] > 0} {
+  # With scan_en held at 0 the chain ends only carry functional data to scan_out, which the tester reads in shift alone. The path runs from clk to a tck budget, so cut it in this mode. It exists only once the chains are stitched.
+  set_false_path -to [get_ports scan_out*]
 }
 
 # Resets

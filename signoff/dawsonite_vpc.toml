@@ -47,7 +47,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the layout, after synthesis"
 
+# Power over the update pass of the workload run
 [power]
 workload = "test=workload"
 from_ns = "update_start_ns"
 to_ns = "update_end_ns"
+
+# Five TopMetal1 taps a rail, three on the south edge and two on the west edge
+[power.sources]
+VDD = [["TopMetal1", 493.0, 10.0], ["TopMetal1", 1453.0, 10.0], ["TopMetal1", 2443.0, 10.0], ["TopMetal1", 13.0, 490.0], ["TopMetal1", 13.0, 1470.0]]
+VSS = [["TopMetal1", 463.0, 10.0], ["TopMetal1", 1483.0, 10.0], ["TopMetal1", 2473.0, 10.0], ["TopMetal1", 43.0, 490.0], ["TopMetal1", 43.0, 1470.0]]
