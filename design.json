@@ -36,8 +36,10 @@
     "files": ["tb/dawsonite_vpc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=masks", "+test=stalls +seed=1", "+test=stalls +seed=2",
+                 "+test=resets", "+test=errors", "+test=bist", "+test=axi"]
   },
   "spec": "doc/spec.rst",
   "model": "model/vpc_model.py",
