@@ -1369,8 +1369,25 @@ module sequencer #(
 
   logic del_sweep_done;
 
-  assign del_sweep_done = (del_phase == DEL_RUN) && (del_reciprocals == del_count) && (del_betas == del_count)
+  // The last column's beta updates no entry, so the sweep ends without it and the beta is dropped when it comes
+  logic del_late;
+  logic del_beta_take;
+
+  assign del_sweep_done = (del_phase == DEL_RUN) && (del_reciprocals == del_count) && (del_betas + 4'd1 >= del_count)
                         && ((del_l_done | ~del_rows) == 8'hFF) && (del_l_flight == 4'd0);
+  assign del_beta_take  = beta_valid && !del_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      del_late <= 1'b0;
+    end else if (!busy) begin
+      del_late <= 1'b0;
+    end else if (del_sweep_done) begin
+      del_late <= (del_count != 4'd0) && (del_betas + 4'(del_beta_take) < del_count);
+    end else if (beta_valid) begin
+      del_late <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1520,7 +1537,7 @@ module sequencer #(
       if (new_reciprocal_valid) begin
         del_reciprocals <= del_reciprocals + 4'd1;
       end
-      if (beta_valid) begin
+      if (del_beta_take) begin
         del_beta[del_betas[2:0]]       <= {beta_im, beta_re};
         del_beta_valid[del_betas[2:0]] <= 1'b1;
         del_betas                      <= del_betas + 4'd1;
@@ -1621,9 +1638,10 @@ module sequencer #(
   // Idle receiver corrections
   //--------------------------------------------------------------------------
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     COR_NEXT,
     COR_VLOAD,
+    COR_GAMMA,
     COR_DOT,
     COR_WAIT,
     COR_SCALE,
@@ -1646,13 +1664,23 @@ module sequencer #(
   logic [23:0] cor_ig;
   logic [7:0]  cor_idle;
 
-  assign cor_idle       = ~run_final & ~cor_dropped;
-  assign cor_last_round = (cor_round == 2'(ROUNDS - 1));
-  assign cor_last_term  = (cor_term == highest(run_final));
+  logic [1:0]  cor_receiver_round;
+  logic [1:0]  cor_first_other;
+  logic [1:0]  cor_next_other;
+  logic        cor_last_other;
+
+  assign cor_idle           = ~run_final & ~cor_dropped;
+  assign cor_last_round     = (cor_round == 2'(ROUNDS - 1));
+  assign cor_last_term      = (cor_term == highest(run_final));
+  assign cor_receiver_round = 2'(int'(cor_receiver) / LANES);
+  assign cor_first_other    = (cor_receiver_round == 2'd0) ? 2'd1 : 2'd0;
+  assign cor_next_other     = (cor_round + 2'd1 == cor_receiver_round) ? cor_round + 2'd2 : cor_round + 2'd1;
+  assign cor_last_other     = (cor_receiver_round == 2'(ROUNDS - 1)) ? (cor_round == 2'(ROUNDS - 2)) : cor_last_round;
 
   always_comb begin
     cor_stall = 1'b0;
     case (cor_phase)
+      COR_GAMMA:  cor_stall = entry_busy(row_busy, cor_term, cor_round);
       COR_DOT:    cor_stall = entry_busy(row_busy, cor_term, cor_round);
       COR_SCALE:  cor_stall = !cor_ig_ready || slot_busy[cor_round];
       COR_UPDATE: cor_stall = entry_busy(row_busy, cor_term, cor_round) || slot_busy[cor_round];
@@ -1660,7 +1688,7 @@ module sequencer #(
     endcase
   end
 
-  assign cor_issue    = (pass_state == UPDATE_CORRECT) && (cor_phase == COR_VLOAD || cor_phase == COR_DOT
+  assign cor_issue    = (pass_state == UPDATE_CORRECT) && (cor_phase == COR_VLOAD || cor_phase == COR_GAMMA || cor_phase == COR_DOT
                       || cor_phase == COR_SCALE || cor_phase == COR_UPDATE) && !cor_stall;
   assign correct_done = (pass_state == UPDATE_CORRECT) && (cor_phase == COR_DONE);
 
@@ -1693,18 +1721,32 @@ module sequencer #(
             cor_phase    <= COR_VLOAD;
           end
         end
+        // Gamma's round goes first, so that its reciprocal overlaps the other rounds
         COR_VLOAD: begin
-          cor_phase <= COR_DOT;
+          cor_phase <= COR_GAMMA;
+          cor_round <= cor_receiver_round;
+        end
+        COR_GAMMA: begin
+          if (cor_issue) begin
+            if (cor_last_term) begin
+              cor_phase <= COR_DOT;
+              cor_term  <= lowest(run_final);
+              cor_round <= cor_first_other;
+            end else begin
+              cor_term <= lowest(run_final & above(cor_term));
+            end
+          end
         end
         COR_DOT: begin
           if (cor_issue) begin
-            if (!cor_last_round) begin
-              cor_round <= cor_round + 2'd1;
+            if (!cor_last_other) begin
+              cor_round <= cor_next_other;
             end else begin
-              cor_round <= '0;
+              cor_round <= cor_first_other;
               if (cor_last_term) begin
                 cor_phase      <= COR_WAIT;
                 cor_gamma_wait <= 1'b1;
+                cor_round      <= '0;
               end else begin
                 cor_term <= lowest(run_final & above(cor_term));
               end
@@ -1972,7 +2014,7 @@ module sequencer #(
           op_row_select = cor_receiver;
           op_v_load     = 1'b1;
         end
-        COR_DOT: begin
+        COR_GAMMA, COR_DOT: begin
           op_row_read   = 1'b1;
           op_row_select = cor_term;
           op_v_index    = cor_term;
@@ -2108,7 +2150,7 @@ module sequencer #(
     if (busy && result_kind != TAG_NONE && (result_valid & result_overflow) != '0) begin
       overflow_event = 1'b1;
     end
-    if (busy && pivot_overflow && (pass_state == UPDATE_DELETE || recip_valid)) begin
+    if (busy && pivot_overflow) begin
       overflow_event = 1'b1;
     end
     if (pass_state == UPDATE_DELETE && z_pick_valid && del_zc[z_pick] != del_lc[z_pick] && (z_round_re[16] || z_round_im[16])) begin
