@@ -45,7 +45,7 @@ module stream_in (
 
   assign accept = mat_tvalid & ready_q;
 
-  // Edge skid buffer occupancy
+  // Track the edge skid buffer and its registered ready
   assign slice_space     = ~slice_valid | beat_ready;
   assign main_advance    = ~main_valid | slice_space;
   assign main_valid_next = main_advance ? (skid_valid | accept) : 1'b1;
