@@ -88,7 +88,8 @@ module pivot_unit (
     end
   end
 
-  assign column_ready = (since_start >= 5'(DEPTH)) || (since_start[2:0] == 3'd0);
+  // After offset 19 a column only has its last two products left, which a new column's first one never meets
+  assign column_ready = (since_start >= 5'(T_BRE - 1)) || (since_start[2:0] == 3'd0);
 
   // Column context, four columns deep
   logic signed [15:0] ctx_p_re  [4];
