@@ -1,7 +1,9 @@
 // Complex multiply-accumulate lane
 
 module cmac_lane #(
-  parameter int ROUNDS = 3
+  parameter int ROUNDS    = 3,
+  parameter int BASE_BITS = 42,
+  parameter bit WIDE      = 1'b1
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -96,6 +98,14 @@ module cmac_lane #(
     endcase
   end
 
+  // The rounding constant is ORed in, so the start value must be clear at its bit
+  always_comb begin
+    if (op_valid) begin
+      assert (((init_re | init_im) & round_constant) == '0)
+        else $error("cmac_lane: start value overlaps the rounding constant");
+    end
+  end
+
   // Stage 1: operands
   logic               s1_valid;
   logic               s1_first;
@@ -108,8 +118,8 @@ module cmac_lane #(
   logic signed [16:0] s1_a_im;
   logic signed [24:0] s1_b_re;
   logic signed [16:0] s1_b_im;
-  logic signed [41:0] s1_base_re;
-  logic signed [41:0] s1_base_im;
+  logic signed [BASE_BITS-1:0] s1_base_re;
+  logic signed [BASE_BITS-1:0] s1_base_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,8 +141,8 @@ module cmac_lane #(
       s1_a_im           <= a_im;
       s1_b_re           <= b_re;
       s1_b_im           <= b_im;
-      s1_base_re        <= init_re + round_constant;
-      s1_base_im        <= (op_mode == MODE_PIVOT) ? init_im : init_im + round_constant;
+      s1_base_re        <= BASE_BITS'(init_re | round_constant);
+      s1_base_im        <= BASE_BITS'((op_mode == MODE_PIVOT) ? init_im : init_im | round_constant);
     end
   end
 
@@ -144,8 +154,8 @@ module cmac_lane #(
   logic [1:0]         s2_mode;
   logic [1:0]         s2_slot;
   logic               s2_internal_write;
-  logic signed [41:0] s2_base_re;
-  logic signed [41:0] s2_base_im;
+  logic signed [BASE_BITS-1:0] s2_base_re;
+  logic signed [BASE_BITS-1:0] s2_base_im;
   logic signed [30:0] rr_low;
   logic signed [28:0] rr_high;
   logic signed [26:0] ii_low;
@@ -192,8 +202,8 @@ module cmac_lane #(
   logic [1:0]         s3_mode;
   logic [1:0]         s3_slot;
   logic               s3_internal_write;
-  logic signed [41:0] s3_base_re;
-  logic signed [41:0] s3_base_im;
+  logic signed [BASE_BITS-1:0] s3_base_re;
+  logic signed [BASE_BITS-1:0] s3_base_im;
   logic signed [41:0] s3_product_re;
   logic signed [41:0] s3_product_im;
 
@@ -237,8 +247,8 @@ module cmac_lane #(
   logic               pivot_small;
   logic               pivot_clamp;
 
-  assign start_re = s3_first ? s3_base_re : accumulator_re[s3_slot];
-  assign start_im = s3_first ? s3_base_im : accumulator_im[s3_slot];
+  assign start_re = s3_first ? 42'(s3_base_re) : accumulator_re[s3_slot];
+  assign start_im = s3_first ? 42'(s3_base_im) : accumulator_im[s3_slot];
   assign sum_re   = s3_negate ? start_re - s3_product_re : start_re + s3_product_re;
   assign sum_im   = s3_negate ? start_im - s3_product_im : start_im + s3_product_im;
 
@@ -283,11 +293,22 @@ module cmac_lane #(
     end
   end
 
+  // Exact sums leave only the lane that carries the deletion accumulators
+  if (WIDE) begin : g_wide
+    always_ff @(posedge clk) begin
+      if (s3_valid && s3_last) begin
+        result_wide_re <= sum_re;
+        result_wide_im <= sum_im;
+      end
+    end
+  end else begin : g_narrow
+    assign result_wide_re = '0;
+    assign result_wide_im = '0;
+  end
+
   always_ff @(posedge clk) begin
     if (s3_valid && s3_last) begin
       result          <= {clamped_im, clamped_re};
-      result_wide_re  <= sum_re;
-      result_wide_im  <= sum_im;
       result_unsigned <= pivot_value;
       result_small    <= pivot_small;
       case (s3_mode)

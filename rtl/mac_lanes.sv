@@ -23,11 +23,11 @@ module mac_lanes #(
   input  logic [LANES-1:0][1:0]         lane_b_select,
   input  logic [LANES-1:0]              lane_b_conj,
   input  logic [LANES-1:0][2:0]         lane_column,
-  input  logic [LANES-1:0][31:0]        lane_ext_a,
-  input  logic [LANES-1:0][24:0]        lane_ext_b_re,
-  input  logic [LANES-1:0][16:0]        lane_ext_b_im,
-  input  logic [LANES-1:0][41:0]        lane_ext_init_re,
-  input  logic [LANES-1:0][41:0]        lane_ext_init_im,
+  input  logic [1:0][31:0]              lane_ext_a,
+  input  logic [1:0][24:0]              lane_ext_b_re,
+  input  logic [1:0][16:0]              lane_ext_b_im,
+  input  logic [1:0][41:0]              lane_ext_init_re,
+  input  logic [1:0][41:0]              lane_ext_init_im,
 
   input  logic                          row_read,
   input  logic [2:0]                    row_select,
@@ -51,8 +51,8 @@ module mac_lanes #(
 
   output logic [LANES-1:0]              result_valid,
   output logic [LANES-1:0][31:0]        result,
-  output logic [LANES-1:0][41:0]        result_wide_re,
-  output logic [LANES-1:0][41:0]        result_wide_im,
+  output logic [41:0]                   result_wide_re,
+  output logic [41:0]                   result_wide_im,
   output logic [LANES-1:0][23:0]        result_unsigned,
   output logic [LANES-1:0]              result_small,
   output logic [LANES-1:0]              result_overflow,
@@ -80,11 +80,13 @@ module mac_lanes #(
   logic [LANES-1:0][1:0]  q_b_select;
   logic [LANES-1:0]       q_b_conj;
   logic [LANES-1:0][2:0]  q_column;
-  logic [LANES-1:0][31:0] q_ext_a;
-  logic [LANES-1:0][24:0] q_ext_b_re;
-  logic [LANES-1:0][16:0] q_ext_b_im;
-  logic [LANES-1:0][41:0] q_ext_init_re;
-  logic [LANES-1:0][41:0] q_ext_init_im;
+  logic [1:0][31:0]       q_ext_a;
+  logic [1:0][24:0]       q_ext_b_re;
+  logic [1:0][16:0]       q_ext_b_im;
+  logic [41:0]            q_ext_init_re;
+  logic [41:0]            q_ext_init_im;
+  logic [29:0]            q_ext_init1_re;
+  logic [29:0]            q_ext_init1_im;
   logic                   q_v_load;
   logic [2:0]             q_v_index;
   logic [2:0]             q_b_column;
@@ -117,8 +119,10 @@ module mac_lanes #(
     q_ext_a          <= lane_ext_a;
     q_ext_b_re       <= lane_ext_b_re;
     q_ext_b_im       <= lane_ext_b_im;
-    q_ext_init_re    <= lane_ext_init_re;
-    q_ext_init_im    <= lane_ext_init_im;
+    q_ext_init_re    <= lane_ext_init_re[0];
+    q_ext_init_im    <= lane_ext_init_im[0];
+    q_ext_init1_re   <= lane_ext_init_re[1][29:0];
+    q_ext_init1_im   <= lane_ext_init_im[1][29:0];
     q_v_index        <= v_index;
     q_b_column       <= b_column;
     q_bus_b_re       <= bus_b_re;
@@ -154,6 +158,39 @@ module mac_lanes #(
     logic [31:0]        b_word;
     logic signed [24:0] b_re;
     logic signed [16:0] b_im;
+    logic [31:0]        ext_a;
+    logic [24:0]        ext_b_re;
+    logic [16:0]        ext_b_im;
+    logic [41:0]        ext_init_re;
+    logic [41:0]        ext_init_im;
+    logic [41:0]        wide_re;
+    logic [41:0]        wide_im;
+
+    if (lane == 0) begin : g_wide_result
+      assign result_wide_re = wide_re;
+      assign result_wide_im = wide_im;
+    end
+
+    // Only lanes 0 and 1 take operands from the deletion schedule
+    if (lane < 2) begin : g_external
+      assign ext_a    = q_ext_a[lane];
+      assign ext_b_re = q_ext_b_re[lane];
+      assign ext_b_im = q_ext_b_im[lane];
+    end else begin : g_internal_only
+      assign ext_a    = '0;
+      assign ext_b_re = '0;
+      assign ext_b_im = '0;
+    end
+    if (lane == 0) begin : g_exact
+      assign ext_init_re = q_ext_init_re;
+      assign ext_init_im = q_ext_init_im;
+    end else if (lane == 1) begin : g_shifted
+      assign ext_init_re = 42'(signed'(q_ext_init1_re));
+      assign ext_init_im = 42'(signed'(q_ext_init1_im));
+    end else begin : g_no_init
+      assign ext_init_re = '0;
+      assign ext_init_im = '0;
+    end
 
     assign local_value = row_q[32*q_column[lane] +: 32];
 
@@ -171,8 +208,8 @@ module mac_lanes #(
           b_im   = 17'(signed'(b_word[31:16]));
         end
         B_EXT: begin
-          b_re = q_ext_b_re[lane];
-          b_im = q_ext_b_im[lane];
+          b_re = ext_b_re;
+          b_im = ext_b_im;
         end
         default: begin
           b_word = v_row[32*q_v_index +: 32];
@@ -186,7 +223,9 @@ module mac_lanes #(
     end
 
     cmac_lane #(
-      .ROUNDS (ROUNDS)
+      .ROUNDS    (ROUNDS),
+      .BASE_BITS ((lane == 0) ? 42 : 30),
+      .WIDE      (lane == 0)
     ) u_lane (
       .clk               (clk),
       .rst_n             (rst_n),
@@ -201,15 +240,15 @@ module mac_lanes #(
       .op_init_select    (q_init_select[lane]),
       .op_internal_write (q_internal_write[lane]),
       .local_value       (local_value),
-      .ext_a             (q_ext_a[lane]),
+      .ext_a             (ext_a),
       .b_re              (b_re),
       .b_im              (b_im),
-      .ext_init_re       (q_ext_init_re[lane]),
-      .ext_init_im       (q_ext_init_im[lane]),
+      .ext_init_re       (ext_init_re),
+      .ext_init_im       (ext_init_im),
       .result_valid      (result_valid[lane]),
       .result            (result[lane]),
-      .result_wide_re    (result_wide_re[lane]),
-      .result_wide_im    (result_wide_im[lane]),
+      .result_wide_re    (wide_re),
+      .result_wide_im    (wide_im),
       .result_unsigned   (result_unsigned[lane]),
       .result_small      (result_small[lane]),
       .result_overflow   (result_overflow[lane])

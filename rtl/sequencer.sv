@@ -541,12 +541,16 @@ module sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    store_address <= store_address_next;
-    if (store_write_next) begin
-      store_write_data <= store_address_next[0] ? buffer_word1 : buffer_word0;
+  // The factor store stages the write data beside its macros
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_address <= '0;
+    end else begin
+      store_address <= store_address_next;
     end
   end
+
+  assign store_write_data = store_address[0] ? buffer_word1 : buffer_word0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -770,11 +774,11 @@ module sequencer #(
   logic [LANES-1:0][1:0]   op_b_select;
   logic [LANES-1:0]        op_b_conj;
   logic [LANES-1:0][2:0]   op_column;
-  logic [LANES-1:0][31:0]  op_ext_a;
-  logic [LANES-1:0][24:0]  op_ext_b_re;
-  logic [LANES-1:0][16:0]  op_ext_b_im;
-  logic [LANES-1:0][41:0]  op_ext_init_re;
-  logic [LANES-1:0][41:0]  op_ext_init_im;
+  logic [1:0][31:0]        op_ext_a;
+  logic [1:0][24:0]        op_ext_b_re;
+  logic [1:0][16:0]        op_ext_b_im;
+  logic [1:0][41:0]        op_ext_init_re;
+  logic [1:0][41:0]        op_ext_init_im;
   logic                    op_row_read;
   logic [2:0]              op_row_select;
   logic                    op_v_load;
@@ -794,8 +798,8 @@ module sequencer #(
 
   logic [LANES-1:0]        result_valid;
   logic [LANES-1:0][31:0]  result;
-  logic [LANES-1:0][41:0]  result_wide_re;
-  logic [LANES-1:0][41:0]  result_wide_im;
+  logic [41:0]             result_wide_re;
+  logic [41:0]             result_wide_im;
   logic [LANES-1:0][23:0]  result_unsigned;
   logic [LANES-1:0]        result_small;
   logic [LANES-1:0]        result_overflow;
@@ -1552,8 +1556,8 @@ module sequencer #(
       del_z_im[del_inits[2:0]] <= 42'(signed'(wb_read_b_data[31:16])) <<< 14;
     end
     if (z_result) begin
-      del_z_re[result_index[7:5]] <= result_wide_re[0];
-      del_z_im[result_index[7:5]] <= result_wide_im[0];
+      del_z_re[result_index[7:5]] <= result_wide_re;
+      del_z_im[result_index[7:5]] <= result_wide_im;
     end
   end
 
