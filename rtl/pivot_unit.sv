@@ -139,6 +139,13 @@ module pivot_unit (
     end
   end
 
+  // Reciprocal ports
+  logic        recip_in_valid;
+  logic [23:0] recip_x;
+  logic        recip_out_valid;
+  logic [23:0] recip_y;
+  logic        recip_overflow;
+
   // Shared multiplier operands, one product a cycle
   logic signed [33:0] mult_a;
   logic signed [24:0] mult_b;
@@ -208,11 +215,6 @@ module pivot_unit (
   end
 
   // Reciprocal requests: alpha for the next column, then the new pivot's
-  logic        recip_in_valid;
-  logic [23:0] recip_x;
-  logic        recip_out_valid;
-  logic [23:0] recip_y;
-  logic        recip_overflow;
   logic        alpha_request;
   logic        rnew_request;
 
