@@ -90,7 +90,7 @@ module axi_lite_slave (
 
   assign write_accept = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
   assign read_accept  = s_axi_arready & s_axi_arvalid;
-  assign can_offer    = (state == IDLE) & ~ack_q & ~write_ready_q & ~read_ready_q;
+  assign can_offer    = (state == IDLE) & ~write_ready_q & ~read_ready_q;
   assign answer       = (state == REQUEST) & (ack_q | ~core_ready);
 
   // Offer one access at a time, the write first
@@ -241,6 +241,13 @@ module axi_lite_slave (
     @(posedge aclk) disable iff (!axi_rst_n)
     s_axi_rvalid && !s_axi_rready |=> s_axi_rvalid && $stable(s_axi_rresp) && $stable(s_axi_rdata)
   ) else $error("axi_lite_slave: read response dropped before rready");
+
+  // The acknowledge falls one clk cycle after the request, before any response
+  // can complete, so an idle slave never waits for it
+  a_ack_low_when_idle: assert property (
+    @(posedge aclk) disable iff (!axi_rst_n)
+    state == IDLE |-> !ack_q
+  ) else $error("axi_lite_slave: acknowledge still high when idle");
 
   a_request_held: assert property (
     @(posedge aclk) disable iff (!axi_rst_n)
