@@ -90,7 +90,7 @@ module axi_lite_slave (
 
   assign write_accept = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
   assign read_accept  = s_axi_arready & s_axi_arvalid;
-  assign can_offer    = (state == IDLE) & ~write_ready_q & ~read_ready_q;
+  assign can_offer    = (state == IDLE) & ~ack_q & ~write_ready_q & ~read_ready_q;
   assign answer       = (state == REQUEST) & (ack_q | ~core_ready);
 
   // Offer one access at a time, the write first
