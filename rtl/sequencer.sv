@@ -391,7 +391,7 @@ module sequencer #(
     end else if (pass_abort) begin
       pass_state <= PASS_IDLE;
     end else begin
-      case (pass_state)
+      unique case (pass_state)
         PASS_IDLE: begin
           group_index <= '0;
           store_step  <= '0;
@@ -458,9 +458,6 @@ module sequencer #(
           if (drain_done) begin
             pass_state <= PASS_IDLE;
           end
-        end
-        default: begin
-          pass_state <= PASS_IDLE;
         end
       endcase
     end
@@ -959,7 +956,7 @@ module sequencer #(
       side_state   <= SIDE_IDLE;
       drain_active <= 1'b0;
     end else begin
-      case (side_state)
+      unique case (side_state)
         SIDE_IDLE: begin
           if (side_kick) begin
             drain_row  <= '0;
@@ -997,9 +994,6 @@ module sequencer #(
           if (side_consume) begin
             side_state <= SIDE_IDLE;
           end
-        end
-        default: begin
-          side_state <= SIDE_IDLE;
         end
       endcase
     end
