@@ -126,7 +126,8 @@ BIST requested during a pass                            BIST waits for the end o
 ABORT with no pass running                              no effect, except that ERROR.ABORTED is not set
 access while the core is in reset                       not accepted (ready low)
 access accepted just before a core reset                answered with SLVERR
-access in flight at an AXI reset                        dropped; no response
+access in flight at an AXI reset                        dropped with no response; a write may or
+                                                        may not have taken effect (order free)
 =====================================================  ===========================================
 
 Test access port
