@@ -77,27 +77,82 @@ accepted before the reset answers SLVERR. An address outside the table answers
 SLVERR, and a write to a read-only register is ignored with OKAY. Byte strobes
 are honoured.
 
-=======  ================  ======  =========  ==========================================
-offset   name              access  reset      fields
-=======  ================  ======  =========  ==========================================
-0x000    ID                RO      0x44565043 block identifier
-0x004    CTRL              WO      --         0 START_FACTOR, 1 START_UPDATE, 2 ABORT; reads 0
-0x008    STATUS            RO      0x0        0 BUSY, 1 FACTOR_VALID, 2 UPDATE (kind of the
-                                              running or last pass), 3 BIST_BUSY, 4 FLUSHING,
-                                              5 DONE
-0x00C    ERROR             RW1C    0x0        0 FRAMING, 1 PIVOT, 2 OVERFLOW, 3 ABORTED,
-                                              4 REFUSED_BUSY, 5 REFUSED_BIST,
-                                              6 REFUSED_INVALID, 7 REFUSED_MASK
-0x010    ACTIVE_MASK       RW      0xFF       7:0 lines of the next factor pass
-0x014    LEAVE_MASK        RW      0x00       7:0 lines leaving in the next update pass
-0x018    FACTOR_MASK       RO      0x00       7:0 lines of the stored factor
-0x01C    GROUP_FIRST       RW      0x00       7:0 first group of a pass
-0x020    GROUP_COUNT       RW      0x100      8:0 groups in a pass, 1 to 256
-0x024    GROUP_DONE        RO      0x000      8:0 groups finished in the running or last pass
-0x028    PASS_CYCLES       RO      0x0        31:0 cycles of the last completed pass
-0x02C    MAX_GROUP_CYCLES  RO      0x0        15:0 most cycles between group starts, last pass
-0x030    MAX_PIVOT_CYCLES  RO      0x0        15:0 most cycles between pivots of one sweep, last pass
-=======  ================  ======  =========  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 8 12 52
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x44565043
+     - block identifier
+   * - 0x004
+     - CTRL
+     - WO
+     - --
+     - 0 START_FACTOR, 1 START_UPDATE, 2 ABORT; reads 0
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x0
+     - 0 BUSY, 1 FACTOR_VALID, 2 UPDATE (kind of the running or last pass),
+       3 BIST_BUSY, 4 FLUSHING, 5 DONE
+   * - 0x00C
+     - ERROR
+     - RW1C
+     - 0x0
+     - 0 FRAMING, 1 PIVOT, 2 OVERFLOW, 3 ABORTED, 4 REFUSED_BUSY,
+       5 REFUSED_BIST, 6 REFUSED_INVALID, 7 REFUSED_MASK
+   * - 0x010
+     - ACTIVE_MASK
+     - RW
+     - 0xFF
+     - 7:0 lines of the next factor pass
+   * - 0x014
+     - LEAVE_MASK
+     - RW
+     - 0x00
+     - 7:0 lines leaving in the next update pass
+   * - 0x018
+     - FACTOR_MASK
+     - RO
+     - 0x00
+     - 7:0 lines of the stored factor
+   * - 0x01C
+     - GROUP_FIRST
+     - RW
+     - 0x00
+     - 7:0 first group of a pass
+   * - 0x020
+     - GROUP_COUNT
+     - RW
+     - 0x100
+     - 8:0 groups in a pass, 1 to 256
+   * - 0x024
+     - GROUP_DONE
+     - RO
+     - 0x000
+     - 8:0 groups finished in the running or last pass
+   * - 0x028
+     - PASS_CYCLES
+     - RO
+     - 0x0
+     - 31:0 cycles of the last completed pass
+   * - 0x02C
+     - MAX_GROUP_CYCLES
+     - RO
+     - 0x0
+     - 15:0 most cycles between group starts, last pass
+   * - 0x030
+     - MAX_PIVOT_CYCLES
+     - RO
+     - 0x0
+     - 15:0 most cycles between pivots of one sweep, last pass
 
 ``DONE`` is set when a pass completes and cleared by the next accepted start.
 ``BUSY`` is high from an accepted start until completion or abort. The masks
