@@ -7,6 +7,7 @@ module pivot_unit (
 
   input  logic               recip_request,
   input  logic [23:0]        recip_operand,
+  output logic               recip_accept,
   output logic               recip_valid,
   output logic [23:0]        recip_result,
 
@@ -252,10 +253,12 @@ module pivot_unit (
     end else if (flush) begin
       request_pipe <= '0;
     end else begin
-      request_pipe <= {request_pipe[6:0], recip_request & ~alpha_request & ~rnew_request};
+      request_pipe <= {request_pipe[6:0], recip_accept};
     end
   end
 
+  // Columns of a deletion keep the reciprocal first; a standalone request waits for a free cycle
+  assign recip_accept = recip_request & ~alpha_request & ~rnew_request;
   assign recip_valid  = request_pipe[7] & recip_out_valid;
   assign recip_result = recip_y;
 

@@ -82,7 +82,6 @@ module sequencer #(
     FACTOR_STORE,
     UPDATE_READ,
     UPDATE_DELETE,
-    UPDATE_WRITE,
     UPDATE_SOLVE,
     UPDATE_CORRECT,
     UPDATE_FINISH
@@ -428,12 +427,7 @@ module sequencer #(
           end
         end
         UPDATE_DELETE: begin
-          if (delete_done) begin
-            pass_state <= UPDATE_WRITE;
-          end
-        end
-        UPDATE_WRITE: begin
-          if (side_state == SIDE_READY) begin
+          if (del_finished && side_state == SIDE_READY) begin
             pass_state <= UPDATE_SOLVE;
           end
         end
@@ -447,7 +441,7 @@ module sequencer #(
             group_index <= group_index + 9'd1;
             if (last_group) begin
               pass_state <= UPDATE_FINISH;
-            end else if (read_returned == 2'd2) begin
+            end else if (read_returned == 2'd2 || del_active || del_finished) begin
               pass_state <= UPDATE_DELETE;
             end else begin
               pass_state <= UPDATE_READ;
@@ -494,7 +488,7 @@ module sequencer #(
       store_read_next    = 1'b1;
       store_address_next = {(pass_state == UPDATE_CORRECT) ? group_number + 8'd1 : group_number, read_step[0]};
     end
-    if ((pass_state == UPDATE_WRITE || pass_state == UPDATE_SOLVE) && write_step < 2'd2) begin
+    if (pass_state == UPDATE_SOLVE && write_step < 2'd2) begin
       store_write_next   = 1'b1;
       store_address_next = {group_number, write_step[0]};
     end
@@ -512,14 +506,14 @@ module sequencer #(
       read_step  <= '0;
       write_step <= '0;
     end else begin
-      if (pass_state == UPDATE_DELETE || pass_state == PASS_IDLE) begin
+      if (pass_state == UPDATE_SOLVE || pass_state == PASS_IDLE) begin
         read_step <= '0;
       end else if (read_go && read_step != 2'd2) begin
         read_step <= read_step + 2'd1;
       end
-      if (pass_state == UPDATE_DELETE || pass_state == PASS_IDLE) begin
+      if (pass_state != UPDATE_SOLVE) begin
         write_step <= '0;
-      end else if ((pass_state == UPDATE_WRITE || pass_state == UPDATE_SOLVE) && write_step != 2'd2) begin
+      end else if (write_step != 2'd2) begin
         write_step <= write_step + 2'd1;
       end
     end
@@ -552,7 +546,7 @@ module sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_returned <= '0;
-    end else if (pass_state == UPDATE_DELETE || pass_state == PASS_IDLE) begin
+    end else if (pass_state == UPDATE_SOLVE || pass_state == PASS_IDLE) begin
       read_returned <= '0;
     end else if (store_read_valid) begin
       read_returned <= read_returned + 2'd1;
@@ -705,6 +699,7 @@ module sequencer #(
   // Pivot unit ports
   logic               recip_request;
   logic [23:0]        recip_operand;
+  logic               recip_accept;
   logic               recip_valid;
   logic [23:0]        recip_result;
   logic               column_ready;
@@ -735,6 +730,7 @@ module sequencer #(
     .flush                (unit_flush),
     .recip_request        (recip_request),
     .recip_operand        (recip_operand),
+    .recip_accept         (recip_accept),
     .recip_valid          (recip_valid),
     .recip_result         (recip_result),
     .column_ready         (column_ready),
@@ -862,6 +858,15 @@ module sequencer #(
   assign result_kind  = result_tag[11:8];
   assign result_index = result_tag[7:0];
 
+  // Pivot results come from the lane that holds the diagonal line
+  logic [2:0]  result_lane_line;
+  logic [23:0] result_pivot;
+  logic        result_pivot_small;
+
+  assign result_lane_line   = result_index[2:0];
+  assign result_pivot       = result_unsigned[int'(result_lane_line) % LANES];
+  assign result_pivot_small = result_small[int'(result_lane_line) % LANES];
+
   //--------------------------------------------------------------------------
   // Solve buffer hazards: rows and internal slots with writes in flight
   //--------------------------------------------------------------------------
@@ -943,7 +948,7 @@ module sequencer #(
   // Side of the update group: drain the last coefficients, then load the channel
   assign side_kick        = (pass_state == UPDATE_READ && first_group && read_step == 2'd0) || (pass_state == UPDATE_CORRECT && correct_done);
   assign side_drain_first = (pass_state == UPDATE_CORRECT);
-  assign side_consume     = (pass_state == UPDATE_WRITE && side_state == SIDE_READY);
+  assign side_consume     = (pass_state == UPDATE_DELETE && del_finished && side_state == SIDE_READY);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1366,6 +1371,33 @@ module sequencer #(
   end
 
   logic del_sweep_done;
+  logic del_active;
+  logic del_finished;
+  logic del_start;
+
+  // The next group's deletions start as soon as its factor is in, also during the corrections
+  assign del_start = !del_active && !del_finished && read_returned == 2'd2
+                   && (pass_state == UPDATE_READ || pass_state == UPDATE_DELETE || (pass_state == UPDATE_CORRECT && !last_group));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      del_active   <= 1'b0;
+      del_finished <= 1'b0;
+    end else if (!busy || pass_abort) begin
+      del_active   <= 1'b0;
+      del_finished <= 1'b0;
+    end else begin
+      if (del_start) begin
+        del_active <= 1'b1;
+      end else if (delete_done) begin
+        del_active   <= 1'b0;
+        del_finished <= 1'b1;
+      end
+      if (pass_state == UPDATE_SOLVE) begin
+        del_finished <= 1'b0;
+      end
+    end
+  end
 
   // The last column's beta updates no entry, so the sweep ends without it and the beta is dropped when it comes
   logic del_late;
@@ -1390,7 +1422,7 @@ module sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       del_phase <= DEL_NEXT;
-    end else if (pass_state != UPDATE_DELETE) begin
+    end else if (!del_active) begin
       del_phase <= DEL_NEXT;
       del_mask  <= run_active;
       del_left  <= run_leave;
@@ -1425,8 +1457,8 @@ module sequencer #(
     end
   end
 
-  assign delete_done = (pass_state == UPDATE_DELETE) && (del_phase == DEL_DONE);
-  assign sweep_begin = ((pass_state == UPDATE_DELETE) && (del_phase == DEL_NEXT))
+  assign delete_done = del_active && (del_phase == DEL_DONE);
+  assign sweep_begin = (del_active && (del_phase == DEL_NEXT))
                      || ((pass_state == FACTOR_LOAD) && factor_load_beat && in_index == 4'd0);
 
   always_comb begin
@@ -1440,8 +1472,8 @@ module sequencer #(
   logic z_result;
   logic l_result;
 
-  assign z_result = (pass_state == UPDATE_DELETE) && (result_kind == TAG_DELETE) && result_valid[0];
-  assign l_result = (pass_state == UPDATE_DELETE) && (result_kind == TAG_DELETE) && result_valid[1];
+  assign z_result = del_active && (result_kind == TAG_DELETE) && result_valid[0];
+  assign l_result = del_active && (result_kind == TAG_DELETE) && result_valid[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1460,7 +1492,7 @@ module sequencer #(
         del_lc[row]         <= '0;
         del_fifo_count[row] <= '0;
       end
-    end else if (pass_state != UPDATE_DELETE || del_phase != DEL_RUN) begin
+    end else if (!del_active || del_phase != DEL_RUN) begin
       del_zvalid      <= '0;
       del_zbusy       <= '0;
       del_p_valid     <= '0;
@@ -1657,6 +1689,8 @@ module sequencer #(
   logic        cor_stall;
   logic        cor_issue;
   logic        cor_gamma_wait;
+  logic        cor_recip_pending;
+  logic [23:0] cor_gamma;
   logic        cor_recip_wait;
   logic        cor_ig_ready;
   logic [23:0] cor_ig;
@@ -1687,7 +1721,7 @@ module sequencer #(
   end
 
   assign cor_issue    = (pass_state == UPDATE_CORRECT) && (cor_phase == COR_VLOAD || cor_phase == COR_GAMMA || cor_phase == COR_DOT
-                      || cor_phase == COR_SCALE || cor_phase == COR_UPDATE) && !cor_stall;
+                      || cor_phase == COR_SCALE || cor_phase == COR_UPDATE) && !cor_stall && !z_pick_valid && !l_pick_valid;
   assign correct_done = (pass_state == UPDATE_CORRECT) && (cor_phase == COR_DONE);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1697,15 +1731,17 @@ module sequencer #(
       cor_receiver   <= '0;
       cor_term       <= '0;
       cor_round      <= '0;
-      cor_gamma_wait <= 1'b0;
-      cor_recip_wait <= 1'b0;
-      cor_ig_ready   <= 1'b0;
+      cor_gamma_wait    <= 1'b0;
+      cor_recip_pending <= 1'b0;
+      cor_recip_wait    <= 1'b0;
+      cor_ig_ready      <= 1'b0;
     end else if (pass_state != UPDATE_CORRECT) begin
-      cor_phase      <= COR_NEXT;
-      cor_dropped    <= '0;
-      cor_gamma_wait <= 1'b0;
-      cor_recip_wait <= 1'b0;
-      cor_ig_ready   <= 1'b0;
+      cor_phase         <= COR_NEXT;
+      cor_dropped       <= '0;
+      cor_gamma_wait    <= 1'b0;
+      cor_recip_pending <= 1'b0;
+      cor_recip_wait    <= 1'b0;
+      cor_ig_ready      <= 1'b0;
     end else begin
       case (cor_phase)
         COR_NEXT: begin
@@ -1721,8 +1757,10 @@ module sequencer #(
         end
         // Gamma's round goes first, so that its reciprocal overlaps the other rounds
         COR_VLOAD: begin
-          cor_phase <= COR_GAMMA;
-          cor_round <= cor_receiver_round;
+          if (cor_issue) begin
+            cor_phase <= COR_GAMMA;
+            cor_round <= cor_receiver_round;
+          end
         end
         COR_GAMMA: begin
           if (cor_issue) begin
@@ -1787,8 +1825,13 @@ module sequencer #(
 
       // Reciprocal of gamma
       if (result_kind == TAG_GAMMA) begin
-        cor_gamma_wait <= 1'b0;
-        cor_recip_wait <= 1'b1;
+        cor_gamma_wait    <= 1'b0;
+        cor_recip_pending <= !result_pivot_small;
+        cor_gamma         <= result_pivot;
+      end
+      if (cor_recip_pending && recip_accept) begin
+        cor_recip_pending <= 1'b0;
+        cor_recip_wait    <= 1'b1;
       end
       if (cor_recip_wait && recip_valid) begin
         cor_recip_wait <= 1'b0;
@@ -1809,7 +1852,7 @@ module sequencer #(
   always_comb begin
     wb_read_a_index = '0;
     wb_read_b_index = '0;
-    if (pass_state == UPDATE_DELETE) begin
+    if (del_active) begin
       wb_read_a_index = entry_of(del_list[z_pick], del_list[del_zc[z_pick]]);
       wb_read_b_index = init_issue ? entry_of(del_list[del_inits[2:0]], del_line) : entry_of(del_list[l_pick], del_list[del_lc[l_pick]]);
     end else if (sol_phase == SOLVE_BACK) begin
@@ -1933,7 +1976,7 @@ module sequencer #(
     end
 
     // Deletion: lane 0 absorbs a column into z, lane 1 updates an l entry
-    if (pass_state == UPDATE_DELETE) begin
+    if (del_active) begin
       if (z_pick_valid) begin
         op_valid[0]       = 1'b1;
         op_first[0]       = 1'b1;
@@ -2082,17 +2125,10 @@ module sequencer #(
   // Results
   //--------------------------------------------------------------------------
 
-  logic [2:0]  result_lane_line;
-  logic [23:0] result_pivot;
-  logic        result_pivot_small;
-
-  assign result_lane_line   = result_index[2:0];
-  assign result_pivot       = result_unsigned[int'(result_lane_line) % LANES];
-  assign result_pivot_small = result_small[int'(result_lane_line) % LANES];
 
   always_comb begin
     wb_clear_all              = (pass_state == FACTOR_LOAD) && factor_load_beat && in_index == 4'd0;
-    wb_clear_line_valid       = (pass_state == UPDATE_DELETE) && (del_phase == DEL_CLEAR);
+    wb_clear_line_valid       = del_active && (del_phase == DEL_CLEAR);
     wb_clear_line             = del_line;
     wb_entry_write_valid      = l_result;
     wb_entry_write_index      = result_index[4:0];
@@ -2123,13 +2159,13 @@ module sequencer #(
     end
 
     // Deletion pivots and reciprocals from the pivot unit
-    if (pass_state == UPDATE_DELETE && new_pivot_valid) begin
+    if (del_active && new_pivot_valid) begin
       pivot_event          = 1'b1;
       wb_pivot_write_valid = 1'b1;
       wb_pivot_write_line  = del_list[del_pivots[2:0]];
       wb_pivot_write_value = new_pivot;
     end
-    if (pass_state == UPDATE_DELETE && new_reciprocal_valid) begin
+    if (del_active && new_reciprocal_valid) begin
       wb_reciprocal_write_valid = 1'b1;
       wb_reciprocal_write_line  = del_list[del_reciprocals[2:0]];
       wb_reciprocal_write_value = new_reciprocal;
@@ -2137,8 +2173,11 @@ module sequencer #(
 
     // Correction denominator
     if (pass_state == UPDATE_CORRECT && result_kind == TAG_GAMMA) begin
-      pivot_error   = result_pivot_small;
-      recip_request = !result_pivot_small;
+      pivot_error = result_pivot_small;
+    end
+    if (cor_recip_pending) begin
+      recip_request = 1'b1;
+      recip_operand = cor_gamma;
     end
   end
 
@@ -2151,10 +2190,10 @@ module sequencer #(
     if (busy && pivot_overflow) begin
       overflow_event = 1'b1;
     end
-    if (pass_state == UPDATE_DELETE && z_pick_valid && del_zc[z_pick] != del_lc[z_pick] && (z_round_re[16] || z_round_im[16])) begin
+    if (del_active && z_pick_valid && del_zc[z_pick] != del_lc[z_pick] && (z_round_re[16] || z_round_im[16])) begin
       overflow_event = 1'b1;
     end
-    if (pass_state == UPDATE_DELETE && l_pick_valid && !l_from_fifo && (l_round_re[16] || l_round_im[16])) begin
+    if (del_active && l_pick_valid && !l_from_fifo && (l_round_re[16] || l_round_im[16])) begin
       overflow_event = 1'b1;
     end
     if (start_issue && (p_round_re[16] || p_round_im[16])) begin

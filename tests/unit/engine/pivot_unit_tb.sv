@@ -35,6 +35,7 @@ module pivot_unit_tb;
     .flush                (1'b0),
     .recip_request        (1'b0),
     .recip_operand        (24'd0),
+    .recip_accept         (),
     .recip_valid          (recip_valid),
     .recip_result         (recip_result),
     .column_ready         (column_ready),

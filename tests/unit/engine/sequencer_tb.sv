@@ -145,6 +145,11 @@ module sequencer_tb;
   // Coefficient beats against the expected file
   int expect_next = 0;
   int errors = 0;
+  int print_limit = 8;
+
+  initial begin
+    void'($value$plusargs("print_limit=%d", print_limit));
+  end
   int beats_seen = 0;
   logic random_stall = 1'b0;
 
@@ -152,7 +157,7 @@ module sequencer_tb;
     if (out_valid && out_ready) begin
       if (out_data !== expect_beats[expect_next]) begin
         errors++;
-        if (errors <= 8) begin
+        if (errors <= print_limit) begin
           $display("FAIL beat %0d (group %0d row %0d half %0d): got %h expected %h", expect_next, expect_next / 16,
                    (expect_next % 16) / 2, expect_next % 2, out_data, expect_beats[expect_next]);
         end
