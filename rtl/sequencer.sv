@@ -1004,7 +1004,8 @@ module sequencer #(
     end
   end
 
-  // The first row is read once the last corrections have landed, each later row as the previous one's second half leaves
+  // The first row is read once the last corrections to rows 0 to 2 have landed. Each later row is read as the
+  // previous one's second half leaves, at least five cycles after the last correction, so it has landed too.
   logic drain_started;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1015,7 +1016,7 @@ module sequencer #(
     end
   end
 
-  assign drain_read = (side_state == SIDE_DRAIN) && (drain_started ? (out_ready && drain_half && drain_row != 3'd7) : (row_any_busy == '0));
+  assign drain_read = (side_state == SIDE_DRAIN) && (drain_started ? (out_ready && drain_half && drain_row != 3'd7) : (row_any_busy[2:0] == '0));
   assign drain_done = (side_state == SIDE_DRAIN) && drain_started && out_ready && drain_half && drain_row == 3'd7;
 
   assign coefficient_row_mask = run_final;
