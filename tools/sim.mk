@@ -30,7 +30,8 @@ $(SIM_BINARY): $(RTL_FILES) $(SIM_FILES) $(SIM_MODELS) design.json
 	  -j $(THREADS) --top-module $(SIM_TOP) -Mdir $(SIM_DIR)/verilator $(SIM_MODELS) $(RTL_FILES) $(SIM_FILES) \
 	  > $(SIM_DIR)/verilator_build.log 2>&1 || { tail -30 $(SIM_DIR)/verilator_build.log; exit 1; }
 
-# A run passes when its last line before the simulator's own closing lines is BENCH PASS
+# A run passes when the last line that it prints, before the simulator's own closing lines, is BENCH PASS.
+# Messages of the simulator itself go to a file of their own.
 # 1: simulator name, 2: command before the plusargs
 define sim_runs
 	@mkdir -p $(SIM_DIR)/logs
@@ -39,7 +40,7 @@ define sim_runs
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  log=$(SIM_DIR)/logs/$(1)_$$name.log; \
 	  start=$$(date +%s%N); \
-	  $(2) $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
+	  $(2) $$args +period_ns=$(SIM_PERIOD) > $$log 2> $$log.stderr < /dev/null; \
 	  status=$$?; \
 	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  total=$$(( total + ms )); \
@@ -47,7 +48,7 @@ define sim_runs
 	    echo "$(1) $$name: pass in $$ms ms"; \
 	  else \
 	    echo "$(1) $$name: FAIL in $$ms ms (exit $$status), log $$log"; \
-	    grep -E 'error|BENCH' $$log | head -5; \
+	    grep -E 'error|BENCH' $$log | head -5; tail -3 $$log.stderr; \
 	    failed=$$(( failed + 1 )); \
 	  fi; \
 	  grep '^FIGURE' $$log | sed "s/^/  /"; \
@@ -63,7 +64,7 @@ test-verilator: $(SIM_BINARY) $(SIM_DIR)/runs.txt
 	$(call sim_runs,verilator,$(SIM_BINARY))
 
 test-poppy: $(SIM_DIR)/poppy.f $(SIM_DIR)/runs.txt
-	$(call sim_runs,poppy,poppy sim -f $(SIM_DIR)/poppy.f -DFUNCTIONAL --top $(SIM_TOP) \
+	$(call sim_runs,poppy,poppy sim -f $(SIM_DIR)/poppy.f -DFUNCTIONAL --top $(SIM_TOP) --timescale 1ns/1ps \
 	  --threads $(THREADS) --build-threads $(THREADS) --cache $(SIM_DIR)/poppy_cache)
 
 # The masks run must fail when one expected coefficient bit is wrong
