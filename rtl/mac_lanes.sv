@@ -147,6 +147,13 @@ module mac_lanes #(
 
   assign row_value = row_q;
 
+  // Broadcast operands from the row register and the v register, shared by the lanes
+  logic [31:0] row_broadcast;
+  logic [31:0] v_broadcast;
+
+  assign row_broadcast = row_q[32*q_b_column +: 32];
+  assign v_broadcast   = v_row[32*q_v_index +: 32];
+
   // Lanes
   logic [1:0]       write_kind_pipe   [4];
   logic [2:0]       write_target_pipe [4];
@@ -155,7 +162,6 @@ module mac_lanes #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [31:0]        local_value;
-    logic [31:0]        b_word;
     logic signed [24:0] b_re;
     logic signed [16:0] b_im;
     logic [31:0]        ext_a;
@@ -203,18 +209,16 @@ module mac_lanes #(
           b_im = q_bus_b_im;
         end
         B_ROW: begin
-          b_word = row_q[32*q_b_column +: 32];
-          b_re   = 25'(signed'(b_word[15:0]));
-          b_im   = 17'(signed'(b_word[31:16]));
+          b_re = 25'(signed'(row_broadcast[15:0]));
+          b_im = 17'(signed'(row_broadcast[31:16]));
         end
         B_EXT: begin
           b_re = ext_b_re;
           b_im = ext_b_im;
         end
         default: begin
-          b_word = v_row[32*q_v_index +: 32];
-          b_re   = 25'(signed'(b_word[15:0]));
-          b_im   = 17'(signed'(b_word[31:16]));
+          b_re = 25'(signed'(v_broadcast[15:0]));
+          b_im = 17'(signed'(v_broadcast[31:16]));
         end
       endcase
       if (q_b_conj[lane]) begin

@@ -223,7 +223,7 @@ module pivot_unit (
   assign rnew_request  = hist_valid[T_RNEW_IN-1];
 
   always_comb begin
-    recip_in_valid = recip_request;
+    recip_in_valid = recip_accept;
     recip_x        = recip_operand;
     if (alpha_request) begin
       recip_in_valid = 1'b1;
@@ -257,8 +257,21 @@ module pivot_unit (
     end
   end
 
-  // Columns of a deletion keep the reciprocal first; a standalone request waits for a free cycle
-  assign recip_accept = recip_request & ~alpha_request & ~rnew_request;
+  // Columns of a deletion keep the reciprocal first. A standalone request waits for a cycle with no column
+  // input in it or two cycles either side, since the reciprocal's two products share one multiplier.
+  logic [1:0] input_pipe;
+  logic       input_ahead;
+
+  assign input_ahead  = (hist_valid[T_ALPHA_IN-3] & ~hist_last[T_ALPHA_IN-3]) | hist_valid[T_RNEW_IN-3];
+  assign recip_accept = recip_request & ~alpha_request & ~rnew_request & ~input_ahead & ~input_pipe[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_pipe <= '0;
+    end else begin
+      input_pipe <= {input_pipe[0], recip_in_valid};
+    end
+  end
   assign recip_valid  = request_pipe[7] & recip_out_valid;
   assign recip_result = recip_y;
 

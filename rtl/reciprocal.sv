@@ -150,16 +150,33 @@ module reciprocal (
     s3_zero <= s2_zero;
   end
 
+  // One multiplier forms m * y0 for stage 4 and err * y0 for stage 6. Inputs never come exactly two
+  // cycles apart, so at most one of the two products is due in any cycle.
+  logic [LATENCY-1:0] valid_pipe;
+  logic [23:0]        product_a;
+  logic [16:0]        product_b;
+  logic [32:0]        part_low;
+  logic [31:0]        part_high;
+  logic [23:0]        s5_err;
+  logic [16:0]        s5_y0;
+
+  assign product_a = valid_pipe[2] ? s3_m : s5_err;
+  assign product_b = valid_pipe[2] ? s3_y0 : s5_y0;
+
+  always_ff @(posedge clk) begin
+    part_low  <= product_a * product_b[8:0];
+    part_high <= product_a * product_b[16:9];
+  end
+
+  a_one_product: assert property (@(posedge clk) disable iff (!rst_n) !(valid_pipe[2] && valid_pipe[4]))
+    else $error("reciprocal: two inputs two cycles apart");
+
   // Stage 4: m * y0 in two halves
-  logic [32:0] s4_low;
-  logic [31:0] s4_high;
   logic [16:0] s4_y0;
   logic [4:0]  s4_e;
   logic        s4_zero;
 
   always_ff @(posedge clk) begin
-    s4_low  <= s3_m * s3_y0[8:0];
-    s4_high <= s3_m * s3_y0[16:9];
     s4_y0   <= s3_y0;
     s4_e    <= s3_e;
     s4_zero <= s3_zero;
@@ -168,12 +185,10 @@ module reciprocal (
   // Stage 5: Newton error term
   logic [41:0] product;
   logic [41:0] residual;
-  logic [23:0] s5_err;
-  logic [16:0] s5_y0;
   logic [4:0]  s5_e;
   logic        s5_zero;
 
-  assign product  = 42'(s4_low) + (42'(s4_high) << 9);
+  assign product  = 42'(part_low) + (42'(part_high) << 9);
   assign residual = (42'd1 << 40) - product;
 
   always_ff @(posedge clk) begin
@@ -183,19 +198,13 @@ module reciprocal (
     s5_zero <= s4_zero;
   end
 
-  // Stage 6: y0 * err in three parts
-  logic [24:0] s6_part0;
-  logic [24:0] s6_part1;
-  logic [24:0] s6_part2;
+  // Stage 6: err * y0 in two halves
   logic [4:0]  s6_e;
   logic        s6_zero;
 
   always_ff @(posedge clk) begin
-    s6_part0 <= s5_y0 * s5_err[7:0];
-    s6_part1 <= s5_y0 * s5_err[15:8];
-    s6_part2 <= s5_y0 * s5_err[23:16];
-    s6_e     <= s5_e;
-    s6_zero  <= s5_zero;
+    s6_e    <= s5_e;
+    s6_zero <= s5_zero;
   end
 
   // Stage 7: refined y1
@@ -204,7 +213,7 @@ module reciprocal (
   logic [4:0]  s7_e;
   logic        s7_zero;
 
-  assign refined = 42'(s6_part0) + (42'(s6_part1) << 8) + (42'(s6_part2) << 16) + (42'd1 << 16);
+  assign refined = 42'(part_low) + (42'(part_high) << 9) + (42'd1 << 16);
 
   always_ff @(posedge clk) begin
     s7_y1   <= refined[41:17];
@@ -239,8 +248,6 @@ module reciprocal (
   end
 
   // Valid pipeline
-  logic [LATENCY-1:0] valid_pipe;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe <= '0;

@@ -142,13 +142,13 @@ module sequencer #(
   endfunction
 
   // Clamp a z accumulator to the 16-bit entry it rounds to
-  function automatic logic [16:0] round_part(input logic signed [41:0] value);
-    logic signed [41:0] shifted;
-    shifted = (value + 42'sd8192) >>> 14;
-    if (shifted > 42'sd32767) begin
+  function automatic logic [16:0] round_part(input logic signed [35:0] value);
+    logic signed [35:0] shifted;
+    shifted = (value + 36'sd8192) >>> 14;
+    if (shifted > 36'sd32767) begin
       return {1'b1, 16'h7FFF};
     end
-    if (shifted < -42'sd32768) begin
+    if (shifted < -36'sd32768) begin
       return {1'b1, 16'h8000};
     end
     return {1'b0, shifted[15:0]};
@@ -1268,8 +1268,8 @@ module sequencer #(
   logic [1:0]  del_fifo_count [8];
   logic [31:0] del_fifo0 [8];
   logic [31:0] del_fifo1 [8];
-  logic signed [41:0] del_z_re [8];
-  logic signed [41:0] del_z_im [8];
+  logic signed [35:0] del_z_re [8];
+  logic signed [35:0] del_z_im [8];
   logic [31:0] del_p [8];
   logic [7:0]  del_p_valid;
   logic [31:0] del_beta [8];
@@ -1579,12 +1579,12 @@ module sequencer #(
   // Accumulators: loaded from the deleted column, then from lane 0
   always_ff @(posedge clk) begin
     if (init_issue) begin
-      del_z_re[del_inits[2:0]] <= 42'(signed'(wb_read_b_data[15:0])) <<< 14;
-      del_z_im[del_inits[2:0]] <= 42'(signed'(wb_read_b_data[31:16])) <<< 14;
+      del_z_re[del_inits[2:0]] <= 36'(signed'(wb_read_b_data[15:0])) <<< 14;
+      del_z_im[del_inits[2:0]] <= 36'(signed'(wb_read_b_data[31:16])) <<< 14;
     end
     if (z_result) begin
-      del_z_re[result_index[7:5]] <= result_wide_re;
-      del_z_im[result_index[7:5]] <= result_wide_im;
+      del_z_re[result_index[7:5]] <= result_wide_re[35:0];
+      del_z_im[result_index[7:5]] <= result_wide_im[35:0];
     end
   end
 
@@ -1990,8 +1990,8 @@ module sequencer #(
         op_ext_a[0]       = wb_read_a_data;
         op_ext_b_re[0]    = 25'(signed'(del_p[del_zc[z_pick]][15:0]));
         op_ext_b_im[0]    = 17'(signed'(del_p[del_zc[z_pick]][31:16]));
-        op_ext_init_re[0] = del_z_re[z_pick];
-        op_ext_init_im[0] = del_z_im[z_pick];
+        op_ext_init_re[0] = 42'(del_z_re[z_pick]);
+        op_ext_init_im[0] = 42'(del_z_im[z_pick]);
       end
       if (l_pick_valid) begin
         op_valid[1]       = 1'b1;
@@ -2153,6 +2153,10 @@ module sequencer #(
       wb_pivot_write_line  = result_lane_line;
       wb_pivot_write_value = result_pivot;
       recip_request        = !result_pivot_small;
+    end
+    if (fac_pivot_result && !result_pivot_small) begin
+      assert (recip_accept)
+        else $error("sequencer: the pivot unit did not take a factor pass reciprocal");
     end
     if (pass_state == FACTOR_COMPUTE && recip_valid && fac_recip_wait) begin
       wb_reciprocal_write_valid = 1'b1;

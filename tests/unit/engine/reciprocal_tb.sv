@@ -54,14 +54,15 @@ module reciprocal_tb;
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
 
-    // Issue one vector a cycle, with a gap every 7 to vary the spacing
+    // Issue vectors one and three cycles apart, never two, as the pivot unit does
     for (int index = 0; index < VECTORS; index++) begin
       @(negedge clk);
       in_valid = 1'b1;
       x = vectors[index][47:24];
-      if (index % 7 == 6) begin
+      if (index % 2 == 1) begin
         @(negedge clk);
         in_valid = 1'b0;
+        @(negedge clk);
       end
     end
     @(negedge clk);

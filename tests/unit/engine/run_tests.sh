@@ -26,7 +26,7 @@ run() {
   local label=$1
   shift
   echo "engine tests: running $label"
-  if "$@" > "$build/run.log" 2>&1 && grep -q "^PASS" "$build/run.log" && ! grep -q "FAIL" "$build/run.log"; then
+  if "$@" > "$build/run.log" 2>&1 && grep -q "^PASS" "$build/run.log" && ! grep -q "FAIL\|%Error\|Assertion" "$build/run.log"; then
     grep "^PASS\|update: PASS_CYCLES\|update: MAX_GROUP\|: MAX_PIVOT" "$build/run.log" | grep -v "case" | sed "s/^/  /"
   else
     echo "engine tests: FAIL in $label"
