@@ -92,30 +92,30 @@ module pivot_unit (
   // After offset 19 a column only has its last two products left, which a new column's first one never meets
   assign column_ready = (since_start >= 5'(T_BRE - 1)) || (since_start[2:0] == 3'd0);
 
-  // Column context, four columns deep
+  // Column context. p lives 22 cycles and takes four entries, d and alpha live up to 18 and take two
+  // (by the column's parity), the rest are used within one column's grid slot.
   logic signed [15:0] ctx_p_re  [4];
   logic signed [15:0] ctx_p_im  [4];
-  logic [23:0]        ctx_d     [4];
-  logic [23:0]        ctx_r     [4];
-  logic [23:0]        ctx_alpha [4];
-  logic [31:0]        ctx_u     [4];
-  logic [23:0]        ctx_dnew  [4];
-  logic [23:0]        ctx_b     [4];
+  logic [23:0]        ctx_d     [2];
+  logic [23:0]        ctx_alpha [2];
+  logic [23:0]        ctx_r;
+  logic [31:0]        ctx_u;
+  logic [23:0]        ctx_dnew;
+  logic [23:0]        ctx_b;
   logic [23:0]        q;
 
   // Capture the column inputs
   always_ff @(posedge clk) begin
     if (column_start) begin
-      ctx_p_re[next_index] <= p_re;
-      ctx_p_im[next_index] <= p_im;
-      ctx_d[next_index]    <= pivot;
-      ctx_r[next_index]    <= pivot_reciprocal;
+      ctx_p_re[next_index]  <= p_re;
+      ctx_p_im[next_index]  <= p_im;
+      ctx_d[next_index[0]]  <= pivot;
+      ctx_r                 <= pivot_reciprocal;
     end
   end
 
   // Square magnitude in two stages
   logic [1:0]  square_index;
-  logic [1:0]  sum_index;
   logic [23:0] square_re_low;
   logic [23:0] square_re_high;
   logic [23:0] square_im_low;
@@ -124,7 +124,6 @@ module pivot_unit (
   logic [15:0] magnitude_im;
 
   assign square_index = hist_index[0];
-  assign sum_index    = hist_index[1];
   assign magnitude_re = ctx_p_re[square_index][15] ? 16'(-ctx_p_re[square_index]) : ctx_p_re[square_index];
   assign magnitude_im = ctx_p_im[square_index][15] ? 16'(-ctx_p_im[square_index]) : ctx_p_im[square_index];
 
@@ -136,7 +135,7 @@ module pivot_unit (
       square_im_high <= magnitude_im * magnitude_im[15:8];
     end
     if (hist_valid[1]) begin
-      ctx_u[sum_index] <= 32'(square_re_low) + (32'(square_re_high) << 8) + 32'(square_im_low) + (32'(square_im_high) << 8);
+      ctx_u <= 32'(square_re_low) + (32'(square_re_high) << 8) + 32'(square_im_low) + (32'(square_im_high) << 8);
     end
   end
 
@@ -147,52 +146,63 @@ module pivot_unit (
   logic [23:0] recip_y;
   logic        recip_overflow;
 
-  // Shared multiplier operands, one product a cycle
-  logic signed [33:0] mult_a;
-  logic signed [24:0] mult_b;
-  logic [1:0]         ur_index;
+  // Shared multiplier, one product of magnitudes a cycle; beta's sign is applied to the product
+  logic [31:0]        mult_a;
+  logic [23:0]        mult_b;
+  logic               mult_negate;
   logic [1:0]         ua_index;
   logic [1:0]         ab_index;
   logic [1:0]         bre_index;
   logic [1:0]         bim_index;
+  logic signed [15:0] beta_p_re;
+  logic signed [15:0] beta_p_im;
 
-  assign ur_index  = hist_index[T_UR-1];
   assign ua_index  = hist_index[T_UA-1];
   assign ab_index  = hist_index[T_AB-1];
   assign bre_index = hist_index[T_BRE-1];
   assign bim_index = hist_index[T_BIM-1];
+  assign beta_p_re = ctx_p_re[bre_index];
+  assign beta_p_im = ctx_p_im[bim_index];
 
   always_comb begin
-    mult_a = '0;
-    mult_b = '0;
+    mult_a      = '0;
+    mult_b      = '0;
+    mult_negate = 1'b0;
     if (hist_valid[T_UR-1]) begin
-      mult_a = 34'(ctx_u[ur_index]);
-      mult_b = 25'(ctx_r[ur_index]);
+      mult_a = ctx_u;
+      mult_b = ctx_r;
     end else if (hist_valid[T_UA-1]) begin
-      mult_a = 34'(ctx_u[ua_index]);
-      mult_b = 25'(ctx_alpha[ua_index]);
+      mult_a = ctx_u;
+      mult_b = ctx_alpha[ua_index[0]];
     end else if (hist_valid[T_AB-1]) begin
-      mult_a = 34'(ctx_alpha[ab_index]);
-      mult_b = 25'(recip_y);
+      mult_a = 32'(ctx_alpha[ab_index[0]]);
+      mult_b = recip_y;
     end else if (hist_valid[T_BRE-1]) begin
-      mult_a = 34'(ctx_p_re[bre_index]);
-      mult_b = 25'(ctx_b[bre_index]);
+      mult_a      = 32'(beta_p_re[15] ? -17'(beta_p_re) : 17'(beta_p_re));
+      mult_b      = ctx_b;
+      mult_negate = beta_p_re[15];
     end else if (hist_valid[T_BIM-1]) begin
-      mult_a = -34'(ctx_p_im[bim_index]);
-      mult_b = 25'(ctx_b[bim_index]);
+      mult_a      = 32'(beta_p_im[15] ? -17'(beta_p_im) : 17'(beta_p_im));
+      mult_b      = ctx_b;
+      mult_negate = !beta_p_im[15] && beta_p_im != '0;
     end
   end
 
-  logic signed [43:0] part_low;
-  logic signed [42:0] part_mid;
-  logic signed [42:0] part_high;
+  logic [40:0]        part_low;
+  logic [39:0]        part_mid;
+  logic [38:0]        part_high;
+  logic               part_negate;
   logic signed [59:0] product;
+  logic [59:0]        magnitude;
+
+  assign magnitude = 60'(part_low) + (60'(part_mid) << 9) + (60'(part_high) << 17);
 
   always_ff @(posedge clk) begin
-    part_low  <= mult_a * $signed({1'b0, mult_b[8:0]});
-    part_mid  <= mult_a * $signed({1'b0, mult_b[16:9]});
-    part_high <= mult_a * $signed(mult_b[24:17]);
-    product   <= 60'(part_low) + (60'(part_mid) <<< 9) + (60'(part_high) <<< 17);
+    part_low    <= mult_a * mult_b[8:0];
+    part_mid    <= mult_a * mult_b[16:9];
+    part_high   <= mult_a * mult_b[23:17];
+    part_negate <= mult_negate;
+    product     <= part_negate ? -$signed(magnitude) : $signed(magnitude);
   end
 
   // Running q and the new pivot
@@ -202,7 +212,7 @@ module pivot_unit (
 
   assign q_sum      = 60'(q) + ((product + (60'd1 << 27)) >>> 28);
   assign dnew_index = hist_index[T_DNEW-1];
-  assign dnew_sum   = 60'(ctx_d[dnew_index]) + ((product + (60'd1 << 27)) >>> 28);
+  assign dnew_sum   = 60'(ctx_d[dnew_index[0]]) + ((product + (60'd1 << 27)) >>> 28);
 
   always_ff @(posedge clk) begin
     if (column_start && column_first) begin
@@ -211,7 +221,7 @@ module pivot_unit (
       q <= (q_sum > 60'hFFFFFF) ? 24'hFFFFFF : q_sum[23:0];
     end
     if (hist_valid[T_DNEW-1]) begin
-      ctx_dnew[dnew_index] <= (dnew_sum > 60'hFFFFFF) ? 24'hFFFFFF : dnew_sum[23:0];
+      ctx_dnew <= (dnew_sum > 60'hFFFFFF) ? 24'hFFFFFF : dnew_sum[23:0];
     end
   end
 
@@ -230,7 +240,7 @@ module pivot_unit (
       recip_x        = q;
     end else if (rnew_request) begin
       recip_in_valid = 1'b1;
-      recip_x        = ctx_dnew[hist_index[T_RNEW_IN-1]];
+      recip_x        = ctx_dnew;
     end
   end
 
@@ -277,22 +287,20 @@ module pivot_unit (
 
   // Alpha of the next column, reciprocal of the new pivot, and b
   logic [1:0]  alpha_out_index;
-  logic [1:0]  b_index;
   logic [59:0] b_sum;
 
   assign alpha_out_index = hist_index[T_ALPHA_OUT-1];
-  assign b_index         = hist_index[T_B-1];
   assign b_sum           = (product + (60'd1 << 19)) >>> 20;
 
   always_ff @(posedge clk) begin
     if (column_start && column_first) begin
-      ctx_alpha[next_index] <= alpha_first;
+      ctx_alpha[next_index[0]] <= alpha_first;
     end
     if (hist_valid[T_ALPHA_OUT-1] && !hist_last[T_ALPHA_OUT-1]) begin
-      ctx_alpha[alpha_out_index + 2'd1] <= recip_y;
+      ctx_alpha[!alpha_out_index[0]] <= recip_y;
     end
     if (hist_valid[T_B-1]) begin
-      ctx_b[b_index] <= (b_sum > 60'hFFFFFF) ? 24'hFFFFFF : b_sum[23:0];
+      ctx_b <= (b_sum > 60'hFFFFFF) ? 24'hFFFFFF : b_sum[23:0];
     end
   end
 
@@ -323,7 +331,7 @@ module pivot_unit (
 
   // Outputs
   assign new_pivot_valid      = hist_valid[T_PIVOT_OUT-1];
-  assign new_pivot            = ctx_dnew[hist_index[T_PIVOT_OUT-1]];
+  assign new_pivot            = ctx_dnew;
   assign new_reciprocal_valid = hist_valid[T_AB-1];
   assign new_reciprocal       = recip_y;
   assign beta_valid           = hist_valid[T_BETA_OUT-1];
