@@ -50,7 +50,7 @@ module cmac_lane #(
 
   // Operand selection
   logic [31:0]        a_word;
-  logic signed [16:0] a_re;
+  logic signed [15:0] a_re;
   logic signed [16:0] a_im;
   logic signed [41:0] init_re;
   logic signed [41:0] init_im;
@@ -64,7 +64,7 @@ module cmac_lane #(
     endcase
   end
 
-  assign a_re = 17'(signed'(a_word[15:0]));
+  assign a_re = signed'(a_word[15:0]);
   assign a_im = op_a_conj ? -17'(signed'(a_word[31:16])) : 17'(signed'(a_word[31:16]));
 
   always_comb begin
@@ -114,7 +114,7 @@ module cmac_lane #(
   logic [1:0]         s1_mode;
   logic [1:0]         s1_slot;
   logic               s1_internal_write;
-  logic signed [16:0] s1_a_re;
+  logic signed [15:0] s1_a_re;
   logic signed [16:0] s1_a_im;
   logic signed [24:0] s1_b_re;
   logic signed [16:0] s1_b_im;
@@ -156,12 +156,12 @@ module cmac_lane #(
   logic               s2_internal_write;
   logic signed [BASE_BITS-1:0] s2_base_re;
   logic signed [BASE_BITS-1:0] s2_base_im;
-  logic signed [30:0] rr_low;
-  logic signed [28:0] rr_high;
+  logic signed [29:0] rr_low;
+  logic signed [27:0] rr_high;
   logic signed [26:0] ii_low;
   logic signed [24:0] ii_high;
-  logic signed [26:0] ri_low;
-  logic signed [24:0] ri_high;
+  logic signed [25:0] ri_low;
+  logic signed [23:0] ri_high;
   logic signed [30:0] ir_low;
   logic signed [28:0] ir_high;
 

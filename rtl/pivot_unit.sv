@@ -156,13 +156,17 @@ module pivot_unit (
   logic [1:0]         bim_index;
   logic signed [15:0] beta_p_re;
   logic signed [15:0] beta_p_im;
+  logic [16:0]        beta_mag_re;
+  logic [16:0]        beta_mag_im;
 
   assign ua_index  = hist_index[T_UA-1];
   assign ab_index  = hist_index[T_AB-1];
   assign bre_index = hist_index[T_BRE-1];
   assign bim_index = hist_index[T_BIM-1];
-  assign beta_p_re = ctx_p_re[bre_index];
-  assign beta_p_im = ctx_p_im[bim_index];
+  assign beta_p_re   = ctx_p_re[bre_index];
+  assign beta_p_im   = ctx_p_im[bim_index];
+  assign beta_mag_re = beta_p_re[15] ? 17'(-17'(beta_p_re)) : 17'(beta_p_re);
+  assign beta_mag_im = beta_p_im[15] ? 17'(-17'(beta_p_im)) : 17'(beta_p_im);
 
   always_comb begin
     mult_a      = '0;
@@ -178,11 +182,11 @@ module pivot_unit (
       mult_a = 32'(ctx_alpha[ab_index[0]]);
       mult_b = recip_y;
     end else if (hist_valid[T_BRE-1]) begin
-      mult_a      = 32'(beta_p_re[15] ? -17'(beta_p_re) : 17'(beta_p_re));
+      mult_a      = 32'(beta_mag_re);
       mult_b      = ctx_b;
       mult_negate = beta_p_re[15];
     end else if (hist_valid[T_BIM-1]) begin
-      mult_a      = 32'(beta_p_im[15] ? -17'(beta_p_im) : 17'(beta_p_im));
+      mult_a      = 32'(beta_mag_im);
       mult_b      = ctx_b;
       mult_negate = !beta_p_im[15] && beta_p_im != '0;
     end
