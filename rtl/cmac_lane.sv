@@ -194,18 +194,24 @@ module cmac_lane #(
     end
   end
 
-  // Stage 3: complex product
+  // Stage 3: complex product with its sign, and the start value of a first term
   logic               s3_valid;
   logic               s3_first;
   logic               s3_last;
-  logic               s3_negate;
   logic [1:0]         s3_mode;
   logic [1:0]         s3_slot;
   logic               s3_internal_write;
-  logic signed [BASE_BITS-1:0] s3_base_re;
-  logic signed [BASE_BITS-1:0] s3_base_im;
-  logic signed [41:0] s3_product_re;
-  logic signed [41:0] s3_product_im;
+  logic signed [41:0] s3_term_re;
+  logic signed [41:0] s3_term_im;
+  logic signed [41:0] product_re;
+  logic signed [41:0] product_im;
+  logic signed [41:0] offset_re;
+  logic signed [41:0] offset_im;
+
+  assign product_re = 42'(rr_low) + (42'(rr_high) <<< 13) - 42'(ii_low) - (42'(ii_high) <<< 9);
+  assign product_im = 42'(ri_low) + (42'(ri_high) <<< 9) + 42'(ir_low) + (42'(ir_high) <<< 13);
+  assign offset_re  = s2_first ? 42'(s2_base_re) : '0;
+  assign offset_im  = s2_first ? 42'(s2_base_im) : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -219,24 +225,20 @@ module cmac_lane #(
     if (s2_valid) begin
       s3_first          <= s2_first;
       s3_last           <= s2_last;
-      s3_negate         <= s2_negate;
       s3_mode           <= s2_mode;
       s3_slot           <= s2_slot;
       s3_internal_write <= s2_internal_write;
-      s3_base_re        <= s2_base_re;
-      s3_base_im        <= s2_base_im;
-      s3_product_re     <= 42'(rr_low) + (42'(rr_high) <<< 13) - 42'(ii_low) - (42'(ii_high) <<< 9);
-      s3_product_im     <= 42'(ri_low) + (42'(ri_high) <<< 9) + 42'(ir_low) + (42'(ir_high) <<< 13);
+      s3_term_re        <= s2_negate ? offset_re - product_re : offset_re + product_re;
+      s3_term_im        <= s2_negate ? offset_im - product_im : offset_im + product_im;
     end
   end
 
-  // Stage 4: accumulate, round and clamp
-  logic signed [41:0] accumulator_re [ROUNDS];
-  logic signed [41:0] accumulator_im [ROUNDS];
+  // Stage 4: accumulate, round and clamp. Sums of several terms stay below 2^35, so the slots keep 36 bits;
+  // only single products, which are never kept, reach 2^39.
+  logic signed [35:0] accumulator_re [ROUNDS];
+  logic signed [35:0] accumulator_im [ROUNDS];
   logic signed [41:0] sum_re;
   logic signed [41:0] sum_im;
-  logic signed [41:0] start_re;
-  logic signed [41:0] start_im;
   logic signed [41:0] shifted_re;
   logic signed [41:0] shifted_im;
   logic [15:0]        clamped_re;
@@ -247,10 +249,8 @@ module cmac_lane #(
   logic               pivot_small;
   logic               pivot_clamp;
 
-  assign start_re = s3_first ? 42'(s3_base_re) : accumulator_re[s3_slot];
-  assign start_im = s3_first ? 42'(s3_base_im) : accumulator_im[s3_slot];
-  assign sum_re   = s3_negate ? start_re - s3_product_re : start_re + s3_product_re;
-  assign sum_im   = s3_negate ? start_im - s3_product_im : start_im + s3_product_im;
+  assign sum_re = s3_first ? s3_term_re : 42'(accumulator_re[s3_slot]) + s3_term_re;
+  assign sum_im = s3_first ? s3_term_im : 42'(accumulator_im[s3_slot]) + s3_term_im;
 
   assign shifted_re = (s3_mode == MODE_ROUND15) ? (sum_re >>> 15) : (s3_mode == MODE_PIVOT) ? (sum_re >>> 8) : (sum_re >>> 14);
   assign shifted_im = (s3_mode == MODE_ROUND15) ? (sum_im >>> 15) : (sum_im >>> 14);
@@ -275,10 +275,17 @@ module cmac_lane #(
   assign pivot_clamp = (shifted_re > 42'sd16777215);
   assign pivot_value = pivot_clamp ? 24'hFFFFFF : shifted_re[23:0];
 
+  always_comb begin
+    if (s3_valid && !(s3_first && s3_last)) begin
+      assert (sum_re == 42'(sum_re[35:0]) && sum_im == 42'(sum_im[35:0]))
+        else $error("cmac_lane: a kept sum needs more than 36 bits");
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (s3_valid && !(s3_first && s3_last)) begin
-      accumulator_re[s3_slot] <= sum_re;
-      accumulator_im[s3_slot] <= sum_im;
+      accumulator_re[s3_slot] <= sum_re[35:0];
+      accumulator_im[s3_slot] <= sum_im[35:0];
     end
     if (s3_valid && s3_last && s3_internal_write) begin
       internal[s3_slot] <= {clamped_im, clamped_re};
