@@ -27,19 +27,38 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn", "trst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and the tester changes the resets only while tck stands still"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn", "trst_n"]
-reason = "asynchronous reset ports, released through a reset synchronizer in each domain"
+reason = "asynchronous reset ports, each released through a reset synchronizer in its own domain"
 
 [[crossing]]
 scheme = "static"
-from = ["u_tap.test_mode"]
+from = ["u_tap.test_mode_q*"]
 reason = "the TAP's test-mode register changes only while rst_n and aresetn are asserted"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_request"]
-reason = "the TAP's BIST request enters the core through u_bist_request_sync"
+from = ["u_tap.bist_request_q*"]
+to = ["u_bist_request_sync.*"]
+reason = "the TAP's BIST request enters clk through a two-flop synchronizer, and a request is taken on its rising edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_store.u_mbist.*", "u_seq.bist_*"]
+to = ["u_tap.u_busy_sync.*", "u_tap.u_done_sync.*"]
+reason = "BIST busy and done enter tck through two-flop synchronizers in the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_store.fail_q*"]
+to = ["u_tap.dr_shift*"]
+reason = "the fail flags hold still once done is set, and the TAP captures them only behind the synchronized done"
 
 [[inserted]]
 hold = { scan_en = 0 }
