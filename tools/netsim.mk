@@ -12,7 +12,8 @@ NETSIM_POPPY   := timeout $(NETSIM_SECONDS) poppy sim -nospecify -DFUNCTIONAL +i
 NETSIM_BAD_CHAIN := 5
 NETSIM_BAD_MACRO := 3
 
-# Port values during capture, as the bench drives them; unlisted inputs are 0
+# Port values during capture as the bench drives them, with every other input at 0.
+# The TAP's test-mode register is not scanned, so its value is given by name.
 NETSIM_CAPTURE := --input rst_n=1 --input aresetn=1 --input trst_n=1 --input clk=x --input aclk=x --input tck=x \
                   --known '^u_tap\.test_mode_q=1'
 
