@@ -277,7 +277,7 @@ module cmac_lane #(
 
   always_comb begin
     if (s3_valid && !(s3_first && s3_last)) begin
-      assert (sum_re == 42'(sum_re[35:0]) && sum_im == 42'(sum_im[35:0]))
+      assert (sum_re == 42'(signed'(sum_re[35:0])) && sum_im == 42'(signed'(sum_im[35:0])))
         else $error("cmac_lane: a kept sum needs more than 36 bits");
     end
   end
