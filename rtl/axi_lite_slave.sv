@@ -76,7 +76,7 @@ module axi_lite_slave (
   // Synchronize the core reset into aclk, asserting at once and releasing on aclk
   assign core_ready_clear_n = core_rst_async_n & axi_rst_n;
 
-  reset_sync u_core_ready_sync (
+  reset_sync u_core_ready_reset_sync (
     .clk         (aclk),
     .rst_async_n (core_ready_clear_n),
     .test_mode   (test_mode),
@@ -170,10 +170,11 @@ module axi_lite_slave (
   assign s_axi_rresp  = {slverr_q, 1'b0};
   assign s_axi_rdata  = rdata_q;
 
-  // Learn of an AXI reset in clk, on assertion and on release, and drop the request
+  // Learn of an AXI reset in clk, on assertion and on release, and drop the request.
+  // The instance name marks it as a reset synchronizer, which stays out of the scan chains.
   assign axi_alive_hold_n = core_rst_n & ~test_mode;
 
-  sync_2ff u_axi_alive_sync (
+  sync_2ff u_axi_alive_reset_sync (
     .clk      (clk),
     .rst_n    (axi_alive_hold_n),
     .data_in  (axi_rst_n),
