@@ -66,6 +66,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the layout, after synthesis"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join scan chain segments of the clk and aclk trees"
+
 # Power over the update pass of the workload run
 [power]
 workload = "test=workload"
@@ -74,5 +79,5 @@ to_ns = "update_end_ns"
 
 # Five TopMetal1 taps a rail, three on the south edge and two on the west edge
 [power.sources]
-VDD = [["TopMetal1", 493.0, 10.0], ["TopMetal1", 1453.0, 10.0], ["TopMetal1", 2443.0, 10.0], ["TopMetal1", 13.0, 490.0], ["TopMetal1", 13.0, 1470.0]]
-VSS = [["TopMetal1", 463.0, 10.0], ["TopMetal1", 1483.0, 10.0], ["TopMetal1", 2473.0, 10.0], ["TopMetal1", 43.0, 490.0], ["TopMetal1", 43.0, 1470.0]]
+VDD = [["TopMetal1", 550.0, 10.0], ["TopMetal1", 1690.0, 10.0], ["TopMetal1", 2830.0, 10.0], ["TopMetal1", 10.0, 567.0], ["TopMetal1", 10.0, 1701.0]]
+VSS = [["TopMetal1", 580.0, 10.0], ["TopMetal1", 1720.0, 10.0], ["TopMetal1", 2860.0, 10.0], ["TopMetal1", 40.0, 567.0], ["TopMetal1", 40.0, 1701.0]]
