@@ -316,6 +316,9 @@ module sequencer #(
   logic [1:0]  read_returned;
   logic        factor_compute_done;
   logic        delete_done;
+  logic        del_active;
+  logic        del_finished;
+  logic        del_start;
   logic        solve_done;
   logic        correct_done;
   logic        copy_done;
@@ -1266,13 +1269,15 @@ module sequencer #(
   logic [7:0]  del_zvalid;
   logic [7:0]  del_zbusy;
   logic [1:0]  del_fifo_count [8];
-  logic [31:0] del_fifo0 [8];
-  logic [31:0] del_fifo1 [8];
-  logic signed [35:0] del_z_re [8];
-  logic signed [35:0] del_z_im [8];
-  logic [31:0] del_p [8];
+  // At most seven lines lie above a deleted one. Row 1 takes its only rounded value straight from z, and
+  // row 2 queues at most one, so the queue starts at row 2 and its second entry at row 3.
+  logic [31:0] del_fifo0 [2:6];
+  logic [31:0] del_fifo1 [3:6];
+  logic signed [35:0] del_z_re [7];
+  logic signed [35:0] del_z_im [7];
+  logic [31:0] del_p [7];
   logic [7:0]  del_p_valid;
-  logic [31:0] del_beta [8];
+  logic [31:0] del_beta [7];
   logic [7:0]  del_beta_valid;
   logic [3:0]  del_started;
   logic [3:0]  del_pivots;
@@ -1372,9 +1377,6 @@ module sequencer #(
   end
 
   logic del_sweep_done;
-  logic del_active;
-  logic del_finished;
-  logic del_start;
 
   // The next group's deletions start as soon as its factor is in, also during the corrections
   assign del_start = !del_active && !del_finished && read_returned == 2'd2
