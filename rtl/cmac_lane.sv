@@ -233,8 +233,8 @@ module cmac_lane #(
     end
   end
 
-  // Stage 4: accumulate, round and clamp. Sums of several terms stay below 2^35, so the slots keep 36 bits;
-  // only single products, which are never kept, reach 2^39.
+  // Stage 4: accumulate, round and clamp. Sums of several terms stay below 2^35, so the slots keep 36 bits.
+  // Only single products, which are never kept, reach 2^39.
   logic signed [35:0] accumulator_re [ROUNDS];
   logic signed [35:0] accumulator_im [ROUNDS];
   logic signed [41:0] sum_re;

@@ -54,7 +54,7 @@ module pivot_unit (
   localparam int T_BETA_IM   = 24;
   localparam int T_BETA_OUT  = 25;
 
-  // Column history: one entry a cycle, valid, context index and last flag
+  // Column history, one entry a cycle with valid, context index and last flag
   logic [DEPTH-1:0] hist_valid;
   logic [1:0]       hist_index [DEPTH];
   logic [DEPTH-1:0] hist_last;
@@ -146,7 +146,7 @@ module pivot_unit (
   logic [23:0] recip_y;
   logic        recip_overflow;
 
-  // Shared multiplier, one product of magnitudes a cycle; beta's sign is applied to the product
+  // Shared multiplier of magnitudes, one product a cycle, with beta's sign applied to the product
   logic [31:0]        mult_a;
   logic [23:0]        mult_b;
   logic               mult_negate;

@@ -86,20 +86,20 @@ module reciprocal (
   endfunction
 
   // Stage 1: normalize so that bit 23 is set
-  logic [4:0]  lead;
+  logic [4:0]  leading;
   logic [23:0] normalized;
   logic        zero;
 
   always_comb begin
-    lead = 5'd0;
+    leading = 5'd0;
     for (int bit_index = 0; bit_index < 24; bit_index++) begin
       if (x[bit_index]) begin
-        lead = 5'(bit_index);
+        leading = 5'(bit_index);
       end
     end
   end
 
-  assign normalized = x << (5'd23 - lead);
+  assign normalized = x << (5'd23 - leading);
   assign zero       = (x == 24'd0);
 
   logic [23:0] s1_m;
@@ -108,7 +108,7 @@ module reciprocal (
 
   always_ff @(posedge clk) begin
     s1_m    <= normalized;
-    s1_e    <= lead;
+    s1_e    <= leading;
     s1_zero <= zero;
   end
 

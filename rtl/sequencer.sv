@@ -95,7 +95,7 @@ module sequencer #(
     SIDE_READY
   } side_state_t;
 
-  // Helpers
+  // Index and mask functions
   function automatic logic [4:0] entry_of(input logic [2:0] row, input logic [2:0] column);
     return 5'(7 * int'(column) - int'(column) * (int'(column) - 1) / 2 + int'(row) - int'(column) - 1);
   endfunction
@@ -263,7 +263,7 @@ module sequencer #(
         group_count_reg <= (group_count_reg & ~write_mask[8:0]) | (reg_wdata[8:0] & write_mask[8:0]);
       end
 
-      // Sticky errors; a bit set in the same cycle as its clear is kept
+      // Keep sticky errors, and a bit set in the cycle of its clear
       error_bits <= (error_bits & ~((write_access && word_index == 4'd3) ? (reg_wdata[7:0] & write_mask[7:0]) : 8'h00))
                   | (start_refused ? refuse_bits : 8'h00)
                   | {4'b0000, pass_abort, overflow_event, pivot_error, busy & in_frame_error};
@@ -871,7 +871,7 @@ module sequencer #(
   assign result_pivot_small = result_small[int'(result_lane_line) % LANES];
 
   //--------------------------------------------------------------------------
-  // Solve buffer hazards: rows and internal slots with writes in flight
+  // Solve buffer hazards, rows and internal slots with writes in flight
   //--------------------------------------------------------------------------
 
   // Entries are tracked by row and by the round that owns their column
@@ -948,7 +948,7 @@ module sequencer #(
     load_transpose = pass_update && !run_final[in_index[3:1]];
   end
 
-  // Side of the update group: drain the last coefficients, then load the channel
+  // Drain the last coefficients, then load the channel matrix
   assign side_kick        = (pass_state == UPDATE_READ && first_group && read_step == 2'd0) || (pass_state == UPDATE_CORRECT && correct_done);
   assign side_drain_first = (pass_state == UPDATE_CORRECT);
   assign side_consume     = (pass_state == UPDATE_DELETE && del_finished && side_state == SIDE_READY);
@@ -1130,7 +1130,7 @@ module sequencer #(
   assign fac_row_read  = fac_term_init || !fac_last_term;
   assign fac_operation = (pass_state == FACTOR_COMPUTE) && (fac_phase == FAC_COLUMN || fac_phase == FAC_TERM);
 
-  // Issue conditions: rows being written, slots with results in flight, and the scale of the previous column
+  // Hold a term for rows being written, slots with results in flight and the scale of the previous column
   always_comb begin
     fac_stall = 1'b0;
     if (fac_term_init && fac_round == fac_first_round && row_any_busy[fac_column]) begin
@@ -1308,7 +1308,7 @@ module sequencer #(
     end
   end
 
-  // Z update candidate: the lowest row that can absorb its next column
+  // Take the lowest row that can absorb its next column
   logic [7:0] z_eligible;
   logic [7:0] l_eligible;
   logic       z_pick_valid;
@@ -1578,7 +1578,7 @@ module sequencer #(
     end
   end
 
-  // Accumulators: loaded from the deleted column, then from lane 0
+  // Load the accumulators from the deleted column, then from lane 0
   always_ff @(posedge clk) begin
     if (init_issue) begin
       del_z_re[del_inits[2:0]] <= 36'(signed'(wb_read_b_data[15:0])) <<< 14;
@@ -1866,7 +1866,7 @@ module sequencer #(
   end
 
   always_comb begin
-    // Defaults: no operation
+    // Default to no operation
     op_valid          = '0;
     op_first          = '0;
     op_last           = '0;
@@ -1922,7 +1922,7 @@ module sequencer #(
       end
     end
 
-    // Factor: scale a finished column, rows below the pivot
+    // Scale a finished factor column, rows below the pivot
     if (fac_scale_issue) begin
       op_write_kind   = WRITE_ROW;
       op_write_target = fac_scale_column;
@@ -1944,7 +1944,7 @@ module sequencer #(
       end
     end
 
-    // Factor: a term of column j for every row at or below the diagonal
+    // Issue a factor term for every row at or below the diagonal
     if (fac_issue) begin
       op_row_read   = fac_row_read;
       op_row_select = fac_term_init ? fac_column : fac_term;
@@ -1978,7 +1978,7 @@ module sequencer #(
       end
     end
 
-    // Deletion: lane 0 absorbs a column into z, lane 1 updates an l entry
+    // Absorb a column into z on lane 0 and update an l entry on lane 1
     if (del_active) begin
       if (z_pick_valid) begin
         op_valid[0]       = 1'b1;
@@ -2009,13 +2009,13 @@ module sequencer #(
         op_ext_init_re[1] = 42'(signed'(wb_read_b_data[15:0])) <<< 14;
         op_ext_init_im[1] = 42'(signed'(wb_read_b_data[31:16])) <<< 14;
       end
-      // Both lanes share one tag: lane 0's row above lane 1's entry
+      // Both lanes share one tag, lane 0's row above lane 1's entry
       if (z_pick_valid || l_pick_valid) begin
         op_tag = {TAG_DELETE, z_pick, entry_of(del_list[l_pick], del_list[del_lc[l_pick]])};
       end
     end
 
-    // Solve: forward, scale and back substitution for every receiver column
+    // Issue forward, scale and back substitution for every receiver column
     if (sol_issue) begin
       op_row_read   = 1'b1;
       op_row_select = sol_read_row;
@@ -2050,7 +2050,7 @@ module sequencer #(
       end
     end
 
-    // Corrections: load v, form gamma and h, scale h, update the remaining columns
+    // Load v, form gamma and h, scale h and update the remaining columns
     if (cor_issue) begin
       case (cor_phase)
         COR_VLOAD: begin
@@ -2147,7 +2147,7 @@ module sequencer #(
     pivot_event               = 1'b0;
     pivot_error               = 1'b0;
 
-    // Factor pivots: check, store and take the reciprocal
+    // Check and store a factor pivot and take its reciprocal
     if (fac_pivot_result) begin
       pivot_event          = 1'b1;
       pivot_error          = result_pivot_small;
