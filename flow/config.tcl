@@ -17,6 +17,7 @@ set slow_libs [list \
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/$design.v"}]
 set sdc_func  [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/func.sdc"}]
 set sdc_mbist [expr {[info exists ::env(SDC_MBIST)] ? $::env(SDC_MBIST) : "constraints/mbist.sdc"}]
+set sdc_shift [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : "constraints/shift.sdc"}]
 
 # Stage folders
 proc stage_dir {stage} {
@@ -123,5 +124,48 @@ set scan_strip_height 40.0
 
 # Placement
 set place_density     0.62
+set place_options     {-timing_driven}
 set place_seed        1
 set place_modes       {func mbist}
+
+# Corners
+# Hold is repaired at the fast corner too, with the SRAM's fast view.
+set fast_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+set typ_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit_dir/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]
+set corners    {slow fast}
+set rcx_rules  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Clock tree
+# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters
+# take at most eight sinks.
+set cts_cluster_size  8
+set cts_cluster_diameter 60.0
+set cts_max_skew      0.15
+set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set root_muxes        {u_core_clock_mux.u_mux u_axi_clock_mux.u_mux}
+set aclk_delay_cells  {sg13g2_dlygate4sd3_1 sg13g2_buf_2}
+set aclk_long_delay   0.4
+set aclk_match_tolerance 0.05
+set staging_delay_cell sg13g2_buf_4
+set staging_rounds    3
+set staging_lead      0.08
+
+# Timing repair
+set repair_modes      {func mbist shift}
+# The SRAM inputs keep a larger hold margin, as their hold time grows
+# with the slew at the pin and the macro views are coarse there.
+set hold_margin       0.03
+set sram_hold_margin  0.1
+set setup_margin      0.0
+
+# Routing
+# Global routing keeps 65% of Metal2 and half of Metal3 for pin access.
+set route_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode     sg13g2_antennanp
+set antenna_margin    30
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit  3600

@@ -29,7 +29,7 @@ proc um {value} {
 
 # Place for timing
 set start [clock seconds]
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement {*}$place_options -density $place_density -random_seed $place_seed
 puts "First global placement took [expr {[clock seconds] - $start}] s"
 
 # Put the staging registers at their macro's read pins
@@ -359,7 +359,7 @@ global_connect
 
 # Place again with the chains, then legalize
 set start [clock seconds]
-global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+global_placement -incremental {*}$place_options -density $place_density -random_seed $place_seed
 puts "Second global placement took [expr {[clock seconds] - $start}] s"
 estimate_parasitics -placement
 repair_design

@@ -7,18 +7,39 @@ set out_dir [stage_dir $stage]
 set_thread_count $threads
 
 read_db $build_dir/$stage/$design.odb
-foreach lib $slow_libs {
-  read_liberty $lib
+set placed [expr {$stage eq "place"}]
+set routed [expr {$stage ni {place cts}}]
+
+# Read the corners: the slow one alone before the tree
+set scene_corners [expr {$placed ? {slow} : $corners}]
+foreach corner $scene_corners {
+  foreach lib [set ${corner}_libs] {
+    read_liberty $lib
+  }
 }
-read_sdc [set sdc_$mode]
+if {!$placed} {
+  set ::clock_tree_built 1
+}
+read_sdc -mode $mode [set sdc_$mode]
+foreach corner $scene_corners {
+  define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libs]
+}
+if {!$placed} {
+  set_propagated_clock [all_clocks]
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -signal -layers $wire_rc_signal
 set_wire_rc -clock -layers $wire_rc_clock
 
-# Estimate wires from the placement
-estimate_parasitics -placement
+# Estimate or extract the wires
+if {$routed} {
+  extract_parasitics -ext_model_file $rcx_rules
+} else {
+  estimate_parasitics -placement
+}
 
 # Report setup at the slow corner, by path group
+set slow_scene ${mode}_slow
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 set report [open $out_dir/timing_$mode.rpt w]
@@ -32,6 +53,17 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_sla
 puts $report [format "wns_ns %.3f" [expr {min(0.0, $wns)}]]
 puts $report [format "worst_slack_ns %.3f" [expr {$wns}]]
 puts $report [format "tns_ns %.3f" [expr {$tns}]]
+
+# Report hold at each corner once the tree stands
+if {!$placed} {
+  foreach corner $scene_corners {
+    set hold [sta::worst_slack -min -scene ${mode}_$corner]
+    set hold_tns [sta::total_negative_slack -min -scene ${mode}_$corner]
+    puts $report [format "hold_%s_worst_slack_ns %.3f" $corner $hold]
+    puts $report [format "hold_%s_tns_ns %.3f" $corner $hold_tns]
+    puts [format "Timing of %s in %s: hold at %s %.3f ns, TNS %.3f ns" $stage $mode $corner $hold $hold_tns]
+  }
+}
 close $report
 report_checks -path_delay max -group_path_count 10 -digits 3 > $out_dir/paths_$mode.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $out_dir/hold_$mode.rpt

@@ -1,0 +1,146 @@
+# Timing scenes and clock reports
+
+# Read the corners and the modes, with the slow scenes
+# Each functional mode is timed at the slow and the fast corner, each with
+# the SRAM's own view. The fast scenes are added after the constraints are
+# read against the tree, as the port budgets scan every scene's registers.
+proc load_scenes {} {
+  foreach lib [concat $::slow_libs $::fast_libs] {
+    read_liberty $lib
+  }
+  foreach mode $::place_modes {
+    read_sdc -mode $mode [set ::sdc_$mode]
+  }
+  add_scenes slow $::place_modes
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_wire_rc -signal -layers $::wire_rc_signal
+  set_wire_rc -clock -layers $::wire_rc_clock
+}
+
+# Add a corner's scenes
+set ::scenes_defined {}
+proc add_scenes {corner modes} {
+  foreach mode $modes {
+    if {"${mode}_$corner" ni $::scenes_defined} {
+      set_mode $mode
+      define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_libs]
+      lappend ::scenes_defined ${mode}_$corner
+    }
+  }
+  set_mode [lindex $modes 0]
+}
+
+# Read the constraints of every mode again, clocks propagated
+# Shift mode joins here: its generated clocks at the root muxes would stop
+# the tree builder.
+proc reload_constraints {} {
+  add_scenes slow $::repair_modes
+  foreach mode $::repair_modes {
+    read_sdc -mode $mode [set ::sdc_$mode]
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex $::repair_modes 0]
+}
+
+# Give the SRAM clock pins a larger hold uncertainty
+# The margin is a flow setting only: sign-off keeps the SDC's 50 ps.
+proc sram_hold_margin {} {
+  foreach mode $::repair_modes {
+    set_mode $mode
+    set pins {}
+    foreach macro [get_cells -filter "ref_name == $::sram_master" *] {
+      lappend pins {*}[get_pins -of_objects $macro -filter "is_clock == 1"]
+    }
+    set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin}] $pins
+  }
+  set_mode [lindex $::repair_modes 0]
+  puts "Hold margin of $::sram_hold_margin ns at [llength $pins] SRAM clock pins"
+}
+
+# Rising-edge register clock pins of a clock, macros and clock gates left out
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$master eq $::sram_master || [string match *gcp* $master]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Mean late latency of a clock at its registers
+proc mean_latency {clock} {
+  set pins [register_clock_pins $clock]
+  if {[llength $pins] == 0} {
+    return 0.0
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Staging registers of a macro: those that take A_DOUT straight from a pin
+proc staging_registers {macro} {
+  set flops {}
+  foreach out [get_pins -of_objects $macro -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+      set flop [get_cells -of_objects $load]
+      if {[string match *df* [get_property $flop ref_name]]} {
+        lappend flops $flop
+      }
+    }
+  }
+  return $flops
+}
+
+# Clock nets of staging registers clocked less than the lead after their macro
+# A net that also clocks a macro is left alone.
+proc staging_leaves_before_macro {} {
+  set leaves {}
+  foreach macro [get_cells -filter "ref_name == $::sram_master" *] {
+    set macro_clock [get_property [get_pins -of_objects $macro -filter "name == A_CLK"] arrival_max_rise]
+    foreach flop [staging_registers $macro] {
+      set clock_pin [get_pins -of_objects $flop -filter "is_clock == 1"]
+      if {[get_property $clock_pin arrival_max_rise] >= $macro_clock + $::staging_lead} {
+        continue
+      }
+      set net [get_nets -of_objects $clock_pin]
+      set macro_loads [get_pins -quiet -of_objects $net -filter "direction == input && is_clock == 1"]
+      if {[lsearch -glob [lmap pin $macro_loads {get_property [get_cells -of_objects $pin] ref_name}] $::sram_master] >= 0} {
+        continue
+      }
+      lappend leaves [get_full_name $net]
+    }
+  }
+  return [lsort -unique $leaves]
+}
+
+# Compare each macro's clock with its staging registers
+# The macro's clock must not arrive after the earliest of them.
+proc report_macro_clocks {file_name} {
+  set report [open $file_name w]
+  set worst 1e9
+  foreach macro [get_cells -filter "ref_name == $::sram_master" *] {
+    set macro_clock [get_property [get_pins -of_objects $macro -filter "name == A_CLK"] arrival_max_rise]
+    set earliest 1e9
+    set count 0
+    foreach flop [staging_registers $macro] {
+      set clock_pin [get_pins -of_objects $flop -filter "is_clock == 1"]
+      set earliest [expr {min($earliest, [get_property $clock_pin arrival_max_rise])}]
+      incr count
+    }
+    set lead [expr {$earliest - $macro_clock}]
+    set worst [expr {min($worst, $lead)}]
+    puts $report [format "macro %s clock_ns %.3f staging_registers %d earliest_staging_ns %.3f lead_ns %.3f" \
+      [get_full_name $macro] $macro_clock $count $earliest $lead]
+  }
+  puts $report [format "worst_lead_ns %.3f" $worst]
+  close $report
+  puts [format "Macro clocks lead their staging registers by %.3f ns at least" $worst]
+}
