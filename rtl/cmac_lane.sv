@@ -18,6 +18,7 @@ module cmac_lane #(
   input  logic               op_a_conj,
   input  logic [1:0]         op_init_select,
   input  logic               op_internal_write,
+  input  logic               op_rescale,
   input  logic [31:0]        local_value,
   input  logic [31:0]        ext_a,
   input  logic signed [24:0] b_re,
@@ -31,7 +32,8 @@ module cmac_lane #(
   output logic signed [41:0] result_wide_im,
   output logic [23:0]        result_unsigned,
   output logic               result_small,
-  output logic               result_overflow
+  output logic               result_overflow,
+  output logic               rescale_overflow
 );
 
   localparam logic [1:0] MODE_ROUND14 = 2'd0;
@@ -114,6 +116,7 @@ module cmac_lane #(
   logic [1:0]         s1_mode;
   logic [1:0]         s1_slot;
   logic               s1_internal_write;
+  logic               s1_rescale;
   logic signed [15:0] s1_a_re;
   logic signed [16:0] s1_a_im;
   logic signed [24:0] s1_b_re;
@@ -137,6 +140,7 @@ module cmac_lane #(
       s1_mode           <= op_mode;
       s1_slot           <= op_slot;
       s1_internal_write <= op_internal_write;
+      s1_rescale        <= op_rescale;
       s1_a_re           <= a_re;
       s1_a_im           <= a_im;
       s1_b_re           <= b_re;
@@ -154,6 +158,7 @@ module cmac_lane #(
   logic [1:0]         s2_mode;
   logic [1:0]         s2_slot;
   logic               s2_internal_write;
+  logic               s2_rescale;
   logic signed [BASE_BITS-1:0] s2_base_re;
   logic signed [BASE_BITS-1:0] s2_base_im;
   logic signed [29:0] rr_low;
@@ -181,6 +186,7 @@ module cmac_lane #(
       s2_mode           <= s1_mode;
       s2_slot           <= s1_slot;
       s2_internal_write <= s1_internal_write;
+      s2_rescale        <= s1_rescale;
       s2_base_re        <= s1_base_re;
       s2_base_im        <= s1_base_im;
       rr_low            <= s1_a_re * $signed({1'b0, s1_b_re[12:0]});
@@ -201,6 +207,7 @@ module cmac_lane #(
   logic [1:0]         s3_mode;
   logic [1:0]         s3_slot;
   logic               s3_internal_write;
+  logic               s3_rescale;
   logic signed [41:0] s3_term_re;
   logic signed [41:0] s3_term_im;
   logic signed [41:0] product_re;
@@ -228,6 +235,7 @@ module cmac_lane #(
       s3_mode           <= s2_mode;
       s3_slot           <= s2_slot;
       s3_internal_write <= s2_internal_write;
+      s3_rescale        <= s2_rescale;
       s3_term_re        <= s2_negate ? offset_re - product_re : offset_re + product_re;
       s3_term_im        <= s2_negate ? offset_im - product_im : offset_im + product_im;
     end
@@ -276,14 +284,18 @@ module cmac_lane #(
   assign pivot_value = pivot_clamp ? 24'hFFFFFF : shifted_re[23:0];
 
   always_comb begin
-    if (s3_valid && !(s3_first && s3_last)) begin
+    if (s3_valid && !(s3_first && s3_last) && !s3_rescale) begin
       assert (sum_re == 42'(signed'(sum_re[35:0])) && sum_im == 42'(signed'(sum_im[35:0])))
         else $error("cmac_lane: a kept sum needs more than 36 bits");
     end
   end
 
+  // A rescaled start keeps its product rounded to 16 bits, back at scale 2^28 with the final rounding constant
   always_ff @(posedge clk) begin
-    if (s3_valid && !(s3_first && s3_last)) begin
+    if (s3_valid && s3_rescale) begin
+      accumulator_re[s3_slot] <= (36'(signed'(clamped_re)) <<< 14) | 36'sd8192;
+      accumulator_im[s3_slot] <= (36'(signed'(clamped_im)) <<< 14) | 36'sd8192;
+    end else if (s3_valid && !(s3_first && s3_last)) begin
       accumulator_re[s3_slot] <= sum_re[35:0];
       accumulator_im[s3_slot] <= sum_im[35:0];
     end
@@ -294,9 +306,11 @@ module cmac_lane #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_valid <= 1'b0;
+      result_valid     <= 1'b0;
+      rescale_overflow <= 1'b0;
     end else begin
-      result_valid <= s3_valid & s3_last;
+      result_valid     <= s3_valid & s3_last;
+      rescale_overflow <= s3_valid & s3_rescale & (clamp_re | clamp_im);
     end
   end
 

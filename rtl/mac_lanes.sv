@@ -20,6 +20,7 @@ module mac_lanes #(
   input  logic [LANES-1:0]              lane_a_conj,
   input  logic [LANES-1:0][1:0]         lane_init_select,
   input  logic [LANES-1:0]              lane_internal_write,
+  input  logic [LANES-1:0]              lane_rescale,
   input  logic [LANES-1:0][1:0]         lane_b_select,
   input  logic [LANES-1:0]              lane_b_conj,
   input  logic [LANES-1:0][2:0]         lane_column,
@@ -56,6 +57,7 @@ module mac_lanes #(
   output logic [LANES-1:0][23:0]        result_unsigned,
   output logic [LANES-1:0]              result_small,
   output logic [LANES-1:0]              result_overflow,
+  output logic [LANES-1:0]              rescale_overflow,
   output logic [TAG-1:0]                result_tag
 );
 
@@ -77,6 +79,7 @@ module mac_lanes #(
   logic [LANES-1:0]       q_a_conj;
   logic [LANES-1:0][1:0]  q_init_select;
   logic [LANES-1:0]       q_internal_write;
+  logic [LANES-1:0]       q_rescale;
   logic [LANES-1:0][1:0]  q_b_select;
   logic [LANES-1:0]       q_b_conj;
   logic [LANES-1:0][2:0]  q_column;
@@ -113,6 +116,7 @@ module mac_lanes #(
     q_a_conj         <= lane_a_conj;
     q_init_select    <= lane_init_select;
     q_internal_write <= lane_internal_write;
+    q_rescale        <= lane_rescale;
     q_b_select       <= lane_b_select;
     q_b_conj         <= lane_b_conj;
     q_column         <= lane_column;
@@ -243,6 +247,7 @@ module mac_lanes #(
       .op_a_conj         (q_a_conj[lane]),
       .op_init_select    (q_init_select[lane]),
       .op_internal_write (q_internal_write[lane]),
+      .op_rescale        (q_rescale[lane]),
       .local_value       (local_value),
       .ext_a             (ext_a),
       .b_re              (b_re),
@@ -255,7 +260,8 @@ module mac_lanes #(
       .result_wide_im    (wide_im),
       .result_unsigned   (result_unsigned[lane]),
       .result_small      (result_small[lane]),
-      .result_overflow   (result_overflow[lane])
+      .result_overflow   (result_overflow[lane]),
+      .rescale_overflow  (rescale_overflow[lane])
     );
   end
 

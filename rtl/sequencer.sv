@@ -767,6 +767,7 @@ module sequencer #(
   logic [LANES-1:0]        op_a_conj;
   logic [LANES-1:0][1:0]   op_init_select;
   logic [LANES-1:0]        op_internal_write;
+  logic [LANES-1:0]        op_rescale;
   logic [LANES-1:0][1:0]   op_b_select;
   logic [LANES-1:0]        op_b_conj;
   logic [LANES-1:0][2:0]   op_column;
@@ -799,6 +800,7 @@ module sequencer #(
   logic [LANES-1:0][23:0]  result_unsigned;
   logic [LANES-1:0]        result_small;
   logic [LANES-1:0]        result_overflow;
+  logic [LANES-1:0]        rescale_overflow;
   logic [TAG-1:0]          result_tag;
 
   mac_lanes #(
@@ -820,6 +822,7 @@ module sequencer #(
     .lane_a_conj         (op_a_conj),
     .lane_init_select    (op_init_select),
     .lane_internal_write (op_internal_write),
+    .lane_rescale        (op_rescale),
     .lane_b_select       (op_b_select),
     .lane_b_conj         (op_b_conj),
     .lane_column         (op_column),
@@ -852,6 +855,7 @@ module sequencer #(
     .result_unsigned     (result_unsigned),
     .result_small        (result_small),
     .result_overflow     (result_overflow),
+    .rescale_overflow    (rescale_overflow),
     .result_tag          (result_tag)
   );
 
@@ -1596,7 +1600,6 @@ module sequencer #(
 
   typedef enum logic [1:0] {
     SOLVE_FORWARD,
-    SOLVE_SCALE,
     SOLVE_BACK,
     SOLVE_END
   } solve_phase_t;
@@ -1616,10 +1619,10 @@ module sequencer #(
 
   assign sol_terms      = (sol_phase == SOLVE_BACK) ? (run_final & above(sol_row)) : (run_final & below(sol_row));
   assign sol_last_round = (sol_round == 2'(ROUNDS - 1));
-  assign sol_last_term  = (sol_phase == SOLVE_SCALE) || (sol_term_init ? (sol_terms == '0)
-                        : (sol_phase == SOLVE_BACK) ? (sol_term == lowest(sol_terms)) : (sol_term == highest(sol_terms)));
+  assign sol_last_term  = sol_term_init ? (sol_terms == '0)
+                        : (sol_phase == SOLVE_BACK) ? (sol_term == lowest(sol_terms)) : (sol_term == highest(sol_terms));
   assign sol_last_row   = (sol_phase == SOLVE_BACK) ? (sol_row == lowest(run_final)) : (sol_row == highest(run_final));
-  assign sol_read_row   = (sol_term_init || sol_phase == SOLVE_SCALE) ? sol_row : sol_term;
+  assign sol_read_row   = sol_term_init ? sol_row : sol_term;
   assign sol_stall      = entry_busy(row_busy, sol_read_row, sol_round);
   assign sol_issue      = (pass_state == UPDATE_SOLVE) && (sol_phase != SOLVE_END) && !sol_stall;
   assign solve_done     = (pass_state == UPDATE_SOLVE) && (sol_phase == SOLVE_END);
@@ -1654,9 +1657,6 @@ module sequencer #(
           if (!sol_last_row) begin
             sol_row <= (sol_phase == SOLVE_BACK) ? highest(run_final & below(sol_row)) : lowest(run_final & above(sol_row));
           end else if (sol_phase == SOLVE_FORWARD) begin
-            sol_phase <= SOLVE_SCALE;
-            sol_row   <= lowest(run_final);
-          end else if (sol_phase == SOLVE_SCALE) begin
             sol_phase <= SOLVE_BACK;
             sol_row   <= highest(run_final);
           end else begin
@@ -1877,6 +1877,7 @@ module sequencer #(
     op_a_conj         = '0;
     op_init_select    = '0;
     op_internal_write = '0;
+    op_rescale        = '0;
     op_b_select       = '0;
     op_b_conj         = '0;
     op_column         = '0;
@@ -2015,12 +2016,12 @@ module sequencer #(
       end
     end
 
-    // Issue forward, scale and back substitution for every receiver column
+    // Issue forward and back substitution for every receiver column, the back one starting from the scaled y
     if (sol_issue) begin
       op_row_read   = 1'b1;
       op_row_select = sol_read_row;
       solve_l       = wb_read_a_data;
-      if (sol_phase == SOLVE_SCALE) begin
+      if (sol_phase == SOLVE_BACK && sol_term_init) begin
         op_bus_b_re = 25'(pivot_of(wb_reciprocals, sol_row));
       end else if (sol_term_init) begin
         op_bus_b_re = 25'd16384;
@@ -2037,10 +2038,11 @@ module sequencer #(
       for (int lane = 0; lane < LANES; lane++) begin
         lane_line[lane]   = 3'(int'(sol_round) * LANES + lane);
         op_valid[lane]    = (int'(sol_round) * LANES + lane < 8);
-        op_first[lane]    = sol_term_init || sol_phase == SOLVE_SCALE;
+        op_first[lane]    = sol_term_init;
         op_last[lane]     = sol_last_term;
-        op_negate[lane]   = !sol_term_init && sol_phase != SOLVE_SCALE;
-        op_mode[lane]     = (sol_phase == SOLVE_SCALE) ? MODE_ROUND15 : MODE_ROUND14;
+        op_negate[lane]   = !sol_term_init;
+        op_mode[lane]     = (sol_phase == SOLVE_BACK && sol_term_init) ? MODE_ROUND15 : MODE_ROUND14;
+        op_rescale[lane]  = (sol_phase == SOLVE_BACK) && sol_term_init && !sol_last_term;
         op_slot[lane]     = sol_round;
         op_a_select[lane] = A_LOCAL;
         op_a_conj[lane]   = (sol_phase == SOLVE_FORWARD) && sol_term_init;
@@ -2192,6 +2194,9 @@ module sequencer #(
   always_comb begin
     overflow_event = 1'b0;
     if (busy && result_kind != TAG_NONE && (result_valid & result_overflow) != '0) begin
+      overflow_event = 1'b1;
+    end
+    if (busy && rescale_overflow != '0) begin
       overflow_event = 1'b1;
     end
     if (busy && pivot_overflow) begin
