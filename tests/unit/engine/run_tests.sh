@@ -51,6 +51,9 @@ for dump in tests/cases/units/group_workload0.txt tests/cases/units/group_mask07
   run "pivot unit, $(basename "$dump")" "$build/pivot/Vpivot_unit_tb" "+vectors=$vectors"
 done
 
+# Update passes with nothing leaving and with the top line leaving
+python3 tests/unit/engine/edge_vectors.py "$build/edge" || failed=1
+
 # Sequencer with a behavioural store, at both lane counts
 for lanes in 3 4; do
   # shellcheck disable=SC2086
@@ -58,6 +61,11 @@ for lanes in 3 4; do
   run "sequencer, $lanes lanes, workload" "$build/sequencer$lanes/Vsequencer_tb" +scenario=workload +groups=256
   run "sequencer, $lanes lanes, leave masks" "$build/sequencer$lanes/Vsequencer_tb" +scenario=masks
   run "sequencer, $lanes lanes, leave masks with output stalls" "$build/sequencer$lanes/Vsequencer_tb" +scenario=masks +stall
+  for edge in none:00 top:80; do
+    run "sequencer, $lanes lanes, LEAVE_MASK 0x${edge#*:}" "$build/sequencer$lanes/Vsequencer_tb" +scenario=files +groups=6 \
+      +gram=tests/cases/workload_gram.hex +chan=tests/cases/workload_chan.hex \
+      "+coef=$build/edge/${edge%%:*}_coef.hex" +active=ff "+leave=${edge#*:}"
+  done
 done
 
 if [ "$failed" -ne 0 ]; then

@@ -345,6 +345,34 @@ module sequencer_tb;
           errors++;
         end
       end
+    end else if (scenario == "files") begin
+      string gram_file;
+      string chan_file;
+      string coef_file;
+      int    active;
+      int    leave;
+      if (!$value$plusargs("gram=%s", gram_file) || !$value$plusargs("chan=%s", chan_file)
+          || !$value$plusargs("coef=%s", coef_file) || !$value$plusargs("active=%h", active)
+          || !$value$plusargs("leave=%h", leave)) begin
+        $fatal(1, "sequencer_tb: files needs +gram +chan +coef +active +leave");
+      end
+      $display("sequencer_tb: files, %0d groups, active 0x%02h, leave 0x%02h, LANES %0d", groups, active, leave, LANES);
+      $readmemh(gram_file, source);
+      source_next = 0;
+      source_end  = 16 * groups;
+      run_factor(0, groups, 8'(active));
+      report_pass("factor");
+      $readmemh(chan_file, source);
+      $readmemh(coef_file, expect_beats);
+      source_next = 0;
+      source_end  = 16 * groups;
+      expect_next = 0;
+      run_update(0, groups, 8'(leave));
+      report_pass("update");
+      if (beats_seen != 16 * groups) begin
+        $display("FAIL %0d coefficient beats of %0d", beats_seen, 16 * groups);
+        errors++;
+      end
     end else begin
       $fatal(1, "sequencer_tb: unknown scenario %s", scenario);
     end
