@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is a run of the flow or of the sign-off command that decided
+something. Slack is at the slow corner in mode func unless the row says
+otherwise; a dash means the stage was not reached. The records beside this
+file give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 12 10 10 8 8 8 14 10
+
+   * - run
+     - what
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - first synthesis, LANES 3 and 4
+     - synthesis
+     - -1.71 / -2.24
+     - --
+     - --
+     - --
+     - --
+     - 1,504,363 / 1,620,114
+     - :doc:`001-first-synthesis`
+   * - 2
+     - first placement, LANES 3
+     - placement
+     - +1.078
+     - 0
+     - --
+     - --
+     - --
+     - 1.503 mm2 synthesized
+     - :doc:`002-first-placement`
+   * - 3
+     - bench figures against the cycle limits
+     - RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`003-throughput`
+   * - 4
+     - first mutant run
+     - RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`004-mutants`
+   * - 5
+     - scan shift on the placed netlist
+     - placement
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - :doc:`005-scan-chain-four`
