@@ -99,7 +99,7 @@ are honoured.
    * - 0x008
      - STATUS
      - RO
-     - 0x0
+     - 0x10
      - 0 BUSY, 1 FACTOR_VALID, 2 UPDATE (kind of the running or last pass),
        3 BIST_BUSY, 4 FLUSHING, 5 DONE
    * - 0x00C
@@ -154,6 +154,10 @@ are honoured.
      - 0x0
      - 15:0 most cycles between pivots of one sweep, last pass
 
+``STATUS`` reads 0x10 after a core reset, because the matrix stream is
+flushed until the first pass start. A core reset clears ``ERROR``; it does not
+set ``ABORTED``. ``BIST_BUSY`` is high while BIST is requested and waiting and
+while it runs.
 ``DONE`` is set when a pass completes and cleared by the next accepted start.
 ``BUSY`` is high from an accepted start until completion or abort. The masks
 and the group range are latched at the start, so writes to them during a pass
@@ -167,10 +171,13 @@ Requests that meet
 =====================================================  ===========================================
 case                                                    outcome
 =====================================================  ===========================================
-write and read accepted in the same aclk cycle          the write is done first; the read returns
-                                                        the value after it
+write and read offered in the same aclk cycle           the write is accepted and done first; the
+                                                        read is accepted after its response and
+                                                        returns the value after the write
 write to ERROR while a pass sets a bit in that cycle    the new bit is kept; only written ones clear
 CTRL with both START bits                               refused, REFUSED_MASK
+start refused for several reasons                       only the first bit in the order BUSY, BIST,
+                                                        INVALID, MASK is set
 CTRL with ABORT and a START bit                         the abort is done; the start is ignored
 start while a pass runs                                 refused, REFUSED_BUSY; the pass goes on
 start while BIST runs or is pending                     refused, REFUSED_BIST
@@ -198,7 +205,8 @@ IDCODE       0001    32      0x1D5C0001, selected after a TAP reset
 BYPASS       1111    1       also for every code not listed
 TEST_MODE    1000    1       test_mode; cleared by a TAP reset
 BIST_CTRL    1001    1       writing 1 requests one BIST run; cleared by a TAP reset
-BIST_STATUS  1010    12      read only: 0 done, 1 busy, 11:2 fail flags of macros 0 to 9
+BIST_STATUS  1010    12      read only: 0 done, 1 busy (waiting or running),
+                             11:2 fail flags of macros 0 to 9
 ===========  ======  ======  =================================================
 
 A BIST request is taken on the rising edge of the synchronized request bit.

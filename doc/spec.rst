@@ -110,8 +110,9 @@ Errors and abort
 ~~~~~~~~~~~~~~~~
 
 A pass is aborted by ``CTRL.ABORT``, by a framing error, by a pivot error and
-by a core reset. An aborted pass clears factor valid, sets ``ERROR.ABORTED``,
-and leaves the stored factors of unfinished groups undefined.
+by a core reset. An aborted pass clears factor valid and leaves the stored
+factors of unfinished groups undefined. Every abort but the core reset sets
+``ERROR.ABORTED``; the core reset clears ``ERROR`` with the other registers.
 
 Framing. Each matrix is 16 beats with ``mat_tlast`` on the 16th. A
 ``mat_tlast`` on another beat, or a 16th beat without it, sets
@@ -329,7 +330,9 @@ counts its own cycles, and the counts can be read as registers:
 
 * ``MAX_GROUP_CYCLES``: the most cycles between the starts of two consecutive
   groups of the last pass. A group starts when its first store read is issued
-  (update) or its first beat is accepted (factor).
+  (update) or its first beat leaves the matrix stream's input registers
+  (factor). At full rate the factor figure equals the interval between first
+  beats at the port; with gaps in the stream it can be shorter.
 * ``MAX_PIVOT_CYCLES``: the most cycles from one new pivot to the next pivot of
   the same sweep of one group, over the last pass. A sweep is the
   factorization of one group, or the deletion of one line from one group. The
