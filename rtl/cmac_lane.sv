@@ -2,11 +2,12 @@
 
 module cmac_lane #(
   parameter int ROUNDS    = 3,
-  parameter int BASE_BITS = 42,
+  parameter int BASE_BITS = 36,
   parameter bit WIDE      = 1'b1
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   input  logic               op_valid,
   input  logic               op_first,
@@ -19,17 +20,18 @@ module cmac_lane #(
   input  logic [1:0]         op_init_select,
   input  logic               op_internal_write,
   input  logic               op_rescale,
+  input  logic               op_scalar,
   input  logic [31:0]        local_value,
   input  logic [31:0]        ext_a,
-  input  logic signed [24:0] b_re,
+  input  logic signed [16:0] b_re,
   input  logic signed [16:0] b_im,
-  input  logic signed [41:0] ext_init_re,
-  input  logic signed [41:0] ext_init_im,
+  input  logic signed [BASE_BITS-1:0] ext_init_re,
+  input  logic signed [BASE_BITS-1:0] ext_init_im,
 
   output logic               result_valid,
   output logic [31:0]        result,
-  output logic signed [41:0] result_wide_re,
-  output logic signed [41:0] result_wide_im,
+  output logic signed [35:0] result_wide_re,
+  output logic signed [35:0] result_wide_im,
   output logic [23:0]        result_unsigned,
   output logic               result_small,
   output logic               result_overflow,
@@ -54,9 +56,9 @@ module cmac_lane #(
   logic [31:0]        a_word;
   logic signed [15:0] a_re;
   logic signed [16:0] a_im;
-  logic signed [41:0] init_re;
-  logic signed [41:0] init_im;
-  logic signed [41:0] round_constant;
+  logic signed [BASE_BITS-1:0] init_re;
+  logic signed [BASE_BITS-1:0] init_im;
+  logic signed [BASE_BITS-1:0] round_constant;
 
   always_comb begin
     case (op_a_select)
@@ -76,15 +78,15 @@ module cmac_lane #(
         init_im = '0;
       end
       INIT_LOCAL: begin
-        init_re = 42'(signed'(local_value[15:0])) <<< 14;
-        init_im = 42'(signed'(local_value[31:16])) <<< 14;
+        init_re = BASE_BITS'(signed'(local_value[15:0])) <<< 14;
+        init_im = BASE_BITS'(signed'(local_value[31:16])) <<< 14;
       end
       INIT_EXT: begin
         init_re = ext_init_re;
         init_im = ext_init_im;
       end
       default: begin
-        init_re = 42'sd1 <<< 28;
+        init_re = BASE_BITS'(1) <<< 28;
         init_im = '0;
       end
     endcase
@@ -93,9 +95,9 @@ module cmac_lane #(
   // The rounding constant is folded into the first term, so the last stage only shifts
   always_comb begin
     case (op_mode)
-      MODE_ROUND14: round_constant = 42'sd1 <<< 13;
-      MODE_ROUND15: round_constant = 42'sd1 <<< 14;
-      MODE_PIVOT:   round_constant = 42'sd1 <<< 7;
+      MODE_ROUND14: round_constant = BASE_BITS'(1) <<< 13;
+      MODE_ROUND15: round_constant = BASE_BITS'(1) <<< 14;
+      MODE_PIVOT:   round_constant = BASE_BITS'(1) <<< 7;
       default:      round_constant = '0;
     endcase
   end
@@ -113,16 +115,42 @@ module cmac_lane #(
   logic               s1_first;
   logic               s1_last;
   logic               s1_negate;
+  logic               s1_scalar;
   logic [1:0]         s1_mode;
   logic [1:0]         s1_slot;
   logic               s1_internal_write;
   logic               s1_rescale;
   logic signed [15:0] s1_a_re;
   logic signed [16:0] s1_a_im;
-  logic signed [24:0] s1_b_re;
+  logic signed [16:0] s1_b_re;
   logic signed [16:0] s1_b_im;
   logic signed [BASE_BITS-1:0] s1_base_re;
   logic signed [BASE_BITS-1:0] s1_base_im;
+  logic               s1_clk;
+  logic               s2_clk;
+  logic               s3_clk;
+
+  // Clock each stage only when it takes an operation
+  clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (op_valid),
+    .test_enable (test_mode),
+    .gated_clk   (s1_clk)
+  );
+
+  clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (test_mode),
+    .gated_clk   (s2_clk)
+  );
+
+  clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (test_mode),
+    .gated_clk   (s3_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -132,43 +160,39 @@ module cmac_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (op_valid) begin
-      s1_first          <= op_first;
-      s1_last           <= op_last;
-      s1_negate         <= op_negate;
-      s1_mode           <= op_mode;
-      s1_slot           <= op_slot;
-      s1_internal_write <= op_internal_write;
-      s1_rescale        <= op_rescale;
-      s1_a_re           <= a_re;
-      s1_a_im           <= a_im;
-      s1_b_re           <= b_re;
-      s1_b_im           <= b_im;
-      s1_base_re        <= BASE_BITS'(init_re | round_constant);
-      s1_base_im        <= BASE_BITS'((op_mode == MODE_PIVOT) ? init_im : init_im | round_constant);
-    end
+  always_ff @(posedge s1_clk) begin
+    s1_first          <= op_first;
+    s1_last           <= op_last;
+    s1_negate         <= op_negate;
+    s1_scalar         <= op_scalar;
+    s1_mode           <= op_mode;
+    s1_slot           <= op_slot;
+    s1_internal_write <= op_internal_write;
+    s1_rescale        <= op_rescale;
+    s1_a_re           <= a_re;
+    s1_a_im           <= a_im;
+    s1_b_re           <= b_re;
+    s1_b_im           <= b_im;
+    s1_base_re        <= init_re | round_constant;
+    s1_base_im        <= (op_mode == MODE_PIVOT) ? init_im : init_im | round_constant;
   end
 
-  // Stage 2: partial products, each multiplier split in two
+  // Stage 2: the four real products
   logic               s2_valid;
   logic               s2_first;
   logic               s2_last;
   logic               s2_negate;
+  logic               s2_scalar;
   logic [1:0]         s2_mode;
   logic [1:0]         s2_slot;
   logic               s2_internal_write;
   logic               s2_rescale;
   logic signed [BASE_BITS-1:0] s2_base_re;
   logic signed [BASE_BITS-1:0] s2_base_im;
-  logic signed [29:0] rr_low;
-  logic signed [27:0] rr_high;
-  logic signed [26:0] ii_low;
-  logic signed [24:0] ii_high;
-  logic signed [25:0] ri_low;
-  logic signed [23:0] ri_high;
-  logic signed [30:0] ir_low;
-  logic signed [28:0] ir_high;
+  logic signed [32:0] rr;
+  logic signed [33:0] ii;
+  logic signed [32:0] ri;
+  logic signed [33:0] ir;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,29 +202,24 @@ module cmac_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_first          <= s1_first;
-      s2_last           <= s1_last;
-      s2_negate         <= s1_negate;
-      s2_mode           <= s1_mode;
-      s2_slot           <= s1_slot;
-      s2_internal_write <= s1_internal_write;
-      s2_rescale        <= s1_rescale;
-      s2_base_re        <= s1_base_re;
-      s2_base_im        <= s1_base_im;
-      rr_low            <= s1_a_re * $signed({1'b0, s1_b_re[12:0]});
-      rr_high           <= s1_a_re * $signed(s1_b_re[24:13]);
-      ii_low            <= s1_a_im * $signed({1'b0, s1_b_im[8:0]});
-      ii_high           <= s1_a_im * $signed(s1_b_im[16:9]);
-      ri_low            <= s1_a_re * $signed({1'b0, s1_b_im[8:0]});
-      ri_high           <= s1_a_re * $signed(s1_b_im[16:9]);
-      ir_low            <= s1_a_im * $signed({1'b0, s1_b_re[12:0]});
-      ir_high           <= s1_a_im * $signed(s1_b_re[24:13]);
-    end
+  always_ff @(posedge s2_clk) begin
+    s2_first          <= s1_first;
+    s2_last           <= s1_last;
+    s2_negate         <= s1_negate;
+    s2_scalar         <= s1_scalar;
+    s2_mode           <= s1_mode;
+    s2_slot           <= s1_slot;
+    s2_internal_write <= s1_internal_write;
+    s2_rescale        <= s1_rescale;
+    s2_base_re        <= s1_base_re;
+    s2_base_im        <= s1_base_im;
+    rr                <= s1_a_re * s1_b_re;
+    ii                <= s1_a_im * s1_b_im;
+    ri                <= s1_a_re * s1_b_im;
+    ir                <= s1_a_im * s1_b_re;
   end
 
-  // Stage 3: complex product with its sign, and the start value of a first term
+  // Stage 3: complex or scalar product with its sign, and the start value of a first term
   logic               s3_valid;
   logic               s3_first;
   logic               s3_last;
@@ -215,8 +234,9 @@ module cmac_lane #(
   logic signed [41:0] offset_re;
   logic signed [41:0] offset_im;
 
-  assign product_re = 42'(rr_low) + (42'(rr_high) <<< 13) - 42'(ii_low) - (42'(ii_high) <<< 9);
-  assign product_im = 42'(ri_low) + (42'(ri_high) <<< 9) + 42'(ir_low) + (42'(ir_high) <<< 13);
+  // A scalar operand arrives split, its low 12 bits in b_re and the rest in b_im
+  assign product_re = 42'(rr) + (s2_scalar ? (42'(ri) <<< 12) : -42'(ii));
+  assign product_im = 42'(ir) + (s2_scalar ? (42'(ii) <<< 12) : 42'(ri));
   assign offset_re  = s2_first ? 42'(s2_base_re) : '0;
   assign offset_im  = s2_first ? 42'(s2_base_im) : '0;
 
@@ -228,17 +248,15 @@ module cmac_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_first          <= s2_first;
-      s3_last           <= s2_last;
-      s3_mode           <= s2_mode;
-      s3_slot           <= s2_slot;
-      s3_internal_write <= s2_internal_write;
-      s3_rescale        <= s2_rescale;
-      s3_term_re        <= s2_negate ? offset_re - product_re : offset_re + product_re;
-      s3_term_im        <= s2_negate ? offset_im - product_im : offset_im + product_im;
-    end
+  always_ff @(posedge s3_clk) begin
+    s3_first          <= s2_first;
+    s3_last           <= s2_last;
+    s3_mode           <= s2_mode;
+    s3_slot           <= s2_slot;
+    s3_internal_write <= s2_internal_write;
+    s3_rescale        <= s2_rescale;
+    s3_term_re        <= s2_negate ? offset_re - product_re : offset_re + product_re;
+    s3_term_im        <= s2_negate ? offset_im - product_im : offset_im + product_im;
   end
 
   // Stage 4: accumulate, round and clamp. Sums of several terms stay below 2^35, so the slots keep 36 bits.
@@ -318,8 +336,8 @@ module cmac_lane #(
   if (WIDE) begin : g_wide
     always_ff @(posedge clk) begin
       if (s3_valid && s3_last) begin
-        result_wide_re <= sum_re;
-        result_wide_im <= sum_im;
+        result_wide_re <= sum_re[35:0];
+        result_wide_im <= sum_im[35:0];
       end
     end
   end else begin : g_narrow

@@ -25,10 +25,10 @@ module mac_lanes #(
   input  logic [LANES-1:0]              lane_b_conj,
   input  logic [LANES-1:0][2:0]         lane_column,
   input  logic [1:0][31:0]              lane_ext_a,
-  input  logic [1:0][24:0]              lane_ext_b_re,
+  input  logic [1:0][16:0]              lane_ext_b_re,
   input  logic [1:0][16:0]              lane_ext_b_im,
-  input  logic [1:0][41:0]              lane_ext_init_re,
-  input  logic [1:0][41:0]              lane_ext_init_im,
+  input  logic [1:0][35:0]              lane_ext_init_re,
+  input  logic [1:0][35:0]              lane_ext_init_im,
 
   input  logic                          row_read,
   input  logic [2:0]                    row_select,
@@ -52,8 +52,8 @@ module mac_lanes #(
 
   output logic [LANES-1:0]              result_valid,
   output logic [LANES-1:0][31:0]        result,
-  output logic [41:0]                   result_wide_re,
-  output logic [41:0]                   result_wide_im,
+  output logic [35:0]                   result_wide_re,
+  output logic [35:0]                   result_wide_im,
   output logic [LANES-1:0][23:0]        result_unsigned,
   output logic [LANES-1:0]              result_small,
   output logic [LANES-1:0]              result_overflow,
@@ -84,17 +84,29 @@ module mac_lanes #(
   logic [LANES-1:0]       q_b_conj;
   logic [LANES-1:0][2:0]  q_column;
   logic [1:0][31:0]       q_ext_a;
-  logic [1:0][24:0]       q_ext_b_re;
+  logic [1:0][16:0]       q_ext_b_re;
   logic [1:0][16:0]       q_ext_b_im;
-  logic [41:0]            q_ext_init_re;
-  logic [41:0]            q_ext_init_im;
+  logic [35:0]            q_ext_init_re;
+  logic [35:0]            q_ext_init_im;
   logic [29:0]            q_ext_init1_re;
   logic [29:0]            q_ext_init1_im;
   logic                   q_v_load;
   logic [2:0]             q_v_index;
   logic [2:0]             q_b_column;
-  logic [24:0]            q_bus_b_re;
+  logic [16:0]            q_bus_b_re;
   logic [16:0]            q_bus_b_im;
+  logic                   q_bus_scalar;
+  logic                   bus_scalar;
+
+  // A real bus operand of up to 25 bits is split for the lanes' 17-bit multipliers
+  assign bus_scalar = (bus_b_im == '0);
+
+  always_comb begin
+    if (!bus_scalar) begin
+      assert (bus_b_re == 25'(signed'(bus_b_re[16:0])))
+        else $error("mac_lanes: a complex bus operand needs more than 17 bits");
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,8 +141,9 @@ module mac_lanes #(
     q_ext_init1_im   <= lane_ext_init_im[1][29:0];
     q_v_index        <= v_index;
     q_b_column       <= b_column;
-    q_bus_b_re       <= bus_b_re;
-    q_bus_b_im       <= bus_b_im;
+    q_bus_scalar     <= bus_scalar;
+    q_bus_b_re       <= bus_scalar ? {5'd0, bus_b_re[11:0]} : bus_b_re[16:0];
+    q_bus_b_im       <= bus_scalar ? 17'(signed'(bus_b_re[24:12])) : bus_b_im;
   end
 
   // Solve buffer entries, row t and column c at index 8t + c
@@ -166,15 +179,21 @@ module mac_lanes #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [31:0]        local_value;
-    logic signed [24:0] b_re;
+    logic signed [16:0] b_re;
     logic signed [16:0] b_im;
+    logic               scalar;
     logic [31:0]        ext_a;
-    logic [24:0]        ext_b_re;
+    logic [16:0]        ext_b_re;
     logic [16:0]        ext_b_im;
-    logic [41:0]        ext_init_re;
-    logic [41:0]        ext_init_im;
-    logic [41:0]        wide_re;
-    logic [41:0]        wide_im;
+    logic [35:0]        ext_init_re;
+    logic [35:0]        ext_init_im;
+    logic [35:0]        wide_re;
+    logic [35:0]        wide_im;
+
+    localparam int BASE_BITS = (lane == 0) ? 36 : 30;
+
+    // The upper part of a split scalar is not conjugated, since the scalar's imaginary part is zero
+    assign scalar = (q_b_select[lane] == B_BUS) && q_bus_scalar;
 
     if (lane == 0) begin : g_wide_result
       assign result_wide_re = wide_re;
@@ -195,8 +214,8 @@ module mac_lanes #(
       assign ext_init_re = q_ext_init_re;
       assign ext_init_im = q_ext_init_im;
     end else if (lane == 1) begin : g_shifted
-      assign ext_init_re = 42'(signed'(q_ext_init1_re));
-      assign ext_init_im = 42'(signed'(q_ext_init1_im));
+      assign ext_init_re = 36'(signed'(q_ext_init1_re));
+      assign ext_init_im = 36'(signed'(q_ext_init1_im));
     end else begin : g_no_init
       assign ext_init_re = '0;
       assign ext_init_im = '0;
@@ -213,7 +232,7 @@ module mac_lanes #(
           b_im = q_bus_b_im;
         end
         B_ROW: begin
-          b_re = 25'(signed'(row_broadcast[15:0]));
+          b_re = 17'(signed'(row_broadcast[15:0]));
           b_im = 17'(signed'(row_broadcast[31:16]));
         end
         B_EXT: begin
@@ -221,22 +240,23 @@ module mac_lanes #(
           b_im = ext_b_im;
         end
         default: begin
-          b_re = 25'(signed'(v_broadcast[15:0]));
+          b_re = 17'(signed'(v_broadcast[15:0]));
           b_im = 17'(signed'(v_broadcast[31:16]));
         end
       endcase
-      if (q_b_conj[lane]) begin
+      if (q_b_conj[lane] && !scalar) begin
         b_im = -b_im;
       end
     end
 
     cmac_lane #(
       .ROUNDS    (ROUNDS),
-      .BASE_BITS ((lane == 0) ? 42 : 30),
+      .BASE_BITS ((lane == 0) ? 36 : 30),
       .WIDE      (lane == 0)
     ) u_lane (
       .clk               (clk),
       .rst_n             (rst_n),
+      .test_mode         (test_mode),
       .op_valid          (q_valid[lane]),
       .op_first          (q_first[lane]),
       .op_last           (q_last[lane]),
@@ -248,12 +268,13 @@ module mac_lanes #(
       .op_init_select    (q_init_select[lane]),
       .op_internal_write (q_internal_write[lane]),
       .op_rescale        (q_rescale[lane]),
+      .op_scalar         (scalar),
       .local_value       (local_value),
       .ext_a             (ext_a),
       .b_re              (b_re),
       .b_im              (b_im),
-      .ext_init_re       (ext_init_re),
-      .ext_init_im       (ext_init_im),
+      .ext_init_re       (ext_init_re[BASE_BITS-1:0]),
+      .ext_init_im       (ext_init_im[BASE_BITS-1:0]),
       .result_valid      (result_valid[lane]),
       .result            (result[lane]),
       .result_wide_re    (wide_re),

@@ -772,10 +772,10 @@ module sequencer #(
   logic [LANES-1:0]        op_b_conj;
   logic [LANES-1:0][2:0]   op_column;
   logic [1:0][31:0]        op_ext_a;
-  logic [1:0][24:0]        op_ext_b_re;
+  logic [1:0][16:0]        op_ext_b_re;
   logic [1:0][16:0]        op_ext_b_im;
-  logic [1:0][41:0]        op_ext_init_re;
-  logic [1:0][41:0]        op_ext_init_im;
+  logic [1:0][35:0]        op_ext_init_re;
+  logic [1:0][35:0]        op_ext_init_im;
   logic                    op_row_read;
   logic [2:0]              op_row_select;
   logic                    op_v_load;
@@ -795,8 +795,8 @@ module sequencer #(
 
   logic [LANES-1:0]        result_valid;
   logic [LANES-1:0][31:0]  result;
-  logic [41:0]             result_wide_re;
-  logic [41:0]             result_wide_im;
+  logic [35:0]             result_wide_re;
+  logic [35:0]             result_wide_im;
   logic [LANES-1:0][23:0]  result_unsigned;
   logic [LANES-1:0]        result_small;
   logic [LANES-1:0]        result_overflow;
@@ -1991,10 +1991,10 @@ module sequencer #(
         op_init_select[0] = INIT_EXT;
         op_b_select[0]    = B_EXT;
         op_ext_a[0]       = wb_read_a_data;
-        op_ext_b_re[0]    = 25'(signed'(del_p[del_zc[z_pick]][15:0]));
+        op_ext_b_re[0]    = 17'(signed'(del_p[del_zc[z_pick]][15:0]));
         op_ext_b_im[0]    = 17'(signed'(del_p[del_zc[z_pick]][31:16]));
-        op_ext_init_re[0] = 42'(del_z_re[z_pick]);
-        op_ext_init_im[0] = 42'(del_z_im[z_pick]);
+        op_ext_init_re[0] = del_z_re[z_pick];
+        op_ext_init_im[0] = del_z_im[z_pick];
       end
       if (l_pick_valid) begin
         op_valid[1]       = 1'b1;
@@ -2005,10 +2005,10 @@ module sequencer #(
         op_init_select[1] = INIT_EXT;
         op_b_select[1]    = B_EXT;
         op_ext_a[1]       = l_zr;
-        op_ext_b_re[1]    = 25'(signed'(del_beta[del_lc[l_pick]][15:0]));
+        op_ext_b_re[1]    = 17'(signed'(del_beta[del_lc[l_pick]][15:0]));
         op_ext_b_im[1]    = 17'(signed'(del_beta[del_lc[l_pick]][31:16]));
-        op_ext_init_re[1] = 42'(signed'(wb_read_b_data[15:0])) <<< 14;
-        op_ext_init_im[1] = 42'(signed'(wb_read_b_data[31:16])) <<< 14;
+        op_ext_init_re[1] = 36'(signed'(wb_read_b_data[15:0])) <<< 14;
+        op_ext_init_im[1] = 36'(signed'(wb_read_b_data[31:16])) <<< 14;
       end
       // Both lanes share one tag, lane 0's row above lane 1's entry
       if (z_pick_valid || l_pick_valid) begin
