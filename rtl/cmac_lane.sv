@@ -309,18 +309,54 @@ module cmac_lane #(
   end
 
   // A rescaled start keeps its product rounded to 16 bits, back at scale 2^28 with the final rounding constant
-  always_ff @(posedge clk) begin
-    if (s3_valid && s3_rescale) begin
-      accumulator_re[s3_slot] <= (36'(signed'(clamped_re)) <<< 14) | 36'sd8192;
-      accumulator_im[s3_slot] <= (36'(signed'(clamped_im)) <<< 14) | 36'sd8192;
-    end else if (s3_valid && !(s3_first && s3_last)) begin
-      accumulator_re[s3_slot] <= sum_re[35:0];
-      accumulator_im[s3_slot] <= sum_im[35:0];
+  logic signed [35:0] slot_value_re;
+  logic signed [35:0] slot_value_im;
+  logic               slot_write;
+  logic               internal_write;
+
+  assign slot_value_re  = s3_rescale ? (36'(signed'(clamped_re)) <<< 14) | 36'sd8192 : sum_re[35:0];
+  assign slot_value_im  = s3_rescale ? (36'(signed'(clamped_im)) <<< 14) | 36'sd8192 : sum_im[35:0];
+  assign slot_write     = s3_valid && (s3_rescale || !(s3_first && s3_last));
+  assign internal_write = s3_valid && s3_last && s3_internal_write;
+
+  // Clock each slot and internal register only when it is written
+  for (genvar slot = 0; slot < ROUNDS; slot++) begin : g_slot
+    logic slot_clk;
+    logic internal_clk;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_write && s3_slot == 2'(slot)),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    clock_gate u_internal_gate (
+      .clk         (clk),
+      .enable      (internal_write && s3_slot == 2'(slot)),
+      .test_enable (test_mode),
+      .gated_clk   (internal_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      accumulator_re[slot] <= slot_value_re;
+      accumulator_im[slot] <= slot_value_im;
     end
-    if (s3_valid && s3_last && s3_internal_write) begin
-      internal[s3_slot] <= {clamped_im, clamped_re};
+
+    always_ff @(posedge internal_clk) begin
+      internal[slot] <= {clamped_im, clamped_re};
     end
   end
+
+  // Clock the result registers only for a last term
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (s3_valid && s3_last),
+    .test_enable (test_mode),
+    .gated_clk   (result_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -334,28 +370,24 @@ module cmac_lane #(
 
   // Exact sums leave only the lane that carries the deletion accumulators
   if (WIDE) begin : g_wide
-    always_ff @(posedge clk) begin
-      if (s3_valid && s3_last) begin
-        result_wide_re <= sum_re[35:0];
-        result_wide_im <= sum_im[35:0];
-      end
+    always_ff @(posedge result_clk) begin
+      result_wide_re <= sum_re[35:0];
+      result_wide_im <= sum_im[35:0];
     end
   end else begin : g_narrow
     assign result_wide_re = '0;
     assign result_wide_im = '0;
   end
 
-  always_ff @(posedge clk) begin
-    if (s3_valid && s3_last) begin
-      result          <= {clamped_im, clamped_re};
-      result_unsigned <= pivot_value;
-      result_small    <= pivot_small;
-      case (s3_mode)
-        MODE_PIVOT: result_overflow <= ~pivot_small & pivot_clamp;
-        MODE_EXACT: result_overflow <= 1'b0;
-        default:    result_overflow <= clamp_re | clamp_im;
-      endcase
-    end
+  always_ff @(posedge result_clk) begin
+    result          <= {clamped_im, clamped_re};
+    result_unsigned <= pivot_value;
+    result_small    <= pivot_small;
+    case (s3_mode)
+      MODE_PIVOT: result_overflow <= ~pivot_small & pivot_clamp;
+      MODE_EXACT: result_overflow <= 1'b0;
+      default:    result_overflow <= clamp_re | clamp_im;
+    endcase
   end
 
 endmodule

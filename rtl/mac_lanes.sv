@@ -151,15 +151,32 @@ module mac_lanes #(
   logic [255:0] row_q;
   logic [255:0] v_row;
 
-  always_ff @(posedge clk) begin
-    if (row_read) begin
-      for (int column = 0; column < 8; column++) begin
-        row_q[32*column +: 32] <= entry[8*row_select + column];
-      end
+  logic         row_clk;
+  logic         v_clk;
+
+  // Clock the row and v registers only when they load
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_read),
+    .test_enable (test_mode),
+    .gated_clk   (row_clk)
+  );
+
+  clock_gate u_v_gate (
+    .clk         (clk),
+    .enable      (q_v_load),
+    .test_enable (test_mode),
+    .gated_clk   (v_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    for (int column = 0; column < 8; column++) begin
+      row_q[32*column +: 32] <= entry[8*row_select + column];
     end
-    if (q_v_load) begin
-      v_row <= row_q;
-    end
+  end
+
+  always_ff @(posedge v_clk) begin
+    v_row <= row_q;
   end
 
   assign row_value = row_q;
