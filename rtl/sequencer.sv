@@ -1526,13 +1526,6 @@ module sequencer #(
       if (z_pick_valid) begin
         del_zbusy[z_pick] <= 1'b1;
         del_zc[z_pick]    <= del_zc[z_pick] + 3'd1;
-        if (del_zc[z_pick] != del_lc[z_pick]) begin
-          if (del_fifo_count[z_pick] == 2'd0) begin
-            del_fifo0[z_pick] <= {z_round_im[15:0], z_round_re[15:0]};
-          end else begin
-            del_fifo1[z_pick] <= {z_round_im[15:0], z_round_re[15:0]};
-          end
-        end
       end
       if (z_result) begin
         del_zbusy[result_index[7:5]] <= 1'b0;
@@ -1541,9 +1534,6 @@ module sequencer #(
       // Update l, taking the rounded value from the queue or the accumulator
       if (l_pick_valid) begin
         del_lc[l_pick] <= del_lc[l_pick] + 3'd1;
-        if (l_from_fifo) begin
-          del_fifo0[l_pick] <= del_fifo1[l_pick];
-        end
       end
       for (int row = 0; row < 8; row++) begin
         logic push;
@@ -1564,7 +1554,6 @@ module sequencer #(
 
       // Column starts and the pivot unit's results, in column order
       if (start_issue) begin
-        del_p[start_row]       <= {p_round_im[15:0], p_round_re[15:0]};
         del_p_valid[start_row] <= 1'b1;
         del_started            <= del_started + 4'd1;
       end
@@ -1575,22 +1564,108 @@ module sequencer #(
         del_reciprocals <= del_reciprocals + 4'd1;
       end
       if (del_beta_take) begin
-        del_beta[del_betas[2:0]]       <= {beta_im, beta_re};
         del_beta_valid[del_betas[2:0]] <= 1'b1;
         del_betas                      <= del_betas + 4'd1;
       end
     end
   end
 
-  // Load the accumulators from the deleted column, then from lane 0
-  always_ff @(posedge clk) begin
-    if (init_issue) begin
-      del_z_re[del_inits[2:0]] <= 36'(signed'(wb_read_b_data[15:0])) <<< 14;
-      del_z_im[del_inits[2:0]] <= 36'(signed'(wb_read_b_data[31:16])) <<< 14;
+  // Row arrays of the sweep, each entry on a clock gated by its own write
+  logic        del_run;
+  logic [31:0] z_rounded;
+
+  assign del_run   = del_active && del_phase == DEL_RUN;
+  assign z_rounded = {z_round_im[15:0], z_round_re[15:0]};
+
+  for (genvar row = 0; row < 7; row++) begin : g_del_row
+    logic z_load;
+    logic z_take;
+    logic p_take;
+    logic beta_take;
+    logic z_clk;
+    logic p_clk;
+    logic beta_clk;
+
+    // Load the accumulator from the deleted column, then from lane 0
+    assign z_load    = init_issue && del_inits[2:0] == 3'(row);
+    assign z_take    = z_result && result_index[7:5] == 3'(row);
+    assign p_take    = del_run && start_issue && start_row == 3'(row);
+    assign beta_take = del_run && del_beta_take && del_betas[2:0] == 3'(row);
+
+    clock_gate u_z_gate (
+      .clk         (clk),
+      .enable      (z_load || z_take),
+      .test_enable (test_mode),
+      .gated_clk   (z_clk)
+    );
+
+    clock_gate u_p_gate (
+      .clk         (clk),
+      .enable      (p_take),
+      .test_enable (test_mode),
+      .gated_clk   (p_clk)
+    );
+
+    clock_gate u_beta_gate (
+      .clk         (clk),
+      .enable      (beta_take),
+      .test_enable (test_mode),
+      .gated_clk   (beta_clk)
+    );
+
+    always_ff @(posedge z_clk) begin
+      del_z_re[row] <= z_take ? result_wide_re : 36'(signed'(wb_read_b_data[15:0])) <<< 14;
+      del_z_im[row] <= z_take ? result_wide_im : 36'(signed'(wb_read_b_data[31:16])) <<< 14;
     end
-    if (z_result) begin
-      del_z_re[result_index[7:5]] <= result_wide_re[35:0];
-      del_z_im[result_index[7:5]] <= result_wide_im[35:0];
+
+    always_ff @(posedge p_clk) begin
+      del_p[row] <= {p_round_im[15:0], p_round_re[15:0]};
+    end
+
+    always_ff @(posedge beta_clk) begin
+      del_beta[row] <= {beta_im, beta_re};
+    end
+  end
+
+  // Queue of rounded values waiting for their l update
+  for (genvar row = 2; row < 7; row++) begin : g_del_queue
+    logic push;
+    logic pop;
+    logic first_clk;
+
+    assign push = del_run && z_pick_valid && z_pick == 3'(row) && del_zc[row] != del_lc[row];
+    assign pop  = del_run && l_pick_valid && l_pick == 3'(row) && l_from_fifo;
+
+    // Row 2 holds one entry, so its pop leaves nothing to move
+    clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      ((push && del_fifo_count[row] == 2'd0) || (pop && row >= 3)),
+      .test_enable (test_mode),
+      .gated_clk   (first_clk)
+    );
+
+    // A pop moves the second entry forward, and wins over a push into an empty queue
+    if (row >= 3) begin : g_second
+      logic second_clk;
+
+      clock_gate u_second_gate (
+        .clk         (clk),
+        .enable      (push && del_fifo_count[row] != 2'd0),
+        .test_enable (test_mode),
+        .gated_clk   (second_clk)
+      );
+
+      always_ff @(posedge first_clk) begin
+        del_fifo0[row] <= pop ? del_fifo1[row] : z_rounded;
+      end
+
+      always_ff @(posedge second_clk) begin
+        del_fifo1[row] <= z_rounded;
+      end
+    end else begin : g_single
+      always_ff @(posedge first_clk) begin
+        del_fifo0[row] <= z_rounded;
+      end
     end
   end
 
