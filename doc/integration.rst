@@ -41,8 +41,9 @@ driving cells of the block's own constraints, so the chip's drivers are
 counted once. The kit's extraction rules hold one nominal model, so the one
 SPEF serves every corner.
 
-The SDC is the functional mode, written out in full at the slow corner. The
-memory BIST and scan shift modes are kept in the block's ``constraints/``
+The SDC holds the functional constraints that the timing models were made
+with, written out in full at the slow corner and without the driving cells.
+The memory BIST and scan shift modes are kept in the block's ``constraints/``
 folder (``mbist.sdc`` and ``shift.sdc``). Use them with the netlist and the
 SPEF if you time the block flat in those modes.
 
