@@ -3,6 +3,7 @@
 module pivot_unit (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               flush,
 
   input  logic               recip_request,
@@ -104,13 +105,48 @@ module pivot_unit (
   logic [23:0]        ctx_b;
   logic [23:0]        q;
 
-  // Capture the column inputs
-  always_ff @(posedge clk) begin
-    if (column_start) begin
-      ctx_p_re[next_index]  <= p_re;
-      ctx_p_im[next_index]  <= p_im;
-      ctx_d[next_index[0]]  <= pivot;
-      ctx_r                 <= pivot_reciprocal;
+  // Capture the column inputs, each context entry on a clock gated by its own write
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (column_start),
+    .test_enable (test_mode),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    ctx_r <= pivot_reciprocal;
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_p_entry
+    logic p_clk;
+
+    clock_gate u_p_gate (
+      .clk         (clk),
+      .enable      (column_start && next_index == 2'(index)),
+      .test_enable (test_mode),
+      .gated_clk   (p_clk)
+    );
+
+    always_ff @(posedge p_clk) begin
+      ctx_p_re[index] <= p_re;
+      ctx_p_im[index] <= p_im;
+    end
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_d_entry
+    logic d_clk;
+
+    clock_gate u_d_gate (
+      .clk         (clk),
+      .enable      (column_start && next_index[0] == 1'(index)),
+      .test_enable (test_mode),
+      .gated_clk   (d_clk)
+    );
+
+    always_ff @(posedge d_clk) begin
+      ctx_d[index] <= pivot;
     end
   end
 
@@ -127,16 +163,32 @@ module pivot_unit (
   assign magnitude_re = ctx_p_re[square_index][15] ? 16'(-ctx_p_re[square_index]) : ctx_p_re[square_index];
   assign magnitude_im = ctx_p_im[square_index][15] ? 16'(-ctx_p_im[square_index]) : ctx_p_im[square_index];
 
-  always_ff @(posedge clk) begin
-    if (hist_valid[0]) begin
-      square_re_low  <= magnitude_re * magnitude_re[7:0];
-      square_re_high <= magnitude_re * magnitude_re[15:8];
-      square_im_low  <= magnitude_im * magnitude_im[7:0];
-      square_im_high <= magnitude_im * magnitude_im[15:8];
-    end
-    if (hist_valid[1]) begin
-      ctx_u <= 32'(square_re_low) + (32'(square_re_high) << 8) + 32'(square_im_low) + (32'(square_im_high) << 8);
-    end
+  logic square_clk;
+  logic u_clk;
+
+  clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (hist_valid[0]),
+    .test_enable (test_mode),
+    .gated_clk   (square_clk)
+  );
+
+  clock_gate u_u_gate (
+    .clk         (clk),
+    .enable      (hist_valid[1]),
+    .test_enable (test_mode),
+    .gated_clk   (u_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
+    square_re_low  <= magnitude_re * magnitude_re[7:0];
+    square_re_high <= magnitude_re * magnitude_re[15:8];
+    square_im_low  <= magnitude_im * magnitude_im[7:0];
+    square_im_high <= magnitude_im * magnitude_im[15:8];
+  end
+
+  always_ff @(posedge u_clk) begin
+    ctx_u <= 32'(square_re_low) + (32'(square_re_high) << 8) + 32'(square_im_low) + (32'(square_im_high) << 8);
   end
 
   // Reciprocal ports
@@ -218,15 +270,36 @@ module pivot_unit (
   assign dnew_index = hist_index[T_DNEW-1];
   assign dnew_sum   = 60'(ctx_d[dnew_index[0]]) + ((product + (60'd1 << 27)) >>> 28);
 
-  always_ff @(posedge clk) begin
-    if (column_start && column_first) begin
+  logic q_load;
+  logic q_clk;
+  logic dnew_clk;
+
+  assign q_load = column_start && column_first;
+
+  clock_gate u_q_gate (
+    .clk         (clk),
+    .enable      (q_load || hist_valid[T_Q-1]),
+    .test_enable (test_mode),
+    .gated_clk   (q_clk)
+  );
+
+  clock_gate u_dnew_gate (
+    .clk         (clk),
+    .enable      (hist_valid[T_DNEW-1]),
+    .test_enable (test_mode),
+    .gated_clk   (dnew_clk)
+  );
+
+  always_ff @(posedge q_clk) begin
+    if (q_load) begin
       q <= q_first;
-    end else if (hist_valid[T_Q-1]) begin
+    end else begin
       q <= (q_sum > 60'hFFFFFF) ? 24'hFFFFFF : q_sum[23:0];
     end
-    if (hist_valid[T_DNEW-1]) begin
-      ctx_dnew <= (dnew_sum > 60'hFFFFFF) ? 24'hFFFFFF : dnew_sum[23:0];
-    end
+  end
+
+  always_ff @(posedge dnew_clk) begin
+    ctx_dnew <= (dnew_sum > 60'hFFFFFF) ? 24'hFFFFFF : dnew_sum[23:0];
   end
 
   // Reciprocal requests: alpha for the next column, then the new pivot's
@@ -296,16 +369,41 @@ module pivot_unit (
   assign alpha_out_index = hist_index[T_ALPHA_OUT-1];
   assign b_sum           = (product + (60'd1 << 19)) >>> 20;
 
-  always_ff @(posedge clk) begin
-    if (column_start && column_first) begin
-      ctx_alpha[next_index[0]] <= alpha_first;
+  logic alpha_out;
+  logic b_clk;
+
+  assign alpha_out = hist_valid[T_ALPHA_OUT-1] && !hist_last[T_ALPHA_OUT-1];
+
+  // A reciprocal arriving for an entry wins over a first column's alpha
+  for (genvar index = 0; index < 2; index++) begin : g_alpha_entry
+    logic alpha_load;
+    logic alpha_take;
+    logic alpha_clk;
+
+    assign alpha_load = q_load && next_index[0] == 1'(index);
+    assign alpha_take = alpha_out && alpha_out_index[0] != 1'(index);
+
+    clock_gate u_alpha_gate (
+      .clk         (clk),
+      .enable      (alpha_load || alpha_take),
+      .test_enable (test_mode),
+      .gated_clk   (alpha_clk)
+    );
+
+    always_ff @(posedge alpha_clk) begin
+      ctx_alpha[index] <= alpha_take ? recip_y : alpha_first;
     end
-    if (hist_valid[T_ALPHA_OUT-1] && !hist_last[T_ALPHA_OUT-1]) begin
-      ctx_alpha[!alpha_out_index[0]] <= recip_y;
-    end
-    if (hist_valid[T_B-1]) begin
-      ctx_b <= (b_sum > 60'hFFFFFF) ? 24'hFFFFFF : b_sum[23:0];
-    end
+  end
+
+  clock_gate u_b_gate (
+    .clk         (clk),
+    .enable      (hist_valid[T_B-1]),
+    .test_enable (test_mode),
+    .gated_clk   (b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
+    ctx_b <= (b_sum > 60'hFFFFFF) ? 24'hFFFFFF : b_sum[23:0];
   end
 
   // Beta, both parts rounded and clamped
@@ -324,13 +422,29 @@ module pivot_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hist_valid[T_BETA_RE-1]) begin
-      beta_re <= beta_clamped;
-    end
-    if (hist_valid[T_BETA_IM-1]) begin
-      beta_im <= beta_clamped;
-    end
+  logic beta_re_clk;
+  logic beta_im_clk;
+
+  clock_gate u_beta_re_gate (
+    .clk         (clk),
+    .enable      (hist_valid[T_BETA_RE-1]),
+    .test_enable (test_mode),
+    .gated_clk   (beta_re_clk)
+  );
+
+  clock_gate u_beta_im_gate (
+    .clk         (clk),
+    .enable      (hist_valid[T_BETA_IM-1]),
+    .test_enable (test_mode),
+    .gated_clk   (beta_im_clk)
+  );
+
+  always_ff @(posedge beta_re_clk) begin
+    beta_re <= beta_clamped;
+  end
+
+  always_ff @(posedge beta_im_clk) begin
+    beta_im <= beta_clamped;
   end
 
   // Outputs

@@ -730,6 +730,7 @@ module sequencer #(
   pivot_unit u_pivot (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .test_mode            (test_mode),
     .flush                (unit_flush),
     .recip_request        (recip_request),
     .recip_operand        (recip_operand),

@@ -32,6 +32,7 @@ module pivot_unit_tb;
   pivot_unit u_dut (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .test_mode            (1'b0),
     .flush                (1'b0),
     .recip_request        (1'b0),
     .recip_operand        (24'd0),

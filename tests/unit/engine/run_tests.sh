@@ -43,7 +43,8 @@ compile reciprocal --top-module reciprocal_tb tests/unit/engine/reciprocal_tb.sv
 run "reciprocal" "$build/reciprocal/Vreciprocal_tb"
 
 # Pivot unit against the deletion columns of the group dumps
-compile pivot --top-module pivot_unit_tb tests/unit/engine/pivot_unit_tb.sv rtl/pivot_unit.sv rtl/reciprocal.sv
+compile pivot --top-module pivot_unit_tb tests/unit/engine/pivot_unit_tb.sv rtl/pivot_unit.sv rtl/reciprocal.sv \
+  rtl/clock_gate.sv tb/cells/sg13g2_slgcp_1.v
 for dump in tests/cases/units/group_workload0.txt tests/cases/units/group_mask07.txt \
             tests/cases/units/group_mask04.txt tests/cases/units/group_mask5a.txt; do
   vectors="$build/$(basename "$dump" .txt).columns"
