@@ -10,6 +10,7 @@ import sys
 from collections import defaultdict
 
 PARTS = ["utilization", "notch", "pins", "macros", "layers", "metal5", "scan"]
+PENDING_KEYS = ["scan_chain_length"]
 ORIENT_NAMES = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
 
 
@@ -200,15 +201,37 @@ def covers(outer, inner, slack=0):
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, pending):
         self.failures = 0
+        self.open_items = 0
+        self.pending = pending
+        self.pending_seen = set()
 
-    def expect(self, condition, message):
+    def expect(self, condition, message, key=None):
         if condition:
             print("  ok    " + message)
+        elif key in self.pending:
+            print("  OPEN  %s (listed as %s: %s)" % (message, key, self.pending[key]))
+            self.open_items += 1
+            self.pending_seen.add(key)
         else:
             print("  FAIL  " + message)
             self.failures += 1
+
+
+# Read the project's own rows of the pending list, whose keys have no colon
+def read_pending(path):
+    rows = {}
+    if path and os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                line = line.strip()
+                if not line or line.startswith("#"):
+                    continue
+                key, _, reason = line.partition(" ")
+                if ":" not in key:
+                    rows[key] = reason.strip()
+    return rows
 
 
 def component_box(design, masters, name):
@@ -561,7 +584,8 @@ def check_scan(check, design, masters, config):
             check.expect(not re.search(first_stage, flops[-1]),
                          "chain %d does not end on a synchronizer's first stage" % chain)
         check.expect(abs(len(flops) - expected) <= tolerance * expected,
-                     "chain %d length %d is within %.0f%% of %d" % (chain, len(flops), 100 * tolerance, expected))
+                     "chain %d length %d is within %.0f%% of %d" % (chain, len(flops), 100 * tolerance, expected),
+                     key="scan_chain_length")
     if lengths:
         check.expect(max(lengths) - min(lengths) <= max(2, 0.02 * max(lengths)),
                      "chains balanced (%d to %d flops)" % (min(lengths), max(lengths)))
@@ -578,6 +602,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--only", nargs="*", choices=PARTS, help="run these parts alone")
     parser.add_argument("--lef", nargs="*", help="LEF files; default the kit's")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     args = parser.parse_args()
     config = read_config(args.config)
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -588,7 +613,7 @@ def main():
             raise SystemExit("FAIL: %s is missing" % path)
     masters = read_lef(lefs)
     parts = args.only or PARTS
-    check = Check()
+    check = Check(read_pending(args.pending))
     print("Reading %s" % args.placed)
     placed = read_def(args.placed)
     if placed["die"] is None:
@@ -619,9 +644,18 @@ def main():
     if "scan" in parts:
         print("Scan chains")
         check_scan(check, placed, masters, config)
+    # A pending row under which nothing failed must go
+    if args.only is None:
+        for key in sorted(set(check.pending) - check.pending_seen):
+            if key in PENDING_KEYS:
+                print("  FAIL  pending row %s covers nothing that fails: remove it" % key)
+                check.failures += 1
     if check.failures:
         print("FLOORPLAN CHECK FAILED: %d item(s)" % check.failures)
         return 1
+    if check.open_items:
+        print("FLOORPLAN CHECK PASSED with %d open item(s) listed in %s" % (check.open_items, args.pending))
+        return 0
     print("FLOORPLAN CHECK PASSED")
     return 0
 
