@@ -2,7 +2,7 @@ Dawsonite-VPC interface
 =======================
 
 This page gives what you see at the ports and in the registers. The function
-and the arithmetic are in the specification (:doc:`spec`).
+and the arithmetic are in "Dawsonite-VPC specification".
 
 Ports
 -----
@@ -211,4 +211,6 @@ BIST_STATUS  1010    12      read only: 0 done, 1 busy (waiting or running),
 
 A BIST request is taken on the rising edge of the synchronized request bit.
 Done and the fail flags hold until the next BIST run starts. test_mode may
-change only while rst_n and aresetn are asserted.
+change only while rst_n and aresetn are asserted. A TAP reset (trst_n or the
+Test-Logic-Reset state) clears test_mode, so in test mode it too may happen
+only while rst_n and aresetn are asserted.

@@ -9,9 +9,9 @@ zero-forcing precoder of the lines that stay, for all 256 tone groups, within
 one 0.75 ms TDD frame. The block is hardened flat in IHP SG13G2 as the level
 ``dawsonite_vpc`` and runs at 115 MHz at the slow corner (1.08 V, 125 C).
 
-Port and register details are in the interface description
-(:doc:`interface`). This document gives the function, the arithmetic, the
-clocking, the floorplan and the budgets.
+Port and register details are in "Dawsonite-VPC interface". This document
+gives the function, the arithmetic, the clocking, the floorplan and the
+budgets.
 
 System model
 ------------
@@ -425,8 +425,9 @@ valid. The TAP reads done and the ten fail flags.
 Test
 ----
 
-The block has eight scan chains of about 800 flops, stitched by location after
-global placement. A chain never joins the clk and aclk trees without a lockup
+The block has eight scan chains of equal length, stitched by location after
+global placement. The plan put them at about 800 flops; the README gives the
+built lengths. A chain never joins the clk and aclk trees without a lockup
 latch, and never ends on a synchronizer's first stage. The TAP's own
 registers and the reset synchronizers are not scanned.
 
@@ -486,6 +487,22 @@ the read path. Hold into the SRAM pins is 0.85 to 1.4 ns at the slow corner
 and about 0.4 ns at the fast one, so hold is repaired at both corners with a
 margin at the macro inputs.
 
+The port budgets are the specification's, each way and counted from the
+clock's mean arrival at the port registers:
+
+=====================================  ==========  ======  =========
+ports                                  budget      clock   load
+=====================================  ==========  ======  =========
+``mat_*``                              4.35 ns     clk     50 fF
+``coef_*``                             3.05 ns     clk     50 fF
+``s_axi_*``                            7.8 ns      aclk    20 fF
+``tms``, ``tdi``, ``tdo``, ``scan_*``  16 ns       tck     20 fF
+=====================================  ==========  ======  =========
+
+Every port is driven by an sg13g2_buf_4. The chip must deliver clk and aclk
+with their rising edges aligned at the block's pins, because the block times
+the paths between them as single-cycle synchronous paths from those pins.
+
 The matrix stream is registered at the west edge, and crosses to the hub
 through one register slice. The coefficient outputs are driven straight from
 registers at the notch edges. The 4.35 ns and 3.05 ns port budgets leave about
@@ -496,7 +513,8 @@ Power grid
 
 Each rail (VDD, VSS) enters at five taps from the chip's TopMetal2 grid, as
 TopMetal1 pins of 20 um by 20 um: three on the south edge at ``W/6``, ``W/2``
-and ``5W/6``, and two on the west edge at ``H/4`` and ``3H/4``. The grid has
+and ``5W/6``, and two on the west edge at ``H/4`` and ``3H/4``, each on the
+TopMetal1 strap of its net nearest that position. The grid has
 Metal1 followpin rails, Metal5 horizontal straps and TopMetal1 vertical
 straps. Over the macros the Metal5 straps cross the macros' Metal4 VDD,
 VDDARRAY and VSS pins. Over the macros and the hub the straps take at most 25%
