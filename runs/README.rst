@@ -29,7 +29,7 @@ file give the cause and the fix.
      - --
      - --
      - 1,504,363 / 1,620,114
-     - :doc:`001-first-synthesis`
+     - "First synthesis and the lane count"
    * - 2
      - first placement, LANES 3
      - placement
@@ -39,7 +39,7 @@ file give the cause and the fix.
      - --
      - --
      - 1.503 mm2 synthesized
-     - :doc:`002-first-placement`
+     - "First placement"
    * - 3
      - bench figures against the cycle limits
      - RTL
@@ -49,7 +49,7 @@ file give the cause and the fix.
      - --
      - --
      - --
-     - :doc:`003-throughput`
+     - "Throughput against the cycle limits"
    * - 4
      - first mutant run
      - RTL
@@ -59,7 +59,7 @@ file give the cause and the fix.
      - --
      - --
      - --
-     - :doc:`004-mutants`
+     - "First mutant run"
    * - 5
      - scan shift on the placed netlist
      - placement
@@ -69,4 +69,4 @@ file give the cause and the fix.
      - --
      - --
      - --
-     - :doc:`005-scan-chain-four`
+     - "Scan shift on the placed netlist"
