@@ -67,7 +67,8 @@ test-poppy: $(SIM_DIR)/poppy.f $(SIM_DIR)/runs.txt
 	$(call sim_runs,poppy,poppy sim -f $(SIM_DIR)/poppy.f -DFUNCTIONAL --top $(SIM_TOP) --timescale 1ns/1ps \
 	  --threads $(THREADS) --build-threads $(THREADS) --cache $(SIM_DIR)/poppy_cache)
 
-# The masks run must fail when one expected coefficient bit is wrong
+# The masks run must fail when one expected coefficient bit is wrong, and so must the solve run's check of its
+# own arithmetic against the model
 test-bench-fails: $(SIM_BINARY)
 	@rm -rf $(SIM_DIR)/bad && mkdir -p $(SIM_DIR)/bad/tests
 	@cp -r tests/cases $(SIM_DIR)/bad/tests/cases
@@ -79,3 +80,9 @@ test-bench-fails: $(SIM_BINARY)
 	if grep -q '^BENCH PASS' run.log; then echo "bench check: the run passed a wrong coefficient"; exit 1; fi; \
 	grep -m1 'coef_tdata' run.log || { echo "bench check: the run failed for another reason"; tail -5 run.log; exit 1; }; \
 	echo "bench check: the run failed on the wrong coefficient, as it must"
+	@perl -i -pe 's/^([0-9a-f])/sprintf("%x", hex($$1) ^ 1)/e if $$. == 2' $(SIM_DIR)/bad/tests/cases/chained_7f_coef.hex
+	@echo "solve run against the model's ACTIVE_MASK 0x7f coefficients with one bit flipped, which must fail"
+	@cd $(SIM_DIR)/bad && $(SIM_BINARY) +test=solve +period_ns=$(SIM_PERIOD) > solve.log 2>&1 < /dev/null; \
+	if grep -q '^BENCH PASS' solve.log; then echo "bench check: the bench arithmetic agreed with a wrong coefficient"; exit 1; fi; \
+	grep -m1 'bench arithmetic, group' solve.log || { echo "bench check: the solve run failed for another reason"; tail -5 solve.log; exit 1; }; \
+	echo "bench check: the solve run failed on the changed coefficient, as it must"
