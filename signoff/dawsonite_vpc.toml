@@ -83,5 +83,5 @@ to_ns = "update_end_ns"
 
 # Five TopMetal1 taps a rail, three on the south edge and two on the west edge
 [power.sources]
-VDD = [["TopMetal1", 550.0, 10.0], ["TopMetal1", 1690.0, 10.0], ["TopMetal1", 2830.0, 10.0], ["TopMetal1", 10.0, 567.0], ["TopMetal1", 10.0, 1701.0]]
-VSS = [["TopMetal1", 580.0, 10.0], ["TopMetal1", 1720.0, 10.0], ["TopMetal1", 2860.0, 10.0], ["TopMetal1", 40.0, 567.0], ["TopMetal1", 40.0, 1701.0]]
+VDD = [["TopMetal1", 550.0, 10.0], ["TopMetal1", 1630.0, 10.0], ["TopMetal1", 2710.0, 10.0], ["TopMetal1", 10.0, 536.8], ["TopMetal1", 10.0, 1610.3]]
+VSS = [["TopMetal1", 520.0, 10.0], ["TopMetal1", 1600.0, 10.0], ["TopMetal1", 2680.0, 10.0], ["TopMetal1", 40.0, 536.8], ["TopMetal1", 40.0, 1610.3]]
