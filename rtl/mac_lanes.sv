@@ -396,13 +396,14 @@ module mac_lanes #(
       .gated_clk   (gated_clk)
     );
 
-    logic [31:0] value;
+    // Keep the entry inverted, so that the inverting write multiplexer drives the flops without an inverter
+    logic [31:0] value_inverted;
 
     always_ff @(posedge gated_clk) begin
-      value <= by_column ? row_data[ROW] : column_data[COLUMN];
+      value_inverted <= ~(by_column ? row_data[ROW] : column_data[COLUMN]);
     end
 
-    assign entry[index] = value;
+    assign entry[index] = ~value_inverted;
   end
 
 endmodule
