@@ -6,7 +6,7 @@ set_clock_uncertainty -setup 1.2 [get_clocks tck]
 set_clock_uncertainty -hold 0.05 [get_clocks tck]
 
 if {$constraint_mode eq "shift"} {
-  # Name tck again behind each root mux, where it drives the core and AXI trees in test mode. Port budgets then count from the registers of those trees and not from the short TAP tree, which arrives about 2 ns earlier.
+  # Name tck again behind each root mux, where it drives the core and AXI trees in test mode. Port budgets then count from the registers of those trees, not from the short TAP tree, which arrives earlier.
   create_generated_clock -name tck_core -source [get_ports tck] -divide_by 1 [get_pins u_core_clock_mux.u_mux/X]
   # Same for the AXI tree
   create_generated_clock -name tck_axi -source [get_ports tck] -divide_by 1 [get_pins u_axi_clock_mux.u_mux/X]
