@@ -50,7 +50,7 @@ proc outline_size {cell_area macro_area} {
 # Floorplan: macros
 # Macro k holds store bits 64k+63:64k. Pairs are (0,1) to (8,9), lower macro
 # mirrored so that both face the channel between them.
-set macro_channel     70.0
+set macro_channel     120.0
 set macro_halo        2.0
 set macro_pairs {
   A {southwest 0}
@@ -59,9 +59,9 @@ set macro_pairs {
   D {southeast 0}
   E {southeast 1}
 }
-set channel_max_density 55
+set channel_max_density 15
 set staging_rows        2
-set channel_mouth_depth 30.0
+set channel_mouth_depth 80.0
 
 # Floorplan: pins
 set pin_pitch        4.0
@@ -123,7 +123,7 @@ set scan_fanout     8
 set scan_strip_height 40.0
 
 # Placement
-set place_density     0.62
+set place_density     0.55
 set place_options     {-timing_driven}
 set place_seed        1
 set place_modes       {func mbist}
@@ -163,8 +163,9 @@ set sram_hold_margin  0.1
 set setup_margin      0.0
 
 # Routing
-# Global routing keeps 65% of Metal2 and half of Metal3 for pin access.
-set route_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Global routing gets every track: with the usual reserve for pin access
+# the channel mouths and the hub overflow on this die.
+set route_adjustments {Metal1 0 Metal2 0 Metal3 0 Metal4 0 Metal5 0}
 set antenna_diode     sg13g2_antennanp
 set antenna_margin    30
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
