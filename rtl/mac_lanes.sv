@@ -37,6 +37,7 @@ module mac_lanes #(
   input  logic [2:0]                    b_column,
   input  logic [24:0]                   bus_b_re,
   input  logic [16:0]                   bus_b_im,
+  input  logic                          bus_scalar,
   input  logic [1:0]                    write_kind,
   input  logic [2:0]                    write_target,
   input  logic [TAG-1:0]                tag,
@@ -68,6 +69,9 @@ module mac_lanes #(
   localparam logic [1:0] B_ROW    = 2'd1;
   localparam logic [1:0] B_EXT    = 2'd2;
 
+  localparam logic [1:0] A_LOCAL    = 2'd0;
+  localparam logic [1:0] INIT_LOCAL = 2'd1;
+
   // Issue registers
   logic [LANES-1:0]       q_valid;
   logic [LANES-1:0]       q_first;
@@ -96,13 +100,13 @@ module mac_lanes #(
   logic [16:0]            q_bus_b_re;
   logic [16:0]            q_bus_b_im;
   logic                   q_bus_scalar;
-  logic                   bus_scalar;
 
   // A real bus operand of up to 25 bits is split for the lanes' 17-bit multipliers
-  assign bus_scalar = (bus_b_im == '0);
-
   always_comb begin
-    if (!bus_scalar) begin
+    if (bus_scalar) begin
+      assert (bus_b_im == '0)
+        else $error("mac_lanes: a real bus operand has an imaginary part");
+    end else begin
       assert (bus_b_re == 25'(signed'(bus_b_re[16:0])))
         else $error("mac_lanes: a complex bus operand needs more than 17 bits");
     end
@@ -238,7 +242,22 @@ module mac_lanes #(
       assign ext_init_im = '0;
     end
 
-    assign local_value = row_q[32*q_column[lane] +: 32];
+    // A lane only ever works on the lines lane, lane + LANES and so on, so its row entry comes from those columns alone
+    always_comb begin
+      local_value = row_q[32*lane +: 32];
+      for (int round = 1; round < ROUNDS; round++) begin
+        if (round * LANES + lane < 8 && q_column[lane] == 3'(round * LANES + lane)) begin
+          local_value = row_q[32*(round * LANES + lane) +: 32];
+        end
+      end
+    end
+
+    always_comb begin
+      if (q_valid[lane] && (q_a_select[lane] == A_LOCAL || q_init_select[lane] == INIT_LOCAL)) begin
+        assert (int'(q_column[lane]) % LANES == lane)
+          else $error("mac_lanes: lane %0d issued on line %0d", lane, q_column[lane]);
+      end
+    end
 
     always_comb begin
       b_re = '0;

@@ -784,6 +784,7 @@ module sequencer #(
   logic [2:0]              op_b_column;
   logic [24:0]             op_bus_b_re;
   logic [16:0]             op_bus_b_im;
+  logic                    op_bus_scalar;
   logic [1:0]              op_write_kind;
   logic [2:0]              op_write_target;
   logic [TAG-1:0]          op_tag;
@@ -839,6 +840,7 @@ module sequencer #(
     .b_column            (op_b_column),
     .bus_b_re            (op_bus_b_re),
     .bus_b_im            (op_bus_b_im),
+    .bus_scalar          (op_bus_scalar),
     .write_kind          (op_write_kind),
     .write_target        (op_write_target),
     .tag                 (op_tag),
@@ -1969,6 +1971,7 @@ module sequencer #(
     op_b_column       = '0;
     op_bus_b_re       = '0;
     op_bus_b_im       = '0;
+    op_bus_scalar     = 1'b0;
     op_write_kind     = WRITE_NONE;
     op_write_target   = '0;
     op_tag            = '0;
@@ -2005,6 +2008,7 @@ module sequencer #(
       op_write_target = fac_scale_column;
       op_tag          = {TAG_WORK, 8'd0};
       op_bus_b_re     = 25'(fac_scale_value);
+      op_bus_scalar   = 1'b1;
       issue_rows      = mark(fac_scale_column, fac_scale_round);
       issue_slots     = 4'(1) << fac_scale_round;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -2028,6 +2032,7 @@ module sequencer #(
       op_v_load     = fac_term_init && fac_round == fac_first_round;
       op_v_index    = fac_last_term && !fac_term_init ? fac_prev : fac_term;
       op_bus_b_re   = 25'd16384;
+      op_bus_scalar = 1'b1;
       if (fac_last_term) begin
         issue_slots     = 4'(1) << fac_round;
         op_write_kind   = WRITE_COLUMN;
@@ -2098,9 +2103,11 @@ module sequencer #(
       op_row_select = sol_read_row;
       solve_l       = wb_read_a_data;
       if (sol_phase == SOLVE_BACK && sol_term_init) begin
-        op_bus_b_re = 25'(pivot_of(wb_reciprocals, sol_row));
+        op_bus_b_re   = 25'(pivot_of(wb_reciprocals, sol_row));
+        op_bus_scalar = 1'b1;
       end else if (sol_term_init) begin
-        op_bus_b_re = 25'd16384;
+        op_bus_b_re   = 25'd16384;
+        op_bus_scalar = 1'b1;
       end else begin
         op_bus_b_re = 25'(signed'(solve_l[15:0]));
         op_bus_b_im = 17'(signed'(solve_l[31:16]));
@@ -2160,7 +2167,8 @@ module sequencer #(
           end
         end
         COR_SCALE: begin
-          op_bus_b_re = 25'(cor_ig);
+          op_bus_b_re   = 25'(cor_ig);
+          op_bus_scalar = 1'b1;
           issue_slots = 4'(1) << cor_round;
           for (int lane = 0; lane < LANES; lane++) begin
             lane_line[lane]         = 3'(int'(cor_round) * LANES + lane);
