@@ -102,6 +102,14 @@ module cmac_lane #(
     endcase
   end
 
+  // Check the slot against the rounds that this lane holds
+  always_comb begin
+    if (op_valid) begin
+      assert (int'(op_slot) < ROUNDS)
+        else $error("cmac_lane: slot %0d beyond the lane's %0d", op_slot, ROUNDS);
+    end
+  end
+
   // The rounding constant is ORed in, so the start value must be clear at its bit
   always_comb begin
     if (op_valid) begin

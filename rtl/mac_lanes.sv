@@ -211,7 +211,8 @@ module mac_lanes #(
     logic [35:0]        wide_re;
     logic [35:0]        wide_im;
 
-    localparam int BASE_BITS = (lane == 0) ? 36 : 30;
+    localparam int BASE_BITS   = (lane == 0) ? 36 : 30;
+    localparam int LINE_ROUNDS = (8 - lane + LANES - 1) / LANES;
 
     // The upper part of a split scalar is not conjugated, since the scalar's imaginary part is zero
     assign scalar = (q_b_select[lane] == B_BUS) && q_bus_scalar;
@@ -286,7 +287,7 @@ module mac_lanes #(
     end
 
     cmac_lane #(
-      .ROUNDS    (ROUNDS),
+      .ROUNDS    (LINE_ROUNDS),
       .BASE_BITS ((lane == 0) ? 36 : 30),
       .WIDE      (lane == 0)
     ) u_lane (
