@@ -339,7 +339,8 @@ while {[llength $sinks] > $scan_fanout} {
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
     set name "scan_enable_${level}_$index"
     set buffer [new_cell $scan_buffer $name $x $y]
-    set net [odb::dbNet_create $block $name]
+    # A net may not share its driver's instance name, which netlist readers refuse
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm X] connect $net
     foreach sink $group {
       [lindex $sink 0] connect $net
