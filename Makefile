@@ -61,6 +61,7 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 -include tools/*.mk
+-include mk/*.mk
 
 # Sign-off command, in pieces
 SIGNOFF_JOBS ?= 8
