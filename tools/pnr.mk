@@ -1,9 +1,11 @@
-# Place-and-route rules: floorplan, scan swap, power grid and placement in laypnr
+# Place-and-route rules: floorplan to GDS and the hand-off views in laypnr
 
 PNR          ?= laypnr
 OPENROAD     ?= openroad
 NETLIST      ?= $(BUILD)/synth/$(TOP).v
 PNR_ENV      := BUILD=$(BUILD) THREADS=$(THREADS) NETLIST=$(NETLIST)
+PYTHON_GDS   ?= $(or $(PYTHON_EXE),python3)
+VIEW_CORNERS ?= slow typ fast
 FLOW_CONFIG  := flow/config.tcl
 SDC_FILES    := $(wildcard constraints/*.sdc)
 
@@ -12,24 +14,48 @@ STAMP_VARS_floorplan := NETLIST=$(NETLIST)
 STAMP_scan           := $(FLOW_CONFIG) flow/scan.tcl $(BUILD)/floorplan/$(TOP).odb
 STAMP_pdn            := $(FLOW_CONFIG) flow/pdn.tcl $(BUILD)/scan/$(TOP).odb
 STAMP_place          := $(FLOW_CONFIG) flow/place.tcl flow/timing.tcl $(SDC_FILES) $(BUILD)/pdn/$(TOP).odb
+STAMP_cts            := $(FLOW_CONFIG) flow/scenes.tcl flow/cts.tcl $(SDC_FILES) $(BUILD)/place/$(TOP).odb
+STAMP_route          := $(FLOW_CONFIG) flow/scenes.tcl flow/route.tcl $(SDC_FILES) $(BUILD)/cts/$(TOP).odb
+STAMP_eco            := $(FLOW_CONFIG) flow/scenes.tcl flow/eco.tcl $(SDC_FILES) $(BUILD)/route/$(TOP).odb
+STAMP_final          := $(FLOW_CONFIG) flow/finish.tcl $(SDC_FILES) $(BUILD)/eco/$(TOP).odb
+STAMP_gds            := flow/merge_gds.py $(BUILD)/final/$(TOP).def
+STAMP_views          := $(FLOW_CONFIG) flow/views.tcl $(SDC_FILES) $(BUILD)/final/$(TOP).odb
+STAMP_VARS_views     := VIEW_CORNERS=$(VIEW_CORNERS)
 STAMP_picture        := flow/picture.tcl $(BUILD)/place/$(TOP).def
+STAMP_picture_final  := flow/picture.tcl $(BUILD)/final/$(TOP).def
 STAMP_check_floorplan := checks/floorplan_check.py $(FLOW_CONFIG) $(BUILD)/floorplan/$(TOP).def $(BUILD)/place/$(TOP).def
 
-.PHONY: floorplan scan pdn place picture check-floorplan check-floorplan-fails
+.PHONY: floorplan scan pdn place picture check-floorplan check-floorplan-fails cts route eco final gds views
 
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 scan: $(BUILD)/scan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 picture: $(BUILD)/place/$(TOP).png
+cts: $(BUILD)/cts/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+eco: $(BUILD)/eco/$(TOP).odb
+final: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).png
+gds: $(BUILD)/final/$(TOP).gds
+views: $(BUILD)/views/done
 
 # One stage of the layout, its log beside its checkpoint
+# 1: stage folder, 2: script name when it differs
 define run_stage
 	@mkdir -p $(BUILD)/$(1)
 	@echo "layout stage $(1) into $(BUILD)/$(1)"
 	@set -o pipefail; start=$$(date +%s); \
-	  $(PNR_ENV) $(PNR) -exit flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log || exit 1; \
+	  $(PNR_ENV) $(PNR) -exit flow/$(or $(2),$(1)).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log || exit 1; \
 	  echo "stage $(1) took $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$(1)/runtime.txt
+endef
+
+# Timing of a stage in every mode
+# 1: stage folder, 2: modes
+define stage_timing
+	@for mode in $(2); do \
+	  set -o pipefail; TIMING_STAGE=$(1) TIMING_MODE=$$mode $(PNR_ENV) $(PNR) -exit flow/timing.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/timing_$$mode.log | grep "^Timing of" || exit 1; \
+	done
 endef
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/stamps/floorplan.sig $(NETLIST)
@@ -43,12 +69,47 @@ $(BUILD)/pdn/$(TOP).odb: $(BUILD)/stamps/pdn.sig $(BUILD)/scan/$(TOP).odb
 
 $(BUILD)/place/$(TOP).odb: $(BUILD)/stamps/place.sig $(BUILD)/pdn/$(TOP).odb
 	$(call run_stage,place)
-	@for mode in func mbist; do \
-	  set -o pipefail; TIMING_STAGE=place TIMING_MODE=$$mode $(PNR_ENV) $(PNR) -exit flow/timing.tcl 2>&1 \
-	    | tee $(BUILD)/place/timing_$$mode.log | grep "^Timing of" || exit 1; \
-	done
+	$(call stage_timing,place,func mbist)
 
 $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
+
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/stamps/cts.sig $(BUILD)/place/$(TOP).odb
+	$(call run_stage,cts)
+	$(call stage_timing,cts,func mbist shift)
+
+$(BUILD)/route/$(TOP).odb: $(BUILD)/stamps/route.sig $(BUILD)/cts/$(TOP).odb
+	$(call run_stage,route)
+	$(call stage_timing,route,func mbist shift)
+
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/stamps/eco.sig $(BUILD)/route/$(TOP).odb
+	$(call run_stage,eco)
+
+$(BUILD)/final/$(TOP).odb: $(BUILD)/stamps/final.sig $(BUILD)/eco/$(TOP).odb
+	$(call run_stage,final,finish)
+	$(call stage_timing,final,func mbist shift)
+
+$(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v: $(BUILD)/final/$(TOP).odb
+
+# Merge the cells' and the SRAM's layouts into the routed design
+$(BUILD)/final/$(TOP).gds: $(BUILD)/stamps/gds.sig $(BUILD)/final/$(TOP).def
+	@echo "GDS of the final layout"
+	@set -o pipefail; start=$$(date +%s); \
+	  $(PYTHON_GDS) flow/merge_gds.py --def $(BUILD)/final/$(TOP).def --out $@.new 2>&1 | tee $(BUILD)/final/gds.log || exit 1; \
+	  mv -f $@.new $@; echo "GDS took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/final/runtime.txt
+
+$(BUILD)/final/$(TOP).png: $(BUILD)/stamps/picture_final.sig $(BUILD)/final/$(TOP).def
+	@echo "picture of the routed layout"
+	@set -o pipefail; QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) PICTURE_STAGE=final \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(BUILD)/final/picture.log | grep "^Picture"
+
+# Hand-off views: abstract, netlist, SPEF, SDC, and Liberty one corner a session
+$(BUILD)/views/done: $(BUILD)/stamps/views.sig $(BUILD)/final/$(TOP).odb
+	@rm -rf $(BUILD)/views && mkdir -p $(BUILD)/views
+	@for corner in abstract $(VIEW_CORNERS); do \
+	  set -o pipefail; VIEW_CORNER=$$corner $(PNR_ENV) $(PNR) -exit flow/views.tcl 2>&1 \
+	    | tee $(BUILD)/views/views_$$corner.log | grep "^View" || exit 1; \
+	done
+	@touch $@
 
 $(BUILD)/place/$(TOP).png: $(BUILD)/stamps/picture.sig $(BUILD)/place/$(TOP).def
 	@echo "picture of the placed layout"
