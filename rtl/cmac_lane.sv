@@ -135,8 +135,6 @@ module cmac_lane #(
   logic signed [BASE_BITS-1:0] s1_base_re;
   logic signed [BASE_BITS-1:0] s1_base_im;
   logic               s1_clk;
-  logic               s2_clk;
-  logic               s3_clk;
 
   // Clock each stage only when it takes an operation
   clock_gate u_s1_gate (
@@ -144,20 +142,6 @@ module cmac_lane #(
     .enable      (op_valid),
     .test_enable (test_mode),
     .gated_clk   (s1_clk)
-  );
-
-  clock_gate u_s2_gate (
-    .clk         (clk),
-    .enable      (s1_valid),
-    .test_enable (test_mode),
-    .gated_clk   (s2_clk)
-  );
-
-  clock_gate u_s3_gate (
-    .clk         (clk),
-    .enable      (s2_valid),
-    .test_enable (test_mode),
-    .gated_clk   (s3_clk)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -201,6 +185,14 @@ module cmac_lane #(
   logic signed [33:0] ii;
   logic signed [32:0] ri;
   logic signed [33:0] ir;
+  logic               s2_clk;
+
+  clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (test_mode),
+    .gated_clk   (s2_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,6 +233,14 @@ module cmac_lane #(
   logic signed [41:0] product_im;
   logic signed [41:0] offset_re;
   logic signed [41:0] offset_im;
+  logic               s3_clk;
+
+  clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (test_mode),
+    .gated_clk   (s3_clk)
+  );
 
   // A scalar operand arrives split, its low 12 bits in b_re and the rest in b_im
   assign product_re = 42'(rr) + (s2_scalar ? (42'(ri) <<< 12) : -42'(ii));
