@@ -103,20 +103,16 @@ module cmac_lane #(
   end
 
   // Check the slot against the rounds that this lane holds
-  always_comb begin
-    if (op_valid) begin
-      assert (int'(op_slot) < ROUNDS)
-        else $error("cmac_lane: slot %0d beyond the lane's %0d", op_slot, ROUNDS);
-    end
-  end
+  a_slot_in_range: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    op_valid |-> int'(op_slot) < ROUNDS
+  ) else $error("cmac_lane: slot %0d beyond the lane's %0d", op_slot, ROUNDS);
 
   // The rounding constant is ORed in, so the start value must be clear at its bit
-  always_comb begin
-    if (op_valid) begin
-      assert (((init_re | init_im) & round_constant) == '0)
-        else $error("cmac_lane: start value overlaps the rounding constant");
-    end
-  end
+  a_start_clear_of_rounding: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    op_valid |-> ((init_re | init_im) & round_constant) == '0
+  ) else $error("cmac_lane: start value overlaps the rounding constant");
 
   // Stage 1: operands
   logic               s1_valid;
@@ -309,12 +305,11 @@ module cmac_lane #(
   assign pivot_clamp = (shifted_re > 42'sd16777215);
   assign pivot_value = pivot_clamp ? 24'hFFFFFF : shifted_re[23:0];
 
-  always_comb begin
-    if (s3_valid && !(s3_first && s3_last) && !s3_rescale) begin
-      assert (sum_re == 42'(signed'(sum_re[35:0])) && sum_im == 42'(signed'(sum_im[35:0])))
-        else $error("cmac_lane: a kept sum needs more than 36 bits");
-    end
-  end
+  a_kept_sum_fits: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    s3_valid && !(s3_first && s3_last) && !s3_rescale
+      |-> sum_re == 42'(signed'(sum_re[35:0])) && sum_im == 42'(signed'(sum_im[35:0]))
+  ) else $error("cmac_lane: a kept sum needs more than 36 bits");
 
   // A rescaled start keeps its product rounded to 16 bits, back at scale 2^28 with the final rounding constant
   logic signed [35:0] slot_value_re;

@@ -102,15 +102,15 @@ module mac_lanes #(
   logic                   q_bus_scalar;
 
   // A real bus operand of up to 25 bits is split for the lanes' 17-bit multipliers
-  always_comb begin
-    if (bus_scalar) begin
-      assert (bus_b_im == '0)
-        else $error("mac_lanes: a real bus operand has an imaginary part");
-    end else begin
-      assert (bus_b_re == 25'(signed'(bus_b_re[16:0])))
-        else $error("mac_lanes: a complex bus operand needs more than 17 bits");
-    end
-  end
+  a_real_operand: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    bus_scalar |-> bus_b_im == '0
+  ) else $error("mac_lanes: a real bus operand has an imaginary part");
+
+  a_complex_operand: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !bus_scalar |-> bus_b_re == 25'(signed'(bus_b_re[16:0]))
+  ) else $error("mac_lanes: a complex bus operand needs more than 17 bits");
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -253,12 +253,11 @@ module mac_lanes #(
       end
     end
 
-    always_comb begin
-      if (q_valid[lane] && (q_a_select[lane] == A_LOCAL || q_init_select[lane] == INIT_LOCAL)) begin
-        assert (int'(q_column[lane]) % LANES == lane)
-          else $error("mac_lanes: lane %0d issued on line %0d", lane, q_column[lane]);
-      end
-    end
+    a_own_line: assert property (
+      @(posedge clk) disable iff (!rst_n)
+      q_valid[lane] && (q_a_select[lane] == A_LOCAL || q_init_select[lane] == INIT_LOCAL)
+        |-> int'(q_column[lane]) % LANES == lane
+    ) else $error("mac_lanes: lane %0d issued on line %0d", lane, q_column[lane]);
 
     always_comb begin
       b_re = '0;

@@ -580,7 +580,14 @@ module sequencer #(
     end
   end
 
-  assign bist_busy = bist_blocking;
+  // Register the busy flag, so the TAP's synchronizer sees one flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_busy <= 1'b0;
+    end else begin
+      bist_busy <= bist_blocking;
+    end
+  end
 
   //--------------------------------------------------------------------------
   // Cycle counters
@@ -2242,10 +2249,6 @@ module sequencer #(
       wb_pivot_write_value = result_pivot;
       recip_request        = !result_pivot_small;
     end
-    if (fac_pivot_result && !result_pivot_small) begin
-      assert (recip_accept)
-        else $error("sequencer: the pivot unit did not take a factor pass reciprocal");
-    end
     if (pass_state == FACTOR_COMPUTE && recip_valid && fac_recip_wait) begin
       wb_reciprocal_write_valid = 1'b1;
       wb_reciprocal_write_line  = fac_recip_column;
@@ -2296,5 +2299,10 @@ module sequencer #(
       overflow_event = 1'b1;
     end
   end
+
+  a_factor_reciprocal_taken: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    fac_pivot_result && !result_pivot_small |-> recip_accept
+  ) else $error("sequencer: the pivot unit did not take a factor pass reciprocal");
 
 endmodule
