@@ -70,7 +70,7 @@ signoff-design:
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff_design
 
 signoff-ci:
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 early: $(BUILD)/place/$(TOP).def
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff_early
