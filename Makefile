@@ -24,7 +24,7 @@ RTL_FILES    := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open(
 export BUILD THREADS LANES TOP PDK_ROOT
 
 .PHONY: all help vectors check-vectors model-test test synth floorplan place check-floorplan eqcheck early \
-        signoff signoff-design ci picture FORCE
+        signoff signoff-run signoff-design signoff-ci ci picture FORCE
 all: place
 
 help:
@@ -74,6 +74,15 @@ signoff-ci:
 
 early: $(BUILD)/place/$(TOP).def
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff_early
+
+# Whole sign-off run, at every corner and mode
+signoff-run:
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
+
+# Every stage from a clean build, the sign-off command and the project's own checks
+signoff:
+	rm -rf $(BUILD)/stamps
+	scripts/signoff_steps.sh
 
 # Continuous integration
 ci:
