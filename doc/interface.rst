@@ -163,7 +163,7 @@ while it runs.
 and the group range are latched at the start, so writes to them during a pass
 apply to the next pass. The counters ``PASS_CYCLES``, ``MAX_GROUP_CYCLES`` and
 ``MAX_PIVOT_CYCLES`` are cleared at an accepted start and hold their values
-after the pass.
+after the pass. ``MAX_GROUP_CYCLES`` and ``MAX_PIVOT_CYCLES`` stop at 0xFFFF.
 
 Requests that meet
 ------------------
@@ -172,10 +172,12 @@ Requests that meet
 case                                                    outcome
 =====================================================  ===========================================
 write and read offered in the same aclk cycle           the write is accepted and done first; the
-                                                        read is accepted after its response and
-                                                        returns the value after the write
+                                                        read is accepted once the write's response
+                                                        is valid, and returns the value after the
+                                                        write
 write to ERROR while a pass sets a bit in that cycle    the new bit is kept; only written ones clear
-CTRL with both START bits                               refused, REFUSED_MASK
+CTRL with both START bits                               refused, REFUSED_MASK alone, whatever else
+                                                        holds
 start refused for several reasons                       only the first bit in the order BUSY, BIST,
                                                         INVALID, MASK is set
 CTRL with ABORT and a START bit                         the abort is done; the start is ignored
@@ -185,6 +187,7 @@ update start with factor valid clear                    refused, REFUSED_INVALID
 LEAVE_MASK naming a line outside FACTOR_MASK, or        refused, REFUSED_MASK
 leaving no line
 BIST requested during a pass                            BIST waits for the end of the pass
+BIST requested while BIST waits or runs                 ignored; one run follows
 ABORT with no pass running                              no effect, except that ERROR.ABORTED is not set
 access while the core is in reset                       not accepted (ready low)
 access accepted just before a core reset                answered with SLVERR

@@ -332,7 +332,8 @@ counts its own cycles, and the counts can be read as registers:
   groups of the last pass. A group starts when its first store read is issued
   (update) or its first beat leaves the matrix stream's input registers
   (factor). At full rate the factor figure equals the interval between first
-  beats at the port; with gaps in the stream it can be shorter.
+  beats at the port; with gaps in the stream it can differ from it by a few
+  cycles either way.
 * ``MAX_PIVOT_CYCLES``: the most cycles from one new pivot to the next pivot of
   the same sweep of one group, over the last pass. A sweep is the
   factorization of one group, or the deletion of one line from one group. The
