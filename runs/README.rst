@@ -70,3 +70,23 @@ file give the cause and the fix.
      - --
      - --
      - "Scan shift on the placed netlist"
+   * - 6
+     - area round on the engine
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 1,175,485
+     - "Area round on the engine"
+   * - 7
+     - frozen RTL, placement and netlist checks
+     - placement
+     - +1.353
+     - 0
+     - --
+     - --
+     - --
+     - 1,417,219 placed
+     - "Frozen RTL: placement and netlist checks"
