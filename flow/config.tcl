@@ -93,6 +93,7 @@ set metal5_offset    $row_height
 set metal5_gap       [expr {3 * $row_height}]
 set topmetal1_width  6.0
 set topmetal1_pitch  60.0
+set rail_via_columns 4
 set tap_size         20.0
 set metal5_share_limit 0.25
 set hub_size         600.0

@@ -27,11 +27,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rail grid
 # TopMetal1 straps start at the west edge, so that the west taps sit on them.
+# The stacks down to the rails are kept to four columns of cuts: a stack as
+# wide as the strap closes the Metal2 and Metal4 tracks under it, a fifth
+# of all vertical tracks, and a rail draws a few microamperes a crossing.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
   -offset [expr {$tap_size / 2.0}] -starts_with POWER -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 pdngen -dont_add_pins
 
