@@ -19,5 +19,6 @@ foreach net_name {VDD VSS} {
     odb::dbSWire_destroy $swire
   }
 }
-save_image -width 800 -display_option {{Heat Maps/Placement Density} true} $image
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
+save_image -width $width -display_option {{Heat Maps/Placement Density} true} $image
 puts "Picture written to $image"
