@@ -71,22 +71,7 @@ puts "Inserted $added delay cells on aclk"
 # Where a staging register's leaf arrives before its macro's clock pin, a
 # buffer is put after the leaf's driver. The read path gains that time, and
 # the path on from the staging register has a whole cycle.
-for {set round 0} {$round < $staging_rounds} {incr round} {
-  set late_leaves [staging_leaves_before_macro]
-  if {[llength $late_leaves] == 0} {
-    break
-  }
-  foreach net_name $late_leaves {
-    set driver [[[$block findNet $net_name] getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
-    insert_buffer -net $net_name -buffer_cell $staging_delay_cell \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name staging_delay -net_name staging_clock
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  puts "Delayed [llength $late_leaves] staging register leaves in round $round"
-}
+delay_staging_leaves
 
 # Read the constraints again against the built tree
 # Port budgets then count from the mean arrival at the registers.
@@ -107,9 +92,17 @@ detailed_placement
 check_placement
 puts "Timing repair after the tree took [expr {[clock seconds] - $start}] s"
 
-# Report the macros' clock against their staging registers
+# Check the macros' lead again after repair
+# Repair resizes clock buffers, which can take the lead back below zero.
 estimate_parasitics -placement
-report_macro_clocks $out_dir/macro_clocks.rpt
+if {[report_macro_clocks $out_dir/macro_clocks.rpt] < 0} {
+  delay_staging_leaves
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+  report_macro_clocks $out_dir/macro_clocks.rpt
+}
 foreach clock {clk aclk tck} {
   puts [format "Latency of %s after repair: mean %.3f ns" $clock [mean_latency $clock]]
 }

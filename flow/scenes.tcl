@@ -121,6 +121,28 @@ proc staging_leaves_before_macro {} {
   return [lsort -unique $leaves]
 }
 
+# Put a buffer after the driver of each leaf that clocks staging registers early
+proc delay_staging_leaves {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 0} {$round < $::staging_rounds} {incr round} {
+    set late_leaves [staging_leaves_before_macro]
+    if {[llength $late_leaves] == 0} {
+      break
+    }
+    foreach net_name $late_leaves {
+      set driver [[[$block findNet $net_name] getFirstOutput] getInst]
+      lassign [$driver getLocation] x y
+      insert_buffer -net $net_name -buffer_cell $::staging_delay_cell \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name staging_delay -net_name staging_clock
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "Delayed [llength $late_leaves] staging register leaves in round $round"
+  }
+}
+
 # Compare each macro's clock with its staging registers
 # The macro's clock must not arrive after the earliest of them.
 proc report_macro_clocks {file_name} {
@@ -143,4 +165,5 @@ proc report_macro_clocks {file_name} {
   puts $report [format "worst_lead_ns %.3f" $worst]
   close $report
   puts [format "Macro clocks lead their staging registers by %.3f ns at least" $worst]
+  return $worst
 }
