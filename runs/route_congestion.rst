@@ -103,6 +103,15 @@ mouths 120 um, channel interior 10%                       507
 placement seed 2                                          642
 ===================================================  ========
 
+The frozen RTL's netlist (73,442 cells, 1.175 mm2, outline 3,208.32 x
+2,139.48 um) went through the same scripts as run6 with eight threads:
+placement 83 s, clock tree 153 s, setup +1.130 ns in func and mbist and
++2.378 ns in shift, hold +0.135 ns slow and +0.032 ns fast, and the macros'
+clock 0.011 ns ahead of their staging registers. Global routing ended with
+517 track crossings over 339 gcell edges. Over half of it lies at the east
+end of pair B's channel, along the two macro edges, where the channel's
+nets leave on Metal3 and Metal5 (168 horizontal, 115 vertical).
+
 What was not run
 ----------------
 
