@@ -30,6 +30,7 @@ CUT_BETWEEN = {
 }
 BUCKET_UM = 20.0
 TOLERANCE_UM = 0.01
+PAD_MARGIN_UM = 1.0
 
 
 class CheckError(Exception):
@@ -77,6 +78,7 @@ class Layout:
         self.buckets = defaultdict(list)
         self.vias = defaultdict(list)
         self.via_buckets = defaultdict(list)
+        self.pad_buckets = defaultdict(list)
         self.taps = defaultdict(list)
 
 
@@ -201,6 +203,8 @@ def read_special_shape(layout, net, text, scale, via_defs, path):
         layout.vias[net].append((bottom, cut, top, cuts, box))
         for key in bucket_keys(*box):
             layout.via_buckets[(net, bottom, key)].append(index)
+            layout.pad_buckets[(net, bottom, key)].append(index)
+            layout.pad_buckets[(net, top, key)].append(index)
         return
     raise CheckError(f"{path}: unread supply shape: {text}")
 
@@ -224,12 +228,21 @@ def wire_width(layout, net, layer, x0, y0, x1, y1):
     return best
 
 
-def via_at(layout, net, bottom, x, y):
+def on_via_pad(layout, net, layer, x0, y0, x1, y1):
+    """True when the segment lies in the metal of one via on that layer."""
+    key = (int(((x0 + x1) / 2) // BUCKET_UM), int(((y0 + y1) / 2) // BUCKET_UM))
+    for index in layout.pad_buckets.get((net, layer, key), ()):
+        box = layout.vias[net][index][4]
+        if inside(box, x0, y0, PAD_MARGIN_UM) and inside(box, x1, y1, PAD_MARGIN_UM):
+            return True
+    return False
+
+
+def vias_at(layout, net, bottom, x, y):
+    """Every via above the bottom layer that covers the point; arrays that overlap share the current."""
     key = (int(x // BUCKET_UM), int(y // BUCKET_UM))
-    for index in layout.via_buckets.get((net, bottom, key), ()):
-        if inside(layout.vias[net][index][4], x, y):
-            return index
-    return None
+    return tuple(index for index in layout.via_buckets.get((net, bottom, key), ())
+                 if inside(layout.vias[net][index][4], x, y))
 
 
 # Read the sign-off files
@@ -288,7 +301,7 @@ def check_net(net, folder, layout, lef_limits, args, scale):
         if layer0 == layer1:
             width = wire_width(layout, net, layer0, x0, y0, x1, y1)
             if width is None:
-                if layer0 in args.grid_layers:
+                if layer0 in args.grid_layers and not on_via_pad(layout, net, layer0, x0, y0, x1, y1):
                     failures.append(f"{net} {layer0} segment ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}) lies on no supply wire of the DEF")
                 entry = unjudged[layer0]
                 entry[0] += 1
@@ -303,18 +316,19 @@ def check_net(net, folder, layout, lef_limits, args, scale):
             pair = tuple(sorted((layer0, layer1), key=METAL_ORDER.index))
             if METAL_ORDER.index(pair[1]) - METAL_ORDER.index(pair[0]) != 1:
                 raise CheckError(f"{current_path}:{number}: via between {pair[0]} and {pair[1]} skips a layer")
-            index = via_at(layout, net, pair[0], x0, y0)
-            if index is None:
+            group = vias_at(layout, net, pair[0], x0, y0)
+            if not group:
                 failures.append(f"{net} via {pair[0]}-{pair[1]} at ({x0:.2f}, {y0:.2f}) matches no supply via of the DEF")
                 continue
-            via_current[index] += amps
+            via_current[group] += amps
     if not rows:
         raise CheckError(f"{current_path} holds no segment")
 
     # Share each via's current among its cuts
     via_items = defaultdict(list)
-    for index, amps in via_current.items():
-        bottom, cut, top, cuts, box = layout.vias[net][index]
+    for group, amps in via_current.items():
+        bottom, cut, top, cuts, box = layout.vias[net][group[0]]
+        cuts = sum(layout.vias[net][index][3] for index in group)
         kind, density = lef_limits.get(cut, (None, None))
         if density is None:
             raise CheckError(f"no DCCURRENTDENSITY for {cut}")
