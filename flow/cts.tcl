@@ -45,7 +45,8 @@ foreach clock {clk aclk tck} {
 
 # Delay aclk's tree to clk's latency
 # aclk is clk divided outside the block with aligned edges, so the two trees
-# must arrive together. Delay cells go after the AXI root mux, one at a time.
+# must arrive together. Delay cells go after the AXI root mux, one at a time,
+# and are kept from repair, which would otherwise resize them.
 set aclk_root [get_pins [lindex $root_muxes 1]/X]
 set added 0
 while {$added < 16} {
@@ -58,9 +59,10 @@ while {$added < 16} {
   set mux [$block findInst [lindex $root_muxes 1]]
   lassign [$mux getLocation] x y
   set net [[$mux findITerm X] getNet]
-  insert_buffer -net [$net getName] -buffer_cell $delay_cell \
+  set delay [insert_buffer -net [$net getName] -buffer_cell $delay_cell \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name aclk_delay_$added -net_name aclk_delayed_$added
+    -buffer_name aclk_delay_$added -net_name aclk_delayed_$added]
+  set_dont_touch $delay
   incr added
   detailed_placement
   estimate_parasitics -placement

@@ -122,9 +122,14 @@ proc staging_leaves_before_macro {} {
 }
 
 # Put a buffer after the driver of each leaf that clocks staging registers early
+# The buffers are kept from repair, which would otherwise resize them.
+set ::staging_delays {}
 proc delay_staging_leaves {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  foreach delay $::staging_delays {
+    unset_dont_touch $delay
+  }
   for {set round 0} {$round < $::staging_rounds} {incr round} {
     set late_leaves [staging_leaves_before_macro]
     if {[llength $late_leaves] == 0} {
@@ -133,13 +138,16 @@ proc delay_staging_leaves {} {
     foreach net_name $late_leaves {
       set driver [[[$block findNet $net_name] getFirstOutput] getInst]
       lassign [$driver getLocation] x y
-      insert_buffer -net $net_name -buffer_cell $::staging_delay_cell \
+      lappend ::staging_delays [insert_buffer -net $net_name -buffer_cell $::staging_delay_cell \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name staging_delay -net_name staging_clock
+        -buffer_name staging_delay -net_name staging_clock]
     }
     detailed_placement
     estimate_parasitics -placement
     puts "Delayed [llength $late_leaves] staging register leaves in round $round"
+  }
+  foreach delay $::staging_delays {
+    set_dont_touch $delay
   }
 }
 
