@@ -3,6 +3,11 @@
 include = "signoff/dawsonite_vpc.limits.toml"
 design = "design.json"
 
+[vars]
+power_run = "test=workload"
+power_from = "update_start_ns"
+power_to = "update_end_ns"
+
 # aclk is clk divided by two outside the block, with rising edges aligned
 related_clocks = [["clk", "aclk"]]
 
@@ -75,13 +80,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join scan chain segments of the clk and aclk trees"
 
-# Power over the update pass of the workload run
+# Power over the update pass of the workload run. The same run's solve window
+# (-D power_from=solve_start_ns -D power_to=solve_end_ns) and the BIST run
+# (-D power_run=test=bist -D power_from=bist_start_ns -D power_to=bist_end_ns)
+# give the grid note's other two powers. The supplies are fed at the block's
+# TopMetal1 tap pins.
 [power]
-workload = "test=workload"
-from_ns = "update_start_ns"
-to_ns = "update_end_ns"
-
-# Five TopMetal1 taps a rail, three on the south edge and two on the west edge
-[power.sources]
-VDD = [["TopMetal1", 550.0, 10.0], ["TopMetal1", 1630.0, 10.0], ["TopMetal1", 2710.0, 10.0], ["TopMetal1", 10.0, 536.8], ["TopMetal1", 10.0, 1610.3]]
-VSS = [["TopMetal1", 520.0, 10.0], ["TopMetal1", 1600.0, 10.0], ["TopMetal1", 2680.0, 10.0], ["TopMetal1", 40.0, 536.8], ["TopMetal1", 40.0, 1610.3]]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
