@@ -14,4 +14,5 @@ the faults found in the plan and how each is covered.
    spec
    interface
    integration
+   grid_note
    design_review

@@ -442,7 +442,10 @@ rows, a placement blockage and a routing blockage on every layer, and the LEF
 abstract describes the L on the OVERLAP layer.
 
 The ten macros stand in five facing pairs, pins toward a shared channel of
-about 70 um that holds both macros' staging registers and BIST comparators.
+120 um that holds both macros' staging registers and BIST comparators. The
+plan's 70 um channels ran out of horizontal tracks at global routing, because
+each channel carries both macros' read, write, address and BIST nets out
+through one mouth; the runs record gives the figures.
 The lower macro of a pair is mirrored (MX) and the upper one is unrotated
 (R0), so their Metal4 supply pins run across the Metal5 straps. Pair A (macros
 0 and 1) is at the southwest corner, pairs B and C (2 to 5) are stacked at the
@@ -468,12 +471,14 @@ Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
 Utilization, counted over the L and not its bounding box, is 52% at RTL
-freeze. The L's area is ``0.75 W H = 1.125 H^2``. With the macros' 1.501 mm2
-(ten of 784.48 x 191.34 um) and an estimate of 0.75 mm2 of placed cells, the
-L is 4.33 mm2, so ``H`` is about 1,962 um and ``W`` about 2,942 um. The flow
-derives the outline from the synthesized cell area, and the README gives the
-frozen figures. A facing pair is 452.7 um tall (two macros and the channel),
-so two pairs fit in the 981 um of a half height with 75 um to spare.
+freeze. The L's area is ``0.75 W H = 1.125 H^2``. The plan's estimate of
+0.75 mm2 of placed cells with the macros' 1.501 mm2 (ten of
+784.48 x 191.34 um) gave an L of 4.33 mm2, with ``H`` about 1,962 um and ``W``
+about 2,942 um. The frozen RTL synthesizes to 1.175 mm2 of cells, so the L is
+5.148 mm2, with ``W`` 3,208.32 um and ``H`` 2,139.48 um on the site grid. The
+flow derives the outline from the synthesized cell area. A facing pair is
+502.7 um tall (two macros and the 120 um channel), so two pairs fit in the
+half height of 1,069.7 um with 64 um to spare.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -542,5 +547,9 @@ Via1 to Via4  0.4 mA a cut    0.28 mA a cut
 TopVia1       1.4 mA a cut    0.98 mA a cut
 ============  ==============  =============
 
-Memory BIST at one facing pair at a time draws about 17 mW, against about
-86 mW for all ten macros at once, so the update pass stays the grid's peak.
+Memory BIST runs one facing pair at a time, because all ten macros at once
+would draw about 86 mW against about 17 mW for one pair. The logic stays
+clocked during BIST, so the grid note's estimate puts the BIST run slightly
+above the update pass (61.4 against 58.0 mW at the typical corner); the
+project's grid check therefore holds the grid to the limits at 1.25 times the
+BIST power as well.
