@@ -31,7 +31,9 @@ proc stage_dir {stage} {
 # follows from the utilization over the L, so the notch is left out of the area.
 set outline_utilization 0.52
 set outline_aspect      [expr {2.0 / 3.0}]
-set outline_cell_area   ""
+# Frozen at RTL freeze (commit 0a074b4): the cell area that the floorplan measured on
+# that netlist, which gives 3,208.32 x 2,139.48 um
+set outline_cell_area   1175947
 set utilization_tolerance 0.005
 set site_width          0.48
 set row_height          3.78
