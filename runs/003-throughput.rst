@@ -6,14 +6,14 @@ The first whole run of the testbench under the sign-off command
 cycle figures in the first column. The engine was then reworked three times
 (commit messages name each step).
 
-=====================  =======  =====  ===========================
-figure                 first    now    limit
-=====================  =======  =====  ===========================
+=====================  =======  ======  ===========================
+figure                 first    now     limit
+=====================  =======  ======  ===========================
 update_cycles          87,838   75,307  76,800
-group_cycles           343      294    300
-mask_group_cycles      465      308    336
-pivot_cycles           18       18     20 (design aim 14)
-=====================  =======  =====  ===========================
+group_cycles           343      294     300
+mask_group_cycles      465      308     336
+pivot_cycles           18       18      20 (design aim 14)
+=====================  =======  ======  ===========================
 
 The steps were: solve-buffer hazards tracked by row and round, with the next
 group's factor read during the corrections and the write-back during the
