@@ -28,8 +28,9 @@ First review
      - Solve against the active columns of ``C`` with all eight rows, then
        remove the idle receivers' rows by rank-one corrections (second review,
        case 1), giving ``inverse(C_AA)``.
-     - model test of ``C_AA P_AA = I`` for every leave mask; bench runs
-       ``workload`` and ``masks`` compare coefficients bit for bit.
+     - model tests ``test_every_leave_mask`` and ``test_directed_case``;
+       bench runs ``workload``, ``masks`` and ``solve`` compare
+       coefficients bit for bit (all pass).
    * - DR-02
      - Several lines leaving in one frame. Lowest-first deletion of lines 0 to
        3 needs 22 pivot steps and up to 1.08 ms a pass.
@@ -37,20 +38,21 @@ First review
      - Delete highest index first, and carry the C1 recurrence as the
        reciprocal ``q`` of ``alpha``, so that the serial step between columns
        is one addition and the pivot unit is pipelined.
-     - bench run ``masks``, figure ``mask_group_cycles`` held to 336.
+     - bench run ``masks``: ``mask_group_cycles`` 308 against 336.
    * - DR-03
      - The pivot chain waited for ``p`` from the lanes, and ``|p|^2`` was not
        counted, so a step took 17 to 22 cycles against 20.
      - medium
      - ``|p|^2`` is part of the counted step. The ``p`` of the next column
        depends only on the old factor, so it is formed ahead of the pivots.
-     - figure ``pivot_cycles`` in every run that computes pivots.
+     - ``pivot_cycles`` in every run that computes pivots: 18 against 20.
    * - DR-04
      - Pivot and group intervals measured across group and pass boundaries
        read about 155 cycles on a correct design.
      - medium
      - The counters measure within one sweep of one group and within one pass.
-     - register definitions in the specification, section "Cycle budget".
+     - the specification, section "Cycle budget"; the bench compares the
+       counters with what it sees at the ports.
    * - DR-05
      - BIST requested during a pass raised ``A_BIST_EN`` next to a functional
        access and overwrote factors in use.
@@ -58,8 +60,8 @@ First review
      - BIST is granted only when no pass runs, and passes are refused during
        BIST. ``A_BIST_EN`` comes from a flop with a synchronous clear, with an
        idle cycle on each side. BIST clears factor valid.
-     - bench run ``bist``; an assertion on the ``A_BIST_EN`` rule in the
-       factor store.
+     - bench run ``bist`` (passes); an assertion on the ``A_BIST_EN`` rule
+       for every macro in the factor store.
    * - DR-06
      - Core reset alone mid-traffic misframed every later group, and a reset
        in the macro's hold window corrupted a word.
@@ -67,22 +69,23 @@ First review
      - Framing on ``tlast`` with a sticky error, flushing until the next pass
        start, synchronous clears on the SRAM control flops, factor valid
        cleared by a core reset.
-     - bench runs ``resets`` and ``errors``.
+     - bench runs ``resets`` and ``errors`` (pass).
    * - DR-07
      - A reset of one of clk and aclk could land a half-cleared register write
        or change AXI read data inside an aclk cycle.
      - medium
      - Request and response flops between the domains have synchronous clears
        only. Each domain learns of the other's reset through a synchronizer.
-     - bench run ``resets``.
+     - bench run ``resets`` (passes); the AXI slave's unit test sweeps
+       each reset over 12 points of an access.
    * - DR-08
      - Leaving test mode at an arbitrary tck phase left the reset
        synchronizers at shifted values, so the core ran from scan state.
      - medium
      - Reset synchronizers are not scanned and are held in reset while
        test_mode is 1. test_mode changes only in reset.
-     - four-state reset simulation through test-mode entry and exit; bench
-       run ``resets``.
+     - ``make check-reset-x``, a four-state simulation through test-mode
+       entry and exit (passes, and fails without a reset).
    * - DR-09
      - The power window of the whole update pass reads low against the
        requirement's peak.
@@ -90,32 +93,37 @@ First review
      - Sign-off at the update pass's power. The grid note also gives the
        busiest phase, and the project's drop and current-density scripts hold
        the grid at 1.25 times both.
-     - grid scripts at both powers; grid note.
+     - ``make grid-check`` at the update pass, the solve and BIST; grid
+       note. Run on estimates only, as no routed layout exists yet.
    * - DR-10
      - BIST on all ten macros at once drew about three times the update
        pass's power.
      - medium
      - BIST runs one facing pair at a time.
-     - BIST power from a BIST simulation, in the grid note.
+     - BIST power in the grid note, from the bench run ``bist``
+       (estimate).
    * - DR-11
      - Wide Metal5 straps over the macros pushed Metal5 density to about 74%
        against 60%.
      - high
      - Straps take at most 25% of Metal5 over the macros and the hub;
        widening is done on TopMetal1.
-     - Metal5 strap occupancy per 200 um window in the floorplan check; the
-       kit's DRC on the final GDS.
+     - Metal5 strap share per 200 um window in the floorplan check (19.6%
+       worst); the kit's DRC on the final GDS is not run yet.
    * - DR-12
      - In shift mode the TAP's port registers and the chain ends sat about
        1.5 ns apart against a 1.2 ns window.
      - high
      - Scan ports are timed against clocks generated at the root mux outputs.
-     - sign-off clocks check in mode shift.
+     - sign-off clocks check in mode shift; not run yet, as no routed
+       layout exists.
    * - DR-13
      - Hold into the SRAM pins was repaired only at the fast corner.
      - medium
      - Hold is repaired at both corners with a margin at the macro inputs.
-     - sign-off slack, hold at both corners.
+     - sign-off slack, hold at both corners; the clock tree stage holds
+       +0.135 ns slow and +0.032 ns fast with 0.1 ns more at the SRAM
+       clock pins. Not signed off yet.
 
 Second review
 -------------
@@ -137,38 +145,43 @@ Second review
      - The update removes each idle receiver's row by a rank-one correction,
        so the coefficients are ``inverse(C_AA)`` and idle rows and columns are
        zero.
-     - model test of the directed case and of every leave mask; bench runs
-       ``workload`` and ``masks``.
+     - model test ``test_directed_case`` and ``test_every_leave_mask``;
+       bench runs ``workload``, ``masks`` and ``solve``.
    * - R2-2
      - After a framing error, discarding to the next ``tlast`` made a retried
        pass store matrices under the wrong groups.
      - high
      - After an abort or core reset the matrix stream is flushed until the
        next pass start, and the source restarts at the pass's first group.
-     - bench run ``errors``.
+     - bench run ``errors``: a misplaced and a missing ``tlast``, then a
+       retry from group 0 checked by an update.
    * - R2-3
      - Scan capture was timed in no mode, so a skew between the two root muxes
        could fail hold in capture.
      - medium
      - Mode shift leaves scan_en free, so capture on tck is timed with shift.
-     - sign-off slack in mode shift at both corners.
+     - constraints for mode shift leave scan_en free; ``make check-scan``
+       simulates a capture on the netlist (all predicted bits match on the
+       placed netlist). Sign-off slack in shift is not run yet.
    * - R2-4
      - After a core reset cut a coefficient group, the consumer's beat-count
        rule also dropped the next pass's first group.
      - medium
      - ``coef_tuser`` marks the first beat of each group and of each pass.
-     - bench run ``resets``.
+     - bench run ``resets``: a cut group is dropped at the next
+       ``coef_tuser[0]`` and the next pass's group 0 is kept.
    * - R2-5
      - A core reset could lose an accepted AXI access or leave the master
        waiting for ever.
      - high
      - The ready outputs drop at once with ``rst_n``, and accesses already
        accepted are answered with SLVERR.
-     - bench run ``resets``.
+     - bench run ``resets`` and the AXI slave's unit test.
    * - R2-6
      - The active mask could disagree with the stored factor, and an update
        then used the idle pattern as factor data.
      - high
      - The block keeps ``FACTOR_MASK`` itself, and an update is refused unless
        the leave mask is a subset of it.
-     - bench run ``errors``.
+     - bench runs ``errors`` and ``workload`` (a second update naming line
+       0 is refused), and ``stalls`` (chained updates).
