@@ -157,9 +157,15 @@ foreach net_name {VDD VSS} {
     }
     set y0 [expr {max($low, $corner_y - $corner_reach)}]
     set y1 [expr {min($high, $corner_y + $corner_reach)}]
+    set x0 [expr {$center - $corner_width / 2.0}]
+    set x1 [expr {$center + $corner_width / 2.0}]
+
+    # Widen a strap beside the notch to the west only, since the notch is the chip's
+    if {$center < $corner_x && $y1 > $corner_y} {
+      set x1 [expr {min($x1, $corner_x - $notch_clearance - 1.0)}]
+    }
     if {$y1 > $y0} {
-      add_metal $net_name [expr {$center - $corner_width / 2.0}] $y0 \
-        [expr {$center + $corner_width / 2.0}] $y1
+      add_metal $net_name $x0 $y0 $x1 $y1
     }
   }
 }
