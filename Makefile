@@ -72,6 +72,9 @@ signoff-design:
 signoff-ci:
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
+signoff-size: $(BUILD)/synth/$(TOP).v
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only size --out $(BUILD)/signoff_size
+
 early: $(BUILD)/place/$(TOP).def
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff_early
 

@@ -25,6 +25,7 @@ run_step model        make model-test
 run_step vectors      make check-vectors
 run_step signoff      make signoff-ci
 run_step place        make place
+run_step size         make signoff-size
 run_step floorplan    make check-floorplan
 run_step equivalence  make eqcheck
 run_step early        make early
