@@ -63,6 +63,10 @@ set macro_pairs {
 }
 set channel_max_density 15
 set staging_rows        2
+# Rows beside each macro that hold only its own cells: the staging
+# registers, a row of tie cells under the pins, and a row left free for the
+# tree's leaves and the hold cells at the SRAM inputs
+set pin_rows            4
 set channel_mouth_depth 80.0
 
 # Floorplan: pins

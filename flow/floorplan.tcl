@@ -124,13 +124,13 @@ foreach inst $macros {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Hold channel density and keep the mouths open
-# The rows next to each macro are left out: they take its staging registers.
+# The rows next to each macro are left out: they take its own cells.
 dict for {pair box} $pair_box {
   lassign $box x0 y0 x1 y1
   set channel_bottom [expr {$y0 + $macro_height + $macro_halo}]
   set channel_top    [expr {$y0 + $macro_height + $macro_channel - $macro_halo}]
-  set inner_bottom [expr {(ceil($channel_bottom / $row_height) + $staging_rows) * $row_height}]
-  set inner_top    [expr {(floor($channel_top / $row_height) - $staging_rows) * $row_height}]
+  set inner_bottom [expr {(ceil($channel_bottom / $row_height) + $pin_rows) * $row_height}]
+  set inner_top    [expr {(floor($channel_top / $row_height) - $pin_rows) * $row_height}]
   create_blockage -region [list $x0 $inner_bottom $x1 $inner_top] -max_density $channel_max_density
   if {$x0 == 0.0} {
     set mouth [list $x1 $channel_bottom [expr {$x1 + $channel_mouth_depth}] $channel_top]
@@ -139,6 +139,21 @@ dict for {pair box} $pair_box {
   }
   create_blockage -region $mouth -soft
 }
+
+# Keep cells out of the strip between pair E and the notch
+# The strip is closed by the notch's routing blockage above and by the
+# macro's blocked layers below, so its wires can only leave along it, and
+# they ran short of tracks there.
+set strip_top 0.0
+dict for {pair box} $pair_box {
+  lassign $box x0 y0 x1 y1
+  if {$x0 >= $half_width && $y1 > $strip_top} {
+    set strip [list $x0 $y1 $x1 $half_height]
+    set strip_top $y1
+  }
+}
+create_blockage -region $strip
+puts [format "Strip %.2f %.2f %.2f %.2f below the notch kept free of cells" {*}$strip]
 
 # Place coefficient pins along the notch edges
 proc snap {value offset pitch} {

@@ -27,6 +27,61 @@ proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
 
+# Give each tied macro pin a tie cell of its own under the pin
+# A tie shared along the macro edge, or one placed outside the channel,
+# takes a track along the channel for every pin. This is done before the
+# first placement, which would otherwise buffer the shared tie net.
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set row_step [um $row_height]
+set site_step [um $site_width]
+set halo [um $macro_halo]
+set pinned {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq "MX"} {
+    set y [expr {(int(ceil(double([$box yMax] + $halo) / $row_step)) + $staging_rows) * $row_step}]
+  } else {
+    set y [expr {(([$box yMin] - $halo) / $row_step - 1 - $staging_rows) * $row_step}]
+  }
+  set ties {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend ties [list [[$iterm getBBox] xCenter] $iterm [[$driver getInst] getMaster] [[$driver getMTerm] getName]]
+  }
+  set x_end 0
+  foreach item [lsort -integer -index 0 $ties] {
+    lassign $item pin_x iterm master output
+    set name "macro_tie_[llength $pinned]"
+    set tie [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $net
+    [$tie findITerm $output] connect $net
+    set width [$master getWidth]
+    set x [expr {max(($pin_x - $width / 2) / $site_step * $site_step, $x_end)}]
+    $tie setOrient [dict get $row_orient $y]
+    $tie setLocation $x $y
+    $tie setPlacementStatus FIRM
+    set x_end [expr {$x + $width}]
+    lappend pinned $tie
+  }
+}
+global_connect
+puts "Placed [llength $pinned] tie cells under their macro pins"
+
 # Place for timing
 set start [clock seconds]
 global_placement {*}$place_options -density $place_density -random_seed $place_seed
@@ -55,13 +110,6 @@ proc staging_flops {net depth} {
   }
   return $flops
 }
-set row_orient [dict create]
-foreach row [$block getRows] {
-  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
-}
-set row_step [um $row_height]
-set site_step [um $site_width]
-set halo [um $macro_halo]
 set staged {}
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getName] ne $sram_master} {
@@ -105,6 +153,21 @@ foreach macro [$block getInsts] {
   }
 }
 puts "Placed [llength $staged] staging registers at their macro pins"
+
+# Keep other cells out of the channels while they are placed
+# The blockages are removed before the design is saved, so that the
+# tree's leaves and the hold cells at the SRAM inputs can later take the
+# free row next to the pins.
+set channel_blockages {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $sram_master || [$macro getOrient] ne "MX"} {
+    continue
+  }
+  set box [$macro getBBox]
+  set channel_bottom [expr {[$box yMax] + $halo}]
+  set channel_top [expr {[$box yMax] + [um $macro_channel] - $halo}]
+  lappend channel_blockages [odb::dbBlockage_create $block [$box xMin] $channel_bottom [$box xMax] $channel_top]
+}
 
 # Find the scan flops and their clock trees
 # A flop's tree is the cell that starts its clock net, found through buffers,
@@ -370,6 +433,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 check_placement -verbose
 foreach flop $staged {
   $flop setPlacementStatus PLACED
