@@ -72,22 +72,22 @@ Each trial placed the netlist without a clock tree and routed it globally
 with congestion allowed. Overflow after the clock tree came out higher than
 in the trial (486 against 1,811 for the same settings).
 
-===========================================================  ========
-settings                                                      overflow
-===========================================================  ========
-70 um, density 0.45, layer reserve 0.1                         30,875
-120 um, density 0.45, layer reserve 0.1                        44,524
-70 um, density 0.40, channel interior 25%                      22,967
-70 um, density 0.50, channel interior 25%                      17,177
-70 um, density 0.55, channel interior 15%                      14,430
-same, no layer reserve on Metal2 to Metal5                      4,517
-100 um, density 0.55, channel interior 15%, no reserve          2,442
-same, mouths kept free over 80 um                               1,555
-120 um, same                                                      486
-140 um, same                                                    1,389
-120 um, arm limited to 30% density                             33,717
-120 um, arm a region for the store registers of pairs B and C   2,061
-===========================================================  ========
+=============================================================  ========
+settings                                                       overflow
+=============================================================  ========
+70 um, density 0.45, layer reserve 0.1                           30,875
+120 um, density 0.45, layer reserve 0.1                          44,524
+70 um, density 0.40, channel interior 25%                        22,967
+70 um, density 0.50, channel interior 25%                        17,177
+70 um, density 0.55, channel interior 15%                        14,430
+same, no layer reserve on Metal2 to Metal5                        4,517
+100 um, density 0.55, channel interior 15%, no reserve            2,442
+same, mouths kept free over 80 um                                 1,555
+120 um, same                                                        486
+140 um, same                                                      1,389
+120 um, arm limited to 30% density                               33,717
+120 um, arm a region for the store registers of pairs B and C     2,061
+=============================================================  ========
 
 Widening the channels to 120 um, holding their interior to 15% density,
 keeping 80 um mouths free of cells and giving global routing every track
