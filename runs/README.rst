@@ -90,3 +90,23 @@ file give the cause and the fix.
      - --
      - 1,417,219 placed
      - "Frozen RTL: placement and netlist checks"
+   * - 8
+     - routing congestion, frozen RTL, before the channel fix
+     - global route
+     - +1.130 (tree)
+     - 0
+     - +0.135 / +0.032
+     - 517
+     - --
+     - 1,417,219 placed
+     - "Global routing congestion at LANES=3"
+   * - 9
+     - channels kept for each macro's own cells
+     - global route
+     - +1.230 (tree)
+     - 0
+     - +0.103 / +0.015
+     - 0
+     - --
+     - --
+     - "Global routing congestion at LANES=3"
