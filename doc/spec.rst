@@ -445,7 +445,12 @@ The ten macros stand in five facing pairs, pins toward a shared channel of
 120 um that holds both macros' staging registers and BIST comparators. The
 plan's 70 um channels ran out of horizontal tracks at global routing, because
 each channel carries both macros' read, write, address and BIST nets out
-through one mouth; the runs record gives the figures.
+through one mouth; the runs record gives the figures. The four rows beside
+each macro hold only its own cells: two rows of staging registers, a row of
+the tie cells of its tied pins, and a row left for the clock tree's leaf
+buffers and hold cells. The rest of each channel stays nearly empty, and no
+cell stands in the strip between pair E and the notch, so the channel's nets
+have their tracks.
 The lower macro of a pair is mirrored (MX) and the upper one is unrotated
 (R0), so their Metal4 supply pins run across the Metal5 straps. Pair A (macros
 0 and 1) is at the southwest corner, pairs B and C (2 to 5) are stacked at the
