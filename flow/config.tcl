@@ -54,6 +54,10 @@ proc outline_size {cell_area macro_area} {
 # mirrored so that both face the channel between them.
 set macro_channel     120.0
 set macro_halo        2.0
+# Stacked pairs stand three rows apart: abutting macros left their edge
+# obstructions 60 nm apart, and the router could not space Metal2 and Metal4
+# wires there
+set pair_gap          11.34
 set macro_pairs {
   A {southwest 0}
   B {northwest 1}

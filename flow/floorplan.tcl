@@ -86,7 +86,7 @@ foreach layer_name $notch_layers {
 set macro_width  [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
 set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
 set pair_height  [expr {2 * $macro_height + $macro_channel}]
-set pair_pitch   [expr {ceil($pair_height / 0.42) * 0.42}]
+set pair_pitch   [expr {ceil(($pair_height + $pair_gap) / 0.42) * 0.42}]
 set pair_box [dict create]
 foreach {pair place} $macro_pairs {
   lassign $place corner slot
@@ -138,6 +138,18 @@ dict for {pair box} $pair_box {
     set mouth [list [expr {$x0 - $channel_mouth_depth}] $channel_bottom $x0 $channel_top]
   }
   create_blockage -region $mouth -soft
+}
+
+# Keep cells out of the gap between stacked pairs
+dict for {pair box} $pair_box {
+  lassign $box x0 y0 x1 y1
+  dict for {other other_box} $pair_box {
+    lassign $other_box ox0 oy0 ox1 oy1
+    if {$ox0 == $x0 && $oy0 > $y1 && $oy0 - $y1 < 2 * $pair_gap} {
+      create_blockage -region [list $x0 $y1 $x1 $oy0]
+      puts [format "Gap %.2f %.2f %.2f %.2f between pairs %s and %s kept free of cells" $x0 $y1 $x1 $oy0 $pair $other]
+    }
+  }
 }
 
 # Keep cells out of the strip between pair E and the notch

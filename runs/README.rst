@@ -110,3 +110,13 @@ file give the cause and the fix.
      - --
      - --
      - "Global routing congestion at LANES=3"
+   * - 10
+     - first detailed route
+     - detailed route
+     - not measured
+     - --
+     - -0.188 before repair
+     - 0
+     - 3,186
+     - --
+     - "First detailed route"
