@@ -120,3 +120,13 @@ file give the cause and the fix.
      - 3,186
      - --
      - "First detailed route"
+   * - 11
+     - stacked pairs three rows apart
+     - detailed route (running)
+     - +0.847 (tree)
+     - 0
+     - +0.170 / +0.037
+     - 2
+     - not finished
+     - --
+     - "First detailed route"
