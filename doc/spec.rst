@@ -482,8 +482,10 @@ freeze. The L's area is ``0.75 W H = 1.125 H^2``. The plan's estimate of
 about 2,942 um. The frozen RTL synthesizes to 1.175 mm2 of cells, so the L is
 5.148 mm2, with ``W`` 3,208.32 um and ``H`` 2,139.48 um on the site grid. The
 flow derives the outline from the synthesized cell area. A facing pair is
-502.7 um tall (two macros and the 120 um channel), so two pairs fit in the
-half height of 1,069.7 um with 64 um to spare.
+502.7 um tall (two macros and the 120 um channel), and stacked pairs stand
+11.34 um (three rows) apart, so two pairs fit in the half height of
+1,069.7 um with 53 um to spare. The gap between stacked pairs keeps their
+edge obstructions apart, so the router can space its wires there.
 
 Timing budgets
 ~~~~~~~~~~~~~~
