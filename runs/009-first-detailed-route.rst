@@ -30,5 +30,6 @@ pair E up to 514.08 um; both still fit their half of the outline. With the
 gap, placement gave +0.932 ns and the clock tree +0.847 ns (func and mbist)
 and +2.346 ns (shift); the floorplan check, the early sign-off check and
 equivalence passed on it. Its detailed route was still running at the end of
-the session, at 4,230 violations after 30 minutes, so its result is not
-known yet.
+the session: 4,230 violations after 30 minutes and 1,672 after 45, still
+falling, so its result is not known yet. The global route before it left 2
+tracks of overflow near pair B's mouth (820.8, 1123.2 um).
