@@ -72,6 +72,11 @@ set staging_rows        2
 # tree's leaves and the hold cells at the SRAM inputs
 set pin_rows            4
 set channel_mouth_depth 80.0
+# A strip along each pair's open edge, reaching past its corners, holds
+# cells to a third of its area: the wires between the channel and the logic
+# beside the pair crowd the vertical tracks there
+set edge_strip_width   60.0
+set edge_strip_density 30
 
 # Floorplan: pins
 set pin_pitch        4.0

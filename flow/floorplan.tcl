@@ -140,6 +140,22 @@ dict for {pair box} $pair_box {
   create_blockage -region $mouth -soft
 }
 
+# Leave room for wires along the macro edges that face the core
+# The routes that pass a pair between its channel and the logic beside it
+# crowd the vertical tracks along the pair's open edge and round its
+# corners; fewer cells there leave those tracks to the wires.
+dict for {pair box} $pair_box {
+  lassign $box x0 y0 x1 y1
+  set sy0 [expr {max(0.0, $y0 - $edge_strip_width)}]
+  set sy1 [expr {min($die_height, $y1 + $edge_strip_width)}]
+  if {$x0 == 0.0} {
+    set strip [list $x1 $sy0 [expr {$x1 + $edge_strip_width}] $sy1]
+  } else {
+    set strip [list [expr {$x0 - $edge_strip_width}] $sy0 $x0 $sy1]
+  }
+  create_blockage -region $strip -max_density $edge_strip_density
+}
+
 # Keep cells out of the gap between stacked pairs
 dict for {pair box} $pair_box {
   lassign $box x0 y0 x1 y1
