@@ -186,3 +186,46 @@ set antenna_diode     sg13g2_antennanp
 set antenna_margin    30
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_time_limit  3600
+set route_mend_time_limit 1800
+
+# Steps that a stage hook may replace
+# These are the plain OpenROAD forms. A file named by PNR_HOOKS, read last,
+# may define them again with the router's own commands.
+
+# Extract the routed wires for timing
+proc extract_routed {} {
+  extract_parasitics -ext_model_file $::rcx_rules
+}
+
+# Route again where the detailed route left violations; returns the count left
+proc mend_route {out_dir} {
+  detailed_route -output_drc $out_dir/drc.rpt \
+    -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+    -top_routing_layer [lindex [split $::signal_layers -] 1] \
+    -droute_time_limit $::route_mend_time_limit -verbose 1
+  return -1
+}
+
+# Repair setup and hold on extracted wires, and route the changes
+proc repair_routed {out_dir setup_slack hold_slack} {
+  remove_fillers
+  global_route -start_incremental
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+  if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin 0
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/drc.rpt \
+    -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+    -top_routing_layer [lindex [split $::signal_layers -] 1] \
+    -droute_time_limit $::route_mend_time_limit -verbose 1
+  filler_placement $::fill_cells
+  global_connect
+}
+
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}

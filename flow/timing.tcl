@@ -33,7 +33,7 @@ set_wire_rc -clock -layers $wire_rc_clock
 
 # Estimate or extract the wires
 if {$routed} {
-  extract_parasitics -ext_model_file $rcx_rules
+  extract_routed
 } else {
   estimate_parasitics -placement
 }
