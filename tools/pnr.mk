@@ -3,7 +3,8 @@
 PNR          ?= laypnr
 OPENROAD     ?= openroad
 NETLIST      ?= $(BUILD)/synth/$(TOP).v
-PNR_ENV      := BUILD=$(BUILD) THREADS=$(THREADS) NETLIST=$(NETLIST)
+PNR_HOOKS    ?= tools/pnr_hooks.tcl
+PNR_ENV      := BUILD=$(BUILD) THREADS=$(THREADS) NETLIST=$(NETLIST) PNR_HOOKS=$(PNR_HOOKS)
 PYTHON_GDS   ?= $(or $(PYTHON_EXE),python3)
 VIEW_CORNERS ?= slow typ fast
 FLOW_CONFIG  := flow/config.tcl
@@ -16,8 +17,8 @@ STAMP_pdn            := $(FLOW_CONFIG) flow/pdn.tcl $(BUILD)/scan/$(TOP).odb
 STAMP_place          := $(FLOW_CONFIG) flow/place.tcl flow/timing.tcl $(SDC_FILES) $(BUILD)/pdn/$(TOP).odb
 STAMP_cts            := $(FLOW_CONFIG) flow/scenes.tcl flow/cts.tcl $(SDC_FILES) $(BUILD)/place/$(TOP).odb
 STAMP_route          := $(FLOW_CONFIG) flow/scenes.tcl flow/route.tcl $(SDC_FILES) $(BUILD)/cts/$(TOP).odb
-STAMP_eco            := $(FLOW_CONFIG) flow/scenes.tcl flow/eco.tcl $(SDC_FILES) $(BUILD)/route/$(TOP).odb
-STAMP_final          := $(FLOW_CONFIG) flow/finish.tcl $(SDC_FILES) $(BUILD)/eco/$(TOP).odb
+STAMP_eco            := $(FLOW_CONFIG) $(PNR_HOOKS) flow/scenes.tcl flow/eco.tcl $(SDC_FILES) $(BUILD)/route/$(TOP).odb
+STAMP_final          := $(FLOW_CONFIG) $(PNR_HOOKS) flow/finish.tcl $(SDC_FILES) $(BUILD)/eco/$(TOP).odb
 STAMP_gds            := flow/merge_gds.py $(BUILD)/final/$(TOP).def
 STAMP_views          := $(FLOW_CONFIG) flow/views.tcl $(SDC_FILES) $(BUILD)/final/$(TOP).odb
 STAMP_VARS_views     := VIEW_CORNERS=$(VIEW_CORNERS)

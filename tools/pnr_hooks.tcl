@@ -1,0 +1,31 @@
+# Stage hooks for laypnr
+# flow/config.tcl reads this file last when PNR_HOOKS names it, and these
+# procedures then stand in for its plain OpenROAD steps with laypnr's own
+# commands (see tools/README.rst).
+
+# Extraction that keeps its result where markers are left, so that a
+# routed layout with violations still gets routed timing
+proc extract_routed {} {
+  extract_parasitics -ext_model_file $::rcx_rules -allow_connection_faults
+}
+
+# finish_route mends the markers left on a routed design and returns the
+# count that remains
+proc mend_route {out_dir} {
+  set left [finish_route -verbose]
+  puts "finish_route left $left markers"
+  return $left
+}
+
+# repair_routed_timing repairs on extracted wires, routes and extracts
+# again, and undoes rounds that make things worse
+proc repair_routed {out_dir setup_slack hold_slack} {
+  remove_fillers
+  repair_routed_timing -setup_margin 0 -hold_margin $::hold_margin \
+    -extract_args [list -ext_model_file $::rcx_rules -allow_connection_faults] \
+    -route_args [list -droute_time_limit $::route_mend_time_limit \
+      -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+      -top_routing_layer [lindex [split $::signal_layers -] 1]]
+  filler_placement $::fill_cells
+  global_connect
+}
