@@ -24,7 +24,7 @@ RTL_FILES    := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open(
 export BUILD THREADS LANES TOP PDK_ROOT
 
 .PHONY: all help vectors check-vectors model-test test synth floorplan place check-floorplan eqcheck early \
-        signoff signoff-run signoff-design signoff-ci ci picture FORCE
+        signoff signoff-run signoff-solve signoff-bist power-table signoff-design signoff-ci ci picture FORCE
 all: place
 
 help:
@@ -81,6 +81,19 @@ early: $(BUILD)/place/$(TOP).def
 # Whole sign-off run, at every corner and mode
 signoff-run:
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
+
+# Power and drop over the solve phase, the update pass's busiest, and power over the BIST run
+signoff-solve:
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only power,ir -D power_from=solve_start_ns -D power_to=solve_end_ns \
+	  --out $(BUILD)/signoff_solve
+
+signoff-bist:
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only power -D power_run=test=bist -D power_from=bist_start_ns \
+	  -D power_to=bist_end_ns --out $(BUILD)/signoff_bist
+
+# Power of the three windows side by side
+power-table:
+	@$(PYTHON) checks/power_table.py update=$(BUILD)/signoff/$(TOP) solve=$(BUILD)/signoff_solve bist=$(BUILD)/signoff_bist
 
 # Every stage from a clean build, the sign-off command and the project's own checks
 signoff:

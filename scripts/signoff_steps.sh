@@ -24,6 +24,9 @@ run_step() {
 # Build every stage to GDS and the hand-off views
 run_step layout       make final gds views
 run_step signoff      make signoff-run
+run_step solve        make signoff-solve
+run_step bist-power   make signoff-bist
+run_step power-table  make power-table
 
 # Run the project's own checks on the final netlist and layout
 run_step scan         make check-scan
@@ -33,7 +36,10 @@ run_step bist-bad     make check-bist-netlist-bad
 run_step reset-x      make check-reset-x
 run_step reset-x-bad  make check-reset-x-bad
 run_step floorplan    make check-floorplan
+run_step clocks       make check-clocks
+run_step clocks-bad   make check-clocks-bad
 run_step grid         make grid-check
+run_step grid-solve   make grid-check GRID_WINDOW=$BUILD/signoff_solve GRID_DIR=$BUILD/grid_solve
 run_step grid-bad     make grid-check-fails
 
 if [ "${failed}" -ne 0 ]; then

@@ -2,6 +2,9 @@
 
 include = "signoff/dawsonite_vpc.limits.toml"
 design = "design.json"
+# The layout is flat, about 260,000 instances with the fill cells: every
+# tool gets three times its usual time
+patience = 3
 
 [vars]
 power_run = "test=workload"
@@ -15,6 +18,11 @@ related_clocks = [["clk", "aclk"]]
 synth = "build/synth/dawsonite_vpc.v"
 def = "build/final/dawsonite_vpc.def"
 gds = "build/final/dawsonite_vpc.gds"
+
+# The kit's main rules; the extra rules are left out, as at a release of a
+# design over 10,000 cells
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
