@@ -85,6 +85,8 @@ set pin_corner_gap   20.0
 set south_pin_span   {0.38 0.62}
 set pin_layers_vertical_edge   {Metal3}
 set pin_layers_horizontal_edge {Metal2 Metal4}
+# Clearance of the south pins from a VSS strap's via stack on the edge rail
+set pin_strap_clearance 2.0
 
 # Routing layers
 set signal_layers  Metal1-Metal5

@@ -230,8 +230,20 @@ foreach term [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names $mat_pins -region left:$mat_low-$mat_high
 set_io_pin_constraint -pin_names $south_pins -region bottom:$south_low-$south_high
+
+# Keep the south pins clear of the VSS straps
+# The rail along the south edge is VSS, and each VSS TopMetal1 strap
+# reaches it through a via stack on every layer, the pins' layers too. The
+# grid is built after the pins, so the straps' places are worked out from
+# the grid settings: VSS straps stand half a pitch after the VDD ones, and
+# are widened at the taps.
+set strap_reach [expr {max($topmetal1_width, [lindex $tap_widening 0]) / 2.0 + $pin_strap_clearance}]
+set pin_excludes {}
+for {set x [expr {$tap_size / 2.0 + $topmetal1_pitch / 2.0}]} {$x < $die_width} {set x [expr {$x + $topmetal1_pitch}]} {
+  lappend pin_excludes -exclude [format "bottom:%.2f-%.2f" [expr {$x - $strap_reach}] [expr {$x + $strap_reach}]]
+}
 place_pins -hor_layers $pin_layers_vertical_edge -ver_layers $pin_layers_horizontal_edge \
-  -min_distance $pin_min_distance
+  -min_distance $pin_min_distance {*}$pin_excludes
 
 # Save the floorplan
 write_db $out_dir/$design.odb
