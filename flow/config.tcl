@@ -145,6 +145,8 @@ set place_density     0.55
 set place_options     {-timing_driven}
 set place_seed        1
 set place_modes       {func mbist}
+# Every port that switches gets a buffer of its own
+set port_buffer       sg13g2_buf_4
 
 # Corners
 # Hold is repaired at the fast corner too, with the SRAM's fast view.

@@ -17,8 +17,7 @@ foreach mode $place_modes {
   define_scene ${mode}_slow -mode $mode -liberty $slow_libs
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -signal -layers $wire_rc_signal
-set_wire_rc -clock -layers $wire_rc_clock
+set_estimate_wires
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -425,6 +424,31 @@ global_connect
 set start [clock seconds]
 global_placement -incremental {*}$place_options -density $place_density -random_seed $place_seed
 puts "Second global placement took [expr {[clock seconds] - $start}] s"
+
+# Put a buffer between every port and the logic
+# buffer_ports leaves out the inputs that case analysis holds and the
+# clocks, so each port whose net still reaches a cell other than a buffer
+# gets one of its own.
+buffer_ports -buffer_cell $port_buffer
+set port_buffers 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare || [llength [$net getITerms]] > 1} {
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+      -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+    incr port_buffers
+  }
+}
+puts "Buffered the ports: $port_buffers by name after buffer_ports"
 estimate_parasitics -placement
 repair_design
 detailed_placement
