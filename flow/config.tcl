@@ -196,8 +196,20 @@ set route_mend_time_limit 1800
 # These are the plain OpenROAD forms. A file named by PNR_HOOKS, read last,
 # may define them again with the router's own commands.
 
-# Extract the routed wires for timing
+# Wire values for estimates before routing
+# Plain OpenROAD takes them from the LEF's layers.
+proc set_estimate_wires {} {
+  set_wire_rc -signal -layers $::wire_rc_signal
+  set_wire_rc -clock -layers $::wire_rc_clock
+}
+
+# Extract the routed wires for timing in this session
 proc extract_routed {} {
+  extract_parasitics -ext_model_file $::rcx_rules
+}
+
+# Extract the routed wires for a SPEF file
+proc extract_for_spef {} {
   extract_parasitics -ext_model_file $::rcx_rules
 }
 

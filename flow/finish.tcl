@@ -23,6 +23,6 @@ write_verilog -include_pwr_gnd -remove_cells [lsort $fill_cells] $out_dir/${desi
 # Extract the wires
 # The kit's extraction rules hold one nominal model, so the slow and the
 # fast timing views read the same SPEF.
-extract_routed
+extract_for_spef
 write_spef $out_dir/$design.spef
 puts "Final design written to $out_dir"

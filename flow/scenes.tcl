@@ -13,8 +13,7 @@ proc load_scenes {} {
   }
   add_scenes slow $::place_modes
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
-  set_wire_rc -signal -layers $::wire_rc_signal
-  set_wire_rc -clock -layers $::wire_rc_clock
+  set_estimate_wires
 }
 
 # Add a corner's scenes

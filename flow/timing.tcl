@@ -28,8 +28,7 @@ if {!$placed} {
   set_propagated_clock [all_clocks]
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -signal -layers $wire_rc_signal
-set_wire_rc -clock -layers $wire_rc_clock
+set_estimate_wires
 
 # Estimate or extract the wires
 if {$routed} {
