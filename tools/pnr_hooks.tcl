@@ -6,7 +6,7 @@
 # Extraction that keeps its result where markers are left, so that a
 # routed layout with violations still gets routed timing
 proc extract_routed {} {
-  extract_parasitics -ext_model_file $::rcx_rules -allow_connection_faults
+  extract_parasitics -ext_model_file $::rcx_rules -allow_connection_faults -for_timing
 }
 
 # finish_route mends the markers left on a routed design and returns the
@@ -28,4 +28,20 @@ proc repair_routed {out_dir setup_slack hold_slack} {
       -top_routing_layer [lindex [split $::signal_layers -] 1]]
   filler_placement $::fill_cells
   global_connect
+}
+
+# Estimates that foretell extraction: the LEF's layer values leave out the
+# coupling between neighbours and the vias, and gave routed nets about half
+# their extracted capacitance
+proc set_estimate_wires {} {
+  set_wire_rc -signal -layers $::wire_rc_signal
+  set_wire_rc -clock -layers $::wire_rc_clock
+  set_extraction_rules_file $::rcx_rules
+}
+
+# An extraction for the SPEF file; the one for timing in the session is
+# handed to the timer at once (-for_timing), which it otherwise is only
+# through write_spef and read_spef
+proc extract_for_spef {} {
+  extract_parasitics -ext_model_file $::rcx_rules -allow_connection_faults
 }
