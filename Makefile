@@ -80,15 +80,15 @@ early: $(BUILD)/place/$(TOP).def
 
 # Whole sign-off run, at every corner and mode
 signoff-run:
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(TOP)
 
 # Power and drop over the solve phase, the update pass's busiest, and power over the BIST run
 signoff-solve:
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only power,ir -D power_from=solve_start_ns -D power_to=solve_end_ns \
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --only power,ir -D power_from=solve_start_ns -D power_to=solve_end_ns \
 	  --out $(BUILD)/signoff_solve
 
 signoff-bist:
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only power -D power_run=test=bist -D power_from=bist_start_ns \
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --only power -D power_run=test=bist -D power_from=bist_start_ns \
 	  -D power_to=bist_end_ns --out $(BUILD)/signoff_bist
 
 # Power of the three windows side by side

@@ -7,6 +7,8 @@ design = "design.json"
 patience = 3
 
 [vars]
+# The build folder, so that a layout built elsewhere can be judged with -D build=FOLDER
+build = "build"
 power_run = "test=workload"
 power_from = "update_start_ns"
 power_to = "update_end_ns"
@@ -15,9 +17,9 @@ power_to = "update_end_ns"
 related_clocks = [["clk", "aclk"]]
 
 [files]
-synth = "build/synth/dawsonite_vpc.v"
-def = "build/final/dawsonite_vpc.def"
-gds = "build/final/dawsonite_vpc.gds"
+synth = "$build/synth/dawsonite_vpc.v"
+def = "$build/final/dawsonite_vpc.def"
+gds = "$build/final/dawsonite_vpc.gds"
 
 # The kit's main rules; the extra rules are left out, as at a release of a
 # design over 10,000 cells
