@@ -95,8 +95,8 @@ $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v: $(BUILD)/final/$(TOP).odb
 $(BUILD)/final/$(TOP).gds: $(BUILD)/stamps/gds.sig $(BUILD)/final/$(TOP).def
 	@echo "GDS of the final layout"
 	@set -o pipefail; start=$$(date +%s); \
-	  $(PYTHON_GDS) flow/merge_gds.py --def $(BUILD)/final/$(TOP).def --out $@.new 2>&1 | tee $(BUILD)/final/gds.log || exit 1; \
-	  mv -f $@.new $@; echo "GDS took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/final/runtime.txt
+	  $(PYTHON_GDS) flow/merge_gds.py --def $(BUILD)/final/$(TOP).def --out $(BUILD)/final/$(TOP).new.gds 2>&1 | tee $(BUILD)/final/gds.log || exit 1; \
+	  mv -f $(BUILD)/final/$(TOP).new.gds $@; echo "GDS took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/final/runtime.txt
 
 $(BUILD)/final/$(TOP).png: $(BUILD)/stamps/picture_final.sig $(BUILD)/final/$(TOP).def
 	@echo "picture of the routed layout"
