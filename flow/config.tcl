@@ -191,6 +191,8 @@ set antenna_margin    30
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_time_limit  3600
 set route_mend_time_limit 1800
+# Rounds in which the ECO routes afresh the nets that markers name
+set reroute_rounds    3
 
 # Steps that a stage hook may replace
 # These are the plain OpenROAD forms. A file named by PNR_HOOKS, read last,
