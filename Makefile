@@ -79,8 +79,11 @@ early: $(BUILD)/place/$(TOP).def
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff_early
 
 # Whole sign-off run, at every corner and mode
+# The whole run writes its figures to runs/signoff.csv, for the check 'record'
+# of later runs; commit the file after a run whose figures it should hold
+SIGNOFF_RECORD ?= --record
 signoff-run:
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(TOP)
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP)
 
 # Power and drop over the solve phase, the update pass's busiest, and power over the BIST run
 signoff-solve:
