@@ -130,3 +130,33 @@ file give the cause and the fix.
      - not finished
      - --
      - "First detailed route"
+   * - 12
+     - a 30% strip along each macro pair's open edge
+     - detailed route, sign-off slack, electrical, clocks
+     - -2.615 (sign-off); +0.238 estimated at global route
+     - -417.4 (sign-off)
+     - +0.059 (sign-off)
+     - 0
+     - 6 shorts
+     - --
+     - "Clean detailed routing and timing that holds after extraction"
+   * - 13
+     - south pins clear of the VSS straps
+     - detailed route
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - "Clean detailed routing and timing that holds after extraction"
+   * - 14
+     - estimates that foretell extraction, port buffers, ECO reroute
+     - final layout
+     - +0.497 (extracted)
+     - 0
+     - +0.230 / +0.066
+     - 0
+     - 0 after the ECO
+     - --
+     - "Clean detailed routing and timing that holds after extraction"
