@@ -136,3 +136,11 @@ check-floorplan-fails:
 	grep -q "mat_tdata\[5\].*west" $(BUILD)/check_floorplan_fails.log || \
 	  { echo "FAIL: the floorplan check failed for another reason"; exit 1; }; \
 	echo "the floorplan check failed on the bad input, as it must"
+	@echo "floorplan check on tests/cases/floorplan/dense_metal5.def, which must fail"
+	@set -o pipefail; if $(PYTHON) checks/floorplan_check.py --config $(FLOW_CONFIG) --only metal5 \
+	    --placed tests/cases/floorplan/dense_metal5.def 2>&1 | tee $(BUILD)/check_floorplan_metal5_fails.log; then \
+	  echo "FAIL: the floorplan check passed Metal5 straps over 25% of a window"; exit 1; \
+	fi; \
+	grep -q "FAIL  grid takes at most 25% of Metal5" $(BUILD)/check_floorplan_metal5_fails.log || \
+	  { echo "FAIL: the floorplan check failed for another reason"; exit 1; }; \
+	echo "the floorplan check failed on the dense Metal5 straps, as it must"
