@@ -24,7 +24,7 @@ RTL_FILES    := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open(
 export BUILD THREADS LANES TOP PDK_ROOT
 
 .PHONY: all help vectors check-vectors model-test test synth floorplan place check-floorplan eqcheck early \
-        signoff signoff-run signoff-solve signoff-bist power-table signoff-design signoff-ci ci picture FORCE
+        signoff signoff-run signoff-solve signoff-bist power-table power-table-bad signoff-design signoff-ci ci picture FORCE
 all: place
 
 help:
@@ -97,6 +97,14 @@ signoff-bist:
 # Power of the three windows side by side
 power-table:
 	@$(PYTHON) checks/power_table.py update=$(BUILD)/signoff/$(TOP) solve=$(BUILD)/signoff_solve bist=$(BUILD)/signoff_bist
+
+# A run folder without a report must fail the table
+power-table-bad:
+	@mkdir -p $(BUILD)/power_table_bad
+	@if $(PYTHON) checks/power_table.py update=$(BUILD)/power_table_bad > $(BUILD)/power_table_bad/table.log 2>&1; then \
+	  echo "power table: a folder without report.json passed"; exit 1; fi
+	@grep -q "report.json is missing" $(BUILD)/power_table_bad/table.log && \
+	  echo "power table: failed on a folder without report.json, as it must"
 
 # Every stage from a clean build, the sign-off command and the project's own checks
 signoff:

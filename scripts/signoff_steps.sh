@@ -27,6 +27,7 @@ run_step signoff      make signoff-run
 run_step solve        make signoff-solve
 run_step bist-power   make signoff-bist
 run_step power-table  make power-table
+run_step power-bad    make power-table-bad
 
 # Run the project's own checks on the final netlist and layout
 run_step scan         make check-scan
