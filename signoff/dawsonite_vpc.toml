@@ -6,6 +6,9 @@ design = "design.json"
 # tool gets three times its usual time
 patience = 3
 
+# aclk is clk divided by two outside the block, with rising edges aligned
+related_clocks = [["clk", "aclk"]]
+
 [vars]
 # The build folder, so that a layout built elsewhere can be judged with -D build=FOLDER
 build = "build"
@@ -13,8 +16,6 @@ power_run = "test=workload"
 power_from = "update_start_ns"
 power_to = "update_end_ns"
 
-# aclk is clk divided by two outside the block, with rising edges aligned
-related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "$build/synth/dawsonite_vpc.v"
@@ -79,11 +80,28 @@ from = ["u_store.fail_q*"]
 to = ["u_tap.dr_shift*"]
 reason = "the fail flags hold still once done is set, and the TAP captures them only behind the synchronized done"
 
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["func", "mbist"]
+reason = "the scan outputs are timed against tck and read only in mode shift, where the chain ends are clocked by tck through the root muxes; in func and mbist they carry the chain ends' values, which nothing reads"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the layout, after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the registers are word-aligned, so address bits 1:0 select no register, and no writable register is wider than nine bits, so write data bits 31:9 and their byte strobes 3:2 are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, never EXOKAY or DECERR, so bit 0 of each response is always 0"
 
 [[allow]]
 what = "latch"
