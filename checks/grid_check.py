@@ -228,6 +228,20 @@ def wire_width(layout, net, layer, x0, y0, x1, y1):
     return best
 
 
+def beside_wire(layout, net, layer, x0, y0, x1, y1):
+    """True when both ends lie within PAD_MARGIN_UM of one supply wire on that layer.
+
+    The sign-off solver meshes the cells' own supply metal too, so a rail
+    comes with short pieces just beside it, inside the cells' pin shapes.
+    """
+    key = (int(((x0 + x1) / 2) // BUCKET_UM), int(((y0 + y1) / 2) // BUCKET_UM))
+    for index in layout.buckets.get((net, layer, key), ()):
+        _, box = layout.wires[net][index]
+        if inside(box, x0, y0, PAD_MARGIN_UM) and inside(box, x1, y1, PAD_MARGIN_UM):
+            return True
+    return False
+
+
 def on_via_pad(layout, net, layer, x0, y0, x1, y1):
     """True when the segment lies in the metal of one via on that layer."""
     key = (int(((x0 + x1) / 2) // BUCKET_UM), int(((y0 + y1) / 2) // BUCKET_UM))
@@ -301,7 +315,8 @@ def check_net(net, folder, layout, lef_limits, args, scale):
         if layer0 == layer1:
             width = wire_width(layout, net, layer0, x0, y0, x1, y1)
             if width is None:
-                if layer0 in args.grid_layers and not on_via_pad(layout, net, layer0, x0, y0, x1, y1):
+                if (layer0 in args.grid_layers and not on_via_pad(layout, net, layer0, x0, y0, x1, y1)
+                        and not beside_wire(layout, net, layer0, x0, y0, x1, y1)):
                     failures.append(f"{net} {layer0} segment ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}) lies on no supply wire of the DEF")
                 entry = unjudged[layer0]
                 entry[0] += 1
@@ -420,7 +435,7 @@ def main():
             print(f"grid: {net} vias, limit {args.share:.0%} of the LEF's DC current a cut")
             report_items(net, "vias", via_items, "mA/cut", failures, args.worst)
             for layer, (count, amps) in sorted(unjudged.items()):
-                print(f"  {net} {layer}: {count} pieces in via pads and macro pins, not straps, largest {amps * 1000.0:.4f} mA")
+                print(f"  {net} {layer}: {count} pieces in via pads, pins and cell metal beside the straps, not straps, largest {amps * 1000.0:.4f} mA")
 
             # Print the taps
             print(f"grid: {net} taps, {len(taps)} found")
