@@ -181,6 +181,10 @@ set repair_modes      {func mbist shift}
 set hold_margin       0.03
 set sram_hold_margin  0.1
 set setup_margin      0.0
+# Repair on the routed design keeps slew and load this far (percent) under
+# the limits
+set slew_margin       15
+set cap_margin        15
 
 # Routing
 # Global routing gets every track: with the usual reserve for pin access
@@ -224,10 +228,11 @@ proc mend_route {out_dir} {
   return -1
 }
 
-# Repair setup and hold on extracted wires, and route the changes
+# Repair setup, hold, slew and load on extracted wires, and route the changes
 proc repair_routed {out_dir setup_slack hold_slack} {
   remove_fillers
   global_route -start_incremental
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin 0
   }

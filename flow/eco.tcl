@@ -1,7 +1,9 @@
 # Routed design changes
-# The markers that the detailed route left are mended first; then the
-# design is timed on extracted wires, and setup and hold misses are
-# repaired and routed again.
+# The markers that the detailed route left are mended first. Ports that
+# repair left without a buffer get one. The design is then timed on
+# extracted wires, and setup, hold, slew and load are repaired and routed
+# again; last, the nets that the router's checker still marks are routed
+# afresh.
 
 source flow/config.tcl
 source flow/scenes.tcl
@@ -19,6 +21,68 @@ sram_hold_margin
 set start [clock seconds]
 set left [mend_route $out_dir]
 puts "Mending the route took [expr {[clock seconds] - $start}] s, $left markers left"
+
+# Give a buffer to each port whose net meets logic without one
+# Timing repair removed two of the buffers that placement gave the scan
+# inputs. Buffers and delay cells count as a buffer; antenna diodes do not
+# count as logic.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set bare_ports {}
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]] && [$master getName] ne $antenna_diode} {
+      lappend bare_ports $term
+      break
+    }
+  }
+}
+puts "Ports that meet logic without a buffer: [llength $bare_ports] [lmap term $bare_ports {$term getName}]"
+if {[llength $bare_ports] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  set index 0
+  foreach term $bare_ports {
+    set net [$term getNet]
+    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y] \
+      -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index]
+    incr index
+  }
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/drc_ports.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -droute_time_limit $route_mend_time_limit -verbose 1
+}
+
+# Time the routed design on extracted wires
+extract_routed
+set setup_slack [sta::worst_slack -max]
+set hold_slack  [sta::worst_slack -min]
+puts [format "Before the repair: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+
+# Repair what the extracted wires show
+# Slew and load are repaired with a margin whatever the slack: sign-off
+# times the slow corner with 12% more wire capacitance than this
+# extraction, and found two reset pins 1.3% over their slew limit.
+set start [clock seconds]
+repair_routed $out_dir $setup_slack $hold_slack
+check_placement
+puts "Repair on the routed design took [expr {[clock seconds] - $start}] s"
 
 # Route afresh the nets that markers still name
 # The router's checker runs on the whole layout; each net that a marker
@@ -92,21 +156,6 @@ for {set round 0} {$round < $reroute_rounds} {incr round} {
     -droute_time_limit $route_mend_time_limit -verbose 1
 }
 
-# Time the routed design on extracted wires
-extract_routed
-set setup_slack [sta::worst_slack -max]
-set hold_slack  [sta::worst_slack -min]
-puts [format "Before the repair: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
-
-# Repair what the extracted wires show
-if {$setup_slack < 0 || $hold_slack < 0} {
-  set start [clock seconds]
-  repair_routed $out_dir $setup_slack $hold_slack
-  check_placement
-  puts "Repair on the routed design took [expr {[clock seconds] - $start}] s"
-} else {
-  puts "No setup or hold miss on the extracted wires: the routed design is kept as it is"
-}
 
 # Save the changed design
 write_db $out_dir/$design.odb
