@@ -17,11 +17,21 @@ proc mend_route {out_dir} {
   return $left
 }
 
-# repair_routed_timing repairs on extracted wires, routes and extracts
-# again, and undoes rounds that make things worse
+# Slew and load are first repaired with a margin on the extracted wires and
+# routed; repair_routed_timing then repairs setup and hold, routes and
+# extracts again, and undoes rounds that make things worse
 proc repair_routed {out_dir setup_slack hold_slack} {
   remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/drc_design.rpt \
+    -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+    -top_routing_layer [lindex [split $::signal_layers -] 1] \
+    -droute_time_limit $::route_mend_time_limit -verbose 1
   repair_routed_timing -setup_margin 0 -hold_margin $::hold_margin \
+    -design_args [list -slew_margin $::slew_margin -cap_margin $::cap_margin] \
     -extract_args [list -ext_model_file $::rcx_rules -allow_connection_faults] \
     -route_args [list -droute_time_limit $::route_mend_time_limit \
       -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
