@@ -160,3 +160,23 @@ file give the cause and the fix.
      - 0 after the ECO
      - --
      - "Clean detailed routing and timing that holds after extraction"
+   * - release
+     - make signoff on a clean clone of bba7ef4
+     - sign-off, whole
+     - +0.679 (sign-off)
+     - 0
+     - +0.233 / +0.069
+     - 0
+     - 0 (routing, drc)
+     - 1,568,708
+     - "The release run"
+   * - 15
+     - ECO on the release route: port buffers, slew and load margins
+     - sign-off electrical, slack
+     - +0.679 or better (slack passed)
+     - 0
+     - passed
+     - --
+     - 0 markers
+     - --
+     - "The release run"
