@@ -5,9 +5,11 @@ This note gives what you need to feed the block's power grid from the chip:
 the taps, the current that each tap carries, the static drop over the block
 and the current density in its straps and vias. The limits are the
 specification's (section "Power grid"). Every figure below names the run
-that made it. No routed layout exists yet, so every figure is an estimate on
-a layout with its clock tree but no signal routing, with typical Liberty
-views.
+that made it. The figures of the section "Routed layout" come from the
+release run (``make signoff`` on commit bba7ef4): the sign-off command's
+power and static solution of the routed layout at the typical corner,
+judged by the project's grid check. The section "Estimates" keeps the
+earlier figures on a clock-tree layout for comparison.
 
 Grid
 ----
@@ -66,20 +68,83 @@ window of one run:
 window          run                  from and to
 ==============  ===================  ==========================================
 update pass     ``test=workload``    ``update_start_ns`` to ``update_end_ns``
-busiest phase   ``test=workload``    120 cycles inside the solve of group 128
-BIST            ``test=bist``        20,000 ns to 460,000 ns
+busiest phase   ``test=workload``    ``solve_start_ns`` to ``solve_end_ns``
+BIST            ``test=bist``        ``bist_start_ns`` to ``bist_end_ns``
 ==============  ===================  ==========================================
 
 The update pass is the window that the sign-off configuration uses. The
-testbench does not print the bounds of a solve or of a BIST run yet, so the
-other two windows were placed by hand. In an RTL simulation of the update
-pass, the solve of group ``g`` starts 97 cycles after ``update_start_ns``
-plus ``g`` group periods and lasts 172 cycles. The solve window takes the
-netlist's own group period (315 cycles, its ``FIGURE group_cycles``) and
-keeps 30 cycles away from both ends of the solve, which covers a shift of
-the solve within the group of up to 30 cycles. In the netlist's ``test=bist``
-run the first BIST is requested at 23.2 us and done at 471.4 us, so 0.7% of
-the BIST window lies before it.
+testbench now prints the bounds of the other two windows as figures:
+``solve_start_ns`` and ``solve_end_ns`` bound the solve of group 128 in the
+update pass, and ``bist_start_ns`` and ``bist_end_ns`` the first BIST of
+the ``test=bist`` run (``make signoff-solve`` and ``make signoff-bist``).
+The estimates below used the earlier hand-placed windows of the table.
+
+Routed layout
+-------------
+
+Release run, typical corner, the sign-off command's static solution of each
+rail fed over its five TopMetal1 tap pins, scaled by the grid check to 1.25
+times each window's power:
+
+==============  ==========  ===========  ===============================
+window          power       1.25 times   worst drop at 1.25 times
+==============  ==========  ===========  ===============================
+update pass     66.02 mW    82.52 mW     VDD 8.05 mV, VSS 7.15 mV (0.67%)
+busiest phase   70.37 mW    87.97 mW     VDD 8.58 mV, VSS 7.62 mV (0.72%)
+BIST            59.83 mW    74.79 mW     not solved on its own
+==============  ==========  ===========  ===============================
+
+At the update pass's own power the sign-off command measured 0.54% on VDD
+(6.44 mV) and 0.48% on VSS, against its 1.6%. The solve draws 6.6% more
+than the whole update pass and BIST 9.4% less: on the routed layout the
+update pass's clock and logic draw more than the estimates gave, and
+BIST's macro power (22.9 mW) no longer outweighs them. The BIST window was
+not solved on its own: its current lies nearer the macro pairs, so the
+scaled update-pass solution does not stand for it.
+
+Tap currents at 1.25 times each window's power:
+
+=============  =====  ==========  ==========  ==========  ==========  ==========  ========
+window         net    south W/6   south W/2   south 5W/6  west H/4    west 3H/4   together
+=============  =====  ==========  ==========  ==========  ==========  ==========  ========
+update pass    VDD    10.29 mA    15.41 mA    14.62 mA    10.94 mA    17.51 mA    68.76 mA
+update pass    VSS    9.56 mA     14.67 mA    14.66 mA    11.52 mA    18.35 mA    68.77 mA
+busiest phase  VDD    10.97 mA    16.43 mA    15.59 mA    11.66 mA    18.67 mA    73.30 mA
+busiest phase  VSS    10.20 mA    15.64 mA    15.62 mA    12.28 mA    19.56 mA    73.30 mA
+=============  =====  ==========  ==========  ==========  ==========  ==========  ========
+
+The taps are at (550, 10), (1630, 10), (2650, 10), (10, 534.9) and
+(10, 1604.6) um for VDD and 30 um beside them for VSS, on the outline of
+3,208.32 x 2,139.48 um. The west tap at 3H/4 carries the most, as the
+northwest arm's logic lies furthest from the south taps.
+
+Worst current density at 1.25 times each window's power, as a share of the
+70% limit:
+
+============  ================  ================  ====================================
+layer         update pass       busiest phase     where
+============  ================  ================  ====================================
+Metal1        0.358 mA/um 51%   0.381 mA/um 55%   VSS rail at (833, 590) um
+Metal5        0.492 mA/um 35%   0.525 mA/um 38%   VDD strap at the west edge,
+                                                  (14, 1546) um
+TopMetal1     1.268 mA/um 12%   1.352 mA/um 13%   VSS strap above the middle south tap
+Via1 to Via4  0.038 mA/cut 14%  0.041 mA/cut 15%  stacks under the middle south taps
+TopVia1       0.487 mA/cut 50%  0.519 mA/cut 53%  VSS stacks under the middle south tap
+============  ================  ================  ====================================
+
+The grid check itself failed on this solution (listed in
+``signoff/pending``): it matched 8,017 items, Metal1-Metal2 vias and short
+Metal1 pieces of the solution, to no supply via or rail of the DEF, the
+first of them under the VDD strap at x = 10 um. The figures above are those
+of the items that it matched.
+
+The drop maps show the worst drop in each square at 1.25 times the update
+pass's power, VDD first, from dark blue (no drop) to red (24 mV), with
+grey squares holding no cell pin and black squares the taps.
+
+.. image:: grid_drop_vdd.png
+
+.. image:: grid_drop_vss.png
 
 Estimates
 ---------
@@ -143,15 +208,10 @@ the standard cells each Metal5 strap lies on a rail, and where it crosses a
 TopMetal1 strap the two are joined by the TopVia1 array of the rail's via
 stack, four cuts at each crossing. Those cuts, and not the straps, set how far the power can grow.
 
-The drop maps show the worst drop in each 22 um square at 1.25 times the
-update pass's power, VDD first. The colour runs from dark blue (no drop) to
-red (24 mV), grey squares hold no cell pin, and black squares are the taps.
-The largest drop lies at the east edge of the northwest arm, beside the
-notch, where the hub's cells are furthest from the taps.
-
-.. image:: grid_drop_vdd.png
-
-.. image:: grid_drop_vss.png
+The estimate's drop maps (each 22 um square's worst drop, dark blue no
+drop to red 24 mV, grey squares without a cell pin, black squares the
+taps) put the largest drop at the east edge of the northwest arm, beside
+the notch; the routed layout's maps above replace them.
 
 Running the checks
 ------------------
