@@ -450,7 +450,10 @@ each macro hold only its own cells: two rows of staging registers, a row of
 the tie cells of its tied pins, and a row left for the clock tree's leaf
 buffers and hold cells. The rest of each channel stays nearly empty, and no
 cell stands in the strip between pair E and the notch, so the channel's nets
-have their tracks.
+have their tracks. Along each pair's open edge, and 60 um past its corners,
+a 60 um strip holds cells to 30% of its area, so that the wires passing the
+pair between its channel and the logic beside it keep the vertical tracks
+there.
 The lower macro of a pair is mirrored (MX) and the upper one is unrotated
 (R0), so their Metal4 supply pins run across the Metal5 straps. Pair A (macros
 0 and 1) is at the southwest corner, pairs B and C (2 to 5) are stacked at the
@@ -468,6 +471,10 @@ pins                                                  edge
 clocks, resets, ``s_axi_*``                           south, near the middle
 ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, scan   south
 ====================================================  ===================================
+
+The south pins keep 12 um clear of each VSS TopMetal1 strap, whose via
+stack reaches the VSS rail along the south edge on every pin layer. Every
+port that switches meets the logic through a buffer of its own.
 
 Signals route on Metal1 to Metal5. The block grid uses Metal5 and TopMetal1,
 and TopMetal2 belongs to the chip.
