@@ -109,5 +109,6 @@ the two scan inputs a buffer each, repaired slew and load with a 15% margin
 one buffer added), found setup and hold met, and after two rounds of
 routing the marked nets afresh left no marker of the router's checker. The
 sign-off command on that layout (``--only electrical, slack, routing,
-antenna, placement, structure``): electrical 28 of 28, slack 63 of 63,
+antenna, placement, structure``): electrical 28 of 28, slack 63 of 63
+(setup +0.679 ns, hold +0.069 ns), routing 6 of 6 with no violation,
 structure 7 of 7, antenna and placement passed.

@@ -172,11 +172,11 @@ file give the cause and the fix.
      - "The release run"
    * - 15
      - ECO on the release route: port buffers, slew and load margins
-     - sign-off electrical, slack
-     - +0.679 or better (slack passed)
+     - sign-off electrical, slack, routing
+     - +0.679 (sign-off)
      - 0
-     - passed
+     - +0.233 / +0.069
      - --
-     - 0 markers
-     - --
+     - 0 (routing)
+     - 1,568,754
      - "The release run"
