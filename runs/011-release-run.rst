@@ -112,3 +112,23 @@ sign-off command on that layout (``--only electrical, slack, routing,
 antenna, placement, structure``): electrical 28 of 28, slack 63 of 63
 (setup +0.679 ns, hold +0.069 ns), routing 6 of 6 with no violation,
 structure 7 of 7, antenna and placement passed.
+
+Release run 2
+-------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` on a clean clone of commit 615dab2
+(2026-12-21 01:09 to about 03:05 UTC), which holds the configuration fixes
+(commit 3093be8), the mended grid check (cbb7444), the ECO with port buffers
+and slew and load margins (542fa0a, 615dab2) and the open items in
+``signoff/pending``. The sign-off command's output, shortened, is
+``runs/excerpts/release2-signoff.txt``; its figures replaced those of
+``runs/signoff.csv``.
+
+Verdict: SIGNOFF OPEN, 27 checks passed, and rtl and crossings open, each
+under its row of ``signoff/pending`` (crossings 12 of 13, the mbist reset
+crossing open). Electrical passed 28 of 28, structure 7 of 7, slack 63 of
+63, clocks 33 of 33, routing 6 of 6, drc and lvs. Figures: setup +0.679 ns
+(func, mbist) and +2.222 ns (shift) at the slow corner, hold +0.233 ns slow
+and +0.069 ns fast; clock skew 0.428 ns, port skew 0.317 ns; power 66.02 mW;
+static drop 0.54% on VDD and 0.48% on VSS; 97,836 placed cells, 1,568,754
+um2 of cells.

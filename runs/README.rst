@@ -160,7 +160,7 @@ file give the cause and the fix.
      - 0 after the ECO
      - --
      - "Clean detailed routing and timing that holds after extraction"
-   * - release
+   * - release 1
      - make signoff on a clean clone of bba7ef4
      - sign-off, whole
      - +0.679 (sign-off)
@@ -178,5 +178,15 @@ file give the cause and the fix.
      - +0.233 / +0.069
      - --
      - 0 (routing)
+     - 1,568,754
+     - "The release run"
+   * - release 2
+     - make signoff on a clean clone of 615dab2
+     - sign-off, whole (OPEN)
+     - +0.679 (sign-off)
+     - 0
+     - +0.233 / +0.069
+     - 0
+     - 0 (routing, drc)
      - 1,568,754
      - "The release run"
