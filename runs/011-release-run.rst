@@ -132,3 +132,10 @@ crossing open). Electrical passed 28 of 28, structure 7 of 7, slack 63 of
 and +0.069 ns fast; clock skew 0.428 ns, port skew 0.317 ns; power 66.02 mW;
 static drop 0.54% on VDD and 0.48% on VSS; 97,836 placed cells, 1,568,754
 um2 of cells.
+
+Project's steps of release run 2: 15 passed and 3 failed, as in release
+run 1 but for the grid check's count. The clock check failed at the fast
+corner only (aclk 0.118 ns before clk, 0.045 ns at the slow corner); grid
+and grid-solve failed on 8,017 unmatched items each; scan, BIST, reset,
+floorplan, power table and every bad-input case passed. Power: update pass
+66.02 mW, solve 70.37 mW, BIST 59.83 mW.
