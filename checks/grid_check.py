@@ -42,6 +42,11 @@ def default_lef():
     return os.path.join(root, "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef")
 
 
+def default_cell_lef():
+    root = os.environ.get("PDK_ROOT", "/opt/pdk")
+    return os.path.join(root, "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef")
+
+
 # Read the technology limits
 def read_lef_limits(path):
     """Return {layer: (type, DC current density)} from a technology LEF."""
@@ -70,6 +75,53 @@ def read_lef_limits(path):
     return limits
 
 
+# Read the cells' pin shapes
+def read_cell_lef(path, masters):
+    """Add {master: (width, height, {pin: [(layer, rect)]})} of a cell LEF to masters."""
+    if not os.path.isfile(path):
+        raise CheckError(f"cell LEF {path} is missing")
+    master = pin = layer = None
+    size = None
+    pins = None
+    read = 0
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            words = line.split("#")[0].replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) == 2:
+                master, size, pins, pin = words[1], None, defaultdict(list), None
+            elif master is None:
+                continue
+            elif words[0] == "SIZE" and len(words) >= 4:
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and len(words) == 2:
+                pin, layer = words[1], None
+            elif words[0] == "LAYER" and len(words) >= 2:
+                layer = words[1]
+            elif words[0] == "RECT" and pin:
+                try:
+                    rect = [float(value) for value in words[-4:]]
+                except ValueError:
+                    raise CheckError(f"{path}:{number}: unparsed line {line.strip()}")
+                pins[pin].append((layer, (min(rect[0], rect[2]), min(rect[1], rect[3]),
+                                          max(rect[0], rect[2]), max(rect[1], rect[3]))))
+            elif words[0] == "POLYGON" and pin:
+                raise CheckError(f"{path}:{number}: polygon in pin {pin} of {master}")
+            elif words[0] == "END" and len(words) == 2:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == master:
+                    if size is None:
+                        raise CheckError(f"{path}: {master} has no SIZE")
+                    masters[master] = (size[0], size[1], dict(pins))
+                    read += 1
+                    master = None
+    if not read:
+        raise CheckError(f"cell LEF {path} holds no MACRO")
+    return masters
+
+
 # Read the layout's supply shapes
 class Layout:
     def __init__(self):
@@ -80,19 +132,29 @@ class Layout:
         self.via_buckets = defaultdict(list)
         self.pad_buckets = defaultdict(list)
         self.taps = defaultdict(list)
+        self.connections = defaultdict(set)
+        self.components = []
+        self.unread_cells = 0
+        self.cell_buckets = defaultdict(list)
+        self.masters = {}
 
 
-def bucket_keys(x0, y0, x1, y1):
+def bucket_keys(x0, y0, x1, y1, margin=0.0):
+    x0, y0, x1, y1 = x0 - margin, y0 - margin, x1 + margin, y1 + margin
     for column in range(int(x0 // BUCKET_UM), int(x1 // BUCKET_UM) + 1):
         for row in range(int(y0 // BUCKET_UM), int(y1 // BUCKET_UM) + 1):
             yield column, row
 
 
-def read_def(path):
-    """Read die, supply wires, supply vias and supply pins of a DEF."""
+COMPONENT = re.compile(r"^- (\S+) (\S+) .*\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
+
+
+def read_def(path, masters):
+    """Read die, supply wires, supply vias, supply pins and placed cells of a DEF."""
     if not os.path.isfile(path):
         raise CheckError(f"DEF {path} is missing")
     layout = Layout()
+    layout.masters = masters
     via_defs = {}
     scale = None
     section = None
@@ -111,6 +173,8 @@ def read_def(path):
                 layout.die = (max(numbers[0::2]) / scale, max(numbers[1::2]) / scale)
             elif text.startswith("VIAS "):
                 section = "vias"
+            elif text.startswith("COMPONENTS "):
+                section = "components"
             elif text.startswith("PINS "):
                 section = "pins"
             elif text.startswith("SPECIALNETS "):
@@ -141,9 +205,21 @@ def read_def(path):
                     y = float(place_match.group(2)) / scale
                     layout.taps[pin_net].append((pin_layer, x + pin_box[0], y + pin_box[1], x + pin_box[2], y + pin_box[3]))
                     pin_box = None
+            elif section == "components":
+                statement += " " + text
+                if text.endswith(";"):
+                    place = COMPONENT.search(statement.strip())
+                    if place and place.group(2) in masters:
+                        layout.components.append((place.group(2), float(place.group(3)) / scale,
+                                                  float(place.group(4)) / scale, place.group(5)))
+                    elif place:
+                        layout.unread_cells += 1
+                    statement = ""
             elif section == "specialnets":
                 if text.startswith("- "):
                     net = text.split()[1]
+                if net in NETS and (text.startswith("- ") or text.startswith("(")):
+                    layout.connections[net].update(re.findall(r"\( \* (\S+) \)", text))
                 if net in NETS:
                     read_special_shape(layout, net, text, scale, via_defs, path)
     if scale is None or layout.die is None:
@@ -151,7 +227,30 @@ def read_def(path):
     for net_name in NETS:
         if not layout.wires[net_name]:
             raise CheckError(f"{path}: no wires of {net_name}")
+    index_cells(layout, path)
     return layout
+
+
+def index_cells(layout, path):
+    """Bucket every placed cell that has a supply pin of a net on that net."""
+    for index, (master, x, y, orient) in enumerate(layout.components):
+        width, height, pins = layout.masters[master]
+        if orient not in ("N", "S", "FN", "FS"):
+            raise CheckError(f"{path}: cell of {master} at ({x:.2f}, {y:.2f}) in orientation {orient}")
+        for net in NETS:
+            rects = [rect for name in layout.connections[net] & pins.keys() for _, rect in pins[name]]
+            if not rects:
+                continue
+
+            # Bucket the pins' extent, which can reach past the cell's outline
+            low_x, low_y = min(rect[0] for rect in rects), min(rect[1] for rect in rects)
+            high_x, high_y = max(rect[2] for rect in rects), max(rect[3] for rect in rects)
+            if orient in ("S", "FN"):
+                low_x, high_x = width - high_x, width - low_x
+            if orient in ("S", "FS"):
+                low_y, high_y = height - high_y, height - low_y
+            for key in bucket_keys(x + low_x, y + low_y, x + high_x, y + high_y, TOLERANCE_UM):
+                layout.cell_buckets[(net, key)].append(index)
 
 
 def parse_via_def(statement, scale):
@@ -188,7 +287,7 @@ def read_special_shape(layout, net, text, scale, via_defs, path):
         box = (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)
         index = len(layout.wires[net])
         layout.wires[net].append((layer, box))
-        for key in bucket_keys(*box):
+        for key in bucket_keys(*box, PAD_MARGIN_UM):
             layout.buckets[(net, layer, key)].append(index)
         return
     via = SHAPE_VIA.search(text)
@@ -201,7 +300,7 @@ def read_special_shape(layout, net, text, scale, via_defs, path):
         box = (x - half_x, y - half_y, x + half_x, y + half_y)
         index = len(layout.vias[net])
         layout.vias[net].append((bottom, cut, top, cuts, box))
-        for key in bucket_keys(*box):
+        for key in bucket_keys(*box, PAD_MARGIN_UM):
             layout.via_buckets[(net, bottom, key)].append(index)
             layout.pad_buckets[(net, bottom, key)].append(index)
             layout.pad_buckets[(net, top, key)].append(index)
@@ -213,12 +312,15 @@ def inside(box, x, y, margin=TOLERANCE_UM):
     return box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin
 
 
+def point_key(x, y):
+    return int(x // BUCKET_UM), int(y // BUCKET_UM)
+
+
 def wire_width(layout, net, layer, x0, y0, x1, y1):
     """Width of the widest supply wire on the layer that holds the whole segment, or None."""
     along_x = abs(x1 - x0) >= abs(y1 - y0)
     best = None
-    key = (int(((x0 + x1) / 2) // BUCKET_UM), int(((y0 + y1) / 2) // BUCKET_UM))
-    for index in layout.buckets.get((net, layer, key), ()):
+    for index in layout.buckets.get((net, layer, point_key(x0, y0)), ()):
         _, box = layout.wires[net][index]
         if not (inside(box, x0, y0) and inside(box, x1, y1)):
             continue
@@ -229,34 +331,84 @@ def wire_width(layout, net, layer, x0, y0, x1, y1):
 
 
 def beside_wire(layout, net, layer, x0, y0, x1, y1):
-    """True when both ends lie within PAD_MARGIN_UM of one supply wire on that layer.
-
-    The sign-off solver meshes the cells' own supply metal too, so a rail
-    comes with short pieces just beside it, inside the cells' pin shapes.
-    """
-    key = (int(((x0 + x1) / 2) // BUCKET_UM), int(((y0 + y1) / 2) // BUCKET_UM))
-    for index in layout.buckets.get((net, layer, key), ()):
+    """True when both ends lie within PAD_MARGIN_UM of one supply wire on that layer."""
+    for index in layout.buckets.get((net, layer, point_key(x0, y0)), ()):
         _, box = layout.wires[net][index]
         if inside(box, x0, y0, PAD_MARGIN_UM) and inside(box, x1, y1, PAD_MARGIN_UM):
             return True
     return False
 
 
-def on_via_pad(layout, net, layer, x0, y0, x1, y1):
-    """True when the segment lies in the metal of one via on that layer."""
-    key = (int(((x0 + x1) / 2) // BUCKET_UM), int(((y0 + y1) / 2) // BUCKET_UM))
+def cell_pins_at(layout, net, layer, x, y):
+    """(cell, box) of the placed cells' supply pin shapes on that net and layer that hold the point."""
+    boxes = []
+    names = layout.connections[net]
+    for index in layout.cell_buckets.get((net, point_key(x, y)), ()):
+        master, cell_x, cell_y, orient = layout.components[index]
+        width, height, pins = layout.masters[master]
+        flip_x = orient in ("S", "FN")
+        flip_y = orient in ("S", "FS")
+
+        # Take the point into the cell's own frame and each shape found back out of it
+        local_x = width - (x - cell_x) if flip_x else x - cell_x
+        local_y = height - (y - cell_y) if flip_y else y - cell_y
+        for name in names & pins.keys():
+            for pin_layer, rect in pins[name]:
+                if pin_layer != layer or not inside(rect, local_x, local_y):
+                    continue
+                low_x, high_x = (width - rect[2], width - rect[0]) if flip_x else (rect[0], rect[2])
+                low_y, high_y = (height - rect[3], height - rect[1]) if flip_y else (rect[1], rect[3])
+                boxes.append((("cell", index), (cell_x + low_x, cell_y + low_y, cell_x + high_x, cell_y + high_y)))
+    return boxes
+
+
+def metal_at(layout, net, layer, x, y):
+    """(owner, box) of the supply wires, via metal and cells' supply pins on that layer that hold the point."""
+    key = point_key(x, y)
+    boxes = [(("wire", index), layout.wires[net][index][1]) for index in layout.buckets.get((net, layer, key), ())
+             if inside(layout.wires[net][index][1], x, y)]
     for index in layout.pad_buckets.get((net, layer, key), ()):
         box = layout.vias[net][index][4]
-        if inside(box, x0, y0, PAD_MARGIN_UM) and inside(box, x1, y1, PAD_MARGIN_UM):
-            return True
-    return False
+        if inside(box, x, y, PAD_MARGIN_UM):
+            boxes.append((("via", index), (box[0] - PAD_MARGIN_UM, box[1] - PAD_MARGIN_UM,
+                                            box[2] + PAD_MARGIN_UM, box[3] + PAD_MARGIN_UM)))
+    return boxes + cell_pins_at(layout, net, layer, x, y)
 
 
-def vias_at(layout, net, bottom, x, y):
-    """Every via above the bottom layer that covers the point; arrays that overlap share the current."""
-    key = (int(x // BUCKET_UM), int(y // BUCKET_UM))
-    return tuple(index for index in layout.via_buckets.get((net, bottom, key), ())
-                 if inside(layout.vias[net][index][4], x, y))
+def joined(first, second):
+    """True when one wire, via or cell holds both points, or two shapes that touch do, as across abutting cells."""
+    if {owner for owner, _ in first} & {owner for owner, _ in second}:
+        return True
+    return any(overlaps(one, other) for _, one in first for _, other in second)
+
+
+def distance(box, x, y):
+    return math.hypot(max(box[0] - x, 0.0, x - box[2]), max(box[1] - y, 0.0, y - box[3]))
+
+
+def overlaps(first, second, margin=TOLERANCE_UM):
+    return (first[0] - margin <= second[2] and second[0] - margin <= first[2]
+            and first[1] - margin <= second[3] and second[1] - margin <= first[3])
+
+
+def vias_joined(layout, net, bottom, lower_metal, upper_metal, x0, y0, x1, y1):
+    """Every via above the bottom layer that both nodes' metal reaches, near the two nodes.
+
+    The solver ties a via to mesh nodes of the metal on each side, which can lie
+    off the cut array: along the Metal1 rail, or on the TopMetal1 strap's own
+    node pitch, where one array becomes two resistors to the nodes on either
+    side. Arrays that overlap share the current.
+    """
+    found = set()
+    window = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+    for key in bucket_keys(*window, PAD_MARGIN_UM):
+        for index in layout.via_buckets.get((net, bottom, key), ()):
+            box = layout.vias[net][index][4]
+            if (index not in found and overlaps(box, window, PAD_MARGIN_UM)
+                    and any(overlaps(box, metal) for _, metal in lower_metal)
+                    and any(overlaps(box, metal) for _, metal in upper_metal)):
+                found.add(index)
+    return tuple(sorted(found))
 
 
 # Read the sign-off files
@@ -301,6 +453,7 @@ def check_net(net, folder, layout, lef_limits, args, scale):
     wire_items = defaultdict(list)
     via_current = defaultdict(float)
     unjudged = defaultdict(lambda: [0, 0.0])
+    off_array = defaultdict(lambda: [0, 0.0])
     failures = []
     rows = []
     for number, row in read_rows(current_path, CURRENT_HEADER):
@@ -315,8 +468,8 @@ def check_net(net, folder, layout, lef_limits, args, scale):
         if layer0 == layer1:
             width = wire_width(layout, net, layer0, x0, y0, x1, y1)
             if width is None:
-                if (layer0 in args.grid_layers and not on_via_pad(layout, net, layer0, x0, y0, x1, y1)
-                        and not beside_wire(layout, net, layer0, x0, y0, x1, y1)):
+                if (layer0 in args.grid_layers and not beside_wire(layout, net, layer0, x0, y0, x1, y1)
+                        and not joined(metal_at(layout, net, layer0, x0, y0), metal_at(layout, net, layer0, x1, y1))):
                     failures.append(f"{net} {layer0} segment ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}) lies on no supply wire of the DEF")
                 entry = unjudged[layer0]
                 entry[0] += 1
@@ -331,10 +484,23 @@ def check_net(net, folder, layout, lef_limits, args, scale):
             pair = tuple(sorted((layer0, layer1), key=METAL_ORDER.index))
             if METAL_ORDER.index(pair[1]) - METAL_ORDER.index(pair[0]) != 1:
                 raise CheckError(f"{current_path}:{number}: via between {pair[0]} and {pair[1]} skips a layer")
-            group = vias_at(layout, net, pair[0], x0, y0)
+
+            # Find the array that the metal under each node reaches
+            lower, upper = ((x0, y0), (x1, y1)) if layer0 == pair[0] else ((x1, y1), (x0, y0))
+            lower_metal = metal_at(layout, net, pair[0], *lower)
+            upper_metal = metal_at(layout, net, pair[1], *upper)
+            group = vias_joined(layout, net, pair[0], lower_metal, upper_metal, x0, y0, x1, y1)
             if not group:
-                failures.append(f"{net} via {pair[0]}-{pair[1]} at ({x0:.2f}, {y0:.2f}) matches no supply via of the DEF")
+                bare = [layer for layer, metal in ((pair[0], lower_metal), (pair[1], upper_metal)) if not metal]
+                failures.append(f"{net} via {pair[0]}-{pair[1]} from ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}) "
+                                f"matches no supply via of the DEF"
+                                + (f", no supply metal under its {' and '.join(bare)} node" if bare else ""))
                 continue
+            if not any(inside(layout.vias[net][index][4], x, y) for index in group for x, y in (lower, upper)):
+                entry = off_array[CUT_BETWEEN[pair]]
+                entry[0] += 1
+                entry[1] = max(entry[1], max(min(distance(layout.vias[net][index][4], x, y) for index in group)
+                                             for x, y in (lower, upper)))
             via_current[group] += amps
     if not rows:
         raise CheckError(f"{current_path} holds no segment")
@@ -361,7 +527,7 @@ def check_net(net, folder, layout, lef_limits, args, scale):
             if first != second:
                 amps += abs(current)
         taps.append(((tx0 + tx1) / 2, (ty0 + ty1) / 2, amps * scale * 1000.0))
-    return wire_items, via_items, unjudged, failures, taps
+    return wire_items, via_items, unjudged, off_array, failures, taps
 
 
 def report_items(net, title, items, unit, failures, count):
@@ -400,6 +566,7 @@ def main():
     parser.add_argument("folder", help="sign-off out folder (or estimate folder) with ir/NET.current.csv and ir/NET.voltage.csv")
     parser.add_argument("--def", dest="def_file", help="layout DEF; default FOLDER/layout/final.def")
     parser.add_argument("--lef", default=default_lef(), help="technology LEF with DCCURRENTDENSITY")
+    parser.add_argument("--cell-lef", action="append", help="LEF of the placed cells, repeatable; default the kit's standard cells")
     parser.add_argument("--window", help="folder whose power is the window's; default FOLDER itself")
     parser.add_argument("--factor", type=float, default=1.25, help="multiple of the window's power to judge at")
     parser.add_argument("--share", type=float, default=0.70, help="share of the LEF's DC limit allowed")
@@ -414,6 +581,9 @@ def main():
     try:
         def_file = args.def_file or os.path.join(args.folder, "layout", "final.def")
         lef_limits = read_lef_limits(args.lef)
+        masters = {}
+        for path in args.cell_lef or [default_cell_lef()]:
+            read_cell_lef(path, masters)
         solved_mw, solved_source = read_power_mw(args.folder)
         window_mw, window_source = read_power_mw(args.window) if args.window else (solved_mw, solved_source)
         if solved_mw <= 0.0:
@@ -423,19 +593,24 @@ def main():
         print(f"grid: window at {window_mw:.2f} mW ({window_source}), judged at {args.factor} times, "
               f"{args.factor * window_mw:.2f} mW, currents and drops scaled by {scale:.4f}")
         print(f"grid: reading {def_file}", flush=True)
-        layout = read_def(def_file)
+        layout = read_def(def_file, masters)
+        print(f"grid: supply pins of {len(layout.components)} placed cells read from {len(masters)} cell masters, "
+              f"{layout.unread_cells} placed without a cell LEF")
 
         failures = []
         drop_limit = args.drop_pct / 100.0 * args.supply
         for net in NETS:
-            wire_items, via_items, unjudged, net_failures, taps = check_net(net, args.folder, layout, lef_limits, args, scale)
+            wire_items, via_items, unjudged, off_array, net_failures, taps = check_net(net, args.folder, layout, lef_limits, args, scale)
             failures += net_failures
             print(f"grid: {net} wires, limit {args.share:.0%} of the LEF's DC current density")
             report_items(net, "wire pieces", wire_items, "mA/um", failures, args.worst)
             print(f"grid: {net} vias, limit {args.share:.0%} of the LEF's DC current a cut")
             report_items(net, "vias", via_items, "mA/cut", failures, args.worst)
+            for cut, (count, reach) in sorted(off_array.items()):
+                print(f"  {net} {cut}: {count} solver vias with neither node on the cut array, each given to the array "
+                      f"that the metal of both nodes reaches, farthest node {reach:.2f} um from it")
             for layer, (count, amps) in sorted(unjudged.items()):
-                print(f"  {net} {layer}: {count} pieces in via pads, pins and cell metal beside the straps, not straps, largest {amps * 1000.0:.4f} mA")
+                print(f"  {net} {layer}: {count} pieces in via pads, pins and cells' supply metal, not straps, largest {amps * 1000.0:.4f} mA")
 
             # Print the taps
             print(f"grid: {net} taps, {len(taps)} found")

@@ -35,5 +35,6 @@ grid-check-fails:
 	$(call grid_expect_fail,twenty_times,over: VDD TopVia1,$(GRID_CASES)/good --def $(GRID_CASES)/layout.def --factor 20)
 	$(call grid_expect_fail,unparsed,unparsed line,$(GRID_CASES)/unparsed --def $(GRID_CASES)/layout.def)
 	$(call grid_expect_fail,offgrid,lies on no supply wire,$(GRID_CASES)/offgrid --def $(GRID_CASES)/layout.def)
+	$(call grid_expect_fail,offvia,matches no supply via,$(GRID_CASES)/offvia --def $(GRID_CASES)/layout.def)
 	$(call grid_expect_fail,missing,neither report.json nor power.json,$(GRID_CASES)/missing --def $(GRID_CASES)/layout.def)
 	$(call grid_expect_fail,no_def,is missing,$(GRID_CASES)/good --def $(GRID_CASES)/missing.def)
