@@ -58,10 +58,12 @@ First review
        access and overwrote factors in use.
      - high
      - BIST is granted only when no pass runs, and passes are refused during
-       BIST. ``A_BIST_EN`` comes from a flop with a synchronous clear, with an
-       idle cycle on each side. BIST clears factor valid.
+       BIST. ``A_BIST_EN`` comes from a flop that the BIST controller's
+       reset state clears one cycle after the last access, with an idle
+       cycle on each side. BIST clears factor valid.
      - bench run ``bist`` (passes); an assertion on the ``A_BIST_EN`` rule
-       for every macro in the factor store.
+       for every macro in the factor store; the factor store's unit test
+       checks the order of the two pins at a core reset in mid-march.
    * - DR-06
      - Core reset alone mid-traffic misframed every later group, and a reset
        in the macro's hold window corrupted a word.

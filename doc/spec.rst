@@ -419,9 +419,11 @@ down(r0,w1); down(r1,w0); up(r0)``) with a solid and a checkerboard background,
 on one facing pair of macros at a time through the macros' BIST ports, at
 115 MHz. The five pairs take 51,200 cycles. Each macro has a comparator on its
 staged read data and a sticky fail flag. Every change of ``A_BIST_EN`` has an
-idle cycle on each side with ``A_MEN`` and ``A_BIST_MEN`` low, and
-``A_BIST_EN`` comes from a flop with a synchronous clear. BIST clears factor
-valid. The TAP reads done and the ten fail flags.
+idle cycle on each side with ``A_MEN`` and ``A_BIST_MEN`` low. The BIST
+pins come from flops without a reset of their own, which the controller's
+reset state clears at the next clock edge, and ``A_BIST_EN`` stays up one
+cycle after the last ``A_BIST_MEN``, also when a core reset stops the march.
+BIST clears factor valid. The TAP reads done and the ten fail flags.
 
 Test
 ----

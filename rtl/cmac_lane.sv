@@ -326,6 +326,9 @@ module cmac_lane #(
   for (genvar slot = 0; slot < ROUNDS; slot++) begin : g_slot
     logic slot_clk;
     logic internal_clk;
+    logic signed [35:0] accumulator_re_q;
+    logic signed [35:0] accumulator_im_q;
+    logic [31:0] internal_q;
 
     clock_gate u_slot_gate (
       .clk         (clk),
@@ -342,13 +345,18 @@ module cmac_lane #(
     );
 
     always_ff @(posedge slot_clk) begin
-      accumulator_re[slot] <= slot_value_re;
-      accumulator_im[slot] <= slot_value_im;
+      accumulator_re_q <= slot_value_re;
+      accumulator_im_q <= slot_value_im;
     end
 
     always_ff @(posedge internal_clk) begin
-      internal[slot] <= {clamped_im, clamped_re};
+      internal_q <= {clamped_im, clamped_re};
     end
+
+    // Keep each slot in its own registers, since every slot has a clock gate of its own
+    assign accumulator_re[slot] = accumulator_re_q;
+    assign accumulator_im[slot] = accumulator_im_q;
+    assign internal[slot]       = internal_q;
   end
 
   // Clock the result registers only for a last term

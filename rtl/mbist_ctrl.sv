@@ -114,29 +114,21 @@ module mbist_ctrl (
     end
   end
 
-  // Drive the macros' BIST pins from flops with synchronous clears. In reset
-  // A_BIST_EN falls one cycle after A_BIST_MEN, so that it never changes next
-  // to an access.
+  // Drive the macros' BIST pins from flops without a reset of their own. The
+  // controller's reset state clears them at the next edge, so a reset never
+  // cuts an access inside the macro's hold window. A_BIST_EN stays up for one
+  // cycle after the last A_BIST_MEN, also when a reset stops the march.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pair_enable <= pair_enable & pair_access;
-      pair_access <= 5'd0;
-      write       <= 1'b0;
-      read        <= 1'b0;
-      address     <= 9'd0;
-      data_even   <= 1'b0;
-      data_odd    <= 1'b0;
-    end else begin
-      for (int index = 0; index < 5; index++) begin
-        pair_enable[index] <= (pair == 3'(index)) & ((state == RISE) | (state == MARCH) | (state == FALL));
-        pair_access[index] <= (pair == 3'(index)) & (state == MARCH);
-      end
-      write     <= (state == MARCH) & ~op_read;
-      read      <= (state == MARCH) & op_read;
-      address   <= op_address;
-      data_even <= op_invert;
-      data_odd  <= op_invert ^ checkerboard;
+    for (int index = 0; index < 5; index++) begin
+      pair_enable[index] <= ((pair == 3'(index)) & ((state == RISE) | (state == MARCH) | (state == FALL)))
+                            | pair_access[index];
+      pair_access[index] <= (pair == 3'(index)) & (state == MARCH);
     end
+    write     <= (state == MARCH) & ~op_read;
+    read      <= (state == MARCH) & op_read;
+    address   <= op_address;
+    data_even <= op_invert;
+    data_odd  <= op_invert ^ checkerboard;
   end
 
   assign running = (state != IDLE);

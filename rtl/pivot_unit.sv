@@ -121,6 +121,8 @@ module pivot_unit (
 
   for (genvar index = 0; index < 4; index++) begin : g_p_entry
     logic p_clk;
+    logic signed [15:0] p_re_q;
+    logic signed [15:0] p_im_q;
 
     clock_gate u_p_gate (
       .clk         (clk),
@@ -130,13 +132,18 @@ module pivot_unit (
     );
 
     always_ff @(posedge p_clk) begin
-      ctx_p_re[index] <= p_re;
-      ctx_p_im[index] <= p_im;
+      p_re_q <= p_re;
+      p_im_q <= p_im;
     end
+
+    // Keep each entry in its own registers, since every entry has a clock gate of its own
+    assign ctx_p_re[index] = p_re_q;
+    assign ctx_p_im[index] = p_im_q;
   end
 
   for (genvar index = 0; index < 2; index++) begin : g_d_entry
     logic d_clk;
+    logic [23:0] d_q;
 
     clock_gate u_d_gate (
       .clk         (clk),
@@ -146,8 +153,10 @@ module pivot_unit (
     );
 
     always_ff @(posedge d_clk) begin
-      ctx_d[index] <= pivot;
+      d_q <= pivot;
     end
+
+    assign ctx_d[index] = d_q;
   end
 
   // Square magnitude in two stages
@@ -379,6 +388,7 @@ module pivot_unit (
     logic alpha_load;
     logic alpha_take;
     logic alpha_clk;
+    logic [23:0] alpha_q;
 
     assign alpha_load = q_load && next_index[0] == 1'(index);
     assign alpha_take = alpha_out && alpha_out_index[0] != 1'(index);
@@ -391,8 +401,10 @@ module pivot_unit (
     );
 
     always_ff @(posedge alpha_clk) begin
-      ctx_alpha[index] <= alpha_take ? recip_y : alpha_first;
+      alpha_q <= alpha_take ? recip_y : alpha_first;
     end
+
+    assign ctx_alpha[index] = alpha_q;
   end
 
   clock_gate u_b_gate (

@@ -1595,6 +1595,10 @@ module sequencer #(
     logic z_clk;
     logic p_clk;
     logic beta_clk;
+    logic signed [35:0] z_re_q;
+    logic signed [35:0] z_im_q;
+    logic [31:0] p_q;
+    logic [31:0] beta_q;
 
     // Load the accumulator from the deleted column, then from lane 0
     assign z_load    = init_issue && del_inits[2:0] == 3'(row);
@@ -1624,17 +1628,23 @@ module sequencer #(
     );
 
     always_ff @(posedge z_clk) begin
-      del_z_re[row] <= z_take ? result_wide_re : 36'(signed'(wb_read_b_data[15:0])) <<< 14;
-      del_z_im[row] <= z_take ? result_wide_im : 36'(signed'(wb_read_b_data[31:16])) <<< 14;
+      z_re_q <= z_take ? result_wide_re : 36'(signed'(wb_read_b_data[15:0])) <<< 14;
+      z_im_q <= z_take ? result_wide_im : 36'(signed'(wb_read_b_data[31:16])) <<< 14;
     end
 
     always_ff @(posedge p_clk) begin
-      del_p[row] <= {p_round_im[15:0], p_round_re[15:0]};
+      p_q <= {p_round_im[15:0], p_round_re[15:0]};
     end
 
     always_ff @(posedge beta_clk) begin
-      del_beta[row] <= {beta_im, beta_re};
+      beta_q <= {beta_im, beta_re};
     end
+
+    // Keep each row in its own registers, since every row has a clock gate of its own
+    assign del_z_re[row] = z_re_q;
+    assign del_z_im[row] = z_im_q;
+    assign del_p[row]    = p_q;
+    assign del_beta[row] = beta_q;
   end
 
   // Queue of rounded values waiting for their l update
@@ -1642,6 +1652,7 @@ module sequencer #(
     logic push;
     logic pop;
     logic first_clk;
+    logic [31:0] first_q;
 
     assign push = del_run && z_pick_valid && z_pick == 3'(row) && del_zc[row] != del_lc[row];
     assign pop  = del_run && l_pick_valid && l_pick == 3'(row) && l_from_fifo;
@@ -1665,18 +1676,24 @@ module sequencer #(
         .gated_clk   (second_clk)
       );
 
+      logic [31:0] second_q;
+
       always_ff @(posedge first_clk) begin
-        del_fifo0[row] <= pop ? del_fifo1[row] : z_rounded;
+        first_q <= pop ? del_fifo1[row] : z_rounded;
       end
 
       always_ff @(posedge second_clk) begin
-        del_fifo1[row] <= z_rounded;
+        second_q <= z_rounded;
       end
+
+      assign del_fifo1[row] = second_q;
     end else begin : g_single
       always_ff @(posedge first_clk) begin
-        del_fifo0[row] <= z_rounded;
+        first_q <= z_rounded;
       end
     end
+
+    assign del_fifo0[row] = first_q;
   end
 
   //--------------------------------------------------------------------------

@@ -265,8 +265,17 @@ module factor_store_tb;
     #1 bist_start = 1'b0;
     repeat (12345) @(posedge clk);
     check(bist_running && !bist_done && bist_fail == 10'd0, "BIST not running before the reset");
+    check(u_dut.pair_access != 5'd0, "no BIST access at the reset");
     #3 rst_n = 1'b0;
-    repeat (4) @(posedge clk);
+
+    // Check that A_BIST_EN falls one cycle after the last access
+    @(posedge clk);
+    #1 check(u_dut.pair_access == 5'd0 && u_dut.pair_enable != 5'd0,
+             $sformatf("A_BIST_MEN %b and A_BIST_EN %b one cycle into the reset, expected 0 and held", u_dut.pair_access,
+                       u_dut.pair_enable));
+    @(posedge clk);
+    #1 check(u_dut.pair_enable == 5'd0, "A_BIST_EN held two cycles into the reset");
+    repeat (2) @(posedge clk);
     check(!bist_running && !bist_done && bist_fail == 10'd0, "BIST state not cleared by the core reset");
     check(u_dut.pair_enable == 5'd0, "A_BIST_EN still high in reset");
     #1 rst_n = 1'b1;
