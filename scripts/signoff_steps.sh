@@ -42,6 +42,8 @@ run_step clocks-bad   make check-clocks-bad
 run_step grid         make grid-check
 run_step grid-solve   make grid-check GRID_WINDOW=$BUILD/signoff_solve GRID_DIR=$BUILD/grid_solve
 run_step grid-bad     make grid-check-fails
+run_step outline      make check-outline
+run_step outline-bad  make check-outline-fails
 
 if [ "${failed}" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
