@@ -95,6 +95,7 @@ set wire_rc_signal {Metal2 Metal3}
 set wire_rc_clock  {Metal4 Metal5}
 set grid_layers    {Metal1 Metal5 TopMetal1}
 set notch_clearance 0.5
+set notch_pin_margin 0.5
 set notch_layers   {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
 
 # Power grid

@@ -56,14 +56,17 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 # Shorten the rows that reach into the notch
+# The row under the notch is shortened too: its top rail would lie half in
+# the notch, and a rail cut back to the edge would leave its cells there
+# without a supply.
 set notch [list [um $half_width] [um $half_height] [um $die_width] [um $die_height]]
 foreach row [$block getRows] {
   set origin [$row getOrigin]
-  if {[lindex $origin 1] < [lindex $notch 1]} {
+  set site   [$row getSite]
+  if {[lindex $origin 1] + [$site getHeight] < [lindex $notch 1]} {
     continue
   }
   set name   [$row getName]
-  set site   [$row getSite]
   set orient [$row getOrient]
   set sites  [expr {([lindex $notch 0] - [lindex $origin 0]) / [$site getWidth]}]
   odb::dbRow_destroy $row
@@ -244,6 +247,54 @@ for {set x [expr {$tap_size / 2.0 + $topmetal1_pitch / 2.0}]} {$x < $die_width} 
 }
 place_pins -hor_layers $pin_layers_vertical_edge -ver_layers $pin_layers_horizontal_edge \
   -min_distance $pin_min_distance {*}$pin_excludes
+
+# Close the strip along the notch's inner edges
+# The blockage stands back from the edges for the pins, and wires ran in the
+# strip, partly outside the L. Each coefficient pin keeps a window on its
+# own layer, too narrow for another net's wire.
+set margin [um $notch_pin_margin]
+set windows [dict create]
+foreach term [$block getBTerms] {
+  if {![string match coef_* [$term getName]]} continue
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer_name [[$box getTechLayer] getName]
+      if {abs([$box xMax] - [lindex $notch 0]) <= 1} {
+        dict lappend windows $layer_name,vertical [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
+      } else {
+        dict lappend windows $layer_name,horizontal [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+      }
+    }
+  }
+}
+set strip_count 0
+foreach layer_name $notch_layers {
+  set layer [$tech findLayer $layer_name]
+  foreach side {vertical horizontal} {
+    if {$side eq "vertical"} {
+      set low [lindex $notch 1]
+      set high [lindex $notch 3]
+    } else {
+      set low [lindex $notch 0]
+      set high [lindex $notch 2]
+    }
+    set open_windows [expr {[dict exists $windows $layer_name,$side] ? [dict get $windows $layer_name,$side] : {}}]
+    set start $low
+    foreach window [concat [lsort -integer -index 0 $open_windows] [list [list $high $high]]] {
+      lassign $window window_low window_high
+      if {$window_low > $start} {
+        if {$side eq "vertical"} {
+          odb::dbObstruction_create $block $layer [lindex $notch 0] $start [lindex $notch_wires 0] $window_low
+        } else {
+          odb::dbObstruction_create $block $layer $start [lindex $notch 1] $window_low [lindex $notch_wires 1]
+        }
+        incr strip_count
+      }
+      set start [expr {max($start, $window_high)}]
+    }
+  }
+}
+puts "Closed the notch strip with $strip_count blockages, [dict size $windows] pin layers and edges left open at the pins"
 
 # Save the floorplan
 write_db $out_dir/$design.odb
