@@ -75,6 +75,37 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
 puts [format "Before the repair: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
 
+# Repair slew and load on the nets that the modes hold constant
+# Case analysis holds test_mode, scan_en, scan_in and the BIST pair outputs
+# in every mode, so the timer gives their nets no slew from the driver:
+# 0.70 ns at clock gates' test enables where sign-off found 2.81 ns against
+# 2.51. The holds are lifted for this repair alone.
+set held_pins [concat \
+  [get_pins -of_objects [get_cells {u_tap.test_mode_q$* u_store.u_mbist.pair_enable* u_store.u_mbist.pair_access*}] \
+    -filter "direction == output"] \
+  [get_ports {scan_en scan_in*}]]
+foreach mode $repair_modes {
+  set_mode $mode
+  unset_case_analysis $held_pins
+}
+set_mode [lindex $repair_modes 0]
+set start [clock seconds]
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $out_dir/drc_held.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -droute_time_limit $route_mend_time_limit -verbose 1
+filler_placement $fill_cells
+global_connect
+reload_constraints
+sram_hold_margin
+extract_routed
+puts "Repair of the held nets took [expr {[clock seconds] - $start}] s"
+
 # Repair what the extracted wires show
 # Slew and load are repaired with a margin whatever the slack: sign-off
 # times the slow corner with 12% more wire capacitance than this
