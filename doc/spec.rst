@@ -441,7 +441,11 @@ The outline is an L: a 3:2 rectangle ``W x H``, wider than tall, with its
 northeast quarter (``x >= W/2``, ``y >= H/2``) removed. The notch belongs to the
 chip's coefficient memory, which consumes the coefficient stream. It gets no
 rows, a placement blockage and a routing blockage on every layer, and the LEF
-abstract describes the L on the OVERLAP layer.
+abstract describes the L on the OVERLAP layer. The routing blockage reaches
+the notch's inner edges but for a window at each coefficient pin on the pin's
+own layer, too narrow for another net's wire, so that no wire, via or strap of
+the block lies in the notch. The row under the notch ends at its west edge
+too, since the rail on top of that row would otherwise lie half in the notch.
 
 The ten macros stand in five facing pairs, pins toward a shared channel of
 120 um that holds both macros' staging registers and BIST comparators. The
