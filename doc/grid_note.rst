@@ -6,7 +6,7 @@ the taps, the current that each tap carries, the static drop over the block
 and the current density in its straps and vias. The limits are the
 specification's (section "Power grid"). Every figure below names the run
 that made it. The figures of the section "Routed layout" come from the
-release run (``make signoff`` on commit bba7ef4): the sign-off command's
+fourth release run (``make signoff`` on commit 5c2ea6d): the sign-off command's
 power and static solution of the routed layout at the typical corner,
 judged by the project's grid check. The section "Estimates" keeps the
 earlier figures on a clock-tree layout for comparison.
@@ -82,35 +82,35 @@ The estimates below used the earlier hand-placed windows of the table.
 Routed layout
 -------------
 
-Release run, typical corner, the sign-off command's static solution of each
-rail fed over its five TopMetal1 tap pins, scaled by the grid check to 1.25
-times each window's power:
+Release run 4, typical corner, the sign-off command's static solution of
+each rail fed over its five TopMetal1 tap pins, scaled by the grid check to
+1.25 times each window's power:
 
 ==============  ==========  ===========  ===============================
 window          power       1.25 times   worst drop at 1.25 times
 ==============  ==========  ===========  ===============================
-update pass     66.02 mW    82.52 mW     VDD 8.05 mV, VSS 7.15 mV (0.67%)
-busiest phase   70.37 mW    87.97 mW     VDD 8.58 mV, VSS 7.62 mV (0.72%)
-BIST            59.83 mW    74.79 mW     not solved on its own
+update pass     68.37 mW    85.46 mW     VDD 8.37 mV, VSS 9.21 mV (0.77%)
+busiest phase   72.76 mW    90.95 mW     VDD 8.91 mV, VSS 9.80 mV (0.82%)
+BIST            61.78 mW    77.23 mW     not solved on its own
 ==============  ==========  ===========  ===============================
 
-At the update pass's own power the sign-off command measured 0.54% on VDD
-(6.44 mV) and 0.48% on VSS, against its 1.6%. The solve draws 6.6% more
-than the whole update pass and BIST 9.4% less: on the routed layout the
-update pass's clock and logic draw more than the estimates gave, and
-BIST's macro power (22.9 mW) no longer outweighs them. The BIST window was
-not solved on its own: its current lies nearer the macro pairs, so the
-scaled update-pass solution does not stand for it.
+At the update pass's own power the sign-off command measured 0.56% on VDD
+(6.7 mV) and 0.61% on VSS (7.4 mV), against its 1.6%, in the reciprocal
+unit beside the hub. The solve draws 6.4% more than the whole update pass
+and BIST 9.6% less. The clock tree takes 19.5 mW of the update pass. BIST's
+macro power (22.9 mW) does not outweigh the logic that rests while no pass
+runs. The BIST window was not solved on its own: its current lies nearer
+the macro pairs, so the scaled update-pass solution does not stand for it.
 
 Tap currents at 1.25 times each window's power:
 
 =============  =====  ==========  ==========  ==========  ==========  ==========  ========
 window         net    south W/6   south W/2   south 5W/6  west H/4    west 3H/4   together
 =============  =====  ==========  ==========  ==========  ==========  ==========  ========
-update pass    VDD    10.29 mA    15.41 mA    14.62 mA    10.94 mA    17.51 mA    68.76 mA
-update pass    VSS    9.56 mA     14.67 mA    14.66 mA    11.52 mA    18.35 mA    68.77 mA
-busiest phase  VDD    10.97 mA    16.43 mA    15.59 mA    11.66 mA    18.67 mA    73.30 mA
-busiest phase  VSS    10.20 mA    15.64 mA    15.62 mA    12.28 mA    19.56 mA    73.30 mA
+update pass    VDD    11.06 mA    16.32 mA    12.33 mA    11.76 mA    19.74 mA    71.22 mA
+update pass    VSS    10.26 mA    15.53 mA    12.56 mA    12.35 mA    20.52 mA    71.21 mA
+busiest phase  VDD    11.78 mA    17.37 mA    13.12 mA    12.52 mA    21.01 mA    75.79 mA
+busiest phase  VSS    10.92 mA    16.52 mA    13.37 mA    13.14 mA    21.84 mA    75.79 mA
 =============  =====  ==========  ==========  ==========  ==========  ==========  ========
 
 The taps are at (550, 10), (1630, 10), (2650, 10), (10, 534.9) and
@@ -121,22 +121,20 @@ northwest arm's logic lies furthest from the south taps.
 Worst current density at 1.25 times each window's power, as a share of the
 70% limit:
 
-============  ================  ================  ====================================
-layer         update pass       busiest phase     where
-============  ================  ================  ====================================
-Metal1        0.358 mA/um 51%   0.381 mA/um 55%   VSS rail at (833, 590) um
-Metal5        0.492 mA/um 35%   0.525 mA/um 38%   VDD strap at the west edge,
-                                                  (14, 1546) um
-TopMetal1     1.268 mA/um 12%   1.352 mA/um 13%   VSS strap above the middle south tap
-Via1 to Via4  0.038 mA/cut 14%  0.041 mA/cut 15%  stacks under the middle south taps
-TopVia1       0.487 mA/cut 50%  0.519 mA/cut 53%  VSS stacks under the middle south tap
-============  ================  ================  ====================================
+============  ================  ================
+layer         update pass       busiest phase
+============  ================  ================
+Metal1        0.339 mA/um 48%   0.361 mA/um 52%
+Metal5        0.555 mA/um 40%   0.591 mA/um 42%
+TopMetal1     1.279 mA/um 12%   1.361 mA/um 13%
+Via1 to Via4  0.051 mA/cut 18%  0.054 mA/cut 19%
+TopVia1       0.516 mA/cut 53%  0.549 mA/cut 56%
+============  ================  ================
 
-The grid check itself failed on this solution (listed in
-``signoff/pending``): it matched 8,017 items, Metal1-Metal2 vias and short
-Metal1 pieces of the solution, to no supply via or rail of the DEF, the
-first of them under the VDD strap at x = 10 um. The figures above are those
-of the items that it matched.
+The grid check judged every item of the solution: it ties each of the
+solver's vias to the DEF's cut array that the metal of both its nodes
+reaches, up to 4.7 um away for TopVia1, and reads the cells' own supply
+pins from the cell LEF.
 
 The drop maps show the worst drop in each square at 1.25 times the update
 pass's power, VDD first, from dark blue (no drop) to red (24 mV), with

@@ -190,3 +190,23 @@ file give the cause and the fix.
      - 0 (routing, drc)
      - 1,568,754
      - "The release run"
+   * - release 3
+     - make signoff on a clean clone of 559baa2 (RTL changes)
+     - sign-off, whole (FAIL: routing, antenna, electrical)
+     - +0.331 (sign-off)
+     - 0
+     - +0.069 (worst)
+     - 0
+     - 1 cut spacing (routing)
+     - 1,568,700
+     - "RTL changes from the release runs, and the frozen RTL"
+   * - release 4
+     - make signoff on a clean clone of 5c2ea6d (notch strip, ECO repairs)
+     - sign-off, whole (PASS)
+     - +0.334 (sign-off)
+     - 0
+     - +0.219 / +0.064
+     - 0
+     - 0 (routing, drc)
+     - 1,572,747
+     - "RTL changes from the release runs, and the frozen RTL"
