@@ -179,4 +179,9 @@ that it could not match; none is left.
 
 Not done: the two surviving mutants (``u_axi.u_axi_alive_reset_sync``'s
 first stage without a reset, and ``ack_q`` held at 0 in ``can_offer``) have
-no test yet, and the clock check's miss is listed in ``signoff/pending``.
+no test that kills them. A bench check on the synchronizer's two stages was
+tried after the run; the sign-off design check refused it (``bench/inside:
+3 places where the bench reaches inside the design``), and it was taken out.
+The README gives the reasoning by which neither mutant changes the ports
+under the specified clocks; it is not a proof. The clock check's miss is
+listed in ``signoff/pending``.
