@@ -531,6 +531,7 @@ def check_net(net, folder, layout, lef_limits, args, scale):
 
 
 def report_items(net, title, items, unit, failures, count):
+    worst_items = {}
     for layer in sorted(items, key=lambda name: (METAL_ORDER + list(CUT_BETWEEN.values())).index(name)
                         if name in METAL_ORDER + list(CUT_BETWEEN.values()) else 99):
         ordered = sorted(items[layer], key=lambda item: item[0] / item[3], reverse=True)
@@ -543,6 +544,9 @@ def report_items(net, title, items, unit, failures, count):
                   f"{'width %.2f um' % item[2] if title == 'wire pieces' else '%d cuts' % item[2]}  at ({item[4]:.1f}, {item[5]:.1f})")
         for item in over:
             failures.append(f"{net} {layer} at ({item[4]:.1f}, {item[5]:.1f}): {item[0]:.4f} {unit} over {item[3]:.4f}")
+        worst_items[layer] = {"density": worst[0], "current_ma": worst[1], "size": worst[2], "limit": worst[3],
+                              "x": worst[4], "y": worst[5], "unit": unit, "count": len(ordered), "over": len(over)}
+    return worst_items
 
 
 def check_drop(net, folder, supply, scale):
@@ -575,6 +579,9 @@ def main():
     parser.add_argument("--grid-layers", default="Metal1,Metal5,TopMetal1", help="layers whose every segment must lie on a supply wire")
     parser.add_argument("--map", help="prefix of the drop maps; NET.png is added")
     parser.add_argument("--worst", type=int, default=3, help="items printed per layer")
+    parser.add_argument("--tap-tolerance", type=float, default=2.0,
+                        help="allowed difference, percent, between the taps' total current and the current drawn")
+    parser.add_argument("--summary", help="JSON file for the note's tables: power, taps, worst item of each layer, drop")
     args = parser.parse_args()
     args.grid_layers = args.grid_layers.split(",")
 
@@ -599,13 +606,16 @@ def main():
 
         failures = []
         drop_limit = args.drop_pct / 100.0 * args.supply
+        summary = {"folder": os.path.abspath(args.folder), "def": os.path.abspath(def_file),
+                   "solved_mw": solved_mw, "window_mw": window_mw, "factor": args.factor, "share": args.share,
+                   "supply": args.supply, "drop_limit_pct": args.drop_pct, "die": layout.die, "nets": {}}
         for net in NETS:
             wire_items, via_items, unjudged, off_array, net_failures, taps = check_net(net, args.folder, layout, lef_limits, args, scale)
             failures += net_failures
             print(f"grid: {net} wires, limit {args.share:.0%} of the LEF's DC current density")
-            report_items(net, "wire pieces", wire_items, "mA/um", failures, args.worst)
+            worst_wires = report_items(net, "wire pieces", wire_items, "mA/um", failures, args.worst)
             print(f"grid: {net} vias, limit {args.share:.0%} of the LEF's DC current a cut")
-            report_items(net, "vias", via_items, "mA/cut", failures, args.worst)
+            worst_vias = report_items(net, "vias", via_items, "mA/cut", failures, args.worst)
             for cut, (count, reach) in sorted(off_array.items()):
                 print(f"  {net} {cut}: {count} solver vias with neither node on the cut array, each given to the array "
                       f"that the metal of both nodes reaches, farthest node {reach:.2f} um from it")
@@ -617,10 +627,16 @@ def main():
             for x, y, milliamps in taps:
                 print(f"  {net} tap at ({x:.1f}, {y:.1f}): {milliamps:.2f} mA")
             total = sum(milliamps for _, _, milliamps in taps)
-            print(f"  {net} taps together {total:.2f} mA, against {args.factor * window_mw / args.supply:.2f} mA "
+            drawn = args.factor * window_mw / args.supply
+            print(f"  {net} taps together {total:.2f} mA, against {drawn:.2f} mA "
                   f"drawn at {args.factor * window_mw:.2f} mW")
             if len(taps) != 5:
                 failures.append(f"{net} has {len(taps)} taps, not five")
+
+            # A tap that the solution feeds elsewhere than its pin leaves current unaccounted
+            if abs(total - drawn) > args.tap_tolerance / 100.0 * drawn:
+                failures.append(f"{net} taps together carry {total:.2f} mA, not the {drawn:.2f} mA drawn "
+                                f"(tolerance {args.tap_tolerance}%)")
 
             # Judge the drop and draw it
             points = check_drop(net, args.folder, args.supply, scale)
@@ -630,6 +646,13 @@ def main():
                   f"limit {drop_limit * 1000.0:.2f} mV ({args.drop_pct}%)")
             if drop > drop_limit:
                 failures.append(f"{net} drop {drop * 1000.0:.2f} mV over {drop_limit * 1000.0:.2f} mV")
+            summary["nets"][net] = {
+                "taps": [{"x": tap_x, "y": tap_y, "current_ma": milliamps, "width": box[3] - box[1], "height": box[4] - box[2]}
+                         for (tap_x, tap_y, milliamps), box in zip(taps, layout.taps[net])],
+                "taps_total_ma": total, "drawn_ma": drawn,
+                "wires": worst_wires, "vias": worst_vias,
+                "drop": {"mv": drop * 1000.0, "pct": 100.0 * drop / args.supply, "x": x, "y": y},
+            }
             if args.map:
                 path = f"{args.map}{net}.png"
                 size = grid_png.drop_map(path, points, layout.die, drop_limit,
@@ -638,6 +661,13 @@ def main():
     except CheckError as error:
         print(f"GRID FAIL: {error}")
         return 1
+
+    if args.summary:
+        summary["failures"] = failures
+        summary["verdict"] = "FAIL" if failures else "PASS"
+        with open(args.summary, "w") as handle:
+            json.dump(summary, handle, indent=1)
+        print(f"grid: summary {args.summary}")
 
     for failure in failures[:40]:
         print(f"  over: {failure}")

@@ -1,4 +1,4 @@
-# Power grid checks
+# Power grid checks and the notes' figures
 
 GRID_DIR    ?= $(BUILD)/grid
 GRID_OUT    ?= $(BUILD)/signoff/$(TOP)
@@ -7,7 +7,7 @@ GRID_WINDOW ?=
 GRID_FACTOR ?= 1.25
 GRID_CASES  := tests/cases/grid
 
-.PHONY: grid-check grid-check-fails
+.PHONY: grid-check grid-check-fails note-figures
 
 # Current density and drop at GRID_FACTOR times the power of GRID_WINDOW
 # (default: the power that GRID_OUT's solution was made at)
@@ -38,3 +38,31 @@ grid-check-fails:
 	$(call grid_expect_fail,offvia,matches no supply via,$(GRID_CASES)/offvia --def $(GRID_CASES)/layout.def)
 	$(call grid_expect_fail,missing,neither report.json nor power.json,$(GRID_CASES)/missing --def $(GRID_CASES)/layout.def)
 	$(call grid_expect_fail,no_def,is missing,$(GRID_CASES)/good --def $(GRID_CASES)/missing.def)
+	$(call grid_expect_fail,tapshort,taps together carry,$(GRID_CASES)/tapshort --def $(GRID_CASES)/layout.def)
+
+# Tables and drop maps of the grid note and the integration notes, all from one run's build folder
+NOTE_RUN      ?= $(BUILD)
+NOTE_RUN_NAME ?= release run 4
+NOTE_DIR      ?= $(NOTE_RUN)/note
+
+note-figures:
+	@mkdir -p $(NOTE_DIR)
+
+	@# Judge the update pass and the solve on their own solutions, side by side
+	@echo "note figures: grid check of the update pass and the solve in $(NOTE_RUN)"
+	@$(PYTHON) checks/grid_check.py $(NOTE_RUN)/signoff/$(TOP) --def $(NOTE_RUN)/signoff/$(TOP)/layout/final.def \
+	  --map $(NOTE_DIR)/update_drop_ --summary $(NOTE_DIR)/grid_update.json > $(NOTE_DIR)/grid_update.log 2>&1 & update=$$!; \
+	$(PYTHON) checks/grid_check.py $(NOTE_RUN)/signoff_solve --def $(NOTE_RUN)/signoff_solve/layout/final.def \
+	  --map $(NOTE_DIR)/solve_drop_ --summary $(NOTE_DIR)/grid_solve.json > $(NOTE_DIR)/grid_solve.log 2>&1; solve=$$?; \
+	wait $$update; update=$$?; tail -n 1 $(NOTE_DIR)/grid_update.log $(NOTE_DIR)/grid_solve.log; \
+	[ $$update -eq 0 ] && [ $$solve -eq 0 ]
+
+	$(PYTHON) checks/grid_tables.py --update $(NOTE_DIR)/grid_update.json --solve $(NOTE_DIR)/grid_solve.json \
+	  --bist $(NOTE_RUN)/signoff_bist --lef $(TECH_LEF) --run "$(NOTE_RUN_NAME)" \
+	  --grid-out doc/grid_tables.inc --power-out doc/integration_power.inc
+	cp $(NOTE_DIR)/update_drop_VDD.png doc/grid_drop_vdd.png
+	cp $(NOTE_DIR)/update_drop_VSS.png doc/grid_drop_vss.png
+	$(PYTHON) checks/crossing_slack.py $(NOTE_RUN)/signoff/$(TOP)/timing --netlist $(NOTE_RUN)/signoff/$(TOP)/layout/final.v \
+	  --cell-lef $(CELL_LEF) --run "$(NOTE_RUN_NAME)" --out doc/integration_skew.inc
+	$(PYTHON) checks/test_times.py --chains $(NOTE_RUN)/place/scan_chains.rpt --report $(NOTE_RUN)/signoff/$(TOP)/report.json \
+	  --run "$(NOTE_RUN_NAME)" --out doc/integration_test.inc
