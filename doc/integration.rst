@@ -50,20 +50,40 @@ SPEF if you time the block flat in those modes.
 Both netlists leave out the fill cells, which have no function. The netlist
 with supplies carries the VDD and VSS pins of every cell and macro.
 
+Timing models
+~~~~~~~~~~~~~
+
+.. include:: model_timing.rst
+
 Outline and placement
 ---------------------
 
 The outline is an L, a 3:2 rectangle, wider than tall, without its
-northeast quarter. The frozen width and height are given in the README's
-table of targets and results, and the abstract's SIZE is the bounding
-rectangle. The abstract describes the L on the OVERLAP layer, so your
-placer takes the notch as free.
+northeast quarter. The abstract's SIZE is the bounding rectangle,
+3,208.32 x 2,139.48 um, and its OVERLAP layer holds the L as one polygon
+with these corners, in um from the block's origin:
+
+=====  ==========  ==========
+point  x           y
+=====  ==========  ==========
+1      0           0
+2      3,208.32    0
+3      3,208.32    1,069.74
+4      1,604.16    1,069.74
+5      1,604.16    2,139.48
+6      0           2,139.48
+=====  ==========  ==========
+
+Your placer must read the OVERLAP shape, or it will take the notch as part
+of the block.
 
 The notch belongs to the chip's coefficient memory. Inside the block it has
-no rows and a routing blockage on every layer, so the block leaves it empty
-of cells and wires. The blockage stands back 0.5 um from the notch's two
-inner edges, where the coefficient pins sit. Place the coefficient memory
-inside the notch and wire it to those pins from the notch side.
+no rows, a placement blockage and a routing blockage on every layer, so no
+cell, wire, via or strap of the block lies in it. The routing blockage
+reaches the notch's two inner edges, except for a window at each
+coefficient pin on the pin's own layer, too narrow for another net's wire.
+Place the coefficient memory inside the notch and wire it to those pins from
+the notch side.
 
 Place the block unrotated (R0), with the notch at its northeast corner. The
 pin sides, the tap positions and the grid's strap directions are designed
@@ -121,6 +141,30 @@ the chip's own pin names in place of the ones in angle brackets::
 Never declare clk and aclk asynchronous or exclusive, because that
 removes the paths between them from the chip's timing.
 
+Skew between clk and aclk
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's own trees are timed from its pins, so any skew between the clk
+and aclk pins shifts every path between the two domains. If aclk arrives
+later than clk, the clk-to-aclk hold paths and the aclk-to-clk setup paths
+lose that much slack. If aclk arrives earlier, the clk-to-aclk setup paths
+and the aclk-to-clk hold paths lose it. The skew that your tree may leave at
+each corner is therefore the smaller slack of each pair, taken from the
+sign-off timing of the block with its own uncertainty (3% of the period for
+setup, 50 ps for hold) and OCV already applied:
+
+.. include:: integration_skew.inc
+
+The sign-off timing tables give each endpoint's worst path only. An endpoint
+that the other domain reaches through logic, but whose own worst path
+starts in its own domain, could hide a worse crossing path, so its slack is
+taken as a bound. Where that bound is lower than the worst crossing path
+that the tables show, the table gives the bound and that path's slack in
+parentheses. The figures therefore err on the safe side. Keep the skew
+between the two pins, measured as the difference of their arrival times at
+the same corner, within the fast corner's figures at the fast corner and
+the slow corner's at the slow corner.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -170,9 +214,28 @@ trst_n     tck     The TAP, the test-mode register and the BIST request are
                    is kept.
 =========  ======  =========================================================
 
+Each domain has its own rules:
+
+=========  =================================================================
+reset      rules for the chip
+=========  =================================================================
+rst_n      Assert at any time, and it acts at once. The core leaves reset
+           on the second clk edge after the release, so clk must run. The
+           AXI slave holds its ready outputs low until it has seen the
+           release through its own synchronizer on aclk, so aclk must run
+           too. Run a factor pass before the next update pass, because
+           factor valid is clear.
+aresetn    Assert at any time, and it acts at once. A running pass and a
+           BIST run go on. After the release the slave raises its ready
+           outputs within a few aclk cycles. Reset the AXI master with it,
+           because an access in flight is dropped without a response.
+trst_n     Assert at power-up with the other two. In test mode assert it
+           only while rst_n and aresetn are asserted (see below). A BIST run
+           is not stopped by it.
+=========  =================================================================
+
 No port accepts a transfer while the logic behind it is in reset, so a
-master only has to wait for ready. After a core reset, run a factor pass
-before the next update pass, because factor valid is clear.
+master only has to wait for ready.
 
 At power-up, assert all three resets together. trst_n then clears
 test_mode before the core and AXI resets are released.
@@ -224,6 +287,34 @@ groups in your consumer as follows:
 A core reset can cut a group short, and this rule drops exactly the cut
 beats. Idle lines' rows and columns arrive as zero.
 
+The block keeps these rules, so your consumer may rely on them:
+
+=================================  ==========================================
+beat                               ``coef_tuser``, ``coef_tlast``
+=================================  ==========================================
+first beat of a pass's first       ``coef_tuser`` = 3, ``coef_tlast`` = 0
+group
+first beat of any other group      ``coef_tuser`` = 1, ``coef_tlast`` = 0
+beats 2 to 15 of a group           ``coef_tuser`` = 0, ``coef_tlast`` = 0
+beat 16 of a group                 ``coef_tuser`` = 0, ``coef_tlast`` = 1
+=================================  ==========================================
+
+``coef_tuser[1]`` is never set without ``coef_tuser[0]``, and ``coef_tlast``
+comes only on the 16th beat. Groups arrive in ascending order, so the n-th
+complete group of a pass (counting from 0) is group ``GROUP_FIRST + n``,
+provided that no group was dropped. A group is cut short in two cases:
+
+* An abort (``CTRL.ABORT`` or a framing error) stops the sequencer at once.
+  The block still sends the beats that its two output registers hold, at
+  most two, and then sends nothing more in that pass.
+* A core reset drops ``coef_tvalid`` at once, whatever the output registers
+  hold.
+
+In both cases the cut group has no ``coef_tlast`` and is dropped at the next
+``coef_tuser[0]``, which is the first beat of the next pass. Your consumer
+may hold ``coef_tready`` low for as long as it needs, since the block waits.
+Stalls lengthen the pass, as the cycle limits assume full rate.
+
 Power
 -----
 
@@ -238,10 +329,22 @@ west   H/4, 3H/4           2
 =====  ==================  ========================
 
 Each pin sits on the TopMetal1 strap of its own net nearest the nominal
-position, so the VDD and VSS pins of one tap site lie side by side. The
-abstract gives their exact positions. The block's TopMetal1 straps run
-vertically, across the chip's horizontal TopMetal2. The SRAMs' array supply
-is joined to VDD inside the block, so VDD and VSS are the only supplies.
+position, so the VDD and VSS pins of one tap site lie 30 um apart. The
+block's TopMetal1 straps run vertically, across the chip's horizontal
+TopMetal2. The SRAMs' array supply is joined to VDD inside the block, so VDD
+and VSS are the only supplies.
+
+Run a TopMetal2 strap of the right net over each pin, at least as wide as
+the pin, and join the two with a TopVia2 array that fills the pin. The
+table gives each pin's centre, the most current that it carries, and the
+cuts that this current needs against 70% of the technology LEF's limit.
+The full array leaves a wide margin, and it keeps the via's resistance out
+of the block's drop budget.
+
+.. include:: integration_power.inc
+
+The strap that carries a tap's current on TopMetal2 must itself stay within
+the chip's current-density limit.
 
 The static drop limit of the specification (section "Power grid") is the
 block's own, measured from its taps. The chip's drop from its supply to the
@@ -257,13 +360,66 @@ Signals of the block route on Metal1 to Metal5, and its grid uses Metal1
 rails, Metal5 and TopMetal1. Over the L, TopMetal2 is the chip's, and no
 other layer is free to you. Inside the notch every layer is yours.
 
+Metal fill
+~~~~~~~~~~
+
+The block carries no metal fill, and the kit's density rules were not run
+on it. The layout was checked with the kit's main DRC rules only. The
+merged chip must therefore be filled by the chip's own fill step, and the
+density rules must be run on the chip.
+
+Over the L, the chip's fill may place shapes on TopMetal2 freely, and on
+Metal1 to TopMetal1 only in the block's empty areas at the kit's spacing to
+every shape of the block. Note these limits:
+
+* Metal5 over the macros and the logic around the notch's inner corner
+  must stay within the kit's maximum density of 60% in any 200 um window. The block's straps take at most 25%
+  of Metal5 there and its buses most of the rest, so add little or no
+  Metal5 fill over them.
+* Fill adds capacitance that the block's SPEF and timing models leave out.
+  After filling, extract the block's wires with the fill and time the block
+  flat from its netlist if its slack at the slow corner is in doubt.
+
 Test
 ----
 
-The TAP follows IEEE 1149.1 without a boundary-scan register. Its
-instructions (IDCODE, BYPASS, TEST_MODE, BIST_CTRL and BIST_STATUS) are
-given in the interface (section "Test access port"). tck runs at 25 MHz for
-the TAP and for scan shift.
+The TAP follows IEEE 1149.1 without a boundary-scan register. tck runs at
+25 MHz for the TAP and for scan shift. The instruction register is four
+bits wide, and the interface (section "Test access port") gives each data
+register's fields.
+
+===========  ======  ======================================================
+instruction  code    use
+===========  ======  ======================================================
+IDCODE       0001    read the block's identifier, selected after a TAP reset
+BYPASS       1111    pass tdi to tdo through one flop, also for any code not
+                     listed
+TEST_MODE    1000    enter and leave test mode (one bit)
+BIST_CTRL    1001    request one memory BIST run (one bit)
+BIST_STATUS  1010    read BIST done, busy and the ten fail flags (12 bits)
+===========  ======  ======================================================
+
+The scan ports are timed against tck with the 16 ns budget of the port
+table above:
+
+====================  ===  ===================================================
+port                  dir  function
+====================  ===  ===================================================
+``scan_en``           in   shift when high, capture when low, low outside test
+``scan_in[7:0]``      in   chain inputs, one a chain
+``scan_out[7:0]``     out  chain outputs, one a chain
+====================  ===  ===================================================
+
+The chain lengths and the test times are:
+
+.. include:: integration_test.inc
+
+A pattern shifts for as many tck cycles as the longest chain has flops and
+captures on one more, and the next load overlaps the unload. The lockup
+latch at a change between the clk and aclk trees adds no shift cycle. The
+BIST time is the testbench's BIST window on the RTL under the sign-off
+command, from the TAP's request to the TAP's read of done, so it includes
+the polling of BIST_STATUS.
 
 Entering test mode
 ~~~~~~~~~~~~~~~~~~
@@ -278,9 +434,7 @@ Entering test mode
    ``scan_out[7:0]`` on tck. For a capture, hold scan_en low for one rising
    edge of tck.
 
-The eight chains have about equal length, and the README gives their
-length in flops. The TAP's own registers and the reset synchronizers are
-not in the chains.
+The TAP's own registers and the reset synchronizers are not in the chains.
 
 Leaving test mode
 ~~~~~~~~~~~~~~~~~
@@ -310,7 +464,7 @@ and clk at 115 MHz.
 4. Run a factor pass, because BIST clears factor valid.
 
 BIST tests one facing pair of SRAMs at a time, to keep its power below that
-of the update pass. The five pairs take about 51,200 clk cycles (0.45 ms).
+of the update pass. The table above gives its run time.
 
 Performance counters
 --------------------
