@@ -10,7 +10,7 @@ import sys
 from collections import defaultdict
 
 PARTS = ["utilization", "notch", "pins", "macros", "layers", "metal5", "scan"]
-PENDING_KEYS = ["scan_chain_length"]
+PENDING_KEYS = []
 ORIENT_NAMES = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
 
 
@@ -18,7 +18,7 @@ ORIENT_NAMES = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
 def read_config(path):
     names = ["outline_utilization", "sram_master", "macro_channel", "notch_clearance", "notch_layers",
              "tap_size", "topmetal1_pitch", "metal5_share_limit", "hub_size", "scan_chains",
-             "scan_chain_length", "scan_chain_tolerance", "scan_exclude", "scan_lockup",
+             "scan_shift_period", "scan_exclude", "scan_lockup",
              "signal_layers", "grid_layers", "utilization_tolerance"]
     script = ("source {%s}\nforeach name {%s} {puts \"$name\\t[string map {\\n { }} [set $name]]\"}\n" %
               (path, " ".join(names)))
@@ -535,8 +535,6 @@ def check_scan(check, design, masters, config):
     exclude = tcl_list(config["scan_exclude"])
     first_stage = exclude[-1]
     lockup = config["scan_lockup"]
-    expected = int(config["scan_chain_length"])
-    tolerance = float(config["scan_chain_tolerance"])
     cache = {}
     lengths = []
     on_chain = set()
@@ -583,12 +581,16 @@ def check_scan(check, design, masters, config):
         if flops:
             check.expect(not re.search(first_stage, flops[-1]),
                          "chain %d does not end on a synchronizer's first stage" % chain)
-        check.expect(abs(len(flops) - expected) <= tolerance * expected,
-                     "chain %d length %d is within %.0f%% of %d" % (chain, len(flops), 100 * tolerance, expected),
-                     key="scan_chain_length")
-    if lengths:
-        check.expect(max(lengths) - min(lengths) <= max(2, 0.02 * max(lengths)),
-                     "chains balanced (%d to %d flops)" % (min(lengths), max(lengths)))
+    scan_flops = sum(1 for master, *_ in design["components"].values() if master.startswith("sg13g2_sdf"))
+    shortest, longest = scan_flops // len(lengths), -(-scan_flops // len(lengths))
+    for chain, length in enumerate(lengths):
+        check.expect(shortest <= length <= longest,
+                     "chain %d length %d is %s of %d scan flops over %d chains" %
+                     (chain, length, "%d" % shortest if shortest == longest else "%d or %d" % (shortest, longest),
+                      scan_flops, len(lengths)))
+    period = float(config["scan_shift_period"])
+    print("  shift of one pattern: %d tck cycles, %.2f us at %.0f MHz" %
+          (max(lengths), max(lengths) * period / 1000.0, 1000.0 / period))
     loose = [name for name, (master, *_) in design["components"].items()
              if master.startswith("sg13g2_sdf") and name not in on_chain and
              (name, "SCD") not in {(c, p) for c, p in pin_nets.get(name, {})}]

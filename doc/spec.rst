@@ -428,10 +428,14 @@ BIST clears factor valid. The TAP reads done and the ten fail flags.
 Test
 ----
 
-The block has eight scan chains of equal length, stitched by location after
-global placement. The plan put them at about 800 flops; the README gives the
-built lengths. A chain never joins the clk and aclk trees without a lockup
-latch, and never ends on a synchronizer's first stage. The TAP's own
+The block has eight scan chains, one for each pair of ``scan_in`` and
+``scan_out`` pins, stitched by location after global placement. Every scan
+flop is on a chain, and the chains are balanced within one flop, so that a
+chain holds ``N/8`` flops rounded down or up, where ``N`` is the number of
+scan flops. The frozen RTL has 12,026 scan flops, so each chain holds 1,503
+or 1,504 flops. One pattern is shifted in 1,504 tck cycles, which takes
+60.16 us at 25 MHz. A chain never joins the clk and aclk trees without a
+lockup latch, and never ends on a synchronizer's first stage. The TAP's own
 registers and the reset synchronizers are not scanned.
 
 Floorplan

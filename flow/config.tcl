@@ -120,8 +120,7 @@ set corner_widening  {14.0 200.0}
 
 # Scan
 set scan_chains     8
-set scan_chain_length 800
-set scan_chain_tolerance 0.25
+set scan_shift_period 40.0
 set scan_swap {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1
   sg13g2_dfrbp_2   sg13g2_sdfrbp_2
