@@ -1,7 +1,7 @@
-# Clock arrivals at the port registers and the macros, in OpenSTA
+# Clock arrivals at the port registers and the macros
 #
-# One session for one mode and one corner, on a netlist with its SPEF:
-#   sta -exit checks/clock_check.tcl   (with the environment below)
+# One session of the layout tool's timer for one mode and one corner, on a
+# netlist with its SPEF, run by mk/clock.mk with the environment below.
 # CLOCK_NETLIST, CLOCK_SPEF (optional), CLOCK_MODE, CLOCK_CORNER, CLOCK_REPORT,
 # CLOCK_LIBS (the corner's Liberty files, space separated).
 #

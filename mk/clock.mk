@@ -1,4 +1,4 @@
-# Clock arrivals at the port registers and the macros, in OpenSTA
+# Clock arrivals at the port registers and the macros
 
 CLOCK_DIR     ?= $(BUILD)/clocks
 CLOCK_NETLIST ?= $(BUILD)/final/$(TOP).v
@@ -17,7 +17,7 @@ check-clocks:
 	  libs="$(CLOCK_LIBS_slow)"; [ $$corner = fast ] && libs="$(CLOCK_LIBS_fast)"; \
 	  ( CLOCK_NETLIST=$(CLOCK_NETLIST) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	    CLOCK_LIBS="$$libs" CLOCK_REPORT=$(CLOCK_DIR)/clocks_$${mode}_$$corner.rpt \
-	    sta -exit checks/clock_check.tcl > $(CLOCK_DIR)/clocks_$${mode}_$$corner.log 2>&1; \
+	    $(PNR) -exit checks/clock_check.tcl > $(CLOCK_DIR)/clocks_$${mode}_$$corner.log 2>&1; \
 	    echo $$? > $(CLOCK_DIR)/clocks_$${mode}_$$corner.status ) & \
 	done; done; wait
 	@failed=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
@@ -33,7 +33,7 @@ check-clocks-bad:
 	$(PYTHON) checks/clock_bad_netlist.py $(CLOCK_NETLIST) $(CLOCK_DIR)/bad/late_macro.v --macro u_store.u_sram_3.u_macro
 	@CLOCK_NETLIST=$(CLOCK_DIR)/bad/late_macro.v CLOCK_SPEF= CLOCK_MODE=func CLOCK_CORNER=slow \
 	  CLOCK_LIBS="$(CLOCK_LIBS_slow)" CLOCK_REPORT=$(CLOCK_DIR)/bad/clocks.rpt \
-	  sta -exit checks/clock_check.tcl > $(CLOCK_DIR)/bad/clocks.log 2>&1; status=$$?; \
+	  $(PNR) -exit checks/clock_check.tcl > $(CLOCK_DIR)/bad/clocks.log 2>&1; status=$$?; \
 	if [ $$status = 0 ]; then echo "clock check: FAIL, it passed a macro clocked after its staging registers"; exit 1; fi; \
 	grep -q "FAIL: u_store.u_sram_3.u_macro clock arrives" $(CLOCK_DIR)/bad/clocks.log || \
 	  { echo "clock check: FAIL, the bad netlist failed for another reason (see $(CLOCK_DIR)/bad/clocks.log)"; exit 1; }; \
