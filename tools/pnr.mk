@@ -7,6 +7,8 @@ PNR_HOOKS    ?= tools/pnr_hooks.tcl
 PNR_ENV      := BUILD=$(BUILD) THREADS=$(THREADS) NETLIST=$(NETLIST) PNR_HOOKS=$(PNR_HOOKS)
 PYTHON_GDS   ?= $(or $(PYTHON_EXE),python3)
 VIEW_CORNERS ?= slow typ fast
+VIEW_SHIFT_CORNERS ?= slow fast
+VIEW_MODES   ?= func mbist shift
 FLOW_CONFIG  := flow/config.tcl
 SDC_FILES    := $(wildcard constraints/*.sdc)
 
@@ -20,8 +22,8 @@ STAMP_route          := $(FLOW_CONFIG) flow/scenes.tcl flow/route.tcl $(SDC_FILE
 STAMP_eco            := $(FLOW_CONFIG) $(PNR_HOOKS) flow/scenes.tcl flow/eco.tcl $(SDC_FILES) $(BUILD)/route/$(TOP).odb
 STAMP_final          := $(FLOW_CONFIG) $(PNR_HOOKS) flow/finish.tcl $(SDC_FILES) $(BUILD)/eco/$(TOP).odb
 STAMP_gds            := flow/merge_gds.py $(BUILD)/final/$(TOP).def
-STAMP_views          := $(FLOW_CONFIG) flow/views.tcl $(SDC_FILES) $(BUILD)/final/$(TOP).odb
-STAMP_VARS_views     := VIEW_CORNERS=$(VIEW_CORNERS)
+STAMP_views          := $(FLOW_CONFIG) flow/views.tcl checks/sdc_readback.tcl $(SDC_FILES) $(BUILD)/final/$(TOP).odb
+STAMP_VARS_views     := VIEW_CORNERS=$(VIEW_CORNERS) VIEW_SHIFT_CORNERS=$(VIEW_SHIFT_CORNERS) VIEW_MODES=$(VIEW_MODES)
 STAMP_picture        := flow/picture.tcl $(BUILD)/place/$(TOP).def
 STAMP_picture_final  := flow/picture.tcl $(BUILD)/final/$(TOP).def
 STAMP_check_floorplan := checks/floorplan_check.py $(FLOW_CONFIG) $(BUILD)/floorplan/$(TOP).def $(BUILD)/place/$(TOP).def
@@ -103,12 +105,25 @@ $(BUILD)/final/$(TOP).png: $(BUILD)/stamps/picture_final.sig $(BUILD)/final/$(TO
 	@set -o pipefail; QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) PICTURE_STAGE=final \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(BUILD)/final/picture.log | grep "^Picture"
 
-# Hand-off views: abstract, netlist, SPEF, SDC, and Liberty one corner a session
+# Hand-off views: abstract, netlist and SPEF, the SDC of every mode, and
+# Liberty of the functional and shift modes, one session a mode and corner
+VIEW_JOBS := abstract $(foreach mode,$(VIEW_MODES),sdc:$(mode):slow) \
+  $(foreach corner,$(VIEW_CORNERS),model:func:$(corner)) $(foreach corner,$(VIEW_SHIFT_CORNERS),model:shift:$(corner))
+
+# Each written SDC is read back in a clean session, which fails on any message
 $(BUILD)/views/done: $(BUILD)/stamps/views.sig $(BUILD)/final/$(TOP).odb
-	@rm -rf $(BUILD)/views && mkdir -p $(BUILD)/views
-	@for corner in abstract $(VIEW_CORNERS); do \
-	  set -o pipefail; VIEW_CORNER=$$corner $(PNR_ENV) $(PNR) -exit flow/views.tcl 2>&1 \
-	    | tee $(BUILD)/views/views_$$corner.log | grep "^View" || exit 1; \
+	@rm -rf $(BUILD)/views && mkdir -p $(BUILD)/views/check
+	@for job in $(VIEW_JOBS); do \
+	  IFS=: read step mode corner <<< "$$job"; \
+	  set -o pipefail; VIEW_STEP=$$step VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR_ENV) $(PNR) -exit flow/views.tcl 2>&1 \
+	    | tee $(BUILD)/views/views_$${job//:/_}.log | grep "^View" || exit 1; \
+	done
+	@for mode in $(VIEW_MODES); do \
+	  log=$(BUILD)/views/check/readback_$$mode.log; \
+	  SDC_FILE=$(BUILD)/views/$(TOP)_$$mode.sdc SDC_SLACK=$(BUILD)/views/check/$${mode}_slack.txt \
+	    $(PNR_ENV) $(PNR) -exit checks/sdc_readback.tcl > $$log 2>&1; status=$$?; \
+	  grep "^SDC read-back" $$log || echo "SDC read-back of $$mode: no verdict, see $$log"; \
+	  [ $$status -eq 0 ] && grep -q "^SDC read-back.*: PASS" $$log || exit 1; \
 	done
 	@touch $@
 
