@@ -1,0 +1,107 @@
+.. The part between "generated tables begin" and "generated tables end" is
+   written by checks/model_table.py (make model-table) from the timing
+   sessions of checks/model_timing.tcl. The text around it is written by
+   hand.
+
+Timing models against the block
+-------------------------------
+
+``make views`` writes a Liberty model of the block for the functional mode
+at the slow, typical and fast corners, and for scan shift at the slow and
+fast corners (``dawsonite_vpc_shift_slow.lib`` and
+``dawsonite_vpc_shift_fast.lib``). The table below shows how far each model
+is from the block itself at its ports, so that you know what the model
+hides when you time the chip with it.
+
+For each interface the table gives four figures, once from the model and
+once from the final netlist timed with its SPEF:
+
+====================  =========================================================
+figure                meaning
+====================  =========================================================
+setup                 how long before the clock edge at the block's clock pin
+                      an input must be stable, the largest of the interface
+                      (a negative figure lets it arrive after the edge)
+hold                  how long after that edge the input must stay, the largest
+                      (a negative figure lets it change before the edge)
+longest output        from the clock edge at the pin to the output, the largest
+shortest output       the same, the smallest
+gap                   the largest difference between model and block in one
+                      port's figure, over the four columns
+====================  =========================================================
+
+The interfaces are the matrix stream (``mat_*``) and the coefficient stream
+(``coef_*``) against clk, the AXI4-Lite slave (``s_axi_*``) against aclk,
+and the TAP (``tms``, ``tdi``, ``tdo``) against tck in the functional mode.
+In scan shift the TAP and scan ports (``tms``, ``tdi``, ``tdo``,
+``scan_en``, ``scan_in``, ``scan_out``) are timed against tck, which then
+drives every clock tree through the root muxes. ``tdo`` is launched on the
+falling edge of tck, and its output figures count from that edge.
+
+Each side, mode and corner is timed in a session of its own. The model is
+read as the one instance of a wrapper with the block's ports. The block is
+the final netlist with its SPEF and the mode's SDC as ``make views`` writes
+it, so the case analysis and exceptions are the mode's own. The kit's
+extraction has one nominal model, so every corner reads the same SPEF. Both
+sides have the same clocks with propagated latency, the block's output loads
+(20 fF, and 50 fF on the two streams), the block's 5% derates, no clock
+uncertainty and no driving cell, and every port is constrained against its
+clock with zero input and output delay. A setup figure is the clock period
+less the slack, a hold figure the negative hold slack, and an output figure
+the data arrival less the launching edge.
+
+.. generated tables begin
+
+Figures from the final layout of release run 4 (commit 5c2ea6d), with its views written again by ``make views`` as described here.
+
+======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
+                              setup (ns)      hold (ns)       longest output (ns)  shortest output (ns)
+----------------------------  --------------  --------------  -------------------  --------------------  --------
+corner  interface             model   block   model   block   model      block     model      block      gap (ps)
+======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
+slow    ``mat_*``             -0.539  -0.539  1.561   1.561   5.105      5.102     4.337      4.337      3
+slow    ``coef_*``            2.579   2.579   1.560   1.560   4.802      4.801     2.761      2.761      3
+slow    ``s_axi_*``           0.978   0.977   1.736   1.736   3.598      3.597     2.751      2.751      2
+slow    TAP (functional)      2.118   2.118   -0.413  -0.413  1.956      1.954     1.738      1.739      1
+typ     ``mat_*``             -0.390  -0.390  1.038   1.038   3.288      3.286     2.753      2.754      2
+typ     ``coef_*``            1.626   1.626   1.039   1.039   3.055      3.055     1.751      1.752      2
+typ     ``s_axi_*``           0.608   0.608   1.106   1.106   2.283      2.281     1.735      1.735      2
+typ     TAP (functional)      1.300   1.300   -0.246  -0.246  1.252      1.251     1.109      1.110      1
+fast    ``mat_*``             -0.296  -0.296  0.746   0.746   2.226      2.224     1.880      1.880      1
+fast    ``coef_*``            1.066   1.066   0.749   0.749   2.034      2.034     1.186      1.186      1
+fast    ``s_axi_*``           0.391   0.390   0.765   0.765   1.535      1.534     1.173      1.173      1
+fast    TAP (functional)      0.854   0.854   -0.150  -0.150  0.851      0.851     0.751      0.751      1
+slow    TAP and scan (shift)  6.136   6.136   2.171   2.171   5.807      5.802     1.738      1.739      6
+fast    TAP and scan (shift)  2.622   2.622   0.961   0.961   2.602      2.602     0.751      0.751      1
+======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
+
+No port's figure differs by more than 20 ps between the model and the block.
+
+Every port figure is found on both sides.
+
+.. generated tables end
+
+Reading the figures
+~~~~~~~~~~~~~~~~~~~
+
+The models follow the block to within a few picoseconds at every corner and
+in both modes. The remaining gaps are on outputs, whose delays the model
+takes from tables over the output load, and none reaches 20 ps.
+
+Time the model with propagated clocks and with your own derates set on it,
+as the table's model side is timed. The model's setup and hold checks
+already hold the block's 5% derates, and its output delays do not, so
+without derates at the chip its output figures come out about 5% shorter
+than the block's while its setup and hold figures stay as they are. With
+ideal clocks the model's clock tree arcs are not counted, and every figure
+against clk and aclk moves by about the insertion delay of that clock.
+
+The comparison uses the block's own output loads and ideal input
+transitions, so it reads the model's tables at those loads and at their
+first input slew only. Resets, the clock pins' own checks (pulse width and
+period) and the memory BIST mode, which has no model, are not compared. The
+timer leaves out of each model the path exceptions with ``-through`` or
+``-to``, and warns that the model may be too tight there. These are the
+bounds between tck and clk, the bounds on the reset paths and, in the
+functional mode, the false path to ``scan_out``, and the table covers none
+of them.
