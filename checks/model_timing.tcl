@@ -122,7 +122,6 @@ if {$side eq "model"} {
 # Time every port against its clock at zero delay
 set groups {}
 foreach {interface clock patterns} $interfaces($mode) {
-  set ports [get_ports $patterns]
   set inputs [get_ports -quiet $patterns -filter "direction == input"]
   set outputs [get_ports -quiet $patterns -filter "direction == output"]
   if {[llength $inputs]} {
