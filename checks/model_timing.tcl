@@ -41,7 +41,7 @@ set file [open $sdc_file]
 set sdc_lines [split [string map [list "\\\n" " "] [read $file]] "\n"]
 close $file
 
-# Keep the lines whose command is in the list, or those that is not
+# Write the lines whose command is in the list, or else those whose command is not
 proc filter_sdc {lines commands keep out_file} {
   set file [open $out_file w]
   foreach line $lines {
@@ -56,7 +56,7 @@ proc filter_sdc {lines commands keep out_file} {
 # Read the model in a one-instance wrapper
 # The wrapper has the block's ports, taken from the abstract, and the mode's
 # clocks, loads and derates. Both sides keep the 5% derates, as the chip will
-# time the model with them: the model's setup and hold checks already hold
+# time the model with them. The model's setup and hold checks already hold
 # them, and its delay arcs take them at the wrapper. Clock uncertainty is
 # left out on both sides.
 if {$side eq "model"} {
