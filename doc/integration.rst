@@ -29,7 +29,11 @@ Liberty, fast corner   ``views/dawsonite_vpc_fast.lib``            ``make views`
 netlist                ``final/dawsonite_vpc.v``                   ``make final``
 netlist with supplies  ``final/dawsonite_vpc_power.v``             ``make final``
 SPEF                   ``final/dawsonite_vpc.spef``                ``make final``
-SDC                    ``views/dawsonite_vpc.sdc``                 ``make views``
+Liberty, shift, slow   ``views/dawsonite_vpc_shift_slow.lib``      ``make views``
+Liberty, shift, fast   ``views/dawsonite_vpc_shift_fast.lib``      ``make views``
+SDC, functional        ``views/dawsonite_vpc_func.sdc``            ``make views``
+SDC, memory BIST       ``views/dawsonite_vpc_mbist.sdc``           ``make views``
+SDC, scan shift        ``views/dawsonite_vpc_shift.sdc``           ``make views``
 =====================  ==========================================  ===============
 
 ``make views`` also copies the netlist and the SPEF into ``views/``.
@@ -41,17 +45,24 @@ driving cells of the block's own constraints, so the chip's drivers are
 counted once. The kit's extraction rules hold one nominal model, so the one
 SPEF serves every corner.
 
-The SDC holds the functional constraints that the timing models were made
-with, written out in full at the slow corner and without the driving cells.
-The memory BIST and scan shift modes are kept in the block's ``constraints/``
-folder (``mbist.sdc`` and ``shift.sdc``). Use them with the netlist and the
-SPEF if you time the block flat in those modes.
+The scan shift models time the TAP and scan ports against tck, with
+``test_mode`` set, so that you can time the chip's test paths into the
+block. They are written at the slow and the fast corner.
+
+There is one SDC for each mode (func, mbist and shift). Each is written out
+in full by the timer at the slow corner, with propagated clocks and the
+driving cells of the block's own constraints, so that it reads in any SDC
+reader without the block's helper scripts. The port budgets appear in it as
+plain input and output delays. ``make views`` reads each file back in a new
+session with the netlist and the SPEF, and fails if the read-back gives a
+warning or error, or a worst slack other than that of the session that wrote
+the file. Use these files if you time the block flat. ``make check-views``
+checks the abstract against the final DEF (the L on OVERLAP, every signal
+pin at its place, side and layer, five TopMetal1 taps a rail, and nothing on
+TopMetal2).
 
 Both netlists leave out the fill cells, which have no function. The netlist
 with supplies carries the VDD and VSS pins of every cell and macro.
-
-Timing models
-~~~~~~~~~~~~~
 
 .. include:: model_timing.rst
 
