@@ -23,7 +23,7 @@ RTL_FILES    := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open(
 
 export BUILD THREADS LANES TOP PDK_ROOT
 
-.PHONY: all help vectors check-vectors model-test test synth floorplan place check-floorplan eqcheck early \
+.PHONY: all help vectors check-vectors model-test test synth floorplan place check-floorplan equiv early \
         signoff signoff-run signoff-solve signoff-bist power-table power-table-bad signoff-design signoff-ci ci picture FORCE
 all: place
 
@@ -34,7 +34,8 @@ help:
 	@echo "make synth          synthesis netlist in $(BUILD)/synth"
 	@echo "make place          floorplan, grid, scan and placement in $(BUILD)/place"
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
-	@echo "make eqcheck        placed netlist against the RTL"
+	@echo "make equiv          placed netlist against the RTL"
+	@echo "make equiv-mutants  surviving AXI mutants against the frozen RTL"
 	@echo "make early          sign-off constraint check on the placed design"
 	@echo "make ci             what continuous integration runs"
 	@echo "make signoff        every level from a clean build to GDS, then the sign-off command"

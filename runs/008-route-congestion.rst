@@ -212,8 +212,8 @@ trial  change from the frozen run's scripts            overflow       at pair   
 Trial 5 is the committed fix. It was run again from a fresh build folder,
 synthesis included, with the committed scripts: ``make place
 check-floorplan`` passed, ``make early`` gave SIGNOFF PARTIAL with four
-checks passed and none failed, ``make eqcheck`` found the placed netlist
-equivalent to the RTL, and ``make cts`` followed by the route stage's
+checks passed and none failed, the equivalence checker found the placed
+netlist equivalent to the RTL, and ``make cts`` followed by the route stage's
 global routing (with detailed routing left out) gave the figures below. The
 global router's final report of that run::
 

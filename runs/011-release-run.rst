@@ -62,8 +62,8 @@ Failed:
 - rtl (an error): the check's RTL reader left 19 arrays, each element of
   which is written under a clock gate of its own, as $mem_v2 cells and
   stopped; its fallback reader stopped on the concurrent assertions. Listed
-  as a 'tool:' row. eqcheck's proof of the synthesized netlist against the
-  RTL (in CI) and the check equiv (passed) stand in.
+  as a 'tool:' row. The equivalence checker's proof of the synthesized
+  netlist against the RTL (in CI) and the check equiv (passed) stand in.
 - structure: 29 unread AXI inputs and two constant response bits were not
   listed. Listed at commit 3093be8; structure then passed 7 of 7 on this
   layout.

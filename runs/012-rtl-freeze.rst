@@ -61,7 +61,7 @@ rtl                         7 of 7 passed in 1,366 s; 1,404 of 39,391
 bench, coverage, mutants    14 of 14 bench runs; 98.93% of lines, 97.80% of
                             branches; mutants 29 of 30 (all) and 19 of 20
                             (control), with 4 and 2 proved equivalent
-make eqcheck (placed)       equivalent, 26 s
+equivalence checker         placed netlist equivalent, 26 s
 ==========================  ===============================================
 
 Before the change the mutant run caught 26 of 30 and 17 of 20, at the bars'

@@ -27,7 +27,7 @@ run_step signoff      make signoff-ci
 run_step place        make place
 run_step size         make signoff-size
 run_step floorplan    make check-floorplan
-run_step equivalence  make eqcheck
+run_step equivalence  make equiv
 run_step early        make early
 run_step reset-x      make check-reset-x
 run_step bad-reset-x  make check-reset-x-bad
