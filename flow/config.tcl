@@ -198,6 +198,17 @@ set route_mend_time_limit 1800
 # Rounds in which the ECO routes afresh the nets that markers name
 set reroute_rounds    3
 
+# aclk trim on the routed design
+# Sizes that each aclk delay cell may take, and the least gain in ns
+# that a change must bring
+set aclk_trim_cells   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set aclk_trim_rounds  3
+set aclk_trim_step    0.002
+set aclk_trim_pairs   4
+# Passes of trim and route again while the routed match is worse than this
+set aclk_retrim_passes 2
+set aclk_retrim_above 0.045
+
 # Steps that a stage hook may replace
 # These are the plain OpenROAD forms. A file named by PNR_HOOKS, read last,
 # may define them again with the router's own commands.

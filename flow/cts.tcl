@@ -105,8 +105,9 @@ if {[report_macro_clocks $out_dir/macro_clocks.rpt] < 0} {
   estimate_parasitics -placement
   report_macro_clocks $out_dir/macro_clocks.rpt
 }
-foreach clock {clk aclk tck} {
-  puts [format "Latency of %s after repair: mean %.3f ns" $clock [mean_latency $clock]]
+foreach corner {slow fast} {
+  puts [format "Latency after repair at the %s corner: clk %.3f ns, aclk %.3f ns" $corner \
+    [scene_latency clk func_$corner] [scene_latency aclk func_$corner]]
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -75,6 +75,11 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
 puts [format "Before the repair: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
 
+# Trim aclk's delay cells to clk's arrival at both corners
+# The sizes are chosen on the extracted wires, and the changed cells' nets
+# are routed again with the held nets below.
+set trimmed [balance_aclk $aclk_trim_rounds]
+
 # Repair slew and load on the nets that the modes hold constant
 # Case analysis holds test_mode, scan_en, scan_in and the BIST pair outputs
 # in every mode, so the timer gives their nets no slew from the driver:
@@ -92,6 +97,14 @@ set_mode [lindex $repair_modes 0]
 set start [clock seconds]
 remove_fillers
 global_route -start_incremental
+foreach name $trimmed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental
@@ -105,6 +118,41 @@ reload_constraints
 sram_hold_margin
 extract_routed
 puts "Repair of the held nets took [expr {[clock seconds] - $start}] s"
+array unset ::clk_latency
+set gaps [aclk_gaps]
+puts [format "aclk against clk after the trim is routed: slow %+.4f ns, fast %+.4f ns" {*}$gaps]
+
+# Trim again where routing the changed cells moved the match
+# A resized cell can move in legalization, so its routed wires differ from
+# those that the sizes were chosen on.
+for {set pass 1} {$pass <= $aclk_retrim_passes && [aclk_mismatch $gaps] > $aclk_retrim_above} {incr pass} {
+  set trimmed [balance_aclk $aclk_trim_rounds]
+  if {[llength $trimmed] == 0} {
+    break
+  }
+  remove_fillers
+  global_route -start_incremental
+  foreach name $trimmed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/drc_trim_$pass.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -droute_time_limit $route_mend_time_limit -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  extract_routed
+  array unset ::clk_latency
+  set gaps [aclk_gaps]
+  puts [format "aclk against clk after trim pass %d is routed: slow %+.4f ns, fast %+.4f ns" $pass {*}$gaps]
+}
 
 # Repair what the extracted wires show
 # Slew and load are repaired with a margin whatever the slack: sign-off

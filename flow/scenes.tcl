@@ -174,3 +174,147 @@ proc report_macro_clocks {file_name} {
   puts [format "Macro clocks lead their staging registers by %.3f ns at least" $worst]
   return $worst
 }
+
+# Mean late arrival of a clock at its registers in one scene
+# The pin property gives the worst over every scene, so the arrivals are
+# read from the timer's report of the one scene.
+proc scene_latency {clock scene} {
+  set_mode [sta::scene_mode_name [sta::find_scene $scene]]
+  set sum 0.0
+  set count 0
+  foreach pin [register_clock_pins $clock] {
+    sta::redirect_string_begin
+    report_arrival -scene $scene -digits 5 $pin
+    set text [sta::redirect_string_end]
+    if {[regexp "\\($clock \\^\\) r \[-0-9.e+\]+:(\[-0-9.e+\]+)" $text -> late]} {
+      set sum [expr {$sum + $late}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no arrival of $clock at its registers in scene $scene"
+  }
+  return [expr {$sum / $count}]
+}
+
+# aclk's mean arrival less clk's, at the slow and the fast corner
+proc aclk_gaps {} {
+  set gaps {}
+  foreach corner {slow fast} {
+    if {![info exists ::clk_latency($corner)]} {
+      set ::clk_latency($corner) [scene_latency clk func_$corner]
+    }
+    lappend gaps [expr {[scene_latency aclk func_$corner] - $::clk_latency($corner)}]
+  }
+  return $gaps
+}
+
+proc aclk_mismatch {gaps} {
+  return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+}
+
+# aclk's mean arrival at both corners
+proc aclk_latencies {} {
+  return [list [scene_latency aclk func_slow] [scene_latency aclk func_fast]]
+}
+
+# Gaps after resizing delay cells, read on estimated wires
+# changes: a list of instance and size pairs. The change is added to the
+# gaps on the extracted wires; the cells are sized back afterwards.
+proc aclk_trial {changes gaps estimated} {
+  set masters {}
+  foreach {name size} $changes {
+    set inst [get_cells $name]
+    lappend masters $inst [get_property $inst ref_name]
+    unset_dont_touch $inst
+    replace_cell $inst $size
+  }
+  estimate_parasitics -placement
+  set latencies [aclk_latencies]
+  foreach {inst master} $masters {
+    replace_cell $inst $master
+    set_dont_touch $inst
+  }
+  return [lmap gap $gaps now $latencies before $estimated {expr {$gap + $now - $before}}]
+}
+
+# Resize aclk's delay cells until its arrival matches clk's at both corners
+# aclk's delay cells scale more from the fast to the slow corner than clk's
+# tree, whose wires scale little, so no match at one corner holds at the
+# other. Each round tries every delay cell in every size of the trim list,
+# and the pairs of changes whose summed effects look best, and keeps the
+# change that most lowers the larger of the two gaps. A resized cell's nets
+# lose their extracted parasitics, which made trials read 8 ps fast, so each
+# trial's change is read on estimated wires and added to the gaps on the
+# extracted ones. Returns the changed instances, whose wires must be routed
+# again; the session is extracted again at the end.
+proc balance_aclk {rounds} {
+  array unset ::clk_latency
+  set block [ord::get_db_block]
+  set delays [lsort [lmap inst [$block getInsts] {
+    if {![string match aclk_delay_* [$inst getName]]} continue
+    $inst getName
+  }]]
+  set gaps [aclk_gaps]
+  puts [format "aclk against clk before the balance: slow %+.4f ns, fast %+.4f ns" {*}$gaps]
+  estimate_parasitics -placement
+  set estimated [aclk_latencies]
+  set changed {}
+  for {set round 0} {$round < $rounds} {incr round} {
+
+    # Try each single change
+    set singles {}
+    foreach name $delays {
+      set master [get_property [get_cells $name] ref_name]
+      foreach size $::aclk_trim_cells {
+        if {$size ne $master} {
+          lappend singles [list $name $size] [aclk_trial [list $name $size] $gaps $estimated]
+        }
+      }
+    }
+    set candidates $singles
+
+    # Try the pairs whose summed changes look best
+    set pairs {}
+    foreach {first first_gaps} $singles {
+      foreach {second second_gaps} $singles {
+        if {[lindex $first 0] >= [lindex $second 0]} {
+          continue
+        }
+        set sum [lmap gap $gaps one $first_gaps two $second_gaps {expr {$one + $two - $gap}}]
+        lappend pairs [list [aclk_mismatch $sum] [concat $first $second]]
+      }
+    }
+    foreach pair [lrange [lsort -real -index 0 $pairs] 0 [expr {$::aclk_trim_pairs - 1}]] {
+      set change [lindex $pair 1]
+      lappend candidates $change [aclk_trial $change $gaps $estimated]
+    }
+
+    # Keep the best change
+    set best [aclk_mismatch $gaps]
+    set choice {}
+    foreach {change trial_gaps} $candidates {
+      if {[aclk_mismatch $trial_gaps] < $best - $::aclk_trim_step} {
+        set best [aclk_mismatch $trial_gaps]
+        set choice [list $change $trial_gaps]
+      }
+    }
+    if {$choice eq {}} {
+      break
+    }
+    lassign $choice change gaps
+    foreach {name size} $change {
+      set inst [get_cells $name]
+      unset_dont_touch $inst
+      replace_cell $inst $size
+      set_dont_touch $inst
+      lappend changed $name
+      puts "aclk delay $name now $size"
+    }
+    estimate_parasitics -placement
+    set estimated [aclk_latencies]
+    puts [format "aclk against clk expected after round %d: slow %+.4f ns, fast %+.4f ns" $round {*}$gaps]
+  }
+  extract_routed
+  return [lsort -unique $changed]
+}
