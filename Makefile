@@ -24,7 +24,7 @@ RTL_FILES    := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open(
 export BUILD THREADS LANES TOP PDK_ROOT
 
 .PHONY: all help vectors check-vectors model-test test synth floorplan place check-floorplan equiv early \
-        signoff signoff-run signoff-solve signoff-bist power-table power-table-bad signoff-design signoff-ci ci picture FORCE
+        signoff release signoff-run signoff-solve signoff-bist power-table power-table-bad signoff-design signoff-ci ci picture FORCE
 all: place
 
 help:
@@ -40,6 +40,7 @@ help:
 	@echo "make early          sign-off constraint check on the placed design"
 	@echo "make ci             what continuous integration runs"
 	@echo "make signoff        every level from a clean build to GDS, then the sign-off command"
+	@echo "make release        the same with the release bars, comparing with runs/signoff.csv"
 
 # Content stamps: a stage is redone when the content of its inputs changes, not their dates
 $(BUILD)/stamps/%.sig: FORCE
@@ -112,6 +113,12 @@ power-table-bad:
 signoff:
 	rm -rf $(BUILD)/stamps
 	scripts/signoff_steps.sh
+
+# The same with the release bars, where the record check compares the run's
+# figures with the committed runs/signoff.csv instead of rewriting it
+release:
+	rm -rf $(BUILD)/stamps
+	SIGNOFF_RECORD=--release scripts/signoff_steps.sh
 
 # Continuous integration
 ci:
