@@ -210,3 +210,23 @@ file give the cause and the fix.
      - 0 (routing, drc)
      - 1,572,747
      - "RTL changes from the release runs, and the frozen RTL"
+   * - 16
+     - proof chain and mutant proofs on release 4's netlists
+     - equivalence
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - "Proof chain of the final netlist, and the two surviving mutants"
+   * - 17
+     - aclk trimmed at both corners in the ECO, on release 4's route
+     - final layout, sign-off slack, clocks check
+     - +0.337 (sign-off)
+     - 0
+     - +0.219 / +0.064
+     - 0
+     - --
+     - --
+     - "aclk matched to clk at both corners"
