@@ -52,27 +52,27 @@ the data arrival less the launching edge.
 
 .. generated tables begin
 
-Figures from the final layout of release run 4 (commit 5c2ea6d), with its views written again by ``make views`` as described here.
+Figures from release run 5.
 
 ======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
                               setup (ns)      hold (ns)       longest output (ns)  shortest output (ns)
 ----------------------------  --------------  --------------  -------------------  --------------------  --------
 corner  interface             model   block   model   block   model      block     model      block      gap (ps)
 ======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
-slow    ``mat_*``             -0.539  -0.539  1.561   1.561   5.105      5.102     4.337      4.337      3
-slow    ``coef_*``            2.579   2.579   1.560   1.560   4.802      4.801     2.761      2.761      3
-slow    ``s_axi_*``           0.978   0.977   1.736   1.736   3.598      3.597     2.751      2.751      2
-slow    TAP (functional)      2.118   2.118   -0.413  -0.413  1.956      1.954     1.738      1.739      1
-typ     ``mat_*``             -0.390  -0.390  1.038   1.038   3.288      3.286     2.753      2.754      2
-typ     ``coef_*``            1.626   1.626   1.039   1.039   3.055      3.055     1.751      1.752      2
-typ     ``s_axi_*``           0.608   0.608   1.106   1.106   2.283      2.281     1.735      1.735      2
-typ     TAP (functional)      1.300   1.300   -0.246  -0.246  1.252      1.251     1.109      1.110      1
-fast    ``mat_*``             -0.296  -0.296  0.746   0.746   2.226      2.224     1.880      1.880      1
-fast    ``coef_*``            1.066   1.066   0.749   0.749   2.034      2.034     1.186      1.186      1
-fast    ``s_axi_*``           0.391   0.390   0.765   0.765   1.535      1.534     1.173      1.173      1
-fast    TAP (functional)      0.854   0.854   -0.150  -0.150  0.851      0.851     0.751      0.751      1
-slow    TAP and scan (shift)  6.136   6.136   2.171   2.171   5.807      5.802     1.738      1.739      6
-fast    TAP and scan (shift)  2.622   2.622   0.961   0.961   2.602      2.602     0.751      0.751      1
+slow    ``mat_*``             -0.539  -0.539  1.561   1.561   5.103      5.100     4.335      4.335      3
+slow    ``coef_*``            2.577   2.577   1.556   1.556   4.804      4.803     2.760      2.760      3
+slow    ``s_axi_*``           0.893   0.893   1.829   1.829   3.690      3.690     2.834      2.834      3
+slow    TAP (functional)      2.118   2.118   -0.410  -0.410  1.956      1.954     1.738      1.739      1
+typ     ``mat_*``             -0.390  -0.390  1.038   1.038   3.287      3.285     2.752      2.752      2
+typ     ``coef_*``            1.624   1.624   1.036   1.036   3.056      3.056     1.751      1.751      2
+typ     ``s_axi_*``           0.557   0.557   1.162   1.162   2.339      2.338     1.785      1.785      2
+typ     TAP (functional)      1.300   1.300   -0.244  -0.244  1.252      1.251     1.109      1.110      1
+fast    ``mat_*``             -0.296  -0.296  0.746   0.746   2.225      2.224     1.879      1.879      1
+fast    ``coef_*``            1.065   1.065   0.746   0.746   2.035      2.035     1.185      1.185      1
+fast    ``s_axi_*``           0.359   0.358   0.800   0.800   1.570      1.569     1.205      1.205      1
+fast    TAP (functional)      0.854   0.854   -0.149  -0.149  0.851      0.851     0.751      0.752      1
+slow    TAP and scan (shift)  6.139   6.139   2.171   2.171   5.807      5.802     1.738      1.739      6
+fast    TAP and scan (shift)  2.623   2.623   0.961   0.961   2.602      2.602     0.751      0.752      1
 ======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
 
 No port's figure differs by more than 20 ps between the model and the block.

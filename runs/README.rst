@@ -230,3 +230,13 @@ file give the cause and the fix.
      - --
      - --
      - "aclk matched to clk at both corners"
+   * - release 5
+     - make signoff on a clean clone of b4e9a78 (closing run)
+     - sign-off, whole (PASS), and every project step
+     - +0.337 (sign-off)
+     - 0
+     - +0.219 / +0.064
+     - 0
+     - 0 (routing, drc)
+     - 1,572,751
+     - "Release run 5, the closing run"

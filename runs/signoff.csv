@@ -17,8 +17,8 @@ dawsonite_vpc,exceptions,17
 dawsonite_vpc,hold_slack_ns,0.063521
 dawsonite_vpc,max_delays_ns,8.696
 dawsonite_vpc,period_ns,8.696
-dawsonite_vpc,power_mw,68.3664
-dawsonite_vpc,setup_slack_ns,0.334092
+dawsonite_vpc,power_mw,68.3643
+dawsonite_vpc,setup_slack_ns,0.337082
 dawsonite_vpc,synth_cells,73295
 dawsonite_vpc,timed_endpoints,93723
-dawsonite_vpc,wire_length_um,1.11702e+07
+dawsonite_vpc,wire_length_um,1.11704e+07
