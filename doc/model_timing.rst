@@ -52,7 +52,7 @@ the data arrival less the launching edge.
 
 .. generated tables begin
 
-Figures from release run 5.
+Figures from release 1.0.
 
 ======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
                               setup (ns)      hold (ns)       longest output (ns)  shortest output (ns)

@@ -36,8 +36,8 @@ setup slack, func and mbist, slow (ns)    +0.334        +0.337
 setup slack, shift, slow (ns)             +2.413        +2.413
 hold slack, slow / fast (ns)              +0.219 /      +0.219 /
                                           +0.064        +0.064
-aclk minus clk, slow / fast (ns),         +0.053 /      +0.037 /
-project's clock check (limit 0.05)        -0.074 (FAIL) -0.039
+aclk minus clk, slow / fast (ns),         -0.053 /      +0.037 /
+project's clock check (limit 0.05)        -0.074, fail  -0.039, pass
 clock skew, port skew (ns)                0.435, 0.307  0.435, 0.308
 power, update pass (mW, typical)          68.37         68.36
 static drop at 1.25 times the solve,      0.74%, 0.81%  0.74%, 0.81%

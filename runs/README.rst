@@ -240,3 +240,14 @@ file give the cause and the fix.
      - 0 (routing, drc)
      - 1,572,751
      - "Release run 5, the closing run"
+   * - release 1.0
+     - make release on a clean clone of f28b77e (release bars, record
+       compared)
+     - sign-off, whole (PASS), and every project step
+     - +0.337 (sign-off)
+     - 0
+     - +0.219 / +0.064
+     - 0
+     - 0 (routing, drc)
+     - 1,572,751
+     - "Release 1.0"
