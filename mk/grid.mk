@@ -7,7 +7,7 @@ GRID_WINDOW ?=
 GRID_FACTOR ?= 1.25
 GRID_CASES  := tests/cases/grid
 
-.PHONY: grid-check grid-check-fails note-figures
+.PHONY: grid-check grid-check-fails note-figures note-docs
 
 # Current density and drop at GRID_FACTOR times the power of GRID_WINDOW
 # (default: the power that GRID_OUT's solution was made at)
@@ -44,9 +44,10 @@ grid-check-fails:
 NOTE_RUN      ?= $(BUILD)
 NOTE_RUN_NAME ?= release run 4
 NOTE_DIR      ?= $(NOTE_RUN)/note
+NOTE_DOC      := $(NOTE_DIR)/doc
 
 note-figures:
-	@mkdir -p $(NOTE_DIR)
+	@mkdir -p $(NOTE_DOC)
 
 	@# Judge the update pass and the solve on their own solutions, side by side
 	@echo "note figures: grid check of the update pass and the solve in $(NOTE_RUN)"
@@ -59,10 +60,20 @@ note-figures:
 
 	$(PYTHON) checks/grid_tables.py --update $(NOTE_DIR)/grid_update.json --solve $(NOTE_DIR)/grid_solve.json \
 	  --bist $(NOTE_RUN)/signoff_bist --lef $(TECH_LEF) --run "$(NOTE_RUN_NAME)" \
-	  --grid-out doc/grid_tables.inc --power-out doc/integration_power.inc
-	cp $(NOTE_DIR)/update_drop_VDD.png doc/grid_drop_vdd.png
-	cp $(NOTE_DIR)/update_drop_VSS.png doc/grid_drop_vss.png
+	  --grid-out $(NOTE_DOC)/grid_tables.inc --power-out $(NOTE_DOC)/integration_power.inc
+	cp $(NOTE_DIR)/update_drop_VDD.png $(NOTE_DOC)/grid_drop_vdd.png
+	cp $(NOTE_DIR)/update_drop_VSS.png $(NOTE_DOC)/grid_drop_vss.png
 	$(PYTHON) checks/crossing_slack.py $(NOTE_RUN)/signoff/$(TOP)/timing --netlist $(NOTE_RUN)/signoff/$(TOP)/layout/final.v \
-	  --cell-lef $(CELL_LEF) --run "$(NOTE_RUN_NAME)" --out doc/integration_skew.inc
+	  --cell-lef $(CELL_LEF) --run "$(NOTE_RUN_NAME)" --out $(NOTE_DOC)/integration_skew.inc
 	$(PYTHON) checks/test_times.py --chains $(NOTE_RUN)/place/scan_chains.rpt --report $(NOTE_RUN)/signoff/$(TOP)/report.json \
-	  --run "$(NOTE_RUN_NAME)" --out doc/integration_test.inc
+	  --run "$(NOTE_RUN_NAME)" --out $(NOTE_DOC)/integration_test.inc
+
+# Renew the committed tables, maps and model table from a run's build folder
+note-docs:
+	@for file in grid_tables.inc integration_power.inc integration_skew.inc integration_test.inc grid_drop_vdd.png grid_drop_vss.png; do \
+	  test -f $(NOTE_DOC)/$$file || { echo "note docs: $(NOTE_DOC)/$$file is missing; run make note-figures first"; exit 1; }; \
+	done
+	@test -f $(MODEL_DOC) || { echo "note docs: $(MODEL_DOC) is missing; run make model-table first"; exit 1; }
+	cp $(NOTE_DOC)/grid_tables.inc $(NOTE_DOC)/integration_power.inc $(NOTE_DOC)/integration_skew.inc \
+	  $(NOTE_DOC)/integration_test.inc $(NOTE_DOC)/grid_drop_vdd.png $(NOTE_DOC)/grid_drop_vss.png doc/
+	cp $(MODEL_DOC) doc/model_timing.rst

@@ -5,7 +5,7 @@ VIEWS_CHECK := $(VIEWS_DIR)/check
 VIEWS_CASES := tests/cases/views
 MODEL_JOBS  ?= func:slow func:typ func:fast shift:slow shift:fast
 MODEL_RUN   ?= the final layout built from commit $(shell git rev-parse --short HEAD)
-MODEL_DOC   ?= doc/model_timing.rst
+MODEL_DOC   ?= $(VIEWS_CHECK)/doc/model_timing.rst
 
 .PHONY: check-views check-views-fails model-table
 
@@ -69,4 +69,5 @@ model-table:
 	  grep "^Model timing" $(VIEWS_CHECK)/timing_$$name.log || echo "model timing $$name: no verdict"; \
 	  [ $$status -eq 0 ] && grep -q "^Model timing .* written to" $(VIEWS_CHECK)/timing_$$name.log || exit 1; \
 	done; done
+	@mkdir -p $(dir $(MODEL_DOC)) && cp doc/model_timing.rst $(MODEL_DOC)
 	$(PYTHON) checks/model_table.py --dir $(VIEWS_CHECK) --run "$(MODEL_RUN)" --doc $(MODEL_DOC)
