@@ -151,3 +151,43 @@ equiv-mutants:
 	@status=0; for mutant in alive offer; do \
 	  $(MAKE) --no-print-directory equiv-mutant-$$mutant || status=1; done; \
 	[ $$status -eq 0 ] && echo "both mutants proved equivalent" || { echo "FAIL: a mutant is not proved equivalent"; exit 1; }
+
+# The ECO's final netlist against the released one, both without scan_out:
+# they must differ at the fix's registers alone
+ECO_COMPARE_DIR ?= $(ECO_BUILD)/compare
+ECO_RELEASED    ?= $(BUILD)/final/$(TOP).v
+ECO_NETLIST     ?= $(ECO_BUILD)/final/$(TOP).v
+
+.PHONY: eco-compare eco-compare-fails
+
+eco-compare:
+	@echo "comparison of $(ECO_NETLIST) with $(ECO_RELEASED) in $(ECO_COMPARE_DIR)"
+	@rm -rf $(ECO_COMPARE_DIR) && mkdir -p $(ECO_COMPARE_DIR)/in
+	@cp $(SLOW_LIBS) $(ECO_COMPARE_DIR)/in/
+	@for pair in released:$(ECO_RELEASED) eco:$(ECO_NETLIST); do \
+	  perl -0pe 's/(module\s+$(TOP)\s*\([^;]*?)\s*,\s*scan_out\b/$$1/; s/\boutput\s+\[7:0\]\s+scan_out\s*;/wire [7:0] scan_out;/' \
+	    $${pair#*:} > $(ECO_COMPARE_DIR)/in/$${pair%%:*}.v || exit 1; \
+	done
+	@cp tools/eqcheck_job_compare.yaml $(ECO_COMPARE_DIR)/job.yaml
+	@cd $$(realpath $(ECO_COMPARE_DIR)) && start=$$(date +%s); \
+	  eqcheck --config job.yaml 2>&1 | grep -E "diagnosis|Verdict" | cut -c1-300; \
+	  echo "comparison took $$(( $$(date +%s) - start )) s"
+	$(PYTHON) checks/eco_compare.py $(ECO_COMPARE_DIR)/compare_report.json $(addprefix --expect ,$(ECO_POINTS))
+
+# The judge must fail on a report with one more register that differs, and on one with none
+eco-compare-fails:
+	@test -f $(ECO_COMPARE_DIR)/compare_report.json || { echo "FAIL: no report in $(ECO_COMPARE_DIR); run make eco-compare first"; exit 1; }
+	@mkdir -p $(ECO_COMPARE_DIR)_fails
+	@$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); f = r["diagnosis"]["failing"]; \
+	  f.append(dict(f[0], golden="u_axi.ack_q$$_DFF_P_:data", candidate="u_axi.ack_q$$_DFF_P_:data")); \
+	  json.dump(r, open(sys.argv[2], "w"))' $(ECO_COMPARE_DIR)/compare_report.json $(ECO_COMPARE_DIR)_fails/more.json
+	@$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); r["verdict"] = "EQUIVALENT"; r["exit_code"] = 0; \
+	  r["diagnosis"]["failing"] = []; json.dump(r, open(sys.argv[2], "w"))' \
+	  $(ECO_COMPARE_DIR)/compare_report.json $(ECO_COMPARE_DIR)_fails/none.json
+	@for case in more none; do \
+	  if $(PYTHON) checks/eco_compare.py $(ECO_COMPARE_DIR)_fails/$$case.json $(addprefix --expect ,$(ECO_POINTS)) \
+	      > $(ECO_COMPARE_DIR)_fails/$$case.log 2>&1; then \
+	    echo "FAIL: the comparison passed the report '$$case'"; exit 1; fi; \
+	  grep "^eco compare: FAIL" $(ECO_COMPARE_DIR)_fails/$$case.log; \
+	done
+	@echo "the comparison failed on both changed reports, as it must"

@@ -111,20 +111,25 @@ VIEW_JOBS := abstract $(foreach mode,$(VIEW_MODES),sdc:$(mode):slow) \
   $(foreach corner,$(VIEW_CORNERS),model:func:$(corner)) $(foreach corner,$(VIEW_SHIFT_CORNERS),model:shift:$(corner))
 
 # Each written SDC is read back in a clean session, which fails on any message
-$(BUILD)/views/done: $(BUILD)/stamps/views.sig $(BUILD)/final/$(TOP).odb
-	@rm -rf $(BUILD)/views && mkdir -p $(BUILD)/views/check
+# 1: build folder whose final stage the views come from
+define write_views
+	@rm -rf $(1)/views && mkdir -p $(1)/views/check
 	@for job in $(VIEW_JOBS); do \
 	  IFS=: read step mode corner <<< "$$job"; \
-	  set -o pipefail; VIEW_STEP=$$step VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR_ENV) $(PNR) -exit flow/views.tcl 2>&1 \
-	    | tee $(BUILD)/views/views_$${job//:/_}.log | grep "^View" || exit 1; \
+	  set -o pipefail; VIEW_STEP=$$step VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PNR_ENV) BUILD=$(1) $(PNR) -exit flow/views.tcl 2>&1 \
+	    | tee $(1)/views/views_$${job//:/_}.log | grep "^View" || exit 1; \
 	done
 	@for mode in $(VIEW_MODES); do \
-	  log=$(BUILD)/views/check/readback_$$mode.log; \
-	  SDC_FILE=$(BUILD)/views/$(TOP)_$$mode.sdc SDC_SLACK=$(BUILD)/views/check/$${mode}_slack.txt \
-	    $(PNR_ENV) $(PNR) -exit checks/sdc_readback.tcl > $$log 2>&1; status=$$?; \
+	  log=$(1)/views/check/readback_$$mode.log; \
+	  SDC_FILE=$(1)/views/$(TOP)_$$mode.sdc SDC_SLACK=$(1)/views/check/$${mode}_slack.txt \
+	    $(PNR_ENV) BUILD=$(1) $(PNR) -exit checks/sdc_readback.tcl > $$log 2>&1; status=$$?; \
 	  grep "^SDC read-back" $$log || echo "SDC read-back of $$mode: no verdict, see $$log"; \
 	  [ $$status -eq 0 ] && grep -q "^SDC read-back.*: PASS" $$log || exit 1; \
 	done
+endef
+
+$(BUILD)/views/done: $(BUILD)/stamps/views.sig $(BUILD)/final/$(TOP).odb
+	$(call write_views,$(BUILD))
 	@touch $@
 
 $(BUILD)/place/$(TOP).png: $(BUILD)/stamps/picture.sig $(BUILD)/place/$(TOP).def
