@@ -19,12 +19,16 @@ SLOW_LIBS    := $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR
 FAST_LIBS    := $(STDCELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 TYP_LIBS     := $(STDCELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 
+# Release 1.1's ECO: its build folder and the patched copy of the sources
+ECO_BUILD    ?= $(BUILD)/r11
+ECO_SRC      ?= $(BUILD)/eco_src
+
 RTL_FILES    := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
 export BUILD THREADS LANES TOP PDK_ROOT
 
 .PHONY: all help vectors check-vectors model-test test synth floorplan place check-floorplan equiv early \
-        signoff release signoff-run signoff-solve signoff-bist power-table power-table-bad signoff-design signoff-ci ci picture FORCE
+        signoff signoff-10 release signoff-run signoff-solve signoff-bist power-table power-table-bad signoff-design signoff-ci ci picture FORCE
 all: place
 
 help:
@@ -52,8 +56,14 @@ help:
 	@echo "make grid-check     tap currents, drop and current density at 1.25 times the power"
 	@echo "make note-figures   the grid note's and integration notes' tables and IR pictures from a run"
 	@echo "make ci             what continuous integration runs"
-	@echo "make signoff        every level from a clean build to GDS, then the sign-off command"
-	@echo "make release        the same with the release bars, comparing with runs/signoff.csv"
+	@echo "make note-docs      copy a run's tables, drop maps and model table into doc/"
+	@echo "make eco-layout     release 1.1's ECO on the released layout, its GDS, picture and views in $(ECO_BUILD)"
+	@echo "make eco-equiv      the ECO's final netlist against the patched RTL"
+	@echo "make eco-compare    the ECO's final netlist against the released one"
+	@echo "make eco-check-X    check X of the released layout on the ECO's layout and RTL"
+	@echo "make signoff        release 1.0's layout and release 1.1's ECO from a clean build, then the sign-off command on the ECO"
+	@echo "make signoff-10     release 1.0's own sign-off on its layout"
+	@echo "make release        make signoff with the release bars, comparing with runs/signoff.csv"
 
 # Content stamps: a stage is redone when the content of its inputs changes, not their dates
 $(BUILD)/stamps/%.sig: FORCE
@@ -95,19 +105,21 @@ early: $(BUILD)/place/$(TOP).def
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff_early
 
 # Whole sign-off run, at every corner and mode
-# The whole run writes its figures to runs/signoff.csv, for the check 'record'
-# of later runs; commit the file after a run whose figures it should hold
-SIGNOFF_RECORD ?= --record
+# The whole run compares its figures with runs/signoff.csv in the check
+# 'record'; SIGNOFF_RECORD=--record writes them there instead, to be committed
+# after a run whose figures the file should hold
+SIGNOFF_RECORD ?=
+SIGNOFF_DEFINES ?=
 signoff-run:
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP)
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_DEFINES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP)
 
 # Power and drop over the solve phase, the update pass's busiest, and power over the BIST run
 signoff-solve:
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --only power,ir -D power_from=solve_start_ns -D power_to=solve_end_ns \
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_DEFINES) --only power,ir -D power_from=solve_start_ns -D power_to=solve_end_ns \
 	  --out $(BUILD)/signoff_solve
 
 signoff-bist:
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --only power -D power_run=test=bist -D power_from=bist_start_ns \
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_DEFINES) --only power -D power_run=test=bist -D power_from=bist_start_ns \
 	  -D power_to=bist_end_ns --out $(BUILD)/signoff_bist
 
 # Power of the three windows side by side
@@ -122,10 +134,16 @@ power-table-bad:
 	@grep -q "report.json is missing" $(BUILD)/power_table_bad/table.log && \
 	  echo "power table: failed on a folder without report.json, as it must"
 
-# Every stage from a clean build, the sign-off command and the project's own checks
+# Every stage from a clean build, the ECO of release 1.1, the sign-off command
+# on the ECO's layout and the project's own checks
 signoff:
 	rm -rf $(BUILD)/stamps
 	scripts/signoff_steps.sh
+
+# Release 1.0's own sign-off on its layout
+signoff-10:
+	rm -rf $(BUILD)/stamps
+	LEVEL=1.0 scripts/signoff_steps.sh
 
 # The same with the release bars, where the record check compares the run's
 # figures with the committed runs/signoff.csv instead of rewriting it

@@ -1,7 +1,7 @@
 # Proof of the two surviving AXI mutants by an open prover, where the equivalence checker left them undecided
 
 MUTANT_PROOF_DIR ?= $(BUILD)/mutant_proof
-MUTANT_RTL       := rtl/clock_mux.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/axi_lite_slave.sv
+MUTANT_RTL       := $(filter %/clock_mux.sv %/sync_2ff.sv %/reset_sync.sv %/axi_lite_slave.sv,$(RTL_FILES))
 
 .PHONY: mutant-proof mutant-proof-alive mutant-proof-offer mutant-proof-fails
 
