@@ -1,6 +1,6 @@
 # Chip trial of the abstract in laypnr
 
-CHIP_TRIAL_LEF     ?= $(BUILD)/r11/views/$(TOP).lef
+CHIP_TRIAL_LEF     ?= $(ECO_BUILD)/views/$(TOP).lef
 CHIP_TRIAL_NAME    ?= r11
 CHIP_TRIAL_BAD_PIN ?= clk
 CHIP_TRIAL_DIR     := $(BUILD)/chip_trial
