@@ -9,7 +9,7 @@ ABSTRACT_PINS  = $(PYTHON) flow/abstract_pins.py
 ECO_CHECK_VARS = BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) ECO_SRC=$(ECO_SRC) RTL_FILES="$(ECO_RTL_FILES)" \
   SIGNOFF_CFG=$(ECO_CONFIG) SIGNOFF_DEFINES="-D source=$(ECO_SRC)" MODEL_RUN="$(MODEL_RUN)" NOTE_RUN_NAME="$(NOTE_RUN_NAME)"
 
-.PHONY: eco-layout eco-signoff-design eco-equiv eco-check-floorplan
+.PHONY: eco-layout views eco-signoff-design eco-equiv eco-check-floorplan
 
 # Synthesize the patched copy as the released RTL is, then take the changed
 # register inputs' logic from it
@@ -32,6 +32,9 @@ $(ECO_BUILD)/final/$(TOP).png: $(ECO_BUILD)/final/$(TOP).def flow/picture.tcl
 	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(ECO_BUILD)/final/picture.log | grep "^Picture"
 
 eco-layout: $(ECO_BUILD)/final/$(TOP).gds $(ECO_BUILD)/final/$(TOP).png $(ECO_BUILD)/views/done
+
+# The hand-off set is release 1.1's
+views: eco-layout
 
 # Run a check of the released layout on the ECO's layout and RTL
 eco-check-%:

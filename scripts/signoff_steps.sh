@@ -72,7 +72,7 @@ fi
 echo "=== sign-off of release ${LEVEL}"
 
 # Build every stage to GDS and the hand-off views
-run_step layout       make final gds views
+run_step layout       make final gds views-10
 if [ "${LEVEL}" = 1.1 ]; then
   run_step eco-design   make eco-signoff-design
   run_step eco-repro    make eco-reproduce
