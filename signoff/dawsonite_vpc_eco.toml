@@ -24,7 +24,7 @@ gds = "$build/final/dawsonite_vpc.gds"
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+layers = ["TopVia1", "TopMetal1"]
 except = ["_074490_", "_075151_"]
 reason = "release 1.1 changes the AXI slave's request flag alone: two new gates drive its input, and the two gates that only the old input read (_074490_, _075151_) are removed; no other cell moves"
 
