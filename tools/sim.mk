@@ -1,7 +1,9 @@
 # Testbench rules: every run in Verilator and in poppy
 
-SIM_DIR     := $(BUILD)/sim
-SIM_JSON     = $(shell $(PYTHON) -c "import json;d=json.load(open('design.json'));print($(1))")
+SIM_DESIGN  ?= design.json
+SIM_RTL     ?= $(RTL_FILES)
+SIM_DIR     ?= $(BUILD)/sim
+SIM_JSON     = $(shell $(PYTHON) -c "import json;d=json.load(open('$(SIM_DESIGN)'));print($(1))")
 SIM_TOP     := $(call SIM_JSON,d['bench']['top'])
 SIM_FILES   := $(call SIM_JSON,' '.join(d['bench']['files']))
 SIM_PERIOD  := $(call SIM_JSON,d['clocks'][0]['period_ns'])
@@ -15,19 +17,19 @@ SIM_BINARY  := $(abspath $(SIM_DIR)/verilator/V$(SIM_TOP))
 test: test-verilator test-poppy test-bench-fails
 
 # One run's plusargs a line
-$(SIM_DIR)/runs.txt: design.json
+$(SIM_DIR)/runs.txt: $(SIM_DESIGN)
 	@mkdir -p $(@D)
-	@$(PYTHON) -c "import json;print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $@
+	@$(PYTHON) -c "import json;print('\n'.join(json.load(open('$(SIM_DESIGN)'))['bench']['plusargs']))" > $@
 
-$(SIM_DIR)/poppy.f: design.json
+$(SIM_DIR)/poppy.f: $(SIM_DESIGN)
 	@mkdir -p $(@D)
-	@printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(SIM_FILES) > $@
+	@printf '%s\n' $(SIM_MODELS) $(SIM_RTL) $(SIM_FILES) > $@
 
-$(SIM_BINARY): $(RTL_FILES) $(SIM_FILES) $(SIM_MODELS) design.json
+$(SIM_BINARY): $(SIM_RTL) $(SIM_FILES) $(SIM_MODELS) $(SIM_DESIGN)
 	@mkdir -p $(SIM_DIR)
 	@echo "building the testbench in Verilator into $(SIM_DIR)/verilator"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
-	  -j $(THREADS) --top-module $(SIM_TOP) -Mdir $(SIM_DIR)/verilator $(SIM_MODELS) $(RTL_FILES) $(SIM_FILES) \
+	  -j $(THREADS) --top-module $(SIM_TOP) -Mdir $(SIM_DIR)/verilator $(SIM_MODELS) $(SIM_RTL) $(SIM_FILES) \
 	  > $(SIM_DIR)/verilator_build.log 2>&1 || { tail -30 $(SIM_DIR)/verilator_build.log; exit 1; }
 
 # A run passes when the last line that it prints, before the simulator's own closing lines, is BENCH PASS.
