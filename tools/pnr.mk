@@ -61,46 +61,46 @@ define stage_timing
 	done
 endef
 
-$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/stamps/floorplan.sig $(NETLIST)
+$(BUILD)/floorplan/$(TOP).odb: $(NETLIST) $(BUILD)/stamps/floorplan.sig
 	$(call run_stage,floorplan)
 
-$(BUILD)/scan/$(TOP).odb: $(BUILD)/stamps/scan.sig $(BUILD)/floorplan/$(TOP).odb
+$(BUILD)/scan/$(TOP).odb: $(BUILD)/floorplan/$(TOP).odb $(BUILD)/stamps/scan.sig
 	$(call run_stage,scan)
 
-$(BUILD)/pdn/$(TOP).odb: $(BUILD)/stamps/pdn.sig $(BUILD)/scan/$(TOP).odb
+$(BUILD)/pdn/$(TOP).odb: $(BUILD)/scan/$(TOP).odb $(BUILD)/stamps/pdn.sig
 	$(call run_stage,pdn)
 
-$(BUILD)/place/$(TOP).odb: $(BUILD)/stamps/place.sig $(BUILD)/pdn/$(TOP).odb
+$(BUILD)/place/$(TOP).odb: $(BUILD)/pdn/$(TOP).odb $(BUILD)/stamps/place.sig
 	$(call run_stage,place)
 	$(call stage_timing,place,func mbist)
 
 $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
 
-$(BUILD)/cts/$(TOP).odb: $(BUILD)/stamps/cts.sig $(BUILD)/place/$(TOP).odb
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/place/$(TOP).odb $(BUILD)/stamps/cts.sig
 	$(call run_stage,cts)
 	$(call stage_timing,cts,func mbist shift)
 
-$(BUILD)/route/$(TOP).odb: $(BUILD)/stamps/route.sig $(BUILD)/cts/$(TOP).odb
+$(BUILD)/route/$(TOP).odb: $(BUILD)/cts/$(TOP).odb $(BUILD)/stamps/route.sig
 	$(call run_stage,route)
 	$(call stage_timing,route,func mbist shift)
 
-$(BUILD)/eco/$(TOP).odb: $(BUILD)/stamps/eco.sig $(BUILD)/route/$(TOP).odb
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb $(BUILD)/stamps/eco.sig
 	$(call run_stage,eco)
 
-$(BUILD)/final/$(TOP).odb: $(BUILD)/stamps/final.sig $(BUILD)/eco/$(TOP).odb
+$(BUILD)/final/$(TOP).odb: $(BUILD)/eco/$(TOP).odb $(BUILD)/stamps/final.sig
 	$(call run_stage,final,finish)
 	$(call stage_timing,final,func mbist shift)
 
 $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v: $(BUILD)/final/$(TOP).odb
 
 # Merge the cells' and the SRAM's layouts into the routed design
-$(BUILD)/final/$(TOP).gds: $(BUILD)/stamps/gds.sig $(BUILD)/final/$(TOP).def
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def $(BUILD)/stamps/gds.sig
 	@echo "GDS of the final layout"
 	@set -o pipefail; start=$$(date +%s); \
 	  $(PYTHON_GDS) flow/merge_gds.py --def $(BUILD)/final/$(TOP).def --out $(BUILD)/final/$(TOP).new.gds 2>&1 | tee $(BUILD)/final/gds.log || exit 1; \
 	  mv -f $(BUILD)/final/$(TOP).new.gds $@; echo "GDS took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/final/runtime.txt
 
-$(BUILD)/final/$(TOP).png: $(BUILD)/stamps/picture_final.sig $(BUILD)/final/$(TOP).def
+$(BUILD)/final/$(TOP).png: $(BUILD)/final/$(TOP).def $(BUILD)/stamps/picture_final.sig
 	@echo "picture of the routed layout"
 	@set -o pipefail; QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) PICTURE_STAGE=final \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(BUILD)/final/picture.log | grep "^Picture"
@@ -128,11 +128,11 @@ define write_views
 	done
 endef
 
-$(BUILD)/views/done: $(BUILD)/stamps/views.sig $(BUILD)/final/$(TOP).odb
+$(BUILD)/views/done: $(BUILD)/final/$(TOP).odb $(BUILD)/stamps/views.sig
 	$(call write_views,$(BUILD))
 	@touch $@
 
-$(BUILD)/place/$(TOP).png: $(BUILD)/stamps/picture.sig $(BUILD)/place/$(TOP).def
+$(BUILD)/place/$(TOP).png: $(BUILD)/place/$(TOP).def $(BUILD)/stamps/picture.sig
 	@echo "picture of the placed layout"
 	@set -o pipefail; QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) PICTURE_STAGE=place \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(BUILD)/place/picture.log | grep "^Picture"
@@ -140,7 +140,7 @@ $(BUILD)/place/$(TOP).png: $(BUILD)/stamps/picture.sig $(BUILD)/place/$(TOP).def
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place/floorplan_check.txt check-floorplan-fails
 
-$(BUILD)/place/floorplan_check.txt: $(BUILD)/stamps/check_floorplan.sig $(BUILD)/place/$(TOP).odb
+$(BUILD)/place/floorplan_check.txt: $(BUILD)/place/$(TOP).odb $(BUILD)/stamps/check_floorplan.sig
 	@echo "floorplan and scan check on $(BUILD)/place"
 	@set -o pipefail; $(PYTHON) checks/floorplan_check.py --config $(FLOW_CONFIG) \
 	  --floorplan $(BUILD)/floorplan/$(TOP).def --placed $(BUILD)/place/$(TOP).def | tee $@.new
