@@ -193,6 +193,11 @@ access while the core is in reset                       not accepted (ready low)
 access accepted just before a core reset                answered with SLVERR
 access in flight at an AXI reset                        dropped with no response; a write may or
                                                         may not have taken effect (order free)
+access in flight at an AXI reset between two tck        the same as at any AXI reset
+edges in test mode
+access offered in the first cycle after an AXI reset    answered on its own; in test mode accepted
+                                                        at the fourth rising edge of tck after the
+                                                        reset at the latest
 =====================================================  ===========================================
 
 Test access port

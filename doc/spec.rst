@@ -375,7 +375,8 @@ rst_n      clk     Aborts any pass and clears factor valid and the registers.
                    The matrix stream is flushed after release.
 aresetn    aclk    Clears the AXI4-Lite channel state only. A running pass
                    goes on. A register access in flight is dropped without a
-                   response, and the core side forgets it.
+                   response, and the core side forgets it. The same holds in
+                   test mode, also for a pulse between two tck edges.
 trst_n     tck     Resets the TAP controller, the instruction register, the
                    test-mode and BIST request registers. BIST in progress
                    completes; its result is kept in the core.
@@ -389,6 +390,17 @@ core reset through a synchronizer whose output asserts asynchronously with
 ``rst_n`` and releases two aclk cycles after both resets are high; its ready
 outputs are cleared by it directly. The core learns of an AXI reset through a
 two-flop synchronizer and then drops any request in flight.
+
+In test mode the reset synchronizers are bypassed, so you can pulse
+``aresetn`` between two tck edges. The request and acknowledge flags between
+the two domains then keep their values through the pulse, because they have
+synchronous clears only. The slave drops the request at the first rising
+edge of tck after the pulse. The dropped access can still issue or finish
+its register strobe up to that edge, so a dropped write may take effect, and
+the strobe's acknowledge has fallen by the third edge. The slave offers
+nothing while the request is set or the acknowledge is high, so an access
+that you offer in the first cycle after the pulse is accepted at the fourth
+rising edge of tck at the latest and is answered on its own acknowledge.
 
 Modes
 ~~~~~
