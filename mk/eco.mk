@@ -1,7 +1,7 @@
 # Release 1.1: the functional ECO on the released layout
 
 ECO_CONFIG    := signoff/dawsonite_vpc_eco.toml
-ECO_POINTS    := u_axi.request_q/D
+ECO_POINTS    := u_axi.request_q/D u_axi.write_ready_q/D u_axi.read_ready_q/D
 ECO_RTL_FILES  = $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))")
 ABSTRACT_PINS  = $(PYTHON) flow/abstract_pins.py
 
@@ -11,11 +11,14 @@ ECO_CHECK_VARS = BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) ECO_SRC=$(ECO_SRC) RT
 
 .PHONY: eco-layout views eco-signoff-design eco-equiv eco-check-floorplan
 
-# Synthesize the patched copy as the released RTL is, then take the changed
-# register inputs' logic from it
+# Synthesize the patched copy as the released RTL is, check that its
+# synthesis differs from release 1.0's at the fix's registers alone, and
+# take their inputs' logic from it
 $(ECO_BUILD)/edits.tcl: $(ECO_SRC)/done $(BUILD)/final/$(TOP).v scripts/eco_cone.py FORCE
 	@mkdir -p $(ECO_BUILD)
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+	@$(MAKE) --no-print-directory eco-compare ECO_RELEASED=$(BUILD)/synth/$(TOP).v ECO_NETLIST=$(ECO_BUILD)/synth/$(TOP).v \
+	  ECO_COMPARE_DIR=$(ECO_BUILD)/compare_synth
 	@set -o pipefail; $(PYTHON) scripts/eco_cone.py --new $(ECO_BUILD)/synth/$(TOP).v --routed $(BUILD)/final/$(TOP).v \
 	  $(addprefix --liberty ,$(SLOW_LIBS)) $(addprefix --point ,$(ECO_POINTS)) --out $@.new | tee $(ECO_BUILD)/edits.log
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi

@@ -188,6 +188,7 @@ class Signatures:
     def __init__(self, netlist):
         self.netlist = netlist
         self.memo = {}
+        self.opened = set()
 
     def of(self, net):
         stack = [net]
@@ -199,11 +200,13 @@ class Signatures:
             key, children = self.describe(current)
             missing = [child for child in children if child not in self.memo]
             if missing:
-                for child in missing:
-                    if child in stack:
-                        raise EcoError("%s: combinational loop through %s" % (self.netlist.path, child))
+                # A child still open is on the path from the root: a loop
+                if current in self.opened or any(child in self.opened for child in missing):
+                    raise EcoError("%s: combinational loop through %s" % (self.netlist.path, current))
+                self.opened.add(current)
                 stack.extend(missing)
                 continue
+            self.opened.discard(current)
             stack.pop()
             if key == ("buffer",):
                 self.memo[current] = self.memo[children[0]]
@@ -243,6 +246,7 @@ class Simulator:
     def __init__(self, netlist):
         self.netlist = netlist
         self.memo = {}
+        self.opened = set()
         self.functions = {}
 
     def leaf_value(self, key):
@@ -299,11 +303,12 @@ class Simulator:
             missing = [connections[input_pin] for input_pin in inputs
                        if input_pin in connections and connections[input_pin] not in self.memo]
             if missing:
-                for child in missing:
-                    if child in stack:
-                        raise EcoError("%s: combinational loop through %s" % (self.netlist.path, child))
+                if current in self.opened or any(child in self.opened for child in missing):
+                    raise EcoError("%s: combinational loop through %s" % (self.netlist.path, current))
+                self.opened.add(current)
                 stack.extend(missing)
                 continue
+            self.opened.discard(current)
             stack.pop()
             values = {input_pin: self.memo[connections[input_pin]] if input_pin in connections
                       else numpy.zeros(self.WORDS, dtype=numpy.uint64) for input_pin in inputs}
@@ -337,6 +342,7 @@ def routed_nets(netlist, signatures):
         try:
             signature = signatures.of(net)
         except EcoError:
+            signatures.opened.clear()
             continue
         rank = 2 if net in netlist.inputs or net in netlist.outputs else 0
         driver = netlist.drivers.get(net)
@@ -378,6 +384,7 @@ def main():
         try:
             key = routed_values.value(net).tobytes()
         except EcoError:
+            routed_values.opened.clear()
             continue
         by_value.setdefault(key, []).append(net)
     print("eco cone: %d routed nets by value" % len(by_value))
@@ -387,6 +394,7 @@ def main():
         try:
             key = new_values.value(net).tobytes()
         except EcoError:
+            new_values.opened.clear()
             return None
         candidates = by_value.get(key, [])
         if not candidates:
