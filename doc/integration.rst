@@ -12,23 +12,26 @@ interface".
 Hand-off views
 --------------
 
-The views are built by make from a checkout of the block. ``make final``
-runs the layout through the final stage, ``make gds`` merges the cells' and
-the SRAM's layouts into the routed design, and ``make views`` writes the
-abstract, the timing models and the constraints from the final database.
-The files are placed under the build folder (``build/`` by default).
+The views are built by make from a checkout of the block. They are those of
+release 1.1, the functional ECO on release 1.0's layout. ``make views``
+runs release 1.0's layout through the final stage, applies the ECO to it,
+merges the cells' and the SRAM's layouts into the changed design, and writes
+the abstract, the timing models and the constraints from the ECO's final
+database. The files are placed under the ECO's build folder (``build/r11/``
+by default). Release 1.0's own views stay buildable: ``make final gds
+views-10`` writes them under ``build/``.
 
 =====================  ==========================================  ===============
 view                   file                                        target
 =====================  ==========================================  ===============
-GDS                    ``final/dawsonite_vpc.gds``                 ``make gds``
+GDS                    ``final/dawsonite_vpc.gds``                 ``make views``
 LEF abstract           ``views/dawsonite_vpc.lef``                 ``make views``
 Liberty, slow corner   ``views/dawsonite_vpc_slow.lib``            ``make views``
 Liberty, typical       ``views/dawsonite_vpc_typ.lib``             ``make views``
 Liberty, fast corner   ``views/dawsonite_vpc_fast.lib``            ``make views``
-netlist                ``final/dawsonite_vpc.v``                   ``make final``
-netlist with supplies  ``final/dawsonite_vpc_power.v``             ``make final``
-SPEF                   ``final/dawsonite_vpc.spef``                ``make final``
+netlist                ``final/dawsonite_vpc.v``                   ``make views``
+netlist with supplies  ``final/dawsonite_vpc_power.v``             ``make views``
+SPEF                   ``final/dawsonite_vpc.spef``                ``make views``
 Liberty, shift, slow   ``views/dawsonite_vpc_shift_slow.lib``      ``make views``
 Liberty, shift, fast   ``views/dawsonite_vpc_shift_fast.lib``      ``make views``
 SDC, functional        ``views/dawsonite_vpc_func.sdc``            ``make views``
@@ -60,6 +63,16 @@ the file. Use these files if you time the block flat. ``make check-views``
 checks the abstract against the final DEF (the L on OVERLAP, every signal
 pin at its place, side and layer, five TopMetal1 taps a rail, and nothing on
 TopMetal2).
+
+In the abstract, every obstruction is cut back from each pin on the pin's
+own layer by that layer's minimum spacing in the technology LEF (0.21 um on
+Metal2 to Metal4, 1.64 um on TopMetal1), so that your router can reach every
+pin and tap without entering an obstruction. ``make chip-trial`` places the
+abstract in a die with 500 um of margin, drops TopVia2 from TopMetal2
+straps onto the ten taps, routes a wire from every signal pin to the die
+edge and runs the router's checker. It passes only with no violation, no
+unrouted net, no tap without TopVia2 and no pin within spacing of an
+obstruction.
 
 Both netlists leave out the fill cells, which have no function. The netlist
 with supplies carries the VDD and VSS pins of every cell and macro.
@@ -345,12 +358,15 @@ block's TopMetal1 straps run vertically, across the chip's horizontal
 TopMetal2. The SRAMs' array supply is joined to VDD inside the block, so VDD
 and VSS are the only supplies.
 
-Run a TopMetal2 strap of the right net over each pin, at least as wide as
-the pin, and join the two with a TopVia2 array that fills the pin. The
-table gives each pin's centre, the most current that it carries, and the
-cuts that this current needs against 70% of the technology LEF's limit.
-The full array leaves a wide margin, and it keeps the via's resistance out
-of the block's drop budget.
+The VDD and VSS pins of a tap site share their 20 um band, so one strap as
+wide as a pin can't cross both. Run a TopMetal2 strap of each net across
+the site inside that band (the chip trial uses two 6 um straps 6 um apart),
+and join each strap to its own pin with a TopVia2 array over their overlap.
+The table gives each pin's centre, the most current that it carries, and
+the cuts that this current needs against 70% of the technology LEF's
+limit. The chip trial's arrays hold 30 cuts a tap, above every figure of
+the table, which keeps the via's resistance out of the block's drop
+budget.
 
 .. include:: integration_power.inc
 

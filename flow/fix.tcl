@@ -117,9 +117,13 @@ puts "ECO: [llength $new_cells] new cells, [llength $endpoints] register inputs 
 # search goes on through the gate's inputs. Registers, macros, clock
 # gates and latches always stay.
 set removed {}
+set destroyed {}
 set queue $freed_nets
 while {[llength $queue] > 0} {
   set queue [lassign $queue net]
+  if {$net in $destroyed} {
+    continue
+  }
   if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} {
     continue
   }
@@ -151,6 +155,7 @@ while {[llength $queue] > 0} {
   lappend removed "[$driver getName] $master"
   set touched_nets [lsearch -all -inline -not -exact $touched_nets $net]
   odb::dbInst_destroy $driver
+  lappend destroyed $net
   odb::dbNet_destroy $net
 }
 puts "ECO: [llength $removed] cells removed: $removed"

@@ -19,23 +19,24 @@ def = "$build/final/dawsonite_vpc.def"
 gds = "$build/final/dawsonite_vpc.gds"
 
 # The ECO changes logic, so the netlist may differ; ports, pins, outline, the
-# clock tree and the place of every other cell may not. The two gates that
-# only the old request input read are removed.
+# clock tree, the top of the grid and the place of every other cell may not.
+# The gates that only the three old flop inputs read are removed, two hold
+# buffers among them.
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopVia1", "TopMetal1"]
-except = ["_074490_", "_075151_"]
-reason = "release 1.1 changes the AXI slave's request flag alone: two new gates drive its input, and the two gates that only the old input read (_074490_, _075151_) are removed; no other cell moves"
+except = ["_067535_", "_067536_", "_067537_", "_067538_", "_074490_", "_075151_", "hold39374", "hold39377"]
+reason = "release 1.1 changes the inputs of the AXI slave's request_q, write_ready_q and read_ready_q alone: six new gates drive them, and the eight cells that only the old inputs read are removed; no other cell moves"
 
 # The ECO's own targets
 [[goal]]
 figure = "cells_added"
-max = 4
+max = 8
 
 [[goal]]
 figure = "cells_removed"
-max = 4
+max = 10
 
 [[goal]]
 figure = "cells_resized"
@@ -47,4 +48,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 40
