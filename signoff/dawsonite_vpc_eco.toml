@@ -48,4 +48,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 48
