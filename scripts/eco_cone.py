@@ -335,7 +335,7 @@ class Simulator:
         return frozenset(leaves)
 
 
-# Find the routed net of a signature, the port's buffered copy before the port itself
+# Find the routed nets of each signature
 def routed_nets(netlist, signatures):
     table = {}
     for net in list(netlist.drivers) + sorted(netlist.inputs):
@@ -344,14 +344,24 @@ def routed_nets(netlist, signatures):
         except EcoError:
             signatures.opened.clear()
             continue
-        rank = 2 if net in netlist.inputs or net in netlist.outputs else 0
+        table.setdefault(signature, []).append(net)
+    return table
+
+
+# Rank nets of one function: those with a load to spare under Liberty's
+# fanout limit alone, a buffered copy before a port itself
+def rank_nets(netlist, nets, max_fanout, added=None):
+    added = added or {}
+
+    def loads(net):
+        return len(netlist.loads.get(net, [])) + added.get(net, 0)
+
+    def rank(net):
+        port = net in netlist.inputs or net in netlist.outputs
         driver = netlist.drivers.get(net)
-        if driver and netlist.is_buffer(driver[0]):
-            rank += 1
-        best = table.get(signature)
-        if best is None or (rank, net) < best[0]:
-            table[signature] = ((rank, net), net)
-    return {signature: entry[1] for signature, entry in table.items()}
+        buffered = bool(driver and netlist.is_buffer(driver[0]))
+        return (port, buffered, net)
+    return [net for net in sorted(nets, key=rank) if loads(net) < max_fanout]
 
 
 def main():
@@ -361,6 +371,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--point", action="append", required=True, help="REGISTER/PIN, the register by its RTL name")
     parser.add_argument("--prefix", default="eco_fix")
+    parser.add_argument("--max-fanout", type=int, default=8, help="Liberty's fanout limit; fuller nets are not reused")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -400,9 +411,7 @@ def main():
         if not candidates:
             return None
         support = new_values.support(net)
-        ranked = sorted(candidates, key=lambda name: (name in routed.outputs or name in routed.inputs,
-                                                      routed.is_buffer(routed.drivers[name][0]), name))
-        for candidate in ranked:
+        for candidate in rank_nets(routed, candidates, args.max_fanout, added_loads):
             if routed_values.support(candidate) == support:
                 return candidate
         return None
@@ -422,13 +431,16 @@ def main():
     counter = {"cell": 0, "net": 0}
     new_cells = []
     matched_by_value = []
+    added_loads = {}
 
     # Build a net of the new netlist in the routed design
     def build(net):
         signature = new_signatures.of(net)
-        if signature in existing:
-            return ("net", existing[signature])
-        if signature in made:
+        spare = rank_nets(routed, existing.get(signature, []), args.max_fanout, added_loads)
+        if spare:
+            return ("net", spare[0])
+        if signature in made and (made[signature][0] != "net" or
+                                  rank_nets(routed, [made[signature][1]], args.max_fanout, added_loads)):
             return made[signature]
         match = None if CONSTANT.match(net) or net in new.inputs else same_values(net)
         if match is not None:
@@ -471,6 +483,14 @@ def main():
             made[signature] = result
             return result
         inputs = [(pin_name, build(connections[pin_name])) for pin_name in kind["inputs"] if pin_name in connections]
+        for _, source in inputs:
+            if source[0] == "net":
+                added_loads[source[1]] = added_loads.get(source[1], 0) + 1
+            elif source[0] == "pin":
+                net = routed.instances[source[1]][1].get(source[2])
+                if net is None or len(routed.loads.get(net, [])) + added_loads.get(net, 0) >= args.max_fanout:
+                    raise EcoError("%s/%s has no load to spare for the new logic" % (source[1], source[2]))
+                added_loads[net] = added_loads.get(net, 0) + 1
         cell_name = "%s_cell_%d" % (args.prefix, counter["cell"])
         counter["cell"] += 1
         result = ("new", "%s_net_%d" % (args.prefix, counter["net"]))
@@ -502,6 +522,10 @@ def main():
         if old_net is not None and routed_signatures.of(old_net) == new_signatures.of(net):
             print("eco cone: %s/%s has the same structure in both netlists" % (register, pin))
         source = build(net)
+        if source[0] == "net":
+            if not rank_nets(routed, [source[1]], args.max_fanout, added_loads):
+                raise EcoError("%s has no load to spare for %s/%s" % (source[1], register, pin))
+            added_loads[source[1]] = added_loads.get(source[1], 0) + 1
         lines.append("eco_endpoint {%s} %s %s" % (routed_matches[0], pin, reference(source)))
         print("eco cone: %s/%s from %s" % (register, pin, reference(source)))
 
