@@ -6,8 +6,10 @@ ECO_RTL_FILES  = $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open
 ABSTRACT_PINS  = $(PYTHON) flow/abstract_pins.py
 
 # Variables that point a check at the ECO's layout and RTL
+# The ECO keeps release 1.0's scan chains, so their report is 1.0's.
 ECO_CHECK_VARS = BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) ECO_SRC=$(ECO_SRC) RTL_FILES="$(ECO_RTL_FILES)" \
-  SIGNOFF_CFG=$(ECO_CONFIG) SIGNOFF_DEFINES="-D source=$(ECO_SRC)" MODEL_RUN="$(MODEL_RUN)" NOTE_RUN_NAME="$(NOTE_RUN_NAME)"
+  SIGNOFF_CFG=$(ECO_CONFIG) SIGNOFF_DEFINES="-D source=$(ECO_SRC)" MODEL_RUN="$(MODEL_RUN)" NOTE_RUN_NAME="$(NOTE_RUN_NAME)" \
+  NOTE_CHAINS=$(BUILD)/place/scan_chains.rpt
 
 .PHONY: eco-layout views eco-signoff-design eco-equiv eco-check-floorplan
 

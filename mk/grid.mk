@@ -45,6 +45,7 @@ NOTE_RUN      ?= $(BUILD)
 NOTE_RUN_NAME ?= release run 4
 NOTE_DIR      ?= $(NOTE_RUN)/note
 NOTE_DOC      := $(NOTE_DIR)/doc
+NOTE_CHAINS   ?= $(NOTE_RUN)/place/scan_chains.rpt
 
 note-figures:
 	@mkdir -p $(NOTE_DOC)
@@ -65,7 +66,7 @@ note-figures:
 	cp $(NOTE_DIR)/update_drop_VSS.png $(NOTE_DOC)/grid_drop_vss.png
 	$(PYTHON) checks/crossing_slack.py $(NOTE_RUN)/signoff/$(TOP)/timing --netlist $(NOTE_RUN)/signoff/$(TOP)/layout/final.v \
 	  --cell-lef $(CELL_LEF) --run "$(NOTE_RUN_NAME)" --out $(NOTE_DOC)/integration_skew.inc
-	$(PYTHON) checks/test_times.py --chains $(NOTE_RUN)/place/scan_chains.rpt --report $(NOTE_RUN)/signoff/$(TOP)/report.json \
+	$(PYTHON) checks/test_times.py --chains $(NOTE_CHAINS) --report $(NOTE_RUN)/signoff/$(TOP)/report.json \
 	  --run "$(NOTE_RUN_NAME)" --out $(NOTE_DOC)/integration_test.inc
 
 # Renew the committed tables, maps and model table from a run's build folder
