@@ -3,7 +3,7 @@
 MUTANT_PROOF_DIR ?= $(BUILD)/mutant_proof
 MUTANT_RTL       := $(filter %/clock_mux.sv %/sync_2ff.sv %/reset_sync.sv %/axi_lite_slave.sv,$(RTL_FILES))
 
-.PHONY: mutant-proof mutant-proof-alive mutant-proof-offer mutant-proof-fails
+.PHONY: mutant-proof mutant-proof-alive mutant-proof-offer mutant-proof-granted mutant-proof-fails mutant-proof-granted-fails mutant-proof-granted-gap
 
 # The copies carry no assertions, which the prover's reader refuses, and the mutated copy's modules end in _mutated
 # 1: mutant, 2: perl edit of the mutated axi_lite_slave.sv, 3: perl edit of the mutated sync_2ff.sv, 4: -DFREE_CLOCKS or nothing
@@ -43,12 +43,62 @@ mutant-proof-alive:
 mutant-proof-offer:
 	$(call mutant_proof,offer,s/^(\s*assign can_offer\s*=.*)~ack_q &/$$1~1'\''b0 &/,,$(MUTANT_CLOCKS))
 
-mutant-proof: mutant-proof-alive mutant-proof-offer
+mutant-proof: mutant-proof-alive mutant-proof-offer mutant-proof-granted
 
 # With clk and aclk unrelated the first mutant differs at the ports, so the proof must fail
-mutant-proof-fails:
+mutant-proof-fails: mutant-proof-granted-fails
 	@if $(MAKE) --no-print-directory mutant-proof-alive MUTANT_PROOF_DIR=$(MUTANT_PROOF_DIR)_fails MUTANT_CLOCKS=-DFREE_CLOCKS; then \
 	  echo "FAIL: the proof passed the mutant with clk and aclk unrelated"; exit 1; fi
 	@grep -q "DONE (FAIL, rc=2)" $(MUTANT_PROOF_DIR)_fails/alive/proof.log || \
 	  { echo "FAIL: the proof stopped for another reason"; exit 1; }
 	@echo "the proof failed on the mutant with clk and aclk unrelated, as it must"
+
+# Proof of the BIST grant's survivor, a sequencer with its own BIST controller on each side.
+# The grant logic reads the rest of the sequencer only through busy and start_accept, and the rest reads it only
+# through bist_blocking and bist_start. Both sides take those two from the same free inputs, so equal grant
+# outputs in every cycle make the whole block equal, and the proof keeps only the grant and the controllers.
+# 1: name, 2: perl edit of the mutated sequencer.sv, 3: folder
+GRANT_RTL := $(filter %/clock_gate.sv %/reciprocal.sv %/pivot_unit.sv %/cmac_lane.sv %/mac_lanes.sv %/working_buffer.sv \
+  %/mbist_ctrl.sv %/sequencer.sv,$(RTL_FILES))
+GRANT_SEQ := $(filter %/sequencer.sv,$(RTL_FILES))
+
+define grant_proof
+	@echo "mutant $(1): proof of the BIST grant against the frozen RTL in $(3)/$(1)"
+	@rm -rf $(3)/$(1) && mkdir -p $(3)/$(1)/src
+	@perl -pe 's/^module sequencer\b/module sequencer_mutated/' $(GRANT_SEQ) > $(3)/$(1)/src/mutated_sequencer.sv
+	@perl -pi -e '$(2)' $(3)/$(1)/src/mutated_sequencer.sv
+	@diff $(GRANT_SEQ) <(sed 's/^module sequencer_mutated/module sequencer/' $(3)/$(1)/src/mutated_sequencer.sv); true
+	@if cmp -s <(sed 's/^module sequencer_mutated/module sequencer/' $(3)/$(1)/src/mutated_sequencer.sv) $(GRANT_SEQ); then \
+	  echo "FAIL: the mutation changed nothing"; exit 1; fi
+	@{ printf '[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\n'; \
+	   printf 'read_slang --ignore-assertions sg13g2_slgcp_1.v %s mutated_sequencer.sv --top sequencer --top sequencer_mutated --top mbist_ctrl\n' \
+	     "$(notdir $(GRANT_RTL))"; \
+	   printf 'read_verilog -formal -sv bist_grant_miter.sv\nprep -top bist_grant_miter\nflatten\nhierarchy -top bist_grant_miter\n'; \
+	   printf 'cd bist_grant_miter\n'; \
+	   for side in frozen mutated; do \
+	     printf 'connect -set u_%s.busy busy\nconnect -set u_%s.start_accept start_accept\n' $$side $$side; \
+	     printf 'connect -set %s_blocking u_%s.bist_blocking\n' $$side $$side; \
+	   done; \
+	   printf 'cd ..\nopt_clean\nsetundef -zero -init\n\n[files]\n'; \
+	   for file in $(abspath $(GRANT_RTL) $(3)/$(1)/src/mutated_sequencer.sv) $(CURDIR)/tb/cells/sg13g2_slgcp_1.v \
+	     $(CURDIR)/checks/bist_grant_miter.sv; do echo $$file; done; \
+	 } > $(3)/$(1)/proof.sby
+	@set -o pipefail; cd $(3)/$(1) && timeout 900 sby -f proof.sby 2>&1 | grep -E "summary|DONE|ERROR|Assert failed" | tee proof.log
+	@grep -q "DONE (PASS, rc=0)" $(3)/$(1)/proof.log || { echo "FAIL: mutant $(1) is not proved equivalent"; exit 1; }
+	@echo "mutant $(1) is proved equivalent to the frozen RTL at the BIST grant"
+endef
+
+# The condition that ends the grant, bist_running or bist_done, is taken as 1
+mutant-proof-granted:
+	$(call grant_proof,granted,s/(?<=if \x28bist_granted && )\x28bist_running \|\| bist_done\x29/1'\''b1/,$(MUTANT_PROOF_DIR))
+
+# A grant that never sets bist_granted leaves bist_blocking low in the cycle before the controller runs, so the proof must fail
+mutant-proof-granted-fails:
+	@if $(MAKE) --no-print-directory mutant-proof-granted-gap MUTANT_PROOF_DIR=$(MUTANT_PROOF_DIR)_fails; then \
+	  echo "FAIL: the proof passed a grant that leaves bist_blocking low for a cycle"; exit 1; fi
+	@grep -q "DONE (FAIL, rc=2)" $(MUTANT_PROOF_DIR)_fails/gap/proof.log || \
+	  { echo "FAIL: the proof stopped for another reason"; exit 1; }
+	@echo "the proof failed on a grant that leaves bist_blocking low for a cycle, as it must"
+
+mutant-proof-granted-gap:
+	$(call grant_proof,gap,s/^(\s*bist_granted <= )1'\''b1;/$${1}1'\''b0;/,$(MUTANT_PROOF_DIR))

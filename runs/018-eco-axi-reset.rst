@@ -179,6 +179,36 @@ The run ``axi_reset_test_mode`` computes no pivot and prints ``FIGURE
 pivot_cycles 0``, which leaves the largest figure over the runs, the one
 that the limits hold, at 18.
 
+The sign-off command's mutants check on the patched copy drew a control
+mutant that no run catches, ``(bist_running || bist_done)`` taken as 1 in
+the condition that clears ``bist_granted`` (``sequencer.sv`` line 577). It
+changes no output, so it gets a proof instead of a test. The grant raises
+``bist_start`` for one cycle, and the BIST controller's ``running`` rises
+at the next edge. The mutant clears ``bist_granted`` at that edge. The
+frozen RTL clears it there too when ``bist_done`` is still high from an
+earlier BIST, and otherwise one cycle later. ``bist_blocking`` therefore
+never falls before ``running`` rises, so no pass start or second request
+is taken early, and the busy flag that the TAP reads stays high.
+
+``make mutant-proof-granted`` proves this with a miter of both sequencers,
+each with its own BIST controller (``checks/bist_grant_miter.sv``). Both
+sides take ``busy`` and ``start_accept`` from shared free inputs, since the
+grant reads nothing else from the rest of the sequencer, and the rest reads
+the grant only through ``bist_blocking`` and ``bist_start``. The miter compares
+``bist_start``, ``bist_busy``, ``bist_blocking`` and every output of the
+controller in every cycle after reset. A variant that never sets
+``bist_granted`` leaves ``bist_blocking`` low for the cycle after the
+grant, and ``make mutant-proof-fails`` now also checks that the proof fails
+on it::
+
+  SBY 21:13:51 [proof] DONE (PASS, rc=0)
+  mutant granted is proved equivalent to the frozen RTL at the BIST grant
+  SBY 21:14:15 [proof] summary:   failed assertion bist_grant_miter._witness_.check_assert_bist_grant_miter_sv_127_20470 at bist_grant_miter.sv:127.7-127.51 step 10
+  the proof failed on a grant that leaves bist_blocking low for a cycle, as it must
+
+The proof takes about 20 s, and ``make mutant-proof`` about 50 s for all
+three survivors.
+
 Sign-off
 --------
 
