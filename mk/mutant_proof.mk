@@ -1,4 +1,4 @@
-# Proof of the two surviving AXI mutants by an open prover, where the equivalence checker left them undecided
+# Proof of the surviving mutants by an open prover, where the equivalence checker left such mutants undecided
 
 MUTANT_PROOF_DIR ?= $(BUILD)/mutant_proof
 MUTANT_RTL       := $(filter %/clock_mux.sv %/sync_2ff.sv %/reset_sync.sv %/axi_lite_slave.sv,$(RTL_FILES))
