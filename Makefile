@@ -40,7 +40,7 @@ help:
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make equiv          placed netlist against the RTL"
 	@echo "make equiv-mutants  surviving AXI mutants against the frozen RTL, by the equivalence checker"
-	@echo "make mutant-proof   the same mutants by the open prover"
+	@echo "make mutant-proof   the surviving AXI and BIST grant mutants by the open prover"
 	@echo "make early          sign-off constraint check on the placed design"
 	@echo "make cts, route, eco  the clock tree, the routed layout and its ECO in $(BUILD)/<stage>"
 	@echo "make final          final database, netlist, SPEF, DEF and layout picture in $(BUILD)/final"
