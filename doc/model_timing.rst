@@ -52,7 +52,7 @@ the data arrival less the launching edge.
 
 .. generated tables begin
 
-Figures from release 1.0.
+Figures from release run 1.1 (make signoff on a clean clone of aac6b0e).
 
 ======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
                               setup (ns)      hold (ns)       longest output (ns)  shortest output (ns)
@@ -61,18 +61,18 @@ corner  interface             model   block   model   block   model      block  
 ======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
 slow    ``mat_*``             -0.539  -0.539  1.561   1.561   5.103      5.100     4.335      4.335      3
 slow    ``coef_*``            2.577   2.577   1.556   1.556   4.804      4.803     2.760      2.760      3
-slow    ``s_axi_*``           0.893   0.893   1.829   1.829   3.690      3.690     2.834      2.834      3
-slow    TAP (functional)      2.118   2.118   -0.410  -0.410  1.956      1.954     1.738      1.739      1
+slow    ``s_axi_*``           0.895   0.894   1.830   1.830   3.691      3.690     2.824      2.824      3
+slow    TAP (functional)      2.120   2.120   -0.409  -0.409  1.954      1.953     1.737      1.738      1
 typ     ``mat_*``             -0.390  -0.390  1.038   1.038   3.287      3.285     2.752      2.752      2
 typ     ``coef_*``            1.624   1.624   1.036   1.036   3.056      3.056     1.751      1.751      2
-typ     ``s_axi_*``           0.557   0.557   1.162   1.162   2.339      2.338     1.785      1.785      2
-typ     TAP (functional)      1.300   1.300   -0.244  -0.244  1.252      1.251     1.109      1.110      1
+typ     ``s_axi_*``           0.559   0.558   1.164   1.163   2.339      2.338     1.779      1.779      2
+typ     TAP (functional)      1.301   1.301   -0.244  -0.244  1.251      1.250     1.109      1.110      1
 fast    ``mat_*``             -0.296  -0.296  0.746   0.746   2.225      2.224     1.879      1.879      1
 fast    ``coef_*``            1.065   1.065   0.746   0.746   2.035      2.035     1.185      1.185      1
-fast    ``s_axi_*``           0.359   0.358   0.800   0.800   1.570      1.569     1.205      1.205      1
-fast    TAP (functional)      0.854   0.854   -0.149  -0.149  0.851      0.851     0.751      0.752      1
-slow    TAP and scan (shift)  6.139   6.139   2.171   2.171   5.807      5.802     1.738      1.739      6
-fast    TAP and scan (shift)  2.623   2.623   0.961   0.961   2.602      2.602     0.751      0.752      1
+fast    ``s_axi_*``           0.360   0.359   0.801   0.801   1.571      1.570     1.201      1.201      1
+fast    TAP (functional)      0.854   0.854   -0.149  -0.149  0.851      0.851     0.751      0.751      1
+slow    TAP and scan (shift)  6.139   6.139   2.171   2.171   5.808      5.802     1.737      1.738      6
+fast    TAP and scan (shift)  2.623   2.623   0.961   0.961   2.603      2.602     0.751      0.751      1
 ======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
 
 No port's figure differs by more than 20 ps between the model and the block.
