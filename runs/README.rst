@@ -251,3 +251,37 @@ file give the cause and the fix.
      - 0 (routing, drc)
      - 1,572,751
      - "Release 1.0"
+   * - chip trial
+     - release 1.0's abstract and the abstract cut back from its pins, in a
+       trial chip
+     - routed trial chip
+     - --
+     - --
+     - --
+     - 0
+     - 2 (1.0) / 0 (cut)
+     - --
+     - "Abstract tried at a chip"
+   * - 1.1, first
+     - make signoff's steps on the build folder of 00c53d5, release 1.0's
+       layout and the ECO
+     - sign-off, whole (FAIL: electrical), every project step but the note
+       figures
+     - +0.337 (sign-off)
+     - 0
+     - +0.219 / +0.064
+     - 0
+     - 0 (routing, drc)
+     - 1,572,746
+     - "Release 1.1: the layout ECO on release 1.0"
+   * - 1.1, closing
+     - make signoff on a clean clone of aac6b0e (figures recorded), release
+       1.0's layout and the ECO
+     - sign-off, whole (PASS), and every project step
+     - +0.337 (sign-off)
+     - 0
+     - +0.219 / +0.063
+     - 0
+     - 0 (routing, drc)
+     - 1,572,746
+     - "Release 1.1: the layout ECO on release 1.0"
