@@ -211,3 +211,17 @@ The report's setup figure for shift is the worse of the setup item and
 the output setup item, whose worst path in shift is ``u_tap.tdo_q`` to
 ``tdo`` at every corner: +2.4134 ns in 1.0 and +2.4147 ns in 1.1 at the
 slow corner. That is the README's shift figure.
+
+Release 1.0's own sign-off after the changes
+--------------------------------------------
+
+``make signoff-10 THREADS=4 SIGNOFF_JOBS=3`` on a clean clone of commit
+a5ec13d, with ``build/`` a link to an empty folder (2026-12-21 23:15 to
+2026-12-22 00:04 UTC, beside the release run of 1.1). It runs release 1.0's
+sign-off configuration and the project's steps on 1.0's layout, rebuilt
+from the frozen sources. Verdict: SIGNOFF PASS, 30 checks passed, and the
+record check passed 25 of 25 items, so every committed figure of release
+1.0 repeated within its 2%. The project's steps: 30 passed, none failed.
+The run left the checkout unchanged. Its final DEF and netlist have the same
+SHA-256 as those of the closing run of 1.1, which built 1.0's layout at
+``THREADS=8``.

@@ -285,3 +285,13 @@ file give the cause and the fix.
      - 0 (routing, drc)
      - 1,572,746
      - "Release 1.1: the layout ECO on release 1.0"
+   * - 1.0 again
+     - make signoff-10 on a clean clone of a5ec13d (record compared)
+     - sign-off, whole (PASS), and every project step
+     - +0.337 (sign-off)
+     - 0
+     - +0.219 / +0.064
+     - 0
+     - 0 (routing, drc)
+     - 1,572,751
+     - "Release 1.1: the layout ECO on release 1.0"
