@@ -4,10 +4,10 @@ Dawsonite-VPC grid note
 The block has its own power grid, fed from the chip's TopMetal2 grid at five
 taps a rail. This note gives what you need to feed it: the tap positions,
 the current of each tap, the static drop over the block and the current
-density in its straps and vias. Every figure comes from the closing run of
-release 1.1 (``make signoff`` on a clean clone of commit aac6b0e, the ECO on
-release 1.0's layout in the frozen outline of 3,208.32 x 2,139.48 um), and
-the tables say so. The ECO left the grid as it was, and release 1.0's
+density in its straps and vias. Every figure comes from release 1.1
+(``make release`` on a clean clone of commit ce57aeb, the ECO on release
+1.0's layout in the frozen outline of 3,208.32 x 2,139.48 um), and the
+tables say so. Its closing run gave the same figures. The ECO left the grid as it was, and release 1.0's
 figures were the same within 0.01 mA a tap. The limits are the specification's (section "Power grid").
 
 Grid
@@ -98,7 +98,7 @@ carries one current through Via1 to Via4, so those layers share one row.
 The drop maps show the worst drop in each square of about 21 um at 1.25 times the
 update pass's power, VDD first, from dark blue (no drop) to red (24 mV),
 with grey squares holding no cell pin and black squares at the taps. They
-are drawn from the closing run of release 1.1.
+are drawn from release 1.1.
 
 .. image:: grid_drop_vdd.png
    :alt: VDD drop map at 1.25 times the update pass's power, release 1.1

@@ -52,7 +52,7 @@ the data arrival less the launching edge.
 
 .. generated tables begin
 
-Figures from release run 1.1 (make signoff on a clean clone of aac6b0e).
+Figures from release 1.1.
 
 ======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
                               setup (ns)      hold (ns)       longest output (ns)  shortest output (ns)
