@@ -225,3 +225,88 @@ record check passed 25 of 25 items, so every committed figure of release
 The run left the checkout unchanged. Its final DEF and netlist have the same
 SHA-256 as those of the closing run of 1.1, which built 1.0's layout at
 ``THREADS=8``.
+
+The release run
+---------------
+
+The first ``make release THREADS=8 SIGNOFF_JOBS=8`` ran on a clean clone of
+commit a5ec13d from 2026-12-21 23:15 UTC, beside release 1.0's sign-off
+above and, later, a CI check. At 23:48, 838 s into the sign-off command,
+the kernel's out-of-memory killer stopped one of the command's processes
+(13 GB resident), while both sign-off runs and their power runs shared the
+machine's 47 GB. Every check that had ended by then had passed (18 of them,
+frozen, electrical and slack among them), but the run has no verdict, and
+the steps that read its report failed (power table, grid, note figures):
+33 of 37 steps passed. It is not a release run. Two whole sign-off runs do
+not fit in this machine's memory at once.
+
+The release run of 1.1 is ``RUN_NAME="release 1.1" make release THREADS=8
+SIGNOFF_JOBS=8`` on a clean clone of commit ce57aeb, with ``build/`` a link
+to an empty folder and nothing else running (2026-12-22 00:27 to 01:22
+UTC). Its peak memory in use was 27.6 GB, sampled every 30 s.
+
+Verdict: SIGNOFF PASS with the release bars on the ECO's configuration, 31
+checks passed, and rebuilt, levels and faults not applicable. The record
+check passed 25 of 25 items: every figure that the closing run wrote to
+``runs/signoff.csv`` repeated within its 2%. The project's steps: 37
+passed, none failed, and the checkout was left unchanged. The ECO's final
+DEF has the same SHA-256 as the closing run's, and of the 141 figures in
+the sign-off report only the RTL simulation's run time differs (11.3 s
+against 12.4 s), so every figure of the closing run above stands for the
+release. The sign-off command's output, shortened, is
+``runs/excerpts/release-1.1-signoff.txt``. The notes' generated tables were
+renewed from this run's build folder by ``make note-docs``; only their run
+label changed.
+
+==============  =======  ======  =============================================
+step            result   time    what it showed
+==============  =======  ======  =============================================
+layout          passed   754 s   release 1.0's layout, GDS and views
+eco-design      passed   107 s   ECO configuration's lock, design and bench
+                                 checks on the patched copy
+eco-repro       passed   95 s    the directed AXI reset case fails on 1.0's RTL
+eco-layout      passed   135 s   the ECO stage, its GDS, picture and views
+eco-compare     passed   11 s    the final netlist differs from 1.0's at the
+                                 fix's three flop inputs alone
+signoff         passed   1694 s  SIGNOFF PASS with the release bars
+solve           passed   571 s   power and drop over the solve
+bist-power      passed   392 s   power over the first BIST
+scan            passed   17 s    every chain shifts; capture matches
+scan-bad        passed   25 s    a bypassed flop fails the shift and a wrong
+                                 bit the capture
+bist            passed   15 s    BIST passes on all ten macros
+bist-bad        passed   15 s    a stuck read bit sets one macro's flag alone
+reset-x         passed   1 s     no control output unknown after reset
+reset-x-bad     passed   2 s     the run without reset fails
+floorplan       passed   11 s    floorplan and chain rule on the ECO's layout
+chains-bad      passed   4 s     16 flops on no chain fail the balance rule
+clocks          passed   11 s    aclk matched to clk at both corners; macros
+                                 no later than their registers
+clocks-bad      passed   7 s     a macro clocked late fails
+outline         passed   14 s    no shape in the notch
+outline-bad     passed   4 s     every bad case fails
+equivalence     passed   59 s    patched RTL to its synthesis and that to the
+                                 ECO's final netlist, none open
+equiv-bad       passed   46 s    a changed netlist is not equivalent
+undecided-bad   passed   4 s     an undecided point fails the step
+mutant-proof    passed   23 s    the surviving mutants proved equivalent on
+                                 their units
+mutant-bad      passed   16 s    each proof fails on its bad case
+views           passed   2 s     LEF abstract against the final DEF
+views-bad       passed   5 s     every bad abstract and SDC fails
+compare-bad     passed   2 s     the ECO comparison fails on a bad netlist
+chip-trial      passed   1 s     1.1's abstract routes clean in a trial chip
+chip-trial-bad  passed   1 s     every bad abstract fails the trial
+model-table     passed   8 s     no model more than 20 ps from the block
+power-table     passed   2 s     update 68.37, solve 72.76, BIST 61.78 mW
+power-bad       passed   2 s     a folder without a report fails
+grid            passed   22 s    1.25 times the update pass
+grid-solve      passed   22 s    1.25 times the solve
+grid-bad        passed   4 s     every bad case fails for its own reason
+note-figures    passed   28 s    note tables and IR maps from this run
+==============  =======  ======  =============================================
+
+What it did not check, as in release 1.0: the drc check ran the kit's main
+rules only and no density rule, since the layout carries no metal fill, and
+sign-off's mutants check counts the two survivors that the open prover
+proves equivalent as survivors. The README lists the open items.

@@ -295,3 +295,25 @@ file give the cause and the fix.
      - 0 (routing, drc)
      - 1,572,751
      - "Release 1.1: the layout ECO on release 1.0"
+   * - 1.1 try
+     - make release on a clean clone of a5ec13d, beside 1.0's sign-off
+     - sign-off stopped by the out-of-memory killer after 18 checks, all
+       passed; no verdict
+     - +0.337 (sign-off)
+     - 0
+     - +0.219 / +0.063
+     - 0
+     - --
+     - 1,572,746
+     - "Release 1.1: the layout ECO on release 1.0"
+   * - release 1.1
+     - make release on a clean clone of ce57aeb (release bars, record
+       compared)
+     - sign-off, whole (PASS), and every project step
+     - +0.337 (sign-off)
+     - 0
+     - +0.219 / +0.063
+     - 0
+     - 0 (routing, drc)
+     - 1,572,746
+     - "Release 1.1: the layout ECO on release 1.0"
