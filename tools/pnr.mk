@@ -22,13 +22,14 @@ STAMP_route          := $(FLOW_CONFIG) flow/scenes.tcl flow/route.tcl $(SDC_FILE
 STAMP_eco            := $(FLOW_CONFIG) $(PNR_HOOKS) flow/scenes.tcl flow/eco.tcl $(SDC_FILES) $(BUILD)/route/$(TOP).odb
 STAMP_final          := $(FLOW_CONFIG) $(PNR_HOOKS) flow/finish.tcl $(SDC_FILES) $(BUILD)/eco/$(TOP).odb
 STAMP_gds            := flow/merge_gds.py $(BUILD)/final/$(TOP).def
-STAMP_views          := $(FLOW_CONFIG) flow/views.tcl checks/sdc_readback.tcl $(SDC_FILES) $(BUILD)/final/$(TOP).odb
+STAMP_views          := $(FLOW_CONFIG) flow/views.tcl checks/sdc_readback.tcl flow/abstract_pins.py $(SDC_FILES) \
+  $(BUILD)/final/$(TOP).odb
 STAMP_VARS_views     := VIEW_CORNERS=$(VIEW_CORNERS) VIEW_SHIFT_CORNERS=$(VIEW_SHIFT_CORNERS) VIEW_MODES=$(VIEW_MODES)
 STAMP_picture        := flow/picture.tcl $(BUILD)/place/$(TOP).def
 STAMP_picture_final  := flow/picture.tcl $(BUILD)/final/$(TOP).def
 STAMP_check_floorplan := checks/floorplan_check.py $(FLOW_CONFIG) $(BUILD)/floorplan/$(TOP).def $(BUILD)/place/$(TOP).def
 
-.PHONY: floorplan scan pdn place picture check-floorplan check-floorplan-fails cts route eco final gds views-10
+.PHONY: floorplan scan pdn place picture check-floorplan check-floorplan-fails cts route eco final gds views
 
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 scan: $(BUILD)/scan/$(TOP).odb
@@ -40,7 +41,7 @@ route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).png
 gds: $(BUILD)/final/$(TOP).gds
-views-10: $(BUILD)/views/done
+views: $(BUILD)/views/done
 
 # One stage of the layout, its log beside its checkpoint
 # 1: stage folder, 2: script name when it differs
@@ -128,8 +129,10 @@ define write_views
 	done
 endef
 
+# The abstract's obstructions are cut back from its pins, so that a chip's router can reach them
 $(BUILD)/views/done: $(BUILD)/final/$(TOP).odb $(BUILD)/stamps/views.sig
 	$(call write_views,$(BUILD))
+	$(PYTHON) flow/abstract_pins.py $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).lef $(TECH_LEF)
 	@touch $@
 
 $(BUILD)/place/$(TOP).png: $(BUILD)/place/$(TOP).def $(BUILD)/stamps/picture.sig
