@@ -19,16 +19,12 @@ SLOW_LIBS    := $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR
 FAST_LIBS    := $(STDCELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 TYP_LIBS     := $(STDCELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 
-# Release 1.1's ECO: its build folder and the patched copy of the sources
-ECO_BUILD    ?= $(BUILD)/r11
-ECO_SRC      ?= $(BUILD)/eco_src
-
 RTL_FILES    := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
 export BUILD THREADS LANES TOP PDK_ROOT
 
 .PHONY: all help vectors check-vectors model-test test synth floorplan place check-floorplan equiv early \
-        signoff signoff-10 release signoff-run signoff-solve signoff-bist power-table power-table-bad signoff-design signoff-ci ci picture FORCE
+        signoff release signoff-run signoff-solve signoff-bist power-table power-table-bad signoff-design signoff-ci ci picture FORCE
 all: place
 
 help:
@@ -42,11 +38,10 @@ help:
 	@echo "make equiv-mutants  surviving AXI mutants against the frozen RTL, by the equivalence checker"
 	@echo "make mutant-proof   the surviving AXI and BIST grant mutants by the open prover"
 	@echo "make early          sign-off constraint check on the placed design"
-	@echo "make cts, route, eco  the clock tree, the routed layout and its ECO in $(BUILD)/<stage>"
+	@echo "make cts, route, eco  the clock tree, the routed layout and its repair in $(BUILD)/<stage>"
 	@echo "make final          final database, netlist, SPEF, DEF and layout picture in $(BUILD)/final"
 	@echo "make gds            merged GDS in $(BUILD)/final"
-	@echo "make views          release 1.1's hand-off set: GDS, LEF abstract, Liberty models, SDC for each mode, netlist and SPEF in $(ECO_BUILD)"
-	@echo "make views-10       release 1.0's views in $(BUILD)/views"
+	@echo "make views          LEF abstract, Liberty models and SDC for each mode in $(BUILD)/views"
 	@echo "make check-views    the abstract against the final DEF and the pin rules"
 	@echo "make model-table    each Liberty model against the final netlist at its ports"
 	@echo "make check-scan     scan shift and capture on the final netlist"
@@ -58,15 +53,8 @@ help:
 	@echo "make note-figures   the grid note's and integration notes' tables and IR pictures from a run"
 	@echo "make ci             what continuous integration runs"
 	@echo "make note-docs      copy a run's tables, drop maps and model table into doc/"
-	@echo "make eco-layout     release 1.1's ECO on the released layout, its GDS, picture and views in $(ECO_BUILD)"
-	@echo "make eco-equiv      the ECO's final netlist against the patched RTL"
-	@echo "make eco-compare    the ECO's final netlist against the released one"
-	@echo "make eco-check-X    check X of the released layout on the ECO's layout and RTL"
-	@echo "make eco-reproduce  the directed AXI reset case on release 1.0's RTL, which must fail"
-	@echo "make eco-test       every testbench run on the patched copy"
-	@echo "make chip-trial     the abstract of release 1.1 routed to in a larger die; chip-trial-10 on release 1.0's"
-	@echo "make signoff        release 1.0's layout and release 1.1's ECO from a clean build, then the sign-off command on the ECO"
-	@echo "make signoff-10     release 1.0's own sign-off on its layout"
+	@echo "make chip-trial     the abstract routed to in a larger die"
+	@echo "make signoff        every stage from a clean build, the sign-off command and the project's own checks"
 	@echo "make release        make signoff with the release bars, comparing with runs/signoff.csv"
 
 # Content stamps: a stage is redone when the content of its inputs changes, not their dates
@@ -138,16 +126,10 @@ power-table-bad:
 	@grep -q "report.json is missing" $(BUILD)/power_table_bad/table.log && \
 	  echo "power table: failed on a folder without report.json, as it must"
 
-# Every stage from a clean build, the ECO of release 1.1, the sign-off command
-# on the ECO's layout and the project's own checks
+# Every stage from a clean build, the sign-off command and the project's own checks
 signoff:
 	rm -rf $(BUILD)/stamps
 	scripts/signoff_steps.sh
-
-# Release 1.0's own sign-off on its layout
-signoff-10:
-	rm -rf $(BUILD)/stamps
-	LEVEL=1.0 scripts/signoff_steps.sh
 
 # The same with the release bars, where the record check compares the run's
 # figures with the committed runs/signoff.csv instead of rewriting it

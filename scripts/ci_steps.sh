@@ -24,8 +24,6 @@ run_step() {
 run_step model        make model-test
 run_step vectors      make check-vectors
 run_step signoff      make signoff-ci
-run_step eco-signoff  make eco-signoff-design
-run_step eco-repro    make eco-reproduce
 run_step place        make place
 run_step size         make signoff-size
 run_step floorplan    make check-floorplan
