@@ -71,3 +71,41 @@ model-table:
 	done; done
 	@mkdir -p $(dir $(MODEL_DOC)) && cp doc/model_timing.rst $(MODEL_DOC)
 	$(PYTHON) checks/model_table.py --dir $(VIEWS_CHECK) --run "$(MODEL_RUN)" --doc $(MODEL_DOC)
+
+# Release 1.1's pins, taps and outline, which every later layout keeps
+# The reference table is written from release 1.1's abstract, built by make
+# views on its release commit ce57aeb, so that the check needs no build of 1.1.
+ABSTRACT_REFERENCE   := tests/cases/views/abstract_r11_pins.tsv
+ABSTRACT_NEW         ?= $(VIEWS_DIR)/$(TOP).lef
+ABSTRACT_COMPARE_DIR := $(VIEWS_CHECK)/abstract_r11
+ABSTRACT_COMPARE      = $(PYTHON) checks/abstract_compare.py
+ABSTRACT_MOVE         = $(PYTHON) checks/abstract_move_pin.py
+
+.PHONY: check-abstract-r11 check-abstract-r11-fails abstract-r11-reference
+
+check-abstract-r11:
+	@mkdir -p $(ABSTRACT_COMPARE_DIR)
+	@set -o pipefail; $(ABSTRACT_COMPARE) $(ABSTRACT_REFERENCE) $(ABSTRACT_NEW) | tee $(ABSTRACT_COMPARE_DIR)/compare.log
+
+# Move aclk by one Metal2 track and the VDD tap at W/2 by one TopMetal1
+# track; the comparison must fail on each move, on an unparsed line and on a
+# missing abstract
+check-abstract-r11-fails:
+	@mkdir -p $(ABSTRACT_COMPARE_DIR)
+	@$(ABSTRACT_MOVE) $(ABSTRACT_NEW) $(ABSTRACT_COMPARE_DIR)/signal_moved.lef --pin aclk --dx 0.48
+	$(call views_expect_fail,abstract_signal_moved,pin aclk: a port moved by 0.480 0.000 um,\
+	  $(ABSTRACT_COMPARE) $(ABSTRACT_REFERENCE) $(ABSTRACT_COMPARE_DIR)/signal_moved.lef)
+	@$(ABSTRACT_MOVE) $(ABSTRACT_NEW) $(ABSTRACT_COMPARE_DIR)/tap_moved.lef --pin VDD --port 2 --dx 3.28
+	$(call views_expect_fail,abstract_tap_moved,pin VDD: a port moved by 3.280 0.000 um,\
+	  $(ABSTRACT_COMPARE) $(ABSTRACT_REFERENCE) $(ABSTRACT_COMPARE_DIR)/tap_moved.lef)
+	$(call views_expect_fail,abstract_unparsed,unparsed.lef:35: RECT with 3 numbers,\
+	  $(ABSTRACT_COMPARE) $(ABSTRACT_REFERENCE) $(VIEWS_CASES)/unparsed.lef)
+	$(call views_expect_fail,abstract_missing,missing.lef is missing,\
+	  $(ABSTRACT_COMPARE) $(ABSTRACT_REFERENCE) $(VIEWS_CASES)/missing.lef)
+
+# Rewrite the reference table from release 1.1's abstract
+abstract-r11-reference:
+	@test -n "$(ABSTRACT_R11_LEF)" || \
+	  { echo "abstract reference: give ABSTRACT_R11_LEF, the abstract that make views writes on commit ce57aeb"; exit 1; }
+	$(ABSTRACT_COMPARE) --write-reference $(ABSTRACT_REFERENCE) \
+	  --source "release 1.1's abstract (commit ce57aeb, make views)" $(ABSTRACT_R11_LEF)

@@ -87,6 +87,8 @@ run_step mutant-proof make mutant-proof
 run_step mutant-bad   make mutant-proof-fails
 run_step views        make check-views
 run_step views-bad    make check-views-fails
+run_step abstract     make check-abstract-r11
+run_step abstract-bad make check-abstract-r11-fails
 run_step chip-trial   make chip-trial
 run_step chip-trial-bad make chip-trial-fails
 run_step model-table  make model-table MODEL_RUN="${RUN_NAME}"
