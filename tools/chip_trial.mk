@@ -1,12 +1,12 @@
 # Chip trial of the abstract in laypnr
 
-CHIP_TRIAL_LEF     ?= $(ECO_BUILD)/views/$(TOP).lef
-CHIP_TRIAL_NAME    ?= r11
+CHIP_TRIAL_LEF     ?= $(BUILD)/views/$(TOP).lef
+CHIP_TRIAL_NAME    ?= views
 CHIP_TRIAL_BAD_PIN ?= clk
 CHIP_TRIAL_DIR     := $(BUILD)/chip_trial
 CHIP_TRIAL_LINES   := ^(Chip trial|CHIP TRIAL|  (violation|obstructed|unrouted|tap)[: ])
 
-.PHONY: chip-trial chip-trial-10 chip-trial-fails
+.PHONY: chip-trial chip-trial-fails
 
 # One trial of an abstract, with its log and run time beside the routed chip
 # 1: name, 2: abstract
@@ -22,9 +22,6 @@ endef
 
 chip-trial:
 	$(call chip_trial,$(CHIP_TRIAL_NAME),$(CHIP_TRIAL_LEF))
-
-chip-trial-10:
-	$(call chip_trial,r10,$(BUILD)/views/$(TOP).lef)
 
 # Each bad input must fail for its own reason
 # 1: case, 2: message expected in the output, 3: command
