@@ -56,7 +56,7 @@ help:
 	@echo "make note-figures   the grid note's and integration notes' tables and IR pictures from a run"
 	@echo "make ci             what continuous integration runs"
 	@echo "make note-docs      copy a run's tables, drop maps and model table into doc/"
-	@echo "make chip-trial     the abstract routed to in a larger die"
+	@echo "make chip-trial     the abstract in $(BUILD)/views (or CHIP_TRIAL_LEF) routed to in a larger die"
 	@echo "make signoff        every stage from a clean build, the sign-off command and the project's own checks"
 	@echo "make release        make signoff with the release bars, comparing with runs/signoff.csv"
 
