@@ -74,6 +74,20 @@ edge and runs the router's checker. It passes only with no violation, no
 unrouted net, no tap without TopVia2 and no pin within spacing of an
 obstruction.
 
+Release 2.0 is a new layout of release 1.1's function for the same place
+in your chip. Its abstract keeps release 1.1's size, the L on OVERLAP, every
+signal pin and the ten TopMetal1 taps exactly, so your floorplan, grid and
+routing need no change. Only the obstructions differ, because the block's
+routing is new. The repository carries release 1.1's pins as a table
+(``tests/cases/views/abstract_r11_pins.tsv``), written from the abstract
+that ``make views`` built on release 1.1's commit. ``make
+check-abstract-r11`` compares a build's abstract with that table to the
+database unit, in each pin's name, direction, use, layer and rectangles,
+and fails on any pin or tap that is added, missing, moved, resized or on
+another layer, and on any change of size or outline. The sign-off steps run
+it on the views of the release they sign off. Release 1.1's abstract and
+release 1.0's both pass it.
+
 Both netlists leave out the fill cells, which have no function. The netlist
 with supplies carries the VDD and VSS pins of every cell and macro.
 
