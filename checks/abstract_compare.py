@@ -76,12 +76,14 @@ class LefReader:
             self.fail(number, "%s um is off the database grid of %d a micron" % (text, self.units))
         return int(value)
 
-    def geometry(self, words, number, layer, mask_allowed=True):
+    def geometry(self, words, number, layer):
         keyword = words[0]
         values = words[1:]
         mask = 0
-        if values[:1] == ["MASK"] and mask_allowed and len(values) > 1:
-            mask = int(values[1]) if values[1].isdigit() else self.fail(number, "MASK without a number")
+        if values[:1] == ["MASK"]:
+            if len(values) < 2 or not values[1].isdigit():
+                self.fail(number, "MASK without a number")
+            mask = int(values[1])
             values = values[2:]
         if layer is None:
             self.fail(number, "%s before any LAYER" % keyword)
@@ -210,7 +212,9 @@ class LefReader:
             self.fail(number, "a PORT of %s without a shape" % pin_name)
         return (port_class, tuple(sorted(shapes)))
 
-    # Keep the OVERLAP shapes; obstructions are parsed but not kept
+    # Keep the OVERLAP shapes
+    # Obstructions are read to the end but not kept, since a new layout
+    # routes differently.
     def read_obs(self):
         outline = []
         layer = None
@@ -248,7 +252,7 @@ def read_lef(path):
     return LefReader(path).read()
 
 
-# Reference table: one record a line, lengths in database units
+# Write the reference table, lengths in database units
 def write_reference(macro, path, source):
     lines = ["# Generated from %s by %s --write-reference" % (source, SCRIPT),
              "# Records: units, macro, size, outline shape, pin, port, port shape; lengths in database units",
@@ -397,7 +401,7 @@ class Comparison:
     def same(self, message):
         print("  ok    " + message)
 
-    # Name one moved, resized or relayered shape, or list what is left on each side
+    # Name a single shape that moved, changed size or layer, or list what is left on each side
     def ports(self, name, old_ports, new_ports):
         old_left = list(old_ports)
         new_left = []
@@ -415,6 +419,10 @@ class Comparison:
             if old_shape[0] != new_shape[0]:
                 self.differ("pin %s: a port is on %s, was on %s (%s, was %s)" %
                             (name, new_shape[0], old_shape[0], self.shape(new_shape), self.shape(old_shape)))
+                return
+            if old_shape[1] != new_shape[1]:
+                self.differ("pin %s: a port is on mask %d, was on mask %d (%s, was %s)" %
+                            (name, new_shape[1], old_shape[1], self.shape(new_shape), self.shape(old_shape)))
                 return
             if old_shape[2] == new_shape[2] == "rect":
                 old_box = old_shape[3]
