@@ -161,9 +161,11 @@ set rcx_rules  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_p
 
 # Clock tree
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters
-# take at most eight sinks.
+# take at most eight sinks. At about 45% utilization the flops stand far
+# apart: clusters of 60 um took 2.6 sinks a leaf buffer (4,644 leaves),
+# and 250 um fill them to about six (2,016 leaves), with 17% less clock wire.
 set cts_cluster_size  8
-set cts_cluster_diameter 60.0
+set cts_cluster_diameter 250.0
 set cts_max_skew      0.15
 set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set root_muxes        {u_core_clock_mux.u_mux u_axi_clock_mux.u_mux}
