@@ -54,6 +54,8 @@ help:
 	@echo "make check-clocks   macro clock pins and the aclk to clk match on the final layout"
 	@echo "make check-outline  no shape of the block in the notch"
 	@echo "make power-table    power of the update pass, the solve and the BIST from a sign-off run"
+	@echo "make power-breakdown  power of a sign-off run by group, unit and cell purpose (POWER_RUN)"
+	@echo "make cell-counts    cells that each layout stage adds and removes, by purpose"
 	@echo "make grid-check     tap currents, drop and current density at 1.25 times the power"
 	@echo "make note-figures   the grid note's and integration notes' tables and IR pictures from a run"
 	@echo "make ci             what continuous integration runs"

@@ -33,6 +33,7 @@ run_step equivalence  make equiv
 run_step early        make early
 run_step reset-x      make check-reset-x
 run_step bad-reset-x  make check-reset-x-bad
+run_step breakdown-bad make power-breakdown-fails cell-counts-fails
 
 if [ "${failed}" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
