@@ -289,6 +289,26 @@ def clock_buffers(rows, netlist, activity, clock_rate):
     return groups, leaf_fit
 
 
+def hold_endpoint(netlist, name, purposes):
+    """Pin kind that a hold cell's chain of buffers reaches first."""
+    current = name
+    for _ in range(32):
+        loads = [load for net in netlist.output_nets(current) for load in netlist.loads.get(net, [])]
+        if not loads:
+            return "no load"
+        load, pin = loads[0]
+        cell = netlist.instances[load][0]
+        if cell.startswith("RM_"):
+            return f"macro {pin}"
+        if re.match(r"^sg13g2_s?df", cell):
+            return f"flop {pin}"
+        if purposes.get(load) in ("hold", "repair") or PASS_THROUGH.match(cell):
+            current = load
+            continue
+        return "logic"
+    return "logic"
+
+
 def register_name(name):
     name = re.sub(r"\$.*$", "", name)
     return re.sub(r"\[\d+\]$", "", name)
@@ -460,16 +480,32 @@ def main():
     output.append(cell_purpose.render("Least-squares fits of instance power (uW)",
                                       ["cells", "samples", "fixed", "clock", "data"], body, arguments.rst))
 
-    # Flops clocked every cycle by unit, held or busy
-    summary = collections.defaultdict(lambda: [0, 0.0])
+    # Flops clocked every cycle by unit, with the share of cycles in which they load
+    # A load is taken to change half the bits of random data, and never fewer
+    # cycles than the busiest bit toggles in; this is an estimate.
+    roots = {register_name(name): root for name, (root, *_rest) in flops.items()}
+    summary = collections.defaultdict(lambda: [0, 0.0, 0.0])
     for register, bits, power, clock, q_toggles, free_bits, most in registers:
-        if free_bits != bits:
+        if free_bits != bits or not roots[register].startswith("u_core_clock_mux"):
             continue
-        kind = "held (no bit toggles in 10% of cycles)" if most < 0.1 else "busy"
-        summary[(cell_purpose.unit_of_name(register + ".") or register, kind)][0] += bits
-        summary[(cell_purpose.unit_of_name(register + ".") or register, kind)][1] += power
-    body = [[unit, kind, f"{bits:,}", f"{power:.2f}"] for (unit, kind), (bits, power) in sorted(summary.items())]
-    output.append(cell_purpose.render("Flops clocked every cycle by unit", ["unit", "kind", "flops", "mW"],
+        loads = min(1.0, max(2 * q_toggles, most))
+        kind = "loads in at most half the cycles" if loads <= 0.5 else "loads in most cycles"
+        entry = summary[(cell_purpose.unit_of_name(register + ".") or register, kind)]
+        entry[0] += bits
+        entry[1] += power
+        entry[2] += bits * loads
+    body = [[unit, kind, f"{bits:,}", f"{power:.2f}", f"{weighted / bits:.3f}"]
+            for (unit, kind), (bits, power, weighted) in sorted(summary.items())]
+    output.append(cell_purpose.render("Flops on clk clocked every cycle by unit (loads per cycle estimated)",
+                                      ["unit", "kind", "flops", "mW", "loads per cycle"], body, arguments.rst))
+
+    # Hold cells by the pin that their chain ends at
+    endpoints = collections.Counter()
+    for name, purpose in purposes.items():
+        if purpose == "hold":
+            endpoints[hold_endpoint(netlist, name, purposes)] += 1
+    body = [[endpoint, f"{count:,}"] for endpoint, count in endpoints.most_common()]
+    output.append(cell_purpose.render("Hold cells by the pin that their chain ends at", ["endpoint", "hold cells"],
                                       body, arguments.rst))
 
     text = "\n".join(output)

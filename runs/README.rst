@@ -317,3 +317,14 @@ file give the cause and the fix.
      - 0 (routing, drc)
      - 1,572,746
      - "Release 1.1: the layout ECO on release 1.0"
+   * - 21
+     - power and cells of release 1.1, by group, unit and purpose, from
+       release 1.1's release run
+     - measurement only, no layout built
+     - +0.337 (sign-off)
+     - 0
+     - +0.219 / +0.063
+     - 0
+     - --
+     - 1,572,746
+     - "Power and cells of release 1.1"
