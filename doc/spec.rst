@@ -589,3 +589,145 @@ clocked during BIST, so the grid note's estimate puts the BIST run slightly
 above the update pass (61.4 against 58.0 mW at the typical corner); the
 project's grid check therefore holds the grid to the limits at 1.25 times the
 BIST power as well.
+
+Power of release 2.0
+--------------------
+
+Release 2.0 is a new layout of release 1.1's function in the same outline,
+with the same pins and taps. The update pass must draw at most 61.5 mW at
+the typical corner, 10% below 1.1's 68.37 mW, and the standard cells may
+take at most 1,572,750 um2 (1.1 has 1,572,746 um2). Every other target
+stays as it is, and the new layout carries spare cells. The figures below
+come from record "Power and cells of release 1.1", which splits 1.1's
+release run by ``make power-breakdown`` and ``make cell-counts``.
+
+==========================================  ======  =====  =========
+1.1, update pass, typical corner            cells   mW     area um2
+==========================================  ======  =====  =========
+flops clocked every cycle                   4,153   19.92  263,288
+flops behind clock gates                    7,935   15.11  504,766
+clock tree buffers                          6,398   17.88  85,420
+staging clock delay buffers                 175     1.16   2,540
+logic, with repair's rebuilt cones          54,935  9.08   527,724
+repair buffers and inverters                18,858  4.66   140,413
+hold cells                                  1,455   0.03   14,659
+ties                                        2,583   0.00   18,746
+the rest                                    1,328   0.53   15,190
+total                                       97,820  68.37  1,572,746
+==========================================  ======  =====  =========
+
+The clock dominates. A least-squares fit over the flops of the clk tree
+gives 3.68 uW for a flop's clock pin when it is clocked on every cycle, so
+a flop that is clocked every cycle and holds costs about six times one
+behind a closed gate (0.74 uW). A leaf buffer (buf_2) on a clock that runs
+every cycle costs 2.49 uW of its own and 0.69 uW a sink, and such leaves
+drive 3.2 sinks on average. A sink that leaves the free-running clock
+therefore saves about 3.68 + 0.69 + 2.49 / 3.2 = 5.15 uW, times the share
+of cycles in which its gate stays closed.
+
+Changes
+~~~~~~~
+
+Each change below is made at a cause found in the breakdown. Its gain is an
+estimate, except where the text says that it is measured, and the new
+layout's sign-off run gives the figures that count.
+
+Clock gates on registers that hold. Of the flops on clk that are clocked
+every cycle, 3,750 in the units below load in at most half the cycles. A
+register's loads per cycle are estimated from its Q activity, taking a load
+to change half its bits, and are never fewer than the toggles of its
+busiest bit. Each group gets a clock gate in
+the RTL behind the ``clock_gate`` wrapper, enabled by the register's own
+load condition, so that the function and the testbench stay as they are.
+
+=====================================  =====  ===============  ============
+registers                              flops  loads per cycle  upper gain
+=====================================  =====  ===============  ============
+store staging and write data           1,471  0.007            7.52 mW
+matrix and coefficient stream data     664    0.05             3.24 mW
+sequencer (``row_pending`` and more)   664    0.014            3.37 mW
+lanes                                  451    0.10             2.09 mW
+pivot unit                             500    0.18             2.11 mW
+=====================================  =====  ===============  ============
+
+The upper gain is flops x 5.15 uW x (1 - loads per cycle). About 360 new
+gates cost 0.76 mW at 2.1 uW each (the mean of 1.1's 184 gates) and
+11,100 um2. The store's and the streams' load rates follow from the
+schedule (two store words and 16 stream beats a group of about 300
+cycles), so their gain is counted in full, 10.5 mW after their gates. For
+the sequencer, the lanes and the pivot unit the rates rest on activity
+alone, so half their figure is counted, 3.3 mW after their gates.
+Expected gain: 13.8 mW.
+
+Staging delay buffers behind the store's gates. The 175 buffers that clock
+each staging register after its macro draw 1.16 mW. With the store's gate
+ahead of them, they switch only on reads. Expected gain: 1.1 mW.
+
+Fuller leaf clusters. The tree's 4,714 leaves drive 2.53 sinks each where
+Liberty's fanout limit of 8 allows eight, and 1,317 drive one. Each clock
+gate is placed at its registers, and the tree takes clusters of up to
+eight sinks over a larger diameter, so that about 1,700 leaves remain. The
+gated leaves' own power (2.77 uW a leaf times its clock's activity, 1.24
+mW in all) then falls by 64%, 0.8 mW. For the trunk, a tree's power is
+taken to grow with the square root of its sinks. The free-running trunk
+(6.67 mW) then drives about 600 sinks, the gates and the few leaves left,
+in place of 1,575, and saves 2.6 mW, and the trunk under the gates (2.37
+mW) saves 1.0 mW. Half the trunk's figure is counted. Expected gain: 2.6
+mW and 27,000 um2 (3,000 fewer buf_2).
+
+Repair only what timing and the electrical limits need. Timing-driven
+placement kept 70,290 um2 of repair buffers in the first global placement
+and 17,768 um2 in the second. Of placement's 18,190 repair buffers, 15,535
+reach 1.1's final netlist (113,796 um2, 4.08 mW, of which 0.41 mW is their
+own internal power). Global placement no longer keeps its buffers, and
+placement's repair buffers only nets over the slew, load or fanout limits
+and paths that fail setup. Half the kept area is counted, since repair
+will add back part of it. Expected gain: 44,000 um2 and 0.2 mW.
+
+Ties that placement puts under the macro pins stay connected. The clock
+tree stage's repair ties the 1,290 tied macro pins again with new cells
+and leaves placement's ties without a load. Measured gain: 9,362 um2.
+
+Hold cells that a tighter tree makes unnecessary. Of 1.1's 1,455 hold
+cells, 709 end at macro inputs and stay. 746 end at scan inputs (555),
+flop data pins (163) and logic (28), and follow from the skew between
+neighbouring flops. With the scan chains ordered by leaf and the fuller
+clusters, half of these are counted as removed. Expected gain: 3,800 um2.
+They draw 0.03 mW in all, so the power gain is negligible.
+
+aclk matched to clk by its structure. aclk's tree is built with clk's
+number of levels and buffer sizes from the root muxes down, instead of
+trimming delay cells after routing. The four delay cells draw 0.01 mW, so
+there is no power gain. The change keeps aclk within 0.05 ns of clk at
+both corners with margin, where 1.1 has 9 ps at the slow corner.
+
+Spare cells. Between 1% and 2% of the 69,515 logic cells, 695 to 1,390
+cells, stand in clusters of ten spread over the core: one scan flop, one
+mux2, two nand2, two nor2, one a21oi, one o21ai, one inverter and one
+buf_2 (143.4 um2), with one tie cell (7.3 um2). The spare flops' clock and
+data pins are tied, so they draw leakage only. Cost: 10,500 to 21,000 um2.
+
+Budget
+~~~~~~
+
+=============================================  ==========  ============
+change                                         power (mW)  area (um2)
+=============================================  ==========  ============
+1.1 (measured)                                 68.37       1,572,746
+clock gates on registers that hold             -13.8       +11,100
+staging delay buffers behind the gates         -1.1        0
+fuller leaf clusters                           -2.6        -27,000
+no kept buffers from placement                 -0.2        -44,000
+placement's macro ties kept (measured)         0           -9,362
+hold cells                                     0           -3,800
+aclk tree by structure                         0           0
+spare cells, 2% of the logic                   0           +21,000
+2.0 (estimate)                                 50.7        1,520,684
+goal                                           61.5        1,572,750
+=============================================  ==========  ============
+
+The power goal needs 6.87 mW, and the store's and streams' gates alone are
+expected to give 10.5 mW. The area goal is tighter. The measured tie cells
+pay for 9,362 um2, but the gates and 1% of spares add 21,600 um2, so the
+layout must recover at least 12,240 um2 from the clusters, the placement
+buffers and the hold cells before the spares can grow to 2%.
