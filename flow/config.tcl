@@ -169,9 +169,7 @@ set cts_cluster_diameter 250.0
 set cts_max_skew      0.15
 set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set root_muxes        {u_core_clock_mux.u_mux u_axi_clock_mux.u_mux}
-set aclk_delay_cells  {sg13g2_dlygate4sd3_1 sg13g2_buf_2}
-set aclk_long_delay   0.4
-set aclk_match_tolerance 0.05
+set aclk_size_rounds  6
 set staging_delay_cell sg13g2_buf_4
 set staging_rounds    3
 set staging_lead      0.08
@@ -201,9 +199,10 @@ set route_mend_time_limit 1800
 set reroute_rounds    3
 
 # aclk trim on the routed design
-# Sizes that each aclk delay cell may take, and the least gain in ns
-# that a change must bring
-set aclk_trim_cells   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# The trunk copy should need none; the trim runs only where the routed
+# match is worse than aclk_retrim_above, and then with the tree's own
+# buffer sizes, the least gain in ns that a change must bring, and pairs
+set aclk_trim_cells   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set aclk_trim_rounds  3
 set aclk_trim_step    0.002
 set aclk_trim_pairs   4

@@ -21,6 +21,11 @@ foreach name $root_muxes {
   $iterm disconnect
 }
 
+# Keep the macro pins' own tie cells
+# The tree step otherwise gives each of the 1,290 tied macro pins a new tie
+# and leaves the ones under the pins driving nothing (9,362 um2).
+set_dont_touch [get_nets macro_tie_*_net]
+
 # Build the trees of clk, aclk and tck
 # The skew bound keeps the port registers inside sign-off's window. Gates
 # are not copied, because a copy of a root mux would lack its test input.
@@ -43,31 +48,86 @@ foreach clock {clk aclk tck} {
     [mean_latency $clock] [llength [register_clock_pins $clock]]]
 }
 
-# Delay aclk's tree to clk's latency
+# Give aclk a trunk like clk's
 # aclk is clk divided outside the block with aligned edges, so the two trees
-# must arrive together. Delay cells go after the AXI root mux, one at a time,
-# and are kept from repair, which would otherwise resize them.
-set aclk_root [get_pins [lindex $root_muxes 1]/X]
-set added 0
-while {$added < 16} {
-  set gap [expr {[mean_latency clk] - [mean_latency aclk]}]
-  puts [format "aclk arrives %.3f ns before clk" $gap]
-  if {$gap < $aclk_match_tolerance} {
-    break
+# must arrive together at both corners. Delay cells scale with the corner
+# more than clk's trunk, whose long wires scale little, so aclk gets a copy
+# of clk's trunk instead: the buffers on clk's way to the register nearest
+# aclk's registers, same cells at the same places, less the levels that
+# aclk's own tree already has.
+proc clock_path {pin root} {
+  set path {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] eq $root} {
+      return $path
+    }
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return {}
+    }
+    set path [linsert $path 0 $inst]
+    set iterm [$inst findITerm A]
   }
-  set delay_cell [lindex $aclk_delay_cells [expr {$gap < $aclk_long_delay ? 1 : 0}]]
-  set mux [$block findInst [lindex $root_muxes 1]]
-  lassign [$mux getLocation] x y
-  set net [[$mux findITerm X] getNet]
-  set delay [insert_buffer -net [$net getName] -buffer_cell $delay_cell \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name aclk_delay_$added -net_name aclk_delayed_$added]
-  set_dont_touch $delay
-  incr added
-  detailed_placement
-  estimate_parasitics -placement
 }
-puts "Inserted $added delay cells on aclk"
+
+set aclk_mux [lindex $root_muxes 1]
+set clk_mux  [lindex $root_muxes 0]
+set aclk_pins [register_clock_pins aclk]
+set sum_x 0.0
+set sum_y 0.0
+foreach pin $aclk_pins {
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set aclk_x [expr {$sum_x / [llength $aclk_pins]}]
+set aclk_y [expr {$sum_y / [llength $aclk_pins]}]
+set aclk_path [clock_path [lindex $aclk_pins 0] $aclk_mux]
+
+# Find clk's register nearest aclk's, on a way of buffers alone
+set nearest {}
+set nearest_distance 1e18
+foreach pin [register_clock_pins clk] {
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  set distance [expr {abs($x - $aclk_x) + abs($y - $aclk_y)}]
+  if {$distance < $nearest_distance} {
+    set path [clock_path $pin $clk_mux]
+    if {[llength $path] > 0} {
+      set nearest $path
+      set nearest_distance $distance
+    }
+  }
+}
+set trunk [lrange $nearest 0 end-[llength $aclk_path]]
+puts "clk's way to the register nearest aclk's: [llength $nearest] buffers, aclk's own tree [llength $aclk_path]"
+
+# Copy the trunk after aclk's root mux, deepest level first
+# Each insert goes right after the mux, so the copy ends in clk's order.
+set aclk_net [[[$block findInst $aclk_mux] findITerm X] getNet]
+set added 0
+set copies {}
+foreach inst [lreverse $trunk] {
+  lassign [$inst getLocation] x y
+  set master [[$inst getMaster] getName]
+  set copy [insert_buffer -net [$aclk_net getName] -buffer_cell $master \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name aclk_trunk_$added -net_name aclk_trunk_net_$added]
+  lappend copies $copy
+  puts "aclk trunk level [expr {[llength $trunk] - $added - 1}]: $master beside [$inst getName]"
+  incr added
+}
+foreach copy $copies {
+  set_dont_touch $copy
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "aclk trunk of %d buffers: aclk arrives %.3f ns before clk" $added \
+  [expr {[mean_latency clk] - [mean_latency aclk]}]]
 
 # Clock the staging registers after their macro
 # Where a staging register's leaf arrives before its macro's clock pin, a
@@ -80,6 +140,61 @@ delay_staging_leaves
 set ::clock_tree_built 1
 reload_constraints
 add_scenes fast $repair_modes
+
+# Size aclk's trunk to clk's arrival at both corners
+# Only the tree's own buffer sizes are tried, so that both trunks keep cells
+# of one kind; each round keeps the single change that most lowers the
+# larger of the two gaps.
+estimate_parasitics -placement
+set trunk_cells [lmap inst [$block getInsts] {
+  if {![string match aclk_trunk_* [$inst getName]]} continue
+  $inst getName
+}]
+foreach corner {slow fast} {
+  set clk_at($corner) [scene_latency clk func_$corner]
+}
+for {set round 0} {$round < $aclk_size_rounds} {incr round} {
+  set best {}
+  set best_mismatch 1e9
+  set gaps {}
+  foreach corner {slow fast} {
+    lappend gaps [expr {[scene_latency aclk func_$corner] - $clk_at($corner)}]
+  }
+  set mismatch [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+  puts [format "aclk against clk, size round %d: slow %+.4f ns, fast %+.4f ns" $round {*}$gaps]
+  foreach name $trunk_cells {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    foreach size $cts_buffers {
+      if {$size eq $master} continue
+      unset_dont_touch $inst
+      replace_cell $inst $size
+      estimate_parasitics -placement
+      set trial {}
+      foreach corner {slow fast} {
+        lappend trial [expr {[scene_latency aclk func_$corner] - $clk_at($corner)}]
+      }
+      set trial_mismatch [tcl::mathfunc::max {*}[lmap gap $trial {expr {abs($gap)}}]]
+      if {$trial_mismatch < $best_mismatch} {
+        set best_mismatch $trial_mismatch
+        set best [list $name $size]
+      }
+      replace_cell $inst $master
+      set_dont_touch $inst
+    }
+  }
+  if {$best eq {} || $best_mismatch > $mismatch - $aclk_trim_step} {
+    break
+  }
+  lassign $best name size
+  set inst [get_cells $name]
+  unset_dont_touch $inst
+  replace_cell $inst $size
+  set_dont_touch $inst
+  puts "aclk trunk $name now $size"
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Keep a larger hold margin at the SRAM clock pins
 sram_hold_margin

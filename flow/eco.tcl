@@ -75,10 +75,17 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
 puts [format "Before the repair: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
 
-# Trim aclk's delay cells to clk's arrival at both corners
-# The sizes are chosen on the extracted wires, and the changed cells' nets
-# are routed again with the held nets below.
-set trimmed [balance_aclk $aclk_trim_rounds]
+# Trim aclk's trunk only where the routed match is off
+# The trunk copies clk's and should need no trim. Sizes are chosen on the
+# extracted wires, and the changed cells' nets are routed again with the
+# held nets below.
+set gaps [aclk_gaps]
+puts [format "aclk against clk as routed: slow %+.4f ns, fast %+.4f ns" {*}$gaps]
+set trimmed {}
+if {[aclk_mismatch $gaps] > $aclk_retrim_above} {
+  set trimmed [balance_aclk $aclk_trim_rounds]
+}
+puts "aclk trunk cells trimmed after routing: [llength $trimmed]"
 
 # Repair slew and load on the nets that the modes hold constant
 # Case analysis holds test_mode, scan_en, scan_in and the BIST pair outputs

@@ -252,7 +252,7 @@ proc balance_aclk {rounds} {
   array unset ::clk_latency
   set block [ord::get_db_block]
   set delays [lsort [lmap inst [$block getInsts] {
-    if {![string match aclk_delay_* [$inst getName]]} continue
+    if {![string match aclk_trunk_* [$inst getName]]} continue
     $inst getName
   }]]
   set gaps [aclk_gaps]
