@@ -199,9 +199,8 @@ set route_mend_time_limit 1800
 set reroute_rounds    3
 
 # aclk trim on the routed design
-# The trunk copy should need none; the trim runs only where the routed
-# match is worse than aclk_retrim_above, and then with the tree's own
-# buffer sizes, the least gain in ns that a change must bring, and pairs
+# The trunk copy should need none. The trim runs only where the routed
+# match is worse than aclk_retrim_above, with the tree's own buffer sizes.
 set aclk_trim_cells   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set aclk_trim_rounds  3
 set aclk_trim_step    0.002
