@@ -187,3 +187,90 @@ Second review
        the leave mask is a subset of it.
      - bench runs ``errors`` and ``workload`` (a second update naming line
        0 is refused), and ``stalls`` (chained updates).
+
+Review of the release 2.0 power plan
+------------------------------------
+
+The power plan of release 2.0 (specification, "Power of release 2.0") was
+reviewed in the same way, by reading only the requirements and the plan.
+Its findings and what answers each are below. The runs that cover them are
+named in the release 2.0 record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR-01
+     - A copy of clk's trunk on aclk carries other loads than clk's trunk,
+       so its delay can scale otherwise between the slow and fast corners.
+       (The review also counted a divider's clock to output on aclk; the
+       divider is outside the block, and aclk is aligned with clk at the
+       pins, so that part does not apply.)
+     - high
+     - The trunk copy is sized at both corners after the tree, with the
+       tree's own buffer sizes, and the routed stage keeps a trim with the
+       same sizes for a match worse than 0.045 ns.
+     - ``make check-clocks`` (aclk against clk at both corners on the final
+       layout); sign-off clocks check.
+   * - PR-02
+     - A register behind a new clock gate that also has a synchronous clear
+       or reset would keep its value through that clear while its gate is
+       shut.
+     - high
+     - Each gate's enable is the OR of every condition that writes its
+       registers, the core reset included, taken from the register's own
+       always block.
+     - bench runs ``resets``, ``reset_phases`` and ``errors``; the
+       equivalence of the final netlist with the RTL.
+   * - PR-03
+     - The testbench is locked, so it cannot be extended for the new enables,
+       and a mutant that holds an enable at 1 changes nothing at the ports.
+     - medium
+     - A mutant that changes no output is replaced by the sign-off command's
+       own proof; the gates load only what the old enables loaded.
+     - sign-off mutants and coverage checks; no proof of release 2.0's RTL
+       against release 1.1's was run.
+   * - PR-04
+     - In scan shift, or in BIST, a gate whose functional enable is low would
+       hold its flops, so chains would not shift or BIST would compare stale
+       data.
+     - medium
+     - Every gate's test enable is test_mode, which is 1 through shift, and
+       the staging registers' enable includes the BIST comparator's read.
+     - ``make check-scan`` and ``make check-bist-netlist`` on the final
+       netlist; bench run ``bist``.
+   * - PR-05
+     - One tie cell for a whole spare cluster would drive about 24 pins
+       against the fanout limit of 8, and the area budget lacked the ties.
+     - medium
+     - Each cluster has three tie cells, counted in the spare area.
+     - sign-off electrical check (fanout); ``make check-spares``;
+       cell_area_um2 goal.
+   * - PR-06
+     - A gate's clock pin sits a leaf stage ahead of its flops, so an enable
+       has less time than the old multiplexer input had.
+     - medium
+     - Enables come from flops or shallow logic; the layout repairs the
+       gating checks as setup paths.
+     - sign-off slack (gating checks) in every mode at the slow corner.
+   * - PR-07
+     - Load rates estimated from output activity cannot see a load that
+       writes the same value again.
+     - low
+     - The estimates only rank the changes; the sign-off power of the
+       workload decides.
+     - sign-off power check.
+   * - PR-08
+     - Wider leaf clusters add skew within a leaf, so hold cells may not
+       fall, and a full leaf cannot take a spare flop without passing the
+       fanout limit.
+     - low
+     - The hold saving is not counted in the budget. A spare flop in an ECO
+       takes a leaf with room or a new leaf buffer from its cluster.
+     - hold cell count in the release 2.0 record; a trial metal-only ECO
+       was not run.
