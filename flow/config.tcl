@@ -148,6 +148,32 @@ set place_modes       {func mbist}
 # Every port that switches gets a buffer of its own
 set port_buffer       sg13g2_buf_4
 
+# Placement: spare cells
+# Clusters stand on a square grid over the rows, and in a line along the
+# middle of each macro channel at the grid's columns, since the grid's
+# rows can miss a channel.
+set spare_prefix      spare
+set spare_pitch       250.0
+# Kind: master, count, inputs tied high (every other input is tied low)
+# The NAND inputs are tied high so that three tie cells of eight loads
+# serve the whole cluster.
+set spare_cells {
+  inv  {sg13g2_inv_1    2 {}}
+  nand {sg13g2_nand2_1  2 {A B}}
+  nor  {sg13g2_nor2_1   2 {}}
+  aoi  {sg13g2_a21oi_1  1 {}}
+  mux  {sg13g2_mux2_1   1 {}}
+  buf  {sg13g2_buf_2    1 {}}
+  flop {sg13g2_dfrbpq_1 1 {RESET_B}}
+}
+set spare_tie_low     sg13g2_tielo
+set spare_tie_high    sg13g2_tiehi
+set spare_tie_fanout  8
+# Rules of the spare check: the farthest a point of the rows may lie from
+# a cluster, and the spare cells' share of the logic cells
+set spare_reach       200.0
+set spare_share       {0.01 0.02}
+
 # Corners
 # Hold is repaired at the fast corner too, with the SRAM's fast view.
 set fast_libs [list \

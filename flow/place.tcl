@@ -424,6 +424,7 @@ global_connect
 set start [clock seconds]
 global_placement -incremental {*}$place_options -density $place_density -random_seed $place_seed
 puts "Second global placement took [expr {[clock seconds] - $start}] s"
+source flow/spares.tcl
 
 # Put a buffer between every port and the logic
 # buffer_ports leaves out the inputs that case analysis holds and the
