@@ -16,7 +16,7 @@ STAMP_floorplan      := $(FLOW_CONFIG) flow/floorplan.tcl $(NETLIST)
 STAMP_VARS_floorplan := NETLIST=$(NETLIST)
 STAMP_scan           := $(FLOW_CONFIG) flow/scan.tcl $(BUILD)/floorplan/$(TOP).odb
 STAMP_pdn            := $(FLOW_CONFIG) flow/pdn.tcl $(BUILD)/scan/$(TOP).odb
-STAMP_place          := $(FLOW_CONFIG) flow/place.tcl flow/timing.tcl $(SDC_FILES) $(BUILD)/pdn/$(TOP).odb
+STAMP_place          := $(FLOW_CONFIG) flow/place.tcl flow/spares.tcl flow/timing.tcl $(SDC_FILES) $(BUILD)/pdn/$(TOP).odb
 STAMP_cts            := $(FLOW_CONFIG) flow/scenes.tcl flow/cts.tcl $(SDC_FILES) $(BUILD)/place/$(TOP).odb
 STAMP_route          := $(FLOW_CONFIG) flow/scenes.tcl flow/route.tcl $(SDC_FILES) $(BUILD)/cts/$(TOP).odb
 STAMP_eco            := $(FLOW_CONFIG) $(PNR_HOOKS) flow/scenes.tcl flow/eco.tcl $(SDC_FILES) $(BUILD)/route/$(TOP).odb
