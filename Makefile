@@ -53,6 +53,8 @@ help:
 	@echo "make check-bist-netlist  memory BIST on the final netlist"
 	@echo "make check-clocks   macro clock pins and the aclk to clk match on the final layout"
 	@echo "make check-outline  no shape of the block in the notch"
+	@echo "make check-spares   spare clusters of the final DEF: contents, ties, reach over the rows and share of the logic"
+	@echo "make check-spares-fails  the spare check on copies without the spares and without one cluster, which must fail"
 	@echo "make power-table    power of the update pass, the solve and the BIST from a sign-off run"
 	@echo "make grid-check     tap currents, drop and current density at 1.25 times the power"
 	@echo "make note-figures   the grid note's and integration notes' tables and IR pictures from a run"

@@ -1,0 +1,30 @@
+# Spare cells of the layout
+
+SPARE_DIR ?= $(BUILD)/spares
+SPARE_DEF ?= $(BUILD)/final/$(TOP).def
+
+.PHONY: check-spares check-spares-fails
+
+# Count, contents, ties, reach and share of the spare clusters
+check-spares:
+	@mkdir -p $(SPARE_DIR)
+	@set -o pipefail; $(PYTHON) checks/spare_check.py $(SPARE_DEF) --config flow/config.tcl | tee $(SPARE_DIR)/spares.log
+
+# Run the check on a copy that must fail, with the message it must give
+# 1: case, 2: message expected in the output
+define spare_expect_fail
+	@if $(PYTHON) checks/spare_check.py $(SPARE_DIR)/$(1).def --config flow/config.tcl > $(SPARE_DIR)/fails_$(1).log 2>&1; then \
+	  echo "spare check $(1): passed, see $(SPARE_DIR)/fails_$(1).log"; exit 1; fi
+	@grep -q -- "$(2)" $(SPARE_DIR)/fails_$(1).log || \
+	  { echo "spare check $(1): failed without '$(2)', see $(SPARE_DIR)/fails_$(1).log"; exit 1; }
+	@echo "spare check $(1): fails as it must ($$(tail -1 $(SPARE_DIR)/fails_$(1).log))"
+endef
+
+# The check must fail without the spares, and without the cluster at the
+# notch's inner corner, where the hub is
+check-spares-fails:
+	@mkdir -p $(SPARE_DIR)
+	@$(PYTHON) checks/spare_remove.py $(SPARE_DEF) $(SPARE_DIR)/no_spares.def
+	$(call spare_expect_fail,no_spares,no spare cells named)
+	@$(PYTHON) checks/spare_remove.py $(SPARE_DEF) $(SPARE_DIR)/no_hub_cluster.def --near 0.5 0.5
+	$(call spare_expect_fail,no_hub_cluster,FAIL  reach: )
