@@ -502,3 +502,46 @@ and hold their values after the pass. Read them after the first update pass
 in the chip to see that the pass fits the frame with your stream source and
 consumer. The limits are given in the specification (section "Cycle
 budget").
+
+Metal-only ECOs
+---------------
+
+From release 2.0 on, the block carries 87 clusters of spare cells, so that
+a change of function found after tape-out can be made in the metal and via
+layers alone, with every cell left where it stands. Each cluster holds two
+inverters, two NAND2, two NOR2, an a21oi, a mux2, a buf_2 and a plain
+flop (sg13g2_dfrbpq_1), with the tie cells that hold their inputs, and
+every point of the rows lies within 200 um of a cluster. The specification
+(section "Spare cells") gives the grid and the cluster contents. A spare
+cell is named ``spare_<cluster>_<kind>_<index>``, its tie cells
+``spare_<cluster>_tielo_<index>`` and ``spare_<cluster>_tiehi_0``, and
+each output is on a net of its own named after the cell and pin (for
+example ``spare_12_nand_1_Y``).
+
+Take a spare cell as follows:
+
+#. Find the cluster nearest to the logic that you change, from the
+   placements of the final DEF, and pick its cells by kind.
+#. Disconnect each input that you use from the cluster's tie net and
+   connect it to its new driver. The tie cell stays, with its other loads.
+#. Move the loads that the new cell must drive from their old net to the
+   spare's output net.
+#. For a spare flop, also connect ``CLK`` to the leaf net of the tree that
+   clocks the flops around it, and ``RESET_B`` to the reset of that domain
+   if the flop needs one. Such a flop is on no scan chain, so the scan
+   test loses its coverage.
+#. Route only the nets whose pins changed. On the final database:
+   ``global_route -start_incremental``, the connections of steps 2 to 4,
+   ``odb::dbWire_destroy`` on each touched net, ``global_route
+   -end_incremental`` and ``detailed_route``. Leave the fill cells where
+   they are.
+
+The router can also move wires of nets that you did not touch, the clock
+trunks among them, so extract the whole block again and time it in every
+mode at both corners. Run the sign-off command on the result with a
+``[frozen]`` table that keeps ``base_layers``, which proves that no cell
+moved, and with the patched RTL's synthesis as the reference netlist of
+the equivalence checks. Note that ``make check-spares`` passes only while
+every cluster is whole and unused, so after an ECO it lists the clusters
+that the ECO took cells from. Keep its output from before the ECO as the
+record of the spares.

@@ -485,14 +485,14 @@ corner, which holds the lanes, the working buffer, the pivot unit and the
 solve buffer. The sequencer, AXI4-Lite slave and TAP sit at the middle of the
 south edge.
 
-====================================================  ===================================
+====================================================  ===========================================
 pins                                                  edge
-====================================================  ===================================
+====================================================  ===========================================
 ``mat_*``                                             west, between pairs A and B
 ``coef_*``                                            the notch's two inner edges
 clocks, resets, ``s_axi_*``                           south, near the middle
 ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, scan   south
-====================================================  ===================================
+====================================================  ===========================================
 
 The south pins keep 12 um clear of each VSS TopMetal1 strap, whose via
 stack reaches the VSS rail along the south edge on every pin layer. Every
@@ -515,6 +515,69 @@ flow derives the outline from the synthesized cell area. A facing pair is
 11.34 um (three rows) apart, so two pairs fit in the half height of
 1,069.7 um with 53 um to spare. The gap between stacked pairs keeps their
 edge obstructions apart, so the router can space its wires there.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 on, the layout carries spare cells, so that a later change
+of function can be made in the metal and via layers alone. They stand in
+clusters of ten cells and three tie cells, placed in one row 38.88 um long:
+
+=========  ===============  =====  ==============================================
+kind       cell             count  inputs
+=========  ===============  =====  ==============================================
+``inv``    sg13g2_inv_1     2      tied low
+``nand``   sg13g2_nand2_1   2      tied high
+``nor``    sg13g2_nor2_1    2      tied low
+``aoi``    sg13g2_a21oi_1   1      tied low
+``mux``    sg13g2_mux2_1    1      tied low
+``buf``    sg13g2_buf_2     1      tied low
+``flop``   sg13g2_dfrbpq_1  1      ``D`` and ``CLK`` tied low, ``RESET_B`` high
+``tielo``  sg13g2_tielo     2
+``tiehi``  sg13g2_tiehi     1
+=========  ===============  =====  ==============================================
+
+Every input is on a tie cell of its own cluster, and no tie cell drives more
+than eight inputs, Liberty's fanout limit. The NAND inputs are tied high only
+so that three tie cells serve the cluster. Every output is on a net of its own
+with no other pin. The flop has no scan input and is on no scan chain, and
+with its clock pin tied low it is on no clock tree. A spare cell is named
+``spare_<cluster>_<kind>_<index>`` (for example ``spare_12_nand_1``).
+
+The clusters stand on a grid that divides each half of the die evenly into
+steps of at most 250 um, so that its cells line up with the notch's edges:
+14 columns 229.2 um apart and 10 lines 213.9 um apart. A grid point inside a
+macro moves to the nearest free row outside the pair within half a step, or
+is left out (27 points). Each macro channel gets a line of its own at the
+grid's columns, three clusters a channel, because the grid's lines need not
+cross a channel. These clusters stand in the free row beside the lower macro
+of the pair, outside the channel's partial blockage, where they take 117 um
+of the row's 784 um. Every cluster keeps out of the placement blockages and
+is held where it is placed, and the repairs leave its combinational cells and
+ties alone. The flops are not held, because a held flop stops the clock tree
+builder, and with their clock tied they have no timed path to repair.
+
+Every point of the rows outside the macros and the hard placement blockages
+must lie within 200 um of a cluster's centre, and the spare cells, ties
+aside, must be 1% to 2% of the logic cells (every standard cell but
+buffers, delay cells, ties, fill and antenna diodes). ``make check-spares``
+holds the final DEF to these rules and to the cluster contents above. On
+the release 2.0 layout with the spares (``make final``, then
+``make check-spares``) it gives:
+
+=================================  ====================================
+figure                             value
+=================================  ====================================
+clusters                           87 (72 on the grid, 15 in channels)
+spare cells                        870
+tie cells                          261
+area                               12,786 um2
+farthest row point from a cluster  175.5 um, in pair E's channel
+share of the logic cells           1.15% of 75,706
+=================================  ====================================
+
+The spares take 0.81% of release 1.1's standard cell area of
+1,572,746 um2, which release 2.0 may not exceed.
 
 Timing budgets
 ~~~~~~~~~~~~~~
