@@ -1,9 +1,9 @@
 # Power breakdown and cell counts
 
-POWER_RUN       ?= $(ECO_BUILD)/signoff/$(TOP)
+POWER_RUN       ?= $(BUILD)/signoff/$(TOP)
 POWER_NETLIST   ?= $(POWER_RUN)/layout/final.v
 COUNT_BUILD     ?= $(BUILD)
-COUNT_FINAL     ?= $(ECO_BUILD)/final/$(TOP).v
+COUNT_FINAL     ?= $(BUILD)/final/$(TOP).v
 BREAKDOWN_DIR   ?= $(BUILD)/breakdown
 BREAKDOWN_CASES := tests/cases/breakdown
 

@@ -89,6 +89,8 @@ run_step views        make check-views
 run_step views-bad    make check-views-fails
 run_step abstract     make check-abstract-r11
 run_step abstract-bad make check-abstract-r11-fails
+run_step spares       make check-spares
+run_step spares-bad   make check-spares-fails
 run_step chip-trial   make chip-trial
 run_step chip-trial-bad make chip-trial-fails
 run_step model-table  make model-table MODEL_RUN="${RUN_NAME}"
@@ -105,6 +107,8 @@ run_step grid         make grid-check
 run_step grid-solve   make grid-check GRID_OUT=${BUILD}/signoff_solve GRID_DIR=${BUILD}/grid_solve
 run_step grid-bad     make grid-check-fails
 run_step note-figures make note-figures NOTE_RUN_NAME="${RUN_NAME}"
+run_step breakdown    make power-breakdown
+run_step cell-counts  make cell-counts
 
 if [ "${failed}" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
