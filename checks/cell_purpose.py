@@ -8,6 +8,8 @@ PURPOSES = [
     ("clock_gate", "clock gates (slgcp)"),
     ("clock_mux", "clock root muxes"),
     ("aclk_delay", "aclk delay cells (aclk_delay)"),
+    ("aclk_trunk", "aclk trunk, a copy of clk's (aclk_trunk)"),
+    ("spare", "spare cells and their ties (spare)"),
     ("staging_delay", "staging clock delay buffers (staging_delay)"),
     ("flop_free", "flops, clocked every cycle"),
     ("flop_gated", "flops, clock gated"),
@@ -58,6 +60,8 @@ def purpose(name, cell):
         return "fill"
     if cell == "sg13g2_antennanp":
         return "antenna"
+    if name.startswith("spare_"):
+        return "spare"
     if cell in ("sg13g2_tiehi", "sg13g2_tielo"):
         return "tie"
     if name.startswith("clkbuf_"):
@@ -68,6 +72,8 @@ def purpose(name, cell):
         return "clock_mux"
     if name.startswith("aclk_delay_"):
         return "aclk_delay"
+    if name.startswith("aclk_trunk_"):
+        return "aclk_trunk"
     if name.startswith("staging_delay"):
         return "staging_delay"
     if re.match(r"^sg13g2_s?df", cell):
