@@ -73,6 +73,9 @@ module axi_lite_slave (
   logic [31:0]   response_data_q;
   logic          response_error_q;
 
+  // Checks
+  logic          axi_reset_seen;
+
   // Synchronize the core reset into aclk, asserting at once and releasing on aclk
   assign core_ready_clear_n = core_rst_async_n & axi_rst_n;
 
@@ -238,30 +241,40 @@ module axi_lite_slave (
     can_offer && s_axi_awvalid && s_axi_wvalid |=> !read_ready_q
   ) else $error("axi_lite_slave: read offered ahead of a waiting write");
 
-  // A test-mode AXI reset between two tck edges drops a held response and
-  // leaves the slave idle, and a clocked disable condition never sees it
+  // Flag an AXI reset until the next aclk edge, for the checks below alone.
+  // In test mode a reset pulse can fall between two tck edges, where it
+  // clears the slave but no clocked disable condition sees it.
+  always_ff @(posedge aclk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      axi_reset_seen <= 1'b1;
+    end else begin
+      axi_reset_seen <= 1'b0;
+    end
+  end
+
   a_bresp_held: assert property (
     @(posedge aclk) disable iff (!axi_rst_n)
-    s_axi_bvalid && !s_axi_bready |=> s_axi_bvalid && $stable(s_axi_bresp) || test_mode && state == IDLE
+    s_axi_bvalid && !s_axi_bready |=> s_axi_bvalid && $stable(s_axi_bresp) || axi_reset_seen
   ) else $error("axi_lite_slave: write response dropped before bready");
 
   a_rresp_held: assert property (
     @(posedge aclk) disable iff (!axi_rst_n)
     s_axi_rvalid && !s_axi_rready |=> s_axi_rvalid && $stable(s_axi_rresp) && $stable(s_axi_rdata) ||
-                                      test_mode && state == IDLE
+                                      axi_reset_seen
   ) else $error("axi_lite_slave: read response dropped before rready");
 
   // The acknowledge falls one clk cycle after the request, before any response
-  // can complete, so a slave idle after a response never waits for it. After
-  // a test-mode AXI reset between two tck edges it can stay high for two edges.
+  // can complete, so an idle slave never waits for it. A request cut off by a
+  // reset between two tck edges can still raise it up to two edges later.
   a_ack_low_when_idle: assert property (
     @(posedge aclk) disable iff (!axi_rst_n)
-    state == IDLE && $past(state) == RESPOND |-> !ack_q
-  ) else $error("axi_lite_slave: acknowledge still high when idle after a response");
+    state == IDLE && !axi_reset_seen && !$past(axi_reset_seen) && !$past(axi_reset_seen, 2) |-> !ack_q
+  ) else $error("axi_lite_slave: acknowledge still high when idle");
 
+  // The same reset leaves the request set until the edge after it
   a_request_held: assert property (
     @(posedge aclk) disable iff (!axi_rst_n)
-    state == REQUEST && request_q && !ack_q && core_ready |=> request_q
+    request_q && !ack_q && core_ready && !axi_reset_seen |=> request_q
   ) else $error("axi_lite_slave: request withdrawn before its acknowledge");
 
   a_strobe_single: assert property (
