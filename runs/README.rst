@@ -317,3 +317,14 @@ file give the cause and the fix.
      - 0 (routing, drc)
      - 1,572,746
      - "Release 1.1: the layout ECO on release 1.0"
+   * - AXI checks
+     - the AXI slave's assertions bound to an AXI reset, with the bench,
+       coverage and mutant checks
+     - RTL and synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 1,176,524 (synthesis, unchanged)
+     - "AXI slave assertions bound to an AXI reset"
