@@ -328,3 +328,14 @@ file give the cause and the fix.
      - --
      - 1,572,746
      - "Power and cells of release 1.1"
+   * - 22
+     - the AXI slave's assertions bound to an AXI reset, with the bench,
+       coverage and mutant checks
+     - RTL and synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 1,176,524 (synthesis, unchanged)
+     - "AXI slave assertions bound to an AXI reset"
