@@ -333,6 +333,7 @@ module pivot_unit (
   reciprocal u_recip (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .in_valid  (recip_in_valid),
     .x         (recip_x),
     .out_valid (recip_out_valid),

@@ -3,6 +3,7 @@
 module reciprocal (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        in_valid,
   input  logic [23:0] x,
   output logic        out_valid,
@@ -85,6 +86,66 @@ module reciprocal (
     return value;
   endfunction
 
+  // Clock each stage only when it takes a valid operand. Every stage is read at the edge right after its
+  // load, so the stages that share a gate may also load on their neighbour's cycles.
+  logic [LATENCY-1:0] valid_pipe;
+  logic               s1_clk;
+  logic               s2_clk;
+  logic               s3_clk;
+  logic               product_clk;
+  logic               s5_clk;
+  logic               s7_clk;
+  logic               out_clk;
+
+  clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_mode),
+    .gated_clk   (s1_clk)
+  );
+
+  clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (valid_pipe[0]),
+    .test_enable (test_mode),
+    .gated_clk   (s2_clk)
+  );
+
+  clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (valid_pipe[1]),
+    .test_enable (test_mode),
+    .gated_clk   (s3_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (valid_pipe[2] | valid_pipe[4]),
+    .test_enable (test_mode),
+    .gated_clk   (product_clk)
+  );
+
+  clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (valid_pipe[3]),
+    .test_enable (test_mode),
+    .gated_clk   (s5_clk)
+  );
+
+  clock_gate u_s7_gate (
+    .clk         (clk),
+    .enable      (valid_pipe[5]),
+    .test_enable (test_mode),
+    .gated_clk   (s7_clk)
+  );
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (valid_pipe[6]),
+    .test_enable (test_mode),
+    .gated_clk   (out_clk)
+  );
+
   // Stage 1: normalize so that bit 23 is set
   logic [4:0]  leading;
   logic [23:0] normalized;
@@ -106,7 +167,7 @@ module reciprocal (
   logic [4:0]  s1_e;
   logic        s1_zero;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s1_clk) begin
     s1_m    <= normalized;
     s1_e    <= leading;
     s1_zero <= zero;
@@ -125,7 +186,7 @@ module reciprocal (
   assign entry_low  = seed({1'b0, s1_m[22:17]});
   assign entry_high = seed({1'b0, s1_m[22:17]} + 7'd1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s2_clk) begin
     s2_base     <= entry_low;
     s2_step     <= 10'(entry_low - entry_high);
     s2_fraction <= s1_m[16:9];
@@ -143,7 +204,7 @@ module reciprocal (
 
   assign slope = 18'(s2_step * s2_fraction) + 18'd128;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s3_clk) begin
     s3_y0   <= s2_base - 17'(slope[17:8]);
     s3_m    <= s2_m;
     s3_e    <= s2_e;
@@ -152,7 +213,6 @@ module reciprocal (
 
   // One multiplier forms m * y0 for stage 4 and err * y0 for stage 6. Inputs never come exactly two
   // cycles apart, so at most one of the two products is due in any cycle.
-  logic [LATENCY-1:0] valid_pipe;
   logic [23:0]        product_a;
   logic [16:0]        product_b;
   logic [32:0]        part_low;
@@ -163,7 +223,7 @@ module reciprocal (
   assign product_a = valid_pipe[2] ? s3_m : s5_err;
   assign product_b = valid_pipe[2] ? s3_y0 : s5_y0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     part_low  <= product_a * product_b[8:0];
     part_high <= product_a * product_b[16:9];
   end
@@ -176,7 +236,7 @@ module reciprocal (
   logic [4:0]  s4_e;
   logic        s4_zero;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     s4_y0   <= s3_y0;
     s4_e    <= s3_e;
     s4_zero <= s3_zero;
@@ -191,7 +251,7 @@ module reciprocal (
   assign product  = 42'(part_low) + (42'(part_high) << 9);
   assign residual = (42'd1 << 40) - product;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s5_clk) begin
     s5_err  <= residual[39:16];
     s5_y0   <= s4_y0;
     s5_e    <= s4_e;
@@ -202,7 +262,7 @@ module reciprocal (
   logic [4:0]  s6_e;
   logic        s6_zero;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     s6_e    <= s5_e;
     s6_zero <= s5_zero;
   end
@@ -215,7 +275,7 @@ module reciprocal (
 
   assign refined = 42'(part_low) + (42'(part_high) << 9) + (42'd1 << 16);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s7_clk) begin
     s7_y1   <= refined[41:17];
     s7_e    <= s6_e;
     s7_zero <= s6_zero;
@@ -242,7 +302,7 @@ module reciprocal (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_clk) begin
     y        <= (clamp | s7_zero) ? 24'hFFFFFF : scaled;
     overflow <= clamp | s7_zero;
   end
