@@ -64,16 +64,11 @@ module pivot_unit (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hist_valid  <= '0;
-      hist_last   <= '0;
       next_index  <= 2'd0;
       since_start <= 5'd31;
     end else if (flush) begin
-      hist_valid  <= '0;
       since_start <= 5'd31;
     end else begin
-      hist_valid <= {hist_valid[DEPTH-2:0], column_start};
-      hist_last  <= {hist_last[DEPTH-2:0], column_last};
       if (column_start) begin
         next_index  <= next_index + 2'd1;
         since_start <= 5'd1;
@@ -83,7 +78,34 @@ module pivot_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the history only while a column is in it, and in reset, since a simulation that starts with rst_n
+  // low has no reset edge. An empty history shifts in nothing but zeros, and the index and last flag of an
+  // entry are read only while its valid bit is set.
+  logic history_enable;
+  logic history_clk;
+
+  assign history_enable = column_start || (hist_valid != '0) || !rst_n;
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (history_enable),
+    .test_enable (test_mode),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist_valid <= '0;
+      hist_last  <= '0;
+    end else if (flush) begin
+      hist_valid <= '0;
+    end else begin
+      hist_valid <= {hist_valid[DEPTH-2:0], column_start};
+      hist_last  <= {hist_last[DEPTH-2:0], column_last};
+    end
+  end
+
+  always_ff @(posedge history_clk) begin
     hist_index[0] <= next_index;
     for (int stage = 1; stage < DEPTH; stage++) begin
       hist_index[stage] <= hist_index[stage-1];
@@ -262,12 +284,39 @@ module pivot_unit (
 
   assign magnitude = 60'(part_low) + (60'(part_mid) << 9) + (60'(part_high) << 17);
 
-  always_ff @(posedge clk) begin
+  // Clock the product stages only for the column's five products. A product is read only two cycles after
+  // its operands, under the valid bit that selected them.
+  logic part_enable;
+  logic product_enable;
+  logic part_clk;
+  logic product_clk;
+
+  assign part_enable    = hist_valid[T_UR-1] || hist_valid[T_UA-1] || hist_valid[T_AB-1] || hist_valid[T_BRE-1] || hist_valid[T_BIM-1];
+  assign product_enable = hist_valid[T_UR] || hist_valid[T_UA] || hist_valid[T_AB] || hist_valid[T_BRE] || hist_valid[T_BIM];
+
+  clock_gate u_part_gate (
+    .clk         (clk),
+    .enable      (part_enable),
+    .test_enable (test_mode),
+    .gated_clk   (part_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (test_mode),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
     part_low    <= mult_a * mult_b[8:0];
     part_mid    <= mult_a * mult_b[16:9];
     part_high   <= mult_a * mult_b[23:17];
     part_negate <= mult_negate;
-    product     <= part_negate ? -$signed(magnitude) : $signed(magnitude);
+  end
+
+  always_ff @(posedge product_clk) begin
+    product <= part_negate ? -$signed(magnitude) : $signed(magnitude);
   end
 
   // Running q and the new pivot
