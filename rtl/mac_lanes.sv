@@ -71,27 +71,18 @@ module mac_lanes #(
 
   localparam logic [1:0] A_LOCAL    = 2'd0;
   localparam logic [1:0] INIT_LOCAL = 2'd1;
+  localparam logic [1:0] INIT_EXT   = 2'd2;
 
   // Issue registers
   logic [LANES-1:0]       q_valid;
-  logic [LANES-1:0]       q_first;
-  logic [LANES-1:0]       q_last;
-  logic [LANES-1:0]       q_negate;
-  logic [LANES-1:0][1:0]  q_mode;
-  logic [LANES-1:0][1:0]  q_slot;
-  logic [LANES-1:0][1:0]  q_a_select;
-  logic [LANES-1:0]       q_a_conj;
-  logic [LANES-1:0][1:0]  q_init_select;
-  logic [LANES-1:0]       q_internal_write;
-  logic [LANES-1:0]       q_rescale;
-  logic [LANES-1:0][1:0]  q_b_select;
-  logic [LANES-1:0]       q_b_conj;
-  logic [LANES-1:0][2:0]  q_column;
-  logic [1:0][31:0]       q_ext_a;
-  logic [1:0][16:0]       q_ext_b_re;
-  logic [1:0][16:0]       q_ext_b_im;
+  logic [31:0]            q_ext0_a;
+  logic [16:0]            q_ext0_b_re;
+  logic [16:0]            q_ext0_b_im;
   logic [35:0]            q_ext_init_re;
   logic [35:0]            q_ext_init_im;
+  logic [31:0]            q_ext1_a;
+  logic [16:0]            q_ext1_b_re;
+  logic [16:0]            q_ext1_b_im;
   logic [29:0]            q_ext_init1_re;
   logic [29:0]            q_ext_init1_im;
   logic                   q_v_load;
@@ -123,31 +114,74 @@ module mac_lanes #(
   end
 
   always_ff @(posedge clk) begin
-    q_first          <= lane_first;
-    q_last           <= lane_last;
-    q_negate         <= lane_negate;
-    q_mode           <= lane_mode;
-    q_slot           <= lane_slot;
-    q_a_select       <= lane_a_select;
-    q_a_conj         <= lane_a_conj;
-    q_init_select    <= lane_init_select;
-    q_internal_write <= lane_internal_write;
-    q_rescale        <= lane_rescale;
-    q_b_select       <= lane_b_select;
-    q_b_conj         <= lane_b_conj;
-    q_column         <= lane_column;
-    q_ext_a          <= lane_ext_a;
-    q_ext_b_re       <= lane_ext_b_re;
-    q_ext_b_im       <= lane_ext_b_im;
-    q_ext_init_re    <= lane_ext_init_re[0];
-    q_ext_init_im    <= lane_ext_init_im[0];
-    q_ext_init1_re   <= lane_ext_init_re[1][29:0];
-    q_ext_init1_im   <= lane_ext_init_im[1][29:0];
-    q_v_index        <= v_index;
-    q_b_column       <= b_column;
-    q_bus_scalar     <= bus_scalar;
-    q_bus_b_re       <= bus_scalar ? {5'd0, bus_b_re[11:0]} : bus_b_re[16:0];
-    q_bus_b_im       <= bus_scalar ? 17'(signed'(bus_b_re[24:12])) : bus_b_im;
+    q_v_index  <= v_index;
+    q_b_column <= b_column;
+  end
+
+  // Clock the bus operand only for operations that take it, since the lanes read it nowhere else
+  logic bus_load;
+  logic bus_clk;
+
+  always_comb begin
+    bus_load = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_valid[lane] && lane_b_select[lane] == B_BUS) begin
+        bus_load = 1'b1;
+      end
+    end
+  end
+
+  clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (bus_load),
+    .test_enable (test_mode),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    q_bus_scalar <= bus_scalar;
+    q_bus_b_re   <= bus_scalar ? {5'd0, bus_b_re[11:0]} : bus_b_re[16:0];
+    q_bus_b_im   <= bus_scalar ? 17'(signed'(bus_b_re[24:12])) : bus_b_im;
+  end
+
+  // Clock the deletion operands of lanes 0 and 1 only for an operation of that lane that selects one of them
+  logic [1:0] ext_load;
+  logic       ext0_clk;
+  logic       ext1_clk;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_ext_load
+    assign ext_load[lane] = lane_valid[lane]
+                          && (lane_a_select[lane][1] || lane_init_select[lane] == INIT_EXT || lane_b_select[lane] == B_EXT);
+  end
+
+  clock_gate u_ext0_gate (
+    .clk         (clk),
+    .enable      (ext_load[0]),
+    .test_enable (test_mode),
+    .gated_clk   (ext0_clk)
+  );
+
+  clock_gate u_ext1_gate (
+    .clk         (clk),
+    .enable      (ext_load[1]),
+    .test_enable (test_mode),
+    .gated_clk   (ext1_clk)
+  );
+
+  always_ff @(posedge ext0_clk) begin
+    q_ext0_a      <= lane_ext_a[0];
+    q_ext0_b_re   <= lane_ext_b_re[0];
+    q_ext0_b_im   <= lane_ext_b_im[0];
+    q_ext_init_re <= lane_ext_init_re[0];
+    q_ext_init_im <= lane_ext_init_im[0];
+  end
+
+  always_ff @(posedge ext1_clk) begin
+    q_ext1_a       <= lane_ext_a[1];
+    q_ext1_b_re    <= lane_ext_b_re[1];
+    q_ext1_b_im    <= lane_ext_b_im[1];
+    q_ext_init1_re <= lane_ext_init_re[1][29:0];
+    q_ext_init1_im <= lane_ext_init_im[1][29:0];
   end
 
   // Solve buffer entries, row t and column c at index 8t + c
@@ -199,6 +233,20 @@ module mac_lanes #(
   logic [LANES-1:0][2:0] column_pipe  [4];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic               q_first;
+    logic               q_last;
+    logic               q_negate;
+    logic [1:0]         q_mode;
+    logic [1:0]         q_slot;
+    logic [1:0]         q_a_select;
+    logic               q_a_conj;
+    logic [1:0]         q_init_select;
+    logic               q_internal_write;
+    logic               q_rescale;
+    logic [1:0]         q_b_select;
+    logic               q_b_conj;
+    logic [2:0]         q_column;
+    logic               issue_clk;
     logic [31:0]        local_value;
     logic signed [16:0] b_re;
     logic signed [16:0] b_im;
@@ -214,8 +262,32 @@ module mac_lanes #(
     localparam int BASE_BITS   = (lane == 0) ? 36 : 30;
     localparam int LINE_ROUNDS = (8 - lane + LANES - 1) / LANES;
 
+    // Clock the lane's issue fields only for its own operations, since stage 1 takes them only then
+    clock_gate u_issue_gate (
+      .clk         (clk),
+      .enable      (lane_valid[lane]),
+      .test_enable (test_mode),
+      .gated_clk   (issue_clk)
+    );
+
+    always_ff @(posedge issue_clk) begin
+      q_first          <= lane_first[lane];
+      q_last           <= lane_last[lane];
+      q_negate         <= lane_negate[lane];
+      q_mode           <= lane_mode[lane];
+      q_slot           <= lane_slot[lane];
+      q_a_select       <= lane_a_select[lane];
+      q_a_conj         <= lane_a_conj[lane];
+      q_init_select    <= lane_init_select[lane];
+      q_internal_write <= lane_internal_write[lane];
+      q_rescale        <= lane_rescale[lane];
+      q_b_select       <= lane_b_select[lane];
+      q_b_conj         <= lane_b_conj[lane];
+      q_column         <= lane_column[lane];
+    end
+
     // The upper part of a split scalar is not conjugated, since the scalar's imaginary part is zero
-    assign scalar = (q_b_select[lane] == B_BUS) && q_bus_scalar;
+    assign scalar = (q_b_select == B_BUS) && q_bus_scalar;
 
     if (lane == 0) begin : g_wide_result
       assign result_wide_re = wide_re;
@@ -223,22 +295,22 @@ module mac_lanes #(
     end
 
     // Only lanes 0 and 1 take operands from the deletion schedule
-    if (lane < 2) begin : g_external
-      assign ext_a    = q_ext_a[lane];
-      assign ext_b_re = q_ext_b_re[lane];
-      assign ext_b_im = q_ext_b_im[lane];
-    end else begin : g_internal_only
-      assign ext_a    = '0;
-      assign ext_b_re = '0;
-      assign ext_b_im = '0;
-    end
     if (lane == 0) begin : g_exact
+      assign ext_a       = q_ext0_a;
+      assign ext_b_re    = q_ext0_b_re;
+      assign ext_b_im    = q_ext0_b_im;
       assign ext_init_re = q_ext_init_re;
       assign ext_init_im = q_ext_init_im;
     end else if (lane == 1) begin : g_shifted
+      assign ext_a       = q_ext1_a;
+      assign ext_b_re    = q_ext1_b_re;
+      assign ext_b_im    = q_ext1_b_im;
       assign ext_init_re = 36'(signed'(q_ext_init1_re));
       assign ext_init_im = 36'(signed'(q_ext_init1_im));
-    end else begin : g_no_init
+    end else begin : g_internal_only
+      assign ext_a       = '0;
+      assign ext_b_re    = '0;
+      assign ext_b_im    = '0;
       assign ext_init_re = '0;
       assign ext_init_im = '0;
     end
@@ -247,7 +319,7 @@ module mac_lanes #(
     always_comb begin
       local_value = row_q[32*lane +: 32];
       for (int round = 1; round < ROUNDS; round++) begin
-        if (round * LANES + lane < 8 && q_column[lane] == 3'(round * LANES + lane)) begin
+        if (round * LANES + lane < 8 && q_column == 3'(round * LANES + lane)) begin
           local_value = row_q[32*(round * LANES + lane) +: 32];
         end
       end
@@ -255,14 +327,14 @@ module mac_lanes #(
 
     a_own_line: assert property (
       @(posedge clk) disable iff (!rst_n)
-      q_valid[lane] && (q_a_select[lane] == A_LOCAL || q_init_select[lane] == INIT_LOCAL)
-        |-> int'(q_column[lane]) % LANES == lane
-    ) else $error("mac_lanes: lane %0d issued on line %0d", lane, q_column[lane]);
+      q_valid[lane] && (q_a_select == A_LOCAL || q_init_select == INIT_LOCAL)
+        |-> int'(q_column) % LANES == lane
+    ) else $error("mac_lanes: lane %0d issued on line %0d", lane, q_column);
 
     always_comb begin
       b_re = '0;
       b_im = '0;
-      case (q_b_select[lane])
+      case (q_b_select)
         B_BUS: begin
           b_re = q_bus_b_re;
           b_im = q_bus_b_im;
@@ -280,7 +352,7 @@ module mac_lanes #(
           b_im = 17'(signed'(v_broadcast[31:16]));
         end
       endcase
-      if (q_b_conj[lane] && !scalar) begin
+      if (q_b_conj && !scalar) begin
         b_im = -b_im;
       end
     end
@@ -294,16 +366,16 @@ module mac_lanes #(
       .rst_n             (rst_n),
       .test_mode         (test_mode),
       .op_valid          (q_valid[lane]),
-      .op_first          (q_first[lane]),
-      .op_last           (q_last[lane]),
-      .op_negate         (q_negate[lane]),
-      .op_mode           (q_mode[lane]),
-      .op_slot           (q_slot[lane]),
-      .op_a_select       (q_a_select[lane]),
-      .op_a_conj         (q_a_conj[lane]),
-      .op_init_select    (q_init_select[lane]),
-      .op_internal_write (q_internal_write[lane]),
-      .op_rescale        (q_rescale[lane]),
+      .op_first          (q_first),
+      .op_last           (q_last),
+      .op_negate         (q_negate),
+      .op_mode           (q_mode),
+      .op_slot           (q_slot),
+      .op_a_select       (q_a_select),
+      .op_a_conj         (q_a_conj),
+      .op_init_select    (q_init_select),
+      .op_internal_write (q_internal_write),
+      .op_rescale        (q_rescale),
       .op_scalar         (scalar),
       .local_value       (local_value),
       .ext_a             (ext_a),
