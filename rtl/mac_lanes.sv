@@ -192,10 +192,38 @@ module mac_lanes #(
   logic         row_clk;
   logic         v_clk;
 
+  // Skip a row read while the row register holds that row and none of its entries has been written since.
+  // This drops the reloads of a solve term's later rounds, and the register keeps exactly its old contents.
+  logic [63:0]  entry_write;
+  logic [7:0]   row_written;
+  logic [2:0]   row_held;
+  logic         row_current;
+  logic         row_load;
+
+  always_comb begin
+    for (int row = 0; row < 8; row++) begin
+      row_written[row] = (entry_write[8*row +: 8] != '0);
+    end
+  end
+
+  assign row_load = row_read && !(row_current && row_select == row_held);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_held    <= '0;
+      row_current <= 1'b0;
+    end else begin
+      if (row_load) begin
+        row_held <= row_select;
+      end
+      row_current <= (row_load || row_current) && !row_written[row_load ? row_select : row_held];
+    end
+  end
+
   // Clock the row and v registers only when they load
   clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (row_read),
+    .enable      (row_load),
     .test_enable (test_mode),
     .gated_clk   (row_clk)
   );
@@ -479,6 +507,8 @@ module mac_lanes #(
     assign by_row    = (load_valid && load_transpose && ROW == int'(load_row) && (COLUMN / 4) == int'(load_half))
                      || (result_write_kind == WRITE_ROW && ROW == int'(result_target) && column_lane_hit[COLUMN]);
     assign enable    = by_column | by_row;
+
+    assign entry_write[index] = enable;
 
     clock_gate u_gate (
       .clk         (clk),
