@@ -897,7 +897,21 @@ module sequencer #(
   logic [7:0]  row_any_busy;
   logic [3:0]  slot_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the pending marks only while a write is issued or still in flight. Empty stages shift in nothing
+  // but zeros, so skipping those cycles changes no mark.
+  logic pending_enable;
+  logic pending_clk;
+
+  assign pending_enable = (issue_rows != '0) || (issue_slots != '0) || (row_busy != '0) || (slot_busy != '0) || !rst_n;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pending_enable),
+    .test_enable (test_mode),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 0; stage < 5; stage++) begin
         row_pending[stage] <= '0;
@@ -1449,11 +1463,6 @@ module sequencer #(
           if (del_left == '0) begin
             del_phase <= DEL_DONE;
           end else begin
-            del_line  <= highest(del_left);
-            del_count <= list_count;
-            for (int index = 0; index < 8; index++) begin
-              del_list[index] <= list_next[index];
-            end
             del_phase <= DEL_RUN;
           end
         end
@@ -1471,6 +1480,29 @@ module sequencer #(
           del_phase <= DEL_DONE;
         end
       endcase
+    end
+  end
+
+  // Take the next deleted line and the lines above it on a clock that runs only as its sweep begins
+  logic del_list_take;
+  logic del_list_clk;
+
+  assign del_list_take = del_active && (del_phase == DEL_NEXT) && (del_left != '0);
+
+  clock_gate u_del_list_gate (
+    .clk         (clk),
+    .enable      (del_list_take),
+    .test_enable (test_mode),
+    .gated_clk   (del_list_clk)
+  );
+
+  always_ff @(posedge del_list_clk) begin
+    if (del_list_take) begin
+      del_line  <= highest(del_left);
+      del_count <= list_count;
+      for (int index = 0; index < 8; index++) begin
+        del_list[index] <= list_next[index];
+      end
     end
   end
 
@@ -1492,7 +1524,21 @@ module sequencer #(
   assign z_result = del_active && (result_kind == TAG_DELETE) && result_valid[0];
   assign l_result = del_active && (result_kind == TAG_DELETE) && result_valid[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the row state only in the sweep's run and clear phases. It changes only while a sweep runs, and
+  // the cycle after its last run cycle is always in one of them, so the state is clear in every other phase.
+  logic del_state_enable;
+  logic del_state_clk;
+
+  assign del_state_enable = (del_phase == DEL_RUN) || (del_phase == DEL_CLEAR) || !rst_n;
+
+  clock_gate u_del_state_gate (
+    .clk         (clk),
+    .enable      (del_state_enable),
+    .test_enable (test_mode),
+    .gated_clk   (del_state_clk)
+  );
+
+  always_ff @(posedge del_state_clk or negedge rst_n) begin
     if (!rst_n) begin
       del_zvalid      <= '0;
       del_zbusy       <= '0;
