@@ -241,14 +241,27 @@ module sequencer #(
   assign start_refused = (start_factor | start_update) & ~abort_request & (refuse_bits != '0);
   assign start_accept  = (start_factor | start_update) & ~abort_request & (refuse_bits == '0);
 
-  // Register file writes and pass status
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Write the masks and the range on a clock that runs only for their writes. Registers that had a load
+  // condition keep it, because test mode clocks them every cycle. Each gated register with a reset also
+  // takes the clock in reset, because a simulation that starts with rst_n low has no reset edge.
+  logic config_write;
+  logic config_clk;
+
+  assign config_write = write_access && (word_index == 4'd4 || word_index == 4'd5 || word_index == 4'd7 || word_index == 4'd8);
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_write || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_mask_reg <= 8'hFF;
       leave_mask_reg  <= 8'h00;
       group_first_reg <= 8'h00;
       group_count_reg <= 9'h100;
-      error_bits      <= '0;
     end else begin
       if (write_access && word_index == 4'd4) begin
         active_mask_reg <= (active_mask_reg & ~write_mask[7:0]) | (reg_wdata[7:0] & write_mask[7:0]);
@@ -262,8 +275,14 @@ module sequencer #(
       if (write_access && word_index == 4'd8) begin
         group_count_reg <= (group_count_reg & ~write_mask[8:0]) | (reg_wdata[8:0] & write_mask[8:0]);
       end
+    end
+  end
 
-      // Keep sticky errors, and a bit set in the cycle of its clear
+  // Keep sticky errors, and a bit set in the cycle of its clear
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_bits <= '0;
+    end else begin
       error_bits <= (error_bits & ~((write_access && word_index == 4'd3) ? (reg_wdata[7:0] & write_mask[7:0]) : 8'h00))
                   | (start_refused ? refuse_bits : 8'h00)
                   | {4'b0000, pass_abort, overflow_event, pivot_error, busy & in_frame_error};
@@ -343,22 +362,12 @@ module sequencer #(
       factor_valid <= 1'b0;
       factor_mask  <= 8'h00;
       flushing     <= 1'b1;
-      run_active   <= '0;
-      run_leave    <= '0;
-      run_final    <= '0;
-      run_first    <= '0;
-      run_count    <= '0;
     end else begin
       if (start_accept) begin
         busy        <= 1'b1;
         pass_update <= start_update;
         done        <= 1'b0;
         flushing    <= 1'b0;
-        run_active  <= start_update ? factor_mask : active_mask_reg;
-        run_leave   <= start_update ? leave_mask_reg : 8'h00;
-        run_final   <= start_update ? (factor_mask & ~leave_mask_reg) : active_mask_reg;
-        run_first   <= group_first_reg;
-        run_count   <= group_count_reg;
       end else if (pass_abort) begin
         busy         <= 1'b0;
         factor_valid <= 1'b0;
@@ -383,6 +392,32 @@ module sequencer #(
   end
 
   assign in_flush = flushing;
+
+  // Take the pass's masks and range at its start, on a clock that runs only then
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_accept || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_active <= '0;
+      run_leave  <= '0;
+      run_final  <= '0;
+      run_first  <= '0;
+      run_count  <= '0;
+    end else if (start_accept) begin
+      run_active <= start_update ? factor_mask : active_mask_reg;
+      run_leave  <= start_update ? leave_mask_reg : 8'h00;
+      run_final  <= start_update ? (factor_mask & ~leave_mask_reg) : active_mask_reg;
+      run_first  <= group_first_reg;
+      run_count  <= group_count_reg;
+    end
+  end
 
   // Pass sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -602,27 +637,20 @@ module sequencer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_cycles      <= '0;
-      max_group_cycles <= '0;
-      max_pivot_cycles <= '0;
-      group_timer      <= '0;
-      group_timer_run  <= 1'b0;
-      pivot_timer      <= '0;
-      pivot_timer_run  <= 1'b0;
+      pass_cycles     <= '0;
+      group_timer     <= '0;
+      group_timer_run <= 1'b0;
+      pivot_timer     <= '0;
+      pivot_timer_run <= 1'b0;
     end else if (start_accept) begin
-      pass_cycles      <= 32'd1;
-      max_group_cycles <= '0;
-      max_pivot_cycles <= '0;
-      group_timer_run  <= 1'b0;
-      pivot_timer_run  <= 1'b0;
+      pass_cycles     <= 32'd1;
+      group_timer_run <= 1'b0;
+      pivot_timer_run <= 1'b0;
     end else if (busy) begin
       if (!pass_complete) begin
         pass_cycles <= pass_cycles + 32'd1;
       end
       if (group_started) begin
-        if (group_timer_run && group_timer > max_group_cycles) begin
-          max_group_cycles <= group_timer;
-        end
         group_timer     <= 16'd1;
         group_timer_run <= 1'b1;
       end else if (group_timer != 16'hFFFF) begin
@@ -631,13 +659,40 @@ module sequencer #(
       if (sweep_begin) begin
         pivot_timer_run <= 1'b0;
       end else if (pivot_event) begin
-        if (pivot_timer_run && pivot_timer > max_pivot_cycles) begin
-          max_pivot_cycles <= pivot_timer;
-        end
         pivot_timer     <= 16'd1;
         pivot_timer_run <= 1'b1;
       end else if (pivot_timer != 16'hFFFF) begin
         pivot_timer <= pivot_timer + 16'd1;
+      end
+    end
+  end
+
+  // Keep the maxima on a clock that runs only at a pass start, a group start or a new pivot
+  logic maximum_enable;
+  logic maximum_clk;
+
+  assign maximum_enable = start_accept || group_started || pivot_event || !rst_n;
+
+  clock_gate u_maximum_gate (
+    .clk         (clk),
+    .enable      (maximum_enable),
+    .test_enable (test_mode),
+    .gated_clk   (maximum_clk)
+  );
+
+  always_ff @(posedge maximum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_group_cycles <= '0;
+      max_pivot_cycles <= '0;
+    end else if (start_accept) begin
+      max_group_cycles <= '0;
+      max_pivot_cycles <= '0;
+    end else if (busy) begin
+      if (group_started && group_timer_run && group_timer > max_group_cycles) begin
+        max_group_cycles <= group_timer;
+      end
+      if (!sweep_begin && pivot_event && pivot_timer_run && pivot_timer > max_pivot_cycles) begin
+        max_pivot_cycles <= pivot_timer;
       end
     end
   end
@@ -1240,10 +1295,8 @@ module sequencer #(
         fac_recip_wait                     <= 1'b0;
         fac_done_columns[fac_recip_column] <= 1'b1;
         if ((run_active & above(fac_recip_column)) != '0) begin
-          fac_scale_ready  <= 1'b1;
-          fac_scale_column <= fac_recip_column;
-          fac_scale_value  <= recip_result;
-          fac_scale_round  <= next_round(run_active & above(fac_recip_column), 2'd0, 1'b1);
+          fac_scale_ready <= 1'b1;
+          fac_scale_round <= next_round(run_active & above(fac_recip_column), 2'd0, 1'b1);
         end else begin
           fac_scaled[fac_recip_column] <= 1'b1;
         end
@@ -1256,6 +1309,26 @@ module sequencer #(
           fac_scale_round <= fac_scale_next_round;
         end
       end
+    end
+  end
+
+  // Take the scale factor on a clock that runs only when a column's reciprocal arrives with rows to scale
+  logic fac_scale_take;
+  logic fac_scale_clk;
+
+  assign fac_scale_take = (pass_state == FACTOR_COMPUTE) && recip_valid && fac_recip_wait && (run_active & above(fac_recip_column)) != '0;
+
+  clock_gate u_fac_scale_gate (
+    .clk         (clk),
+    .enable      (fac_scale_take),
+    .test_enable (test_mode),
+    .gated_clk   (fac_scale_clk)
+  );
+
+  always_ff @(posedge fac_scale_clk) begin
+    if (fac_scale_take) begin
+      fac_scale_column <= fac_recip_column;
+      fac_scale_value  <= recip_result;
     end
   end
 
@@ -1978,7 +2051,6 @@ module sequencer #(
       if (result_kind == TAG_GAMMA) begin
         cor_gamma_wait    <= 1'b0;
         cor_recip_pending <= !result_pivot_small;
-        cor_gamma         <= result_pivot;
       end
       if (cor_recip_pending && recip_accept) begin
         cor_recip_pending <= 1'b0;
@@ -1987,8 +2059,42 @@ module sequencer #(
       if (cor_recip_wait && recip_valid) begin
         cor_recip_wait <= 1'b0;
         cor_ig_ready   <= 1'b1;
-        cor_ig         <= recip_result;
       end
+    end
+  end
+
+  // Take gamma and its reciprocal on clocks that run only when each arrives
+  logic cor_gamma_take;
+  logic cor_ig_take;
+  logic cor_gamma_clk;
+  logic cor_ig_clk;
+
+  assign cor_gamma_take = (pass_state == UPDATE_CORRECT) && (result_kind == TAG_GAMMA);
+  assign cor_ig_take    = (pass_state == UPDATE_CORRECT) && cor_recip_wait && recip_valid;
+
+  clock_gate u_cor_gamma_gate (
+    .clk         (clk),
+    .enable      (cor_gamma_take),
+    .test_enable (test_mode),
+    .gated_clk   (cor_gamma_clk)
+  );
+
+  clock_gate u_cor_ig_gate (
+    .clk         (clk),
+    .enable      (cor_ig_take),
+    .test_enable (test_mode),
+    .gated_clk   (cor_ig_clk)
+  );
+
+  always_ff @(posedge cor_gamma_clk) begin
+    if (cor_gamma_take) begin
+      cor_gamma <= result_pivot;
+    end
+  end
+
+  always_ff @(posedge cor_ig_clk) begin
+    if (cor_ig_take) begin
+      cor_ig <= recip_result;
     end
   end
 
