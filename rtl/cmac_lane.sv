@@ -161,8 +161,21 @@ module cmac_lane #(
     s1_a_im           <= a_im;
     s1_b_re           <= b_re;
     s1_b_im           <= b_im;
-    s1_base_re        <= init_re | round_constant;
-    s1_base_im        <= (op_mode == MODE_PIVOT) ? init_im : init_im | round_constant;
+  end
+
+  // Clock the start value only for a first term, since stage 3 adds it to no other
+  logic s1_base_clk;
+
+  clock_gate u_s1_base_gate (
+    .clk         (clk),
+    .enable      (op_valid && op_first),
+    .test_enable (test_mode),
+    .gated_clk   (s1_base_clk)
+  );
+
+  always_ff @(posedge s1_base_clk) begin
+    s1_base_re <= init_re | round_constant;
+    s1_base_im <= (op_mode == MODE_PIVOT) ? init_im : init_im | round_constant;
   end
 
   // Stage 2: the four real products
@@ -198,6 +211,20 @@ module cmac_lane #(
     end
   end
 
+  logic s2_base_clk;
+
+  clock_gate u_s2_base_gate (
+    .clk         (clk),
+    .enable      (s1_valid && s1_first),
+    .test_enable (test_mode),
+    .gated_clk   (s2_base_clk)
+  );
+
+  always_ff @(posedge s2_base_clk) begin
+    s2_base_re <= s1_base_re;
+    s2_base_im <= s1_base_im;
+  end
+
   always_ff @(posedge s2_clk) begin
     s2_first          <= s1_first;
     s2_last           <= s1_last;
@@ -207,8 +234,6 @@ module cmac_lane #(
     s2_slot           <= s1_slot;
     s2_internal_write <= s1_internal_write;
     s2_rescale        <= s1_rescale;
-    s2_base_re        <= s1_base_re;
-    s2_base_im        <= s1_base_im;
     rr                <= s1_a_re * s1_b_re;
     ii                <= s1_a_im * s1_b_im;
     ri                <= s1_a_re * s1_b_im;
@@ -379,9 +404,28 @@ module cmac_lane #(
     end
   end
 
+  // The wide sum and the unsigned pivot load only for the terms that the sequencer reads them for. It takes
+  // the wide sum only from deletion results, which are exact terms, and the pivot only from factor pivots
+  // and correction denominators, which are pivot terms.
+  logic wide_load;
+  logic pivot_load;
+  logic pivot_clk;
+
+  assign wide_load  = s3_valid && s3_last && s3_mode == MODE_EXACT;
+  assign pivot_load = s3_valid && s3_last && s3_mode == MODE_PIVOT;
+
   // Exact sums leave only the lane that carries the deletion accumulators
   if (WIDE) begin : g_wide
-    always_ff @(posedge result_clk) begin
+    logic wide_clk;
+
+    clock_gate u_wide_gate (
+      .clk         (clk),
+      .enable      (wide_load),
+      .test_enable (test_mode),
+      .gated_clk   (wide_clk)
+    );
+
+    always_ff @(posedge wide_clk) begin
       result_wide_re <= sum_re[35:0];
       result_wide_im <= sum_im[35:0];
     end
@@ -390,10 +434,20 @@ module cmac_lane #(
     assign result_wide_im = '0;
   end
 
-  always_ff @(posedge result_clk) begin
-    result          <= {clamped_im, clamped_re};
+  clock_gate u_pivot_gate (
+    .clk         (clk),
+    .enable      (pivot_load),
+    .test_enable (test_mode),
+    .gated_clk   (pivot_clk)
+  );
+
+  always_ff @(posedge pivot_clk) begin
     result_unsigned <= pivot_value;
     result_small    <= pivot_small;
+  end
+
+  always_ff @(posedge result_clk) begin
+    result <= {clamped_im, clamped_re};
     case (s3_mode)
       MODE_PIVOT: result_overflow <= ~pivot_small & pivot_clamp;
       MODE_EXACT: result_overflow <= 1'b0;
