@@ -421,6 +421,40 @@ reset synchronizers are held in reset. test_mode may change only while rst_n
 and aresetn are asserted, because the root muxes are not glitch-free. Leaving
 test mode therefore always passes through a reset.
 
+Clock gating
+~~~~~~~~~~~~
+
+A register that holds its value on most cycles is clocked through a clock
+gate, IHP's sg13g2_slgcp_1 behind the ``clock_gate`` wrapper. The gate's
+enable is the register's load condition, or a wider condition whose extra
+loads change nothing that reaches a port. Release 2.0 adds the gates below to
+cut the power of the update pass.
+
+============  ==================================================  ==================================================
+unit          registers                                           enable
+============  ==================================================  ==================================================
+pivot unit    reciprocal stages 1 to 7 and its result             the valid bit of the stage's operand
+pivot unit    column history (valid bits, last flags, indices)    a column start, or a column in the history
+pivot unit    partial products and product of the multiplier      the five product cycles of a column
+MAC lanes     issue fields of a lane                              an operation of that lane
+MAC lanes     bus operand                                         an operation that takes the bus operand
+MAC lanes     deletion operands of lanes 0 and 1                  an operation of that lane that selects one
+MAC lanes     row register                                        a row read, unless the register holds that row
+                                                                  and no entry of it has been written since
+MAC lanes     start value in stages 1 and 2                       a first term
+MAC lanes     wide sum of lane 0                                  the last term of an exact sum
+MAC lanes     unsigned pivot result                               the last term of a pivot
+sequencer     pending marks of solve buffer rows and slots        a write issued or in flight
+sequencer     ``ACTIVE_MASK``, ``LEAVE_MASK``, ``GROUP_FIRST``,   a register write to one of them
+              ``GROUP_COUNT``
+sequencer     masks and group range of the running pass           a pass start
+sequencer     ``MAX_GROUP_CYCLES``, ``MAX_PIVOT_CYCLES``          a pass start, a group start or a new pivot
+sequencer     row state of a deletion sweep                       the sweep's run and clear phases
+sequencer     deleted line and the lines above it                 the start of a deletion sweep
+sequencer     correction denominator and its reciprocal           the arrival of each
+sequencer     scale of a factor column                            the arrival of the column's reciprocal
+============  ==================================================  ==================================================
+
 Memory BIST
 -----------
 
