@@ -27,6 +27,8 @@ run_step signoff      make signoff-ci
 run_step place        make place
 run_step size         make signoff-size
 run_step floorplan    make check-floorplan
+run_step spares       make check-spares SPARE_DEF=build/place/dawsonite_vpc.def
+run_step spares-bad   make check-spares-fails SPARE_DEF=build/place/dawsonite_vpc.def
 run_step equivalence  make equiv
 run_step early        make early
 run_step reset-x      make check-reset-x
