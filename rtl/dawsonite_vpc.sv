@@ -196,6 +196,7 @@ module dawsonite_vpc #(
   factor_store u_store (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .read         (store_read),
     .write        (store_write),
     .address      (store_address),

@@ -3,6 +3,7 @@
 module factor_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         read,
   input  logic         write,
@@ -115,13 +116,30 @@ module factor_store (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (read | write) begin
-        mem_address[k] <= address;
-      end
-      if (write) begin
-        mem_write_data[k] <= write_data[64*k +: 64];
-      end
+    // Clock the address on an access and the write data on a write
+    logic address_clk;
+    logic write_clk;
+
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (read | write),
+      .test_enable (test_mode),
+      .gated_clk   (address_clk)
+    );
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (test_mode),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      mem_address[k] <= address;
+    end
+
+    always_ff @(posedge write_clk) begin
+      mem_write_data[k] <= write_data[64*k +: 64];
     end
 
     // Nothing but this register may sit on the macro's read path

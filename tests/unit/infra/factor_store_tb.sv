@@ -35,6 +35,7 @@ module factor_store_tb;
   factor_store u_dut (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (1'b0),
     .read         (read),
     .write        (write),
     .address      (address),
