@@ -142,8 +142,21 @@ module factor_store (
       mem_write_data[k] <= write_data[64*k +: 64];
     end
 
+    // Clock the staging register only as a read's data leaves the macro,
+    // functional or BIST. Its value is used only in the next cycle, by the
+    // working buffer under read_valid or by the comparator under
+    // compare_stage2, and those flags are these enables one cycle later.
+    logic staging_clk;
+
+    clock_gate u_staging_gate (
+      .clk         (clk),
+      .enable      (read_stage2 | compare_stage1[k / 2]),
+      .test_enable (test_mode),
+      .gated_clk   (staging_clk)
+    );
+
     // Nothing but this register may sit on the macro's read path
-    always_ff @(posedge clk) begin
+    always_ff @(posedge staging_clk) begin
       staged[k] <= mem_read_data[k];
     end
 
