@@ -49,8 +49,21 @@ module factor_store (
   logic [63:0] expected_word;
   logic [9:0]  fail_q;
 
-  mbist_ctrl u_mbist (
+  // Clock the BIST controller only while it starts, runs or is in reset.
+  // Between marches its state holds, and its pin flops already hold what idle
+  // drives: zero, once A_BIST_EN has followed A_BIST_MEN down in the two edges
+  // that every core reset lasts.
+  logic bist_clk;
+
+  clock_gate u_bist_gate (
     .clk         (clk),
+    .enable      (bist_start | bist_running | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (bist_clk)
+  );
+
+  mbist_ctrl u_mbist (
+    .clk         (bist_clk),
     .rst_n       (rst_n),
     .start       (bist_start),
     .running     (bist_running),
