@@ -147,6 +147,7 @@ module dawsonite_vpc #(
   stream_in u_stream_in (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .mat_tdata   (mat_tdata),
     .mat_tvalid  (mat_tvalid),
     .mat_tlast   (mat_tlast),

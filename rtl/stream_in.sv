@@ -3,6 +3,7 @@
 module stream_in (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic [127:0] mat_tdata,
   input  logic         mat_tvalid,
@@ -31,6 +32,9 @@ module stream_in (
   logic         main_advance;
   logic         main_valid_next;
   logic         skid_valid_next;
+  logic         main_load;
+  logic         skid_clk;
+  logic         main_clk;
 
   logic         slice_valid;
   logic [127:0] slice_data;
@@ -38,6 +42,7 @@ module stream_in (
   logic         slice_last;
   logic         slice_space;
   logic         transfer;
+  logic         slice_clk;
 
   logic [3:0]   count;
   logic         misframed;
@@ -68,21 +73,42 @@ module stream_in (
   end
 
   // Capture port data straight into the skid and main registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (ready_q),
+    .test_enable (test_mode),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_data <= '0;
       skid_last <= 1'b0;
+    end else begin
+      skid_data <= mat_tdata;
+      skid_last <= mat_tlast;
+    end
+  end
+
+  // Load the main register only as a beat enters it. Its contents are read
+  // only while main_valid is set, which takes an edge with this enable set,
+  // and stays set only while main_advance is low and the register holds.
+  assign main_load = main_advance & (skid_valid | ready_q);
+
+  clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_load),
+    .test_enable (test_mode),
+    .gated_clk   (main_clk)
+  );
+
+  always_ff @(posedge main_clk or negedge rst_n) begin
+    if (!rst_n) begin
       main_data <= '0;
       main_last <= 1'b0;
     end else begin
-      if (ready_q) begin
-        skid_data <= mat_tdata;
-        skid_last <= mat_tlast;
-      end
-      if (main_advance) begin
-        main_data <= skid_valid ? skid_data : mat_tdata;
-        main_last <= skid_valid ? skid_last : mat_tlast;
-      end
+      main_data <= skid_valid ? skid_data : mat_tdata;
+      main_last <= skid_valid ? skid_last : mat_tlast;
     end
   end
 
@@ -111,12 +137,19 @@ module stream_in (
   end
 
   // Load the register slice toward the hub
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_slice_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (test_mode),
+    .gated_clk   (slice_clk)
+  );
+
+  always_ff @(posedge slice_clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_data  <= '0;
       slice_index <= 4'd0;
       slice_last  <= 1'b0;
-    end else if (transfer) begin
+    end else begin
       slice_data  <= main_data;
       slice_index <= count;
       slice_last  <= main_last;

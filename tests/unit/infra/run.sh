@@ -18,7 +18,7 @@ GATE="$ROOT/tb/cells/sg13g2_slgcp_1.v $RTL/clock_gate.sv"
 
 # Name each test with its sources
 declare -A SOURCES=(
-  [stream_tb]="$RTL/stream_in.sv $RTL/stream_out.sv"
+  [stream_tb]="$GATE $RTL/stream_in.sv $RTL/stream_out.sv"
   [axi_lite_slave_tb]="$RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/axi_lite_slave.sv"
   [tap_ctrl_tb]="$RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/tap_ctrl.sv"
   [factor_store_tb]="+define+FUNCTIONAL $GATE $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v $RTL/reset_sync.sv $RTL/sram_512x64.sv $RTL/mbist_ctrl.sv $RTL/factor_store.sv"

@@ -26,6 +26,7 @@ module stream_tb;
   stream_in u_in (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (1'b0),
     .mat_tdata   (mat_tdata),
     .mat_tvalid  (mat_tvalid),
     .mat_tlast   (mat_tlast),
