@@ -64,8 +64,10 @@ low in reset and while no pass runs. After an abort or a core reset it is
 high and every beat is discarded, until the next pass start.
 
 The coefficient stream carries one coefficient matrix a group of an update
-pass. ``coef_tvalid`` is low in reset. A core reset can end a group early; the
-consumer drops that group when the next ``coef_tuser[0]`` arrives.
+pass. ``coef_tvalid`` is low in reset. While it is low, ``coef_tdata``,
+``coef_tlast`` and ``coef_tuser`` hold the last beat offered, or zero after a
+core reset. A core reset can end a group early; the consumer drops that group
+when the next ``coef_tuser[0]`` arrives.
 
 Registers
 ---------

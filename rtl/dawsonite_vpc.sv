@@ -170,6 +170,7 @@ module dawsonite_vpc #(
   stream_out u_stream_out (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .beat_valid  (out_valid),
     .beat_data   (out_data),
     .beat_last   (out_last),

@@ -3,6 +3,7 @@
 module stream_out (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         beat_valid,
   input  logic [127:0] beat_data,
@@ -27,6 +28,9 @@ module stream_out (
   logic [1:0]   skid_user;
   logic         accept;
   logic         main_advance;
+  logic         main_pending;
+  logic         skid_clk;
+  logic         main_clk;
 
   // The skid register is empty whenever the sequencer may send
   assign beat_ready   = ~skid_valid;
@@ -48,20 +52,40 @@ module stream_out (
   end
 
   // Park a beat in the skid register while the output stalls
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_mode),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_data <= '0;
       skid_last <= 1'b0;
       skid_user <= 2'b00;
-    end else if (accept) begin
+    end else begin
       skid_data <= beat_data;
       skid_last <= beat_last;
       skid_user <= beat_user;
     end
   end
 
-  // Drive the port from the main register
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Drive the port from the main register, clocked only while a beat waits
+  // for it, so that between beats the port keeps the last beat. coef_tready
+  // stays out of the gate's enable and selects the hold below, because a
+  // gate's clock arrives ahead of the port registers' and would then sit on
+  // the port's path.
+  assign main_pending = skid_valid | beat_valid;
+
+  clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_pending),
+    .test_enable (test_mode),
+    .gated_clk   (main_clk)
+  );
+
+  always_ff @(posedge main_clk or negedge rst_n) begin
     if (!rst_n) begin
       main_data <= '0;
       main_last <= 1'b0;

@@ -55,6 +55,7 @@ module stream_tb;
   stream_out u_out (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (1'b0),
     .beat_valid  (out_valid),
     .beat_data   (out_data),
     .beat_last   (out_last),
