@@ -421,6 +421,39 @@ reset synchronizers are held in reset. test_mode may change only while rst_n
 and aresetn are asserted, because the root muxes are not glitch-free. Leaving
 test mode therefore always passes through a reset.
 
+Clock gates
+~~~~~~~~~~~
+
+Registers that hold their value on most cycles are clocked through a clock
+gate (sg13g2_slgcp_1) instead of a load multiplexer. In the factor store and
+the streams the gates are:
+
+==================  ======================================  ===================================
+unit                registers (flops a gate)                enable
+==================  ======================================  ===================================
+factor store        write data of each macro (64)           ``write``
+factor store        address of each macro (9)               ``read`` or ``write``
+factor store        staging register of each macro (64)     ``read_stage2``, or ``compare_stage1``
+                                                            of the macro's pair
+factor store        BIST controller (44)                    ``bist_start``, ``bist_running``
+                                                            or the core reset
+matrix stream       skid register (129)                     ``ready_q``
+matrix stream       main register (129)                     ``main_advance`` with ``skid_valid``
+                                                            or ``ready_q``
+matrix stream       register slice (133)                    ``transfer``
+coefficient stream  skid register (131)                     ``accept``
+coefficient stream  main register (131)                     ``skid_valid`` or ``beat_valid``
+==================  ======================================  ===================================
+
+A staging register is clocked only in the cycle after a functional or BIST
+read at its macro, because its value is used only in the next cycle. Its gate
+adds no delay to the macro's read path, and each macro has its own gate so
+that the gate can be placed beside the macro. The main registers of the
+streams are clocked only as a beat enters them, so that between beats the
+coefficient ports hold the last beat offered. The BIST controller holds its
+idle values between marches, and the gate stays open through every core
+reset, which clears its BIST pin flops.
+
 Memory BIST
 -----------
 
