@@ -25,7 +25,6 @@ module factor_store (
   logic [8:0]  mem_address [10];
   logic [63:0] mem_write_data [10];
   logic [63:0] mem_read_data [10];
-  logic [63:0] staged [10];
 
   // BIST pins, shared but for the pair selects
   logic        bist_starting;
@@ -130,8 +129,10 @@ module factor_store (
     end
 
     // Clock the address on an access and the write data on a write
-    logic address_clk;
-    logic write_clk;
+    logic        address_clk;
+    logic        write_clk;
+    logic [8:0]  address_q;
+    logic [63:0] write_data_q;
 
     clock_gate u_address_gate (
       .clk         (clk),
@@ -148,18 +149,22 @@ module factor_store (
     );
 
     always_ff @(posedge address_clk) begin
-      mem_address[k] <= address;
+      address_q <= address;
     end
 
     always_ff @(posedge write_clk) begin
-      mem_write_data[k] <= write_data[64*k +: 64];
+      write_data_q <= write_data[64*k +: 64];
     end
+
+    assign mem_address[k]    = address_q;
+    assign mem_write_data[k] = write_data_q;
 
     // Clock the staging register only as a read's data leaves the macro,
     // functional or BIST. Its value is used only in the next cycle, by the
     // working buffer under read_valid or by the comparator under
     // compare_stage2, and those flags are these enables one cycle later.
-    logic staging_clk;
+    logic        staging_clk;
+    logic [63:0] staged_q;
 
     clock_gate u_staging_gate (
       .clk         (clk),
@@ -170,17 +175,17 @@ module factor_store (
 
     // Nothing but this register may sit on the macro's read path
     always_ff @(posedge staging_clk) begin
-      staged[k] <= mem_read_data[k];
+      staged_q <= mem_read_data[k];
     end
 
-    assign read_data[64*k +: 64] = staged[k];
+    assign read_data[64*k +: 64] = staged_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         fail_q[k] <= 1'b0;
       end else if (bist_starting) begin
         fail_q[k] <= 1'b0;
-      end else if (compare_stage2[k / 2] && staged[k] != expected_word) begin
+      end else if (compare_stage2[k / 2] && staged_q != expected_word) begin
         fail_q[k] <= 1'b1;
       end
     end
