@@ -147,6 +147,7 @@ module dawsonite_vpc #(
   stream_in u_stream_in (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .mat_tdata   (mat_tdata),
     .mat_tvalid  (mat_tvalid),
     .mat_tlast   (mat_tlast),
@@ -169,6 +170,7 @@ module dawsonite_vpc #(
   stream_out u_stream_out (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .beat_valid  (out_valid),
     .beat_data   (out_data),
     .beat_last   (out_last),
@@ -196,6 +198,7 @@ module dawsonite_vpc #(
   factor_store u_store (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .read         (store_read),
     .write        (store_write),
     .address      (store_address),

@@ -3,6 +3,7 @@
 module factor_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         read,
   input  logic         write,
@@ -24,7 +25,6 @@ module factor_store (
   logic [8:0]  mem_address [10];
   logic [63:0] mem_write_data [10];
   logic [63:0] mem_read_data [10];
-  logic [63:0] staged [10];
 
   // BIST pins, shared but for the pair selects
   logic        bist_starting;
@@ -48,8 +48,21 @@ module factor_store (
   logic [63:0] expected_word;
   logic [9:0]  fail_q;
 
-  mbist_ctrl u_mbist (
+  // Clock the BIST controller only while it starts, runs or is in reset.
+  // Between marches its state holds, and its pin flops already hold what idle
+  // drives: zero, once A_BIST_EN has followed A_BIST_MEN down in the two edges
+  // that every core reset lasts.
+  logic bist_clk;
+
+  clock_gate u_bist_gate (
     .clk         (clk),
+    .enable      (bist_start | bist_running | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (bist_clk)
+  );
+
+  mbist_ctrl u_mbist (
+    .clk         (bist_clk),
     .rst_n       (rst_n),
     .start       (bist_start),
     .running     (bist_running),
@@ -115,28 +128,64 @@ module factor_store (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (read | write) begin
-        mem_address[k] <= address;
-      end
-      if (write) begin
-        mem_write_data[k] <= write_data[64*k +: 64];
-      end
+    // Clock the address on an access and the write data on a write
+    logic        address_clk;
+    logic        write_clk;
+    logic [8:0]  address_q;
+    logic [63:0] write_data_q;
+
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (read | write),
+      .test_enable (test_mode),
+      .gated_clk   (address_clk)
+    );
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (test_mode),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      address_q <= address;
     end
+
+    always_ff @(posedge write_clk) begin
+      write_data_q <= write_data[64*k +: 64];
+    end
+
+    assign mem_address[k]    = address_q;
+    assign mem_write_data[k] = write_data_q;
+
+    // Clock the staging register only as a read's data leaves the macro,
+    // functional or BIST. Its value is used only in the next cycle, by the
+    // working buffer under read_valid or by the comparator under
+    // compare_stage2, and those flags are these enables one cycle later.
+    logic        staging_clk;
+    logic [63:0] staged_q;
+
+    clock_gate u_staging_gate (
+      .clk         (clk),
+      .enable      (read_stage2 | compare_stage1[k / 2]),
+      .test_enable (test_mode),
+      .gated_clk   (staging_clk)
+    );
 
     // Nothing but this register may sit on the macro's read path
-    always_ff @(posedge clk) begin
-      staged[k] <= mem_read_data[k];
+    always_ff @(posedge staging_clk) begin
+      staged_q <= mem_read_data[k];
     end
 
-    assign read_data[64*k +: 64] = staged[k];
+    assign read_data[64*k +: 64] = staged_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         fail_q[k] <= 1'b0;
       end else if (bist_starting) begin
         fail_q[k] <= 1'b0;
-      end else if (compare_stage2[k / 2] && staged[k] != expected_word) begin
+      end else if (compare_stage2[k / 2] && staged_q != expected_word) begin
         fail_q[k] <= 1'b1;
       end
     end

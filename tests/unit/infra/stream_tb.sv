@@ -26,6 +26,7 @@ module stream_tb;
   stream_in u_in (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (1'b0),
     .mat_tdata   (mat_tdata),
     .mat_tvalid  (mat_tvalid),
     .mat_tlast   (mat_tlast),
@@ -54,6 +55,7 @@ module stream_tb;
   stream_out u_out (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (1'b0),
     .beat_valid  (out_valid),
     .beat_data   (out_data),
     .beat_last   (out_last),
