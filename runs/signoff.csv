@@ -22,26 +22,3 @@ dawsonite_vpc,setup_slack_ns,0.337082
 dawsonite_vpc,synth_cells,73295
 dawsonite_vpc,timed_endpoints,93723
 dawsonite_vpc,wire_length_um,1.11704e+07
-dawsonite_vpc-eco,bench_bist_end_ns,471447
-dawsonite_vpc-eco,bench_bist_start_ns,24086
-dawsonite_vpc-eco,bench_group_cycles,294
-dawsonite_vpc-eco,bench_mask_group_cycles,308
-dawsonite_vpc-eco,bench_pivot_cycles,18
-dawsonite_vpc-eco,bench_solve_end_ns,705607
-dawsonite_vpc-eco,bench_solve_start_ns,703293
-dawsonite_vpc-eco,bench_update_cycles,75307
-dawsonite_vpc-eco,bench_update_end_ns,1.03011e+06
-dawsonite_vpc-eco,bench_update_start_ns,375236
-dawsonite_vpc-eco,cell_area_um2,1.57275e+06
-dawsonite_vpc-eco,core_area_um2,6.86414e+06
-dawsonite_vpc-eco,die_area_um2,6.86414e+06
-dawsonite_vpc-eco,excepted_endpoints,3154
-dawsonite_vpc-eco,exceptions,17
-dawsonite_vpc-eco,hold_slack_ns,0.063453
-dawsonite_vpc-eco,max_delays_ns,8.696
-dawsonite_vpc-eco,period_ns,8.696
-dawsonite_vpc-eco,power_mw,68.3658
-dawsonite_vpc-eco,setup_slack_ns,0.337078
-dawsonite_vpc-eco,synth_cells,73367
-dawsonite_vpc-eco,timed_endpoints,93723
-dawsonite_vpc-eco,wire_length_um,1.11717e+07
