@@ -41,7 +41,7 @@ route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).png
 gds: $(BUILD)/final/$(TOP).gds
-views: $(BUILD)/views/done
+views: $(BUILD)/views/done $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 
 # One stage of the layout, its log beside its checkpoint
 # 1: stage folder, 2: script name when it differs
