@@ -13,13 +13,12 @@ Hand-off views
 --------------
 
 The views are built by make from a checkout of the block. They are those of
-release 1.1, the functional ECO on release 1.0's layout. ``make views``
-runs release 1.0's layout through the final stage, applies the ECO to it,
-merges the cells' and the SRAM's layouts into the changed design, and writes
-the abstract, the timing models and the constraints from the ECO's final
-database. The files are placed under the ECO's build folder (``build/r11/``
-by default). Release 1.0's own views stay buildable: ``make final gds
-views-10`` writes them under ``build/``.
+release 2.0, a new layout of release 1.1's function. ``make views`` runs
+every stage from synthesis to the final layout, merges the cells' and the
+SRAM's layouts into the routed design, and writes the abstract, the timing
+models and the constraints from the final database. The files are placed
+under ``build/``. Releases 1.0 and 1.1 are rebuilt from their own commits,
+as the README says.
 
 =====================  ==========================================  ===============
 view                   file                                        target
