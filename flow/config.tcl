@@ -195,6 +195,10 @@ set cts_cluster_diameter 250.0
 set cts_max_skew      0.15
 set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set root_muxes        {u_core_clock_mux.u_mux u_axi_clock_mux.u_mux}
+# aclk's trunk copies clk's way to a register within this window of clk's
+# mean latency
+set aclk_trunk_window 0.02
+set aclk_late_limit  0.06
 set aclk_size_rounds  6
 set staging_delay_cell sg13g2_buf_4
 set staging_rounds    3

@@ -52,9 +52,10 @@ foreach clock {clk aclk tck} {
 # aclk is clk divided outside the block with aligned edges, so the two trees
 # must arrive together at both corners. Delay cells scale with the corner
 # more than clk's trunk, whose long wires scale little, so aclk gets a copy
-# of clk's trunk instead: the buffers on clk's way to the register nearest
-# aclk's registers, same cells at the same places, less the levels that
-# aclk's own tree already has.
+# of clk's trunk instead: the top levels of clk's way to a register near
+# aclk's registers that is clocked at clk's mean latency, same cells at the
+# same places, as many levels as make up the latency that aclk's own tree
+# lacks.
 proc clock_path {pin root} {
   set path {}
   set iterm [sta::sta_to_db_pin $pin]
@@ -87,12 +88,16 @@ foreach pin $aclk_pins {
 }
 set aclk_x [expr {$sum_x / [llength $aclk_pins]}]
 set aclk_y [expr {$sum_y / [llength $aclk_pins]}]
-set aclk_path [clock_path [lindex $aclk_pins 0] $aclk_mux]
+set clk_mean [mean_latency clk]
+set lacking [expr {$clk_mean - [mean_latency aclk]}]
 
-# Find clk's register nearest aclk's, on a way of buffers alone
+# Find clk's register nearest aclk's among those at clk's mean latency
 set nearest {}
 set nearest_distance 1e18
 foreach pin [register_clock_pins clk] {
+  if {abs([get_property $pin arrival_max_rise] - $clk_mean) > $aclk_trunk_window} {
+    continue
+  }
   lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
   set distance [expr {abs($x - $aclk_x) + abs($y - $aclk_y)}]
   if {$distance < $nearest_distance} {
@@ -103,8 +108,21 @@ foreach pin [register_clock_pins clk] {
     }
   }
 }
-set trunk [lrange $nearest 0 end-[llength $aclk_path]]
-puts "clk's way to the register nearest aclk's: [llength $nearest] buffers, aclk's own tree [llength $aclk_path]"
+
+# Take the levels whose delay from the mux comes nearest the lacking latency
+set mux_arrival [get_property [get_pins $clk_mux/X] arrival_max_rise]
+set trunk {}
+set best_error 1e9
+for {set level 1} {$level <= [llength $nearest]} {incr level} {
+  set last [[lindex $nearest [expr {$level - 1}]] getName]
+  set delay [expr {[get_property [get_pins $last/X] arrival_max_rise] - $mux_arrival}]
+  if {abs($delay - $lacking) < $best_error} {
+    set best_error [expr {abs($delay - $lacking)}]
+    set trunk [lrange $nearest 0 [expr {$level - 1}]]
+  }
+}
+puts [format "clk's way to a register near aclk's: %d buffers; aclk lacks %.3f ns, which %d levels give within %.3f ns" \
+  [llength $nearest] $lacking [llength $trunk] $best_error]
 
 # Copy the trunk after aclk's root mux, deepest level first
 # Each insert goes right after the mux, so the copy ends in clk's order.
@@ -121,13 +139,30 @@ foreach inst [lreverse $trunk] {
   puts "aclk trunk level [expr {[llength $trunk] - $added - 1}]: $master beside [$inst getName]"
   incr added
 }
-foreach copy $copies {
-  set_dont_touch $copy
-}
 detailed_placement
 estimate_parasitics -placement
 puts [format "aclk trunk of %d buffers: aclk arrives %.3f ns before clk" $added \
   [expr {[mean_latency clk] - [mean_latency aclk]}]]
+
+# Drop the deepest copied levels while aclk arrives late
+# A copy drives one buffer where its original drives a branch, so the copy
+# can take longer than the way it copies.
+while {[llength $copies] > 1} {
+  set late [expr {[mean_latency aclk] - $clk_mean}]
+  if {$late < $aclk_late_limit} {
+    break
+  }
+  set deepest [get_full_name [lindex $copies 0]]
+  set copies [lrange $copies 1 end]
+  remove_buffers $deepest
+  estimate_parasitics -placement
+  puts [format "aclk arrived %.3f ns after clk: dropped the deepest copy, %s" $late $deepest]
+}
+foreach copy $copies {
+  set_dont_touch $copy
+}
+puts [format "aclk trunk of %d buffers: aclk arrives %.3f ns before clk" [llength $copies] \
+  [expr {$clk_mean - [mean_latency aclk]}]]
 
 # Clock the staging registers after their macro
 # Where a staging register's leaf arrives before its macro's clock pin, a
