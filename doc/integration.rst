@@ -78,7 +78,7 @@ in your chip. Its abstract keeps release 1.1's size, the L on OVERLAP, every
 signal pin and the ten TopMetal1 taps exactly, so your floorplan, grid and
 routing need no change. Only the obstructions differ, because the block's
 routing is new. The repository carries release 1.1's pins as a table
-(``tests/cases/views/abstract_r11_pins.tsv``), written from the abstract
+(``flow/pins_r11.tsv``), written from the abstract
 that ``make views`` built on release 1.1's commit. ``make
 check-abstract-r11`` compares a build's abstract with that table to the
 database unit, in each pin's name, direction, use, layer and rectangles,

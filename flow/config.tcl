@@ -79,6 +79,9 @@ set edge_strip_width   60.0
 set edge_strip_density 30
 
 # Floorplan: pins
+# Release 1.1's pins, written from its abstract; the rules below are those
+# that placed them and that the floorplan check holds them to
+set pin_table_file   flow/pins_r11.tsv
 set pin_pitch        4.0
 set pin_min_distance 2.0
 set pin_corner_gap   20.0
@@ -236,8 +239,8 @@ set aclk_trim_rounds  3
 set aclk_trim_step    0.002
 set aclk_trim_pairs   4
 # Passes of trim and route again while the routed match is worse than this
-set aclk_retrim_passes 2
-set aclk_retrim_above 0.045
+set aclk_retrim_passes 3
+set aclk_retrim_above 0.03
 
 # Steps that a stage hook may replace
 # These are the plain OpenROAD forms. A file named by PNR_HOOKS, read last,

@@ -177,57 +177,8 @@ reload_constraints
 add_scenes fast $repair_modes
 
 # Size aclk's trunk to clk's arrival at both corners
-# Only the tree's own buffer sizes are tried, so that both trunks keep cells
-# of one kind; each round keeps the single change that most lowers the
-# larger of the two gaps.
 estimate_parasitics -placement
-set trunk_cells [lmap inst [$block getInsts] {
-  if {![string match aclk_trunk_* [$inst getName]]} continue
-  $inst getName
-}]
-foreach corner {slow fast} {
-  set clk_at($corner) [scene_latency clk func_$corner]
-}
-for {set round 0} {$round < $aclk_size_rounds} {incr round} {
-  set best {}
-  set best_mismatch 1e9
-  set gaps {}
-  foreach corner {slow fast} {
-    lappend gaps [expr {[scene_latency aclk func_$corner] - $clk_at($corner)}]
-  }
-  set mismatch [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
-  puts [format "aclk against clk, size round %d: slow %+.4f ns, fast %+.4f ns" $round {*}$gaps]
-  foreach name $trunk_cells {
-    set inst [get_cells $name]
-    set master [get_property $inst ref_name]
-    foreach size $cts_buffers {
-      if {$size eq $master} continue
-      unset_dont_touch $inst
-      replace_cell $inst $size
-      estimate_parasitics -placement
-      set trial {}
-      foreach corner {slow fast} {
-        lappend trial [expr {[scene_latency aclk func_$corner] - $clk_at($corner)}]
-      }
-      set trial_mismatch [tcl::mathfunc::max {*}[lmap gap $trial {expr {abs($gap)}}]]
-      if {$trial_mismatch < $best_mismatch} {
-        set best_mismatch $trial_mismatch
-        set best [list $name $size]
-      }
-      replace_cell $inst $master
-      set_dont_touch $inst
-    }
-  }
-  if {$best eq {} || $best_mismatch > $mismatch - $aclk_trim_step} {
-    break
-  }
-  lassign $best name size
-  set inst [get_cells $name]
-  unset_dont_touch $inst
-  replace_cell $inst $size
-  set_dont_touch $inst
-  puts "aclk trunk $name now $size"
-}
+size_aclk_trunk {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
 

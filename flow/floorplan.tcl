@@ -186,67 +186,50 @@ dict for {pair box} $pair_box {
 create_blockage -region $strip
 puts [format "Strip %.2f %.2f %.2f %.2f below the notch kept free of cells" {*}$strip]
 
-# Place coefficient pins along the notch edges
-proc snap {value offset pitch} {
-  return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
-}
-set coef_pins [lsort -dictionary [lmap term [$block getBTerms] {
-  set name [$term getName]
-  if {![string match coef_* $name]} continue
-  set name
-}]]
-set vertical_count [expr {([llength $coef_pins] + 1) / 2}]
-set index 0
-foreach name $coef_pins {
-  if {$index < $vertical_count} {
-    set y [snap [expr {$half_height + $pin_corner_gap + $index * $pin_pitch}] 0.21 0.42]
-    place_pin -pin_name $name -layer [lindex $pin_layers_vertical_edge 0] \
-      -location [list [expr {$half_width - 0.6}] $y] -pin_size {1.2 0.3}
-  } else {
-    set step [expr {$index - $vertical_count}]
-    set layer [lindex $pin_layers_horizontal_edge [expr {$step % 2}]]
-    set x [snap [expr {$half_width + $pin_corner_gap + $step * $pin_pitch}] 0.24 0.48]
-    place_pin -pin_name $name -layer $layer \
-      -location [list $x [expr {$half_height - 0.6}]] -pin_size {0.3 1.2}
+# Place every signal pin where release 1.1 has it
+# The block keeps its slot in the chip from release 1.1 on, so the pins are
+# read from the table of 1.1's abstract instead of being placed afresh: a
+# placer that follows the netlist moved 261 of them in a first 2.0 build.
+# Release 1.1 put the coefficient pins at a fixed pitch along the notch
+# edges, the matrix stream on the west edge between pairs A and B, and the
+# rest on the middle of the south edge, clear of the VSS straps' via stacks.
+set pin_table [open $pin_table_file r]
+set placed_pins 0
+set supply_pins {}
+while {[gets $pin_table line] >= 0} {
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "pin" && [lindex $fields 3] in {POWER GROUND}} {
+    lappend supply_pins [lindex $fields 1]
   }
-  incr index
-}
-puts "Placed [llength $coef_pins] coefficient pins on the notch edges"
-
-# Place the matrix stream west and the rest south
-set mat_low  [expr {[lindex [dict get $pair_box A] 3] + $pin_corner_gap}]
-set mat_high [expr {[lindex [dict get $pair_box B] 1] - $pin_corner_gap}]
-set south_low  [expr {[lindex $south_pin_span 0] * $die_width}]
-set south_high [expr {[lindex $south_pin_span 1] * $die_width}]
-set mat_pins {}
-set south_pins {}
-foreach term [$block getBTerms] {
-  set name [$term getName]
-  if {[string match coef_* $name] || [$term getSigType] in {POWER GROUND}} {
+  if {[lindex $fields 0] ne "portshape"} {
     continue
   }
-  if {[string match mat_* $name]} {
-    lappend mat_pins $name
-  } else {
-    lappend south_pins $name
+  lassign $fields kind name port layer mask shape coordinates
+  if {$name in $supply_pins} {
+    continue
   }
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    error "pin $name of $pin_table_file is not a port of the design"
+  }
+  if {$shape ne "rect"} {
+    error "pin $name of $pin_table_file is not a rectangle"
+  }
+  lassign $coordinates x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]] \
+    -pin_size [list [expr {($x1 - $x0) / 1000.0}] [expr {($y1 - $y0) / 1000.0}]]
+  incr placed_pins
 }
-set_io_pin_constraint -pin_names $mat_pins -region left:$mat_low-$mat_high
-set_io_pin_constraint -pin_names $south_pins -region bottom:$south_low-$south_high
-
-# Keep the south pins clear of the VSS straps
-# The rail along the south edge is VSS, and each VSS TopMetal1 strap
-# reaches it through a via stack on every layer, the pins' layers too. The
-# grid is built after the pins, so the straps' places are worked out from
-# the grid settings: VSS straps stand half a pitch after the VDD ones, and
-# are widened at the taps.
-set strap_reach [expr {max($topmetal1_width, [lindex $tap_widening 0]) / 2.0 + $pin_strap_clearance}]
-set pin_excludes {}
-for {set x [expr {$tap_size / 2.0 + $topmetal1_pitch / 2.0}]} {$x < $die_width} {set x [expr {$x + $topmetal1_pitch}]} {
-  lappend pin_excludes -exclude [format "bottom:%.2f-%.2f" [expr {$x - $strap_reach}] [expr {$x + $strap_reach}]]
+close $pin_table
+set signal_ports [llength [lmap term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
+  set term
+}]]
+if {$placed_pins != $signal_ports} {
+  error "$pin_table_file places $placed_pins pins of $signal_ports signal ports"
 }
-place_pins -hor_layers $pin_layers_vertical_edge -ver_layers $pin_layers_horizontal_edge \
-  -min_distance $pin_min_distance {*}$pin_excludes
+puts "Placed $placed_pins signal pins where release 1.1 has them"
 
 # Close the strip along the notch's inner edges
 # The blockage stands back from the edges for the pins, and wires ran in the

@@ -318,3 +318,59 @@ proc balance_aclk {rounds} {
   extract_routed
   return [lsort -unique $changed]
 }
+
+# Size aclk's trunk to clk's arrival at both corners
+# Only the tree's own buffer sizes are tried, so that both trunks keep cells
+# of one kind; each round keeps the single change that most lowers the
+# larger of the two gaps. estimate: the command that times the wires again.
+proc size_aclk_trunk {estimate} {
+  set block [ord::get_db_block]
+  set trunk_cells [lmap inst [$block getInsts] {
+    if {![string match aclk_trunk_* [$inst getName]]} continue
+    $inst getName
+  }]
+  foreach corner {slow fast} {
+    set clk_at($corner) [scene_latency clk func_$corner]
+  }
+  for {set round 0} {$round < $::aclk_size_rounds} {incr round} {
+    set gaps {}
+    foreach corner {slow fast} {
+      lappend gaps [expr {[scene_latency aclk func_$corner] - $clk_at($corner)}]
+    }
+    set mismatch [aclk_mismatch $gaps]
+    puts [format "aclk against clk, size round %d: slow %+.4f ns, fast %+.4f ns" $round {*}$gaps]
+    set best {}
+    set best_mismatch 1e9
+    foreach name $trunk_cells {
+      set inst [get_cells $name]
+      set master [get_property $inst ref_name]
+      foreach size $::cts_buffers {
+        if {$size eq $master} continue
+        unset_dont_touch $inst
+        replace_cell $inst $size
+        {*}$estimate
+        set trial {}
+        foreach corner {slow fast} {
+          lappend trial [expr {[scene_latency aclk func_$corner] - $clk_at($corner)}]
+        }
+        if {[aclk_mismatch $trial] < $best_mismatch} {
+          set best_mismatch [aclk_mismatch $trial]
+          set best [list $name $size]
+        }
+        replace_cell $inst $master
+        set_dont_touch $inst
+      }
+    }
+    if {$best eq {} || $best_mismatch > $mismatch - $::aclk_trim_step} {
+      {*}$estimate
+      return
+    }
+    lassign $best name size
+    set inst [get_cells $name]
+    unset_dont_touch $inst
+    replace_cell $inst $size
+    set_dont_touch $inst
+    {*}$estimate
+    puts "aclk trunk $name now $size"
+  }
+}

@@ -75,7 +75,7 @@ model-table:
 # Release 1.1's pins, taps and outline, which every later layout keeps
 # The reference table is written from release 1.1's abstract, built by make
 # views on its release commit ce57aeb, so that the check needs no build of 1.1.
-ABSTRACT_REFERENCE   := tests/cases/views/abstract_r11_pins.tsv
+ABSTRACT_REFERENCE   := flow/pins_r11.tsv
 ABSTRACT_NEW         ?= $(VIEWS_DIR)/$(TOP).lef
 ABSTRACT_COMPARE_DIR := $(VIEWS_CHECK)/abstract_r11
 ABSTRACT_COMPARE      = $(PYTHON) checks/abstract_compare.py
