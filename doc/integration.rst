@@ -87,6 +87,36 @@ another layer, and on any change of size or outline. The sign-off steps run
 it on the views of the release they sign off. Release 1.1's abstract and
 release 1.0's both pass it.
 
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 keeps release 1.1's ports, pins, taps and outline, so it drops
+into the same slot. What you can see of it from outside differs as below.
+The figures come from release 2.0's closing run (``make signoff`` on a
+clean clone of commit 7ce879a) and release 1.1's release run.
+
+=================================  ===============================  ===============================
+item                               release 1.1                      release 2.0
+=================================  ===============================  ===============================
+pins, taps, outline                as placed in 1.1                 the same, to the database unit
+obstructions in the abstract       from 1.1's routing               from 2.0's routing
+update pass, typical corner        68.37 mW                         39.49 mW
+solve window, BIST run             72.76 mW, 61.78 mW               41.76 mW, 34.89 mW
+clk's mean insertion, slow corner  2.467 ns                         2.454 ns
+aclk against clk, slow and fast    +0.041 ns, -0.038 ns             -0.022 ns, +0.038 ns
+``coef_*`` while coef_tvalid low   followed the internal registers  hold the last beat offered
+spare cells                        none                             87 clusters (see Metal-only ECOs)
+=================================  ===============================  ===============================
+
+Every beat offered on the coefficient stream, and every handshake, is the
+same as in release 1.1. Only the values of ``coef_tdata``, ``coef_tlast``
+and ``coef_tuser`` while ``coef_tvalid`` is low changed: they now hold the
+last beat offered, or zero after a core reset, because the stream's output
+registers are clocked only as a beat enters them. The Liberty models, the
+SDC of each mode, the netlist, the SPEF and the GDS are new, so time your
+chip against release 2.0's views, and take the tap currents from the grid
+note, which gives release 2.0's.
+
 Both netlists leave out the fill cells, which have no function. The netlist
 with supplies carries the VDD and VSS pins of every cell and macro.
 

@@ -52,27 +52,27 @@ the data arrival less the launching edge.
 
 .. generated tables begin
 
-Figures from release 1.1.
+Figures from the build of commit 7ce879a.
 
 ======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
                               setup (ns)      hold (ns)       longest output (ns)  shortest output (ns)
 ----------------------------  --------------  --------------  -------------------  --------------------  --------
 corner  interface             model   block   model   block   model      block     model      block      gap (ps)
 ======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
-slow    ``mat_*``             -0.539  -0.539  1.561   1.561   5.103      5.100     4.335      4.335      3
-slow    ``coef_*``            2.577   2.577   1.556   1.556   4.804      4.803     2.760      2.760      3
-slow    ``s_axi_*``           0.895   0.894   1.830   1.830   3.691      3.690     2.824      2.824      3
-slow    TAP (functional)      2.120   2.120   -0.409  -0.409  1.954      1.953     1.737      1.738      1
-typ     ``mat_*``             -0.390  -0.390  1.038   1.038   3.287      3.285     2.752      2.752      2
-typ     ``coef_*``            1.624   1.624   1.036   1.036   3.056      3.056     1.751      1.751      2
-typ     ``s_axi_*``           0.559   0.558   1.164   1.163   2.339      2.338     1.779      1.779      2
-typ     TAP (functional)      1.301   1.301   -0.244  -0.244  1.251      1.250     1.109      1.110      1
-fast    ``mat_*``             -0.296  -0.296  0.746   0.746   2.225      2.224     1.879      1.879      1
-fast    ``coef_*``            1.065   1.065   0.746   0.746   2.035      2.035     1.185      1.185      1
-fast    ``s_axi_*``           0.360   0.359   0.801   0.801   1.571      1.570     1.201      1.201      1
-fast    TAP (functional)      0.854   0.854   -0.149  -0.149  0.851      0.851     0.751      0.751      1
-slow    TAP and scan (shift)  6.139   6.139   2.171   2.171   5.808      5.802     1.737      1.738      6
-fast    TAP and scan (shift)  2.623   2.623   0.961   0.961   2.603      2.602     0.751      0.751      1
+slow    ``mat_*``             -0.242  -0.242  1.680   1.680   4.613      4.612     3.890      3.891      1
+slow    ``coef_*``            1.930   1.930   1.560   1.560   4.755      4.750     2.756      2.757      5
+slow    ``s_axi_*``           0.309   0.308   1.800   1.800   3.283      3.282     2.619      2.619      1
+slow    TAP (functional)      1.883   1.883   -0.389  -0.389  1.201      1.200     1.037      1.038      1
+typ     ``mat_*``             -0.197  -0.197  1.121   1.121   2.981      2.979     2.470      2.470      1
+typ     ``coef_*``            1.201   1.201   1.043   1.043   3.055      3.054     1.775      1.776      3
+typ     ``s_axi_*``           0.121   0.120   1.233   1.232   2.164      2.163     1.730      1.730      1
+typ     TAP (functional)      1.176   1.176   -0.227  -0.227  0.768      0.768     0.661      0.662      1
+fast    ``mat_*``             -0.184  -0.184  0.795   0.795   2.016      2.014     1.688      1.689      1
+fast    ``coef_*``            0.744   0.744   0.750   0.750   2.050      2.049     1.218      1.218      1
+fast    ``s_axi_*``           0.007   0.007   0.909   0.909   1.520      1.520     1.222      1.222      1
+fast    TAP (functional)      0.778   0.778   -0.141  -0.141  0.519      0.519     0.446      0.447      1
+slow    TAP and scan (shift)  8.937   8.937   1.996   1.996   6.370      6.366     1.037      1.038      5
+fast    TAP and scan (shift)  3.603   3.603   0.907   0.907   2.775      2.774     0.446      0.447      1
 ======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
 
 No port's figure differs by more than 20 ps between the model and the block.

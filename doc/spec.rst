@@ -820,17 +820,20 @@ neighbouring flops. With the scan chains ordered by leaf and the fuller
 clusters, half of these are counted as removed. Expected gain: 3,800 um2.
 They draw 0.03 mW in all, so the power gain is negligible.
 
-aclk matched to clk by its structure. aclk's tree is built with clk's
-number of levels and buffer sizes from the root muxes down, instead of
-trimming delay cells after routing. The four delay cells draw 0.01 mW, so
-there is no power gain. The change keeps aclk within 0.05 ns of clk at
-both corners with margin, where 1.1 has 9 ps at the slow corner.
+aclk matched to clk by its structure. aclk gets a copy of the top levels of
+clk's trunk: the buffers on clk's way to a register near aclk's registers
+whose clock arrives at clk's mean latency, the same cells beside the same
+places, as many levels as make up the latency that aclk's own tree lacks.
+The copy is sized at both corners with the tree's own buffer sizes, and the
+routed stage sizes it again where routing moved the match by more than
+0.03 ns. The four delay cells of 1.1 draw 0.01 mW, so there is no power
+gain; the change is for the match at both corners.
 
 Spare cells. Between 1% and 2% of the 69,515 logic cells, 695 to 1,390
-cells, stand in clusters of ten spread over the core: one scan flop, one
-mux2, two nand2, two nor2, one a21oi, one o21ai, one inverter and one
-buf_2 (143.4 um2), with one tie cell (7.3 um2). The spare flops' clock and
-data pins are tied, so they draw leakage only. Cost: 10,500 to 21,000 um2.
+cells, stand in clusters spread over the core. The clusters as built are
+given in "Spare cells" above: ten cells and three tie cells each, so that
+no tie drives more than eight inputs. They draw leakage only. Cost: 10,500
+to 21,000 um2 (12,786 um2 as built).
 
 Budget
 ~~~~~~
@@ -856,3 +859,28 @@ expected to give 10.5 mW. The area goal is tighter. The measured tie cells
 pay for 9,362 um2, but the gates and 1% of spares add 21,600 um2, so the
 layout must recover at least 12,240 um2 from the clusters, the placement
 buffers and the hold cells before the spares can grow to 2%.
+
+Results
+~~~~~~~
+
+Each step was built as a whole layout and measured by the sign-off
+command's power check on the workload's update pass, at the typical corner.
+Record "Release 2.0: power recovery on a new layout" gives the runs.
+
+===================================================  ========  =========
+layout                                               power mW  area um2
+===================================================  ========  =========
+1.1, release run                                     68.37     1,572,746
+1.1's RTL, leaves of up to 250 um, macro ties kept   65.98     1,525,243
+2.0, closing run, clock gates and spare cells added  39.49     1,525,756
+goal                                                 61.5      1,572,750
+===================================================  ========  =========
+
+The clock gates gave far more than the estimate. Their flops no longer
+clock their leaves either, and the repair buffers and logic behind the
+gated registers switch less. Two of the planned changes were dropped after
+a trial. Placement that keeps none of its timing-driven buffers gave 1,401
+more cells and 8,450 um2 more area on 1.1's netlist, because repair put
+them back and more, with 0.324 ns less setup slack after placement. The
+scan chains were not ordered by leaf, so the hold cells were not expected
+to fall, and the hold cells that remain end mostly at the macros' inputs.

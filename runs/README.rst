@@ -339,3 +339,37 @@ file give the cause and the fix.
      - --
      - 1,176,524 (synthesis, unchanged)
      - "AXI slave assertions bound to an AXI reset"
+   * - 23a
+     - release 1.1's RTL with the new clock tree settings and kept macro
+       ties, build of 8d1b546, power check alone: 65.98 mW
+     - final layout
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - 1,525,243
+     - "Release 2.0: power recovery on a new layout"
+   * - 23b
+     - first sign-off of 2.0's RTL, clean clone of ed8199b: SIGNOFF FAIL
+       on routing (one Metal1 spacing fault); 261 pins moved and aclk
+       0.234 ns late failed the project's abstract and clock checks
+     - sign-off, whole
+     - --
+     - --
+     - --
+     - 0
+     - 1 (routing)
+     - --
+     - "Release 2.0: power recovery on a new layout"
+   * - 23c
+     - release 2.0's closing run, clean clone of 7ce879a: SIGNOFF PASS,
+       39 of 39 project steps, 39.49 mW
+     - sign-off, whole (PASS), and every project step
+     - +0.295 (sign-off)
+     - 0
+     - +0.236 / +0.071
+     - 0
+     - 0 (routing, drc)
+     - 1,525,756
+     - "Release 2.0: power recovery on a new layout"
