@@ -45,7 +45,12 @@ goal                                           61.5      1,572,750
 
 The flow changes are the leaves of up to 250 um, aclk's trunk copy and the
 kept macro ties. The trial merge was built before the store's last change
-and was not kept.
+and was not kept. The leaf size was judged after the tree on 1.1's
+placement, by OpenROAD's report_power with the activity of 1.1's sign-off
+run on every pin: the tree's clock power fell from 16.2 to 15.5 mW on
+estimated wires. The layout tool could not take that activity file, since
+it lacks the timer command that sets a pin's activity, so OpenROAD read the
+tree's DEF instead. That judgement was a scratch run, not kept.
 
 The flow's changes gave 2.4 mW and 47,500 um2. Leaf clusters of up to
 250 um in place of 60 um cut the tree from 6,398 buffers to about 2,700
