@@ -624,8 +624,8 @@ must lie within 200 um of a cluster's centre, and the spare cells, ties
 aside, must be 1% to 2% of the logic cells (every standard cell but
 buffers, delay cells, ties, fill and antenna diodes). ``make check-spares``
 holds the final DEF to these rules and to the cluster contents above. On
-the release 2.0 layout with the spares (``make final``, then
-``make check-spares``) it gives:
+release 2.0's closing run (``make signoff`` on a clean clone of commit
+7ce879a) it gave:
 
 =================================  ====================================
 figure                             value
@@ -635,7 +635,7 @@ spare cells                        870
 tie cells                          261
 area                               12,786 um2
 farthest row point from a cluster  175.5 um, in pair E's channel
-share of the logic cells           1.15% of 75,706
+share of the logic cells           1.18% of 73,847
 =================================  ====================================
 
 The spares take 0.81% of release 1.1's standard cell area of
