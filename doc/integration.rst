@@ -569,8 +569,10 @@ Take a spare cell as follows:
    connect it to its new driver. The tie cell stays, with its other loads.
 #. Move the loads that the new cell must drive from their old net to the
    spare's output net.
-#. For a spare flop, also connect ``CLK`` to the leaf net of the tree that
-   clocks the flops around it, and ``RESET_B`` to the reset of that domain
+#. For a spare flop, also connect ``CLK`` to a leaf net of the tree that
+   clocks the flops around it and has fewer than eight sinks, Liberty's
+   fanout limit, or through the cluster's spare buffer from such a net, and
+   ``RESET_B`` to the reset of that domain
    if the flop needs one. Such a flop is on no scan chain, so the scan
    test loses its coverage.
 #. Route only the nets whose pins changed. On the final database:
