@@ -42,7 +42,7 @@ help:
 	@echo "make cts, route, eco  the clock tree, the routed layout and its repair in $(BUILD)/<stage>"
 	@echo "make final          final database, netlist, SPEF, DEF and layout picture in $(BUILD)/final"
 	@echo "make gds            merged GDS in $(BUILD)/final"
-	@echo "make views          LEF abstract, Liberty models and SDC for each mode in $(BUILD)/views"
+	@echo "make views          the hand-off set: GDS, picture, netlist, SPEF, LEF abstract, Liberty models and SDC for each mode"
 	@echo "make check-views    the abstract against the final DEF and the pin rules"
 	@echo "make check-abstract-r11  the abstract's size, outline, pins and taps against release 1.1's (ABSTRACT_NEW)"
 	@echo "make check-abstract-r11-fails  the same comparison on a moved pin, a moved tap, an unparsed and a missing abstract"
