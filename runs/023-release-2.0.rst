@@ -27,6 +27,25 @@ of the project's steps passed. The layout took 767 s, the whole run about
   SIGNOFF PASS dawsonite_vpc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
   signoff: 39 passed, 0 failed
 
+The release run
+---------------
+
+``make release THREADS=8 SIGNOFF_JOBS=8`` on a clean clone of commit
+9525872, which holds this record's first form and every document of the
+release, gave SIGNOFF PASS with the release bars, 30 checks passed, the
+record check 25 of 25 against the closing run's figures, and all 39
+project steps passed, in about 48 minutes. Its final DEF equals the
+closing run's to the byte. ``excerpts/release-2.0-signoff.txt`` holds its
+output::
+
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS dawsonite_vpc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  signoff: 39 passed, 0 failed
+
+An earlier release run on commit 34e0874 was stopped in its placement
+stage, because the grid note and the specification's spare cell figures
+still named release 1.1's and a development build's; it gave no verdict.
+
 Steps and what each gained
 --------------------------
 

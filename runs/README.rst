@@ -373,3 +373,15 @@ file give the cause and the fix.
      - 0 (routing, drc)
      - 1,525,756
      - "Release 2.0: power recovery on a new layout"
+   * - 23d
+     - release 2.0's release run, clean clone of 9525872: SIGNOFF PASS with
+       the release bars, record 25 of 25, 39 of 39 project steps, final
+       DEF equal to the closing run's
+     - sign-off, whole (PASS), and every project step
+     - +0.295 (sign-off)
+     - 0
+     - +0.236 / +0.071
+     - 0
+     - 0 (routing, drc)
+     - 1,525,756
+     - "Release 2.0: power recovery on a new layout"
