@@ -884,3 +884,123 @@ more cells and 8,450 um2 more area on 1.1's netlist, because repair put
 them back and more, with 0.324 ns less setup slack after placement. The
 scan chains were not ordered by leaf, so the hold cells were not expected
 to fall, and the hold cells that remain end mostly at the macros' inputs.
+
+Release 2.1
+-----------
+
+Release 2.1 changes one behaviour of release 2.0 in the metal and via
+layers alone, with spare cells, on 2.0's routed layout. No cell is added,
+removed, resized or moved, so the base layers stay as they are, and so do the
+pins, the taps, the outline and the grid's TopVia1 and TopMetal1.
+
+The fault
+~~~~~~~~~
+
+The reset table asks that a core reset answer every access that the AXI
+slave has already accepted with SLVERR. Releases 1.0 to 2.0 answer OKAY
+when, in test mode, ``rst_n`` pulses between two rising edges of tck while
+an access waits. The slave learns of the core reset only through
+``core_ready``, the output of its reset synchronizer. In test mode the
+synchronizer is bypassed, so ``core_ready`` follows ``rst_n`` and is high
+again at both edges around such a pulse. The pulse clears the core's
+registers and the strobe flop, but not the request and acknowledge flags,
+which have synchronous clears. After the pulse the clk side therefore
+issues the strobe again, or takes the acknowledge that it already has, and
+the slave answers OKAY. A write is then done on the freshly reset registers.
+
+Fix
+~~~
+
+A flop on aclk (``core_alive_q``) is cleared asynchronously by
+``core_ready`` and set at every aclk edge, so it is low from a core reset
+until the first aclk edge after it. The slave treats the core as lost while
+either ``core_ready`` or that flop is low:
+
+- the access that waits is answered at that edge, with SLVERR and read data
+  zero, and
+- the request is hidden from the clk side, so no strobe is issued for it and
+  the acknowledge falls.
+
+The ready outputs and the handshakes still follow ``core_ready`` alone, so a
+ready output and its handshake never disagree. In functional mode the flop
+is low only while the core is in reset and for the aclk cycle after its
+release, when no access waits, so nothing changes there. An AXI reset also
+clears the flop, since ``core_ready`` falls with ``aresetn``. The slave then
+raises no strobe at the first edge after a test-mode ``aresetn`` pulse, which
+the reset table allows.
+
+Gate-level plan
+~~~~~~~~~~~~~~~
+
+On 2.0's netlist the slave's logic reads ``core_ready`` through one net of
+its complement, made by a22oi gate from the synchronizer's second stage,
+``rst_n`` and ``test_mode``. That net has four loads: an inverter, whose
+output (``core_ready``) reaches the two handshake gates, and three gates of
+the answer, the response error and the read data's select. The request
+reaches the strobe logic through a nand2b gate whose B pin reads
+``u_axi.request_q``. The ECO takes three spare cells of cluster 3, which
+stands 110 um from the middle of that logic, and rewires them so:
+
+===================  ========  ==========================  ==========================================
+spare cell           pin       tied before                 net after
+===================  ========  ==========================  ==========================================
+``spare_3_flop_0``   D         ``spare_3_tielo_1``         ``spare_3_tiehi_0``
+                     CLK       ``spare_3_tielo_1``         aclk leaf ``clknet_leaf_9__000662_``
+                     RESET_B   ``spare_3_tiehi_0``         ``core_ready``, the inverter's output
+                     Q         open                        ``core_alive_q``
+``spare_3_nand_0``   A         ``spare_3_tiehi_0``         ``core_ready``
+                     B         ``spare_3_tiehi_0``         ``core_alive_q``
+                     Y         open                        the three loads of the complement, moved
+``spare_3_mux_0``    S         ``spare_3_tielo_1``         ``core_alive_q``
+                     A1        ``spare_3_tielo_1``         ``u_axi.request_q``
+                     A0        ``spare_3_tielo_1``         unchanged
+                     X         open                        the nand2b gate's B pin, moved
+===================  ========  ==========================  ==========================================
+
+The NAND gives ``core_lost`` in place of the complement, and the mux passes
+the request only while the flop is high. The clock leaf is the aclk leaf
+nearest the cluster with room under Liberty's fanout limit of 8. It drove
+one scan lockup latch, 62 um from the flop. The flop's reset is
+``core_ready`` itself. In functional and BIST mode that is the second stage
+of the synchronizer, released on aclk, and in shift mode it is ``rst_n`` and
+``aresetn`` through the bypass. The flop is on no scan chain. Its D pin is
+tied high, so scan capture sees it as a register that comes out of reset
+high at the first tck edge, and the scan chains and their figures do not
+change.
+
+Nine nets are routed again: the three tie nets that lose pins (two) or
+gain one, ``core_ready``, the complement, ``u_axi.request_q``, the aclk leaf
+and the three spare outputs. The ECO script finds the logic by its
+connections to ``u_axi.ack_q``, ``u_axi.response_error_q`` and
+``u_axi.request_q``, not by the generated gate names, and stops if any query
+finds other than the planned count.
+
+New timing arcs
+~~~~~~~~~~~~~~~
+
+Every new arc ends at an aclk or clk register within 150 um, so none comes
+near its bound. The slacks below are from the ECO's layout, on the flow's
+extraction, with one corner a session. The sign-off run gives the figures
+that count.
+
+===============================================  =====  ========  =========  =========
+arc                                              mode   check     slow (ns)  fast (ns)
+===============================================  =====  ========  =========  =========
+synchronizer to the flop's RESET_B               func   recovery  16.127     16.559
+                                                        removal   0.507      0.179
+``rst_n`` and ``aresetn`` to the flop's RESET_B  shift  recovery  7.855      8.345
+the flop through the NAND to the answer, error   func   setup     14.625     15.903
+and read data flops (aclk)                              hold      0.664      0.245
+                                                 shift  setup     36.739     37.922
+                                                        hold      0.664      0.245
+the flop through the mux to the strobe and       func   setup     6.910      7.801
+acknowledge flops (aclk to clk)                         hold      0.777      0.287
+                                                 shift  setup     37.234     38.149
+                                                        hold      0.787      0.291
+===============================================  =====  ========  =========  =========
+
+Mode mbist gives the func figures. The setup figures of the mux arc in func
+are against clk's period, since that arc crosses from aclk to clk, which
+share rising edges. In shift mode the tester changes the resets only while
+tck stands still, as for every other flop. Removal in shift mode is not timed, because the reset ports have no
+minimum input delay there.
