@@ -345,6 +345,9 @@ def run(args):
             if view["direction"] == "OUTPUT":
                 drivers.setdefault(net, []).append((component, master))
     cluster_of = {name: cluster for cluster, members in clusters.items() for name in members.values()}
+    used = set(args.used)
+    unknown_used = sorted(used - spares)
+    idle_used = []
     untied = []
     open_outputs = []
     loaded_ties = []
@@ -355,6 +358,20 @@ def run(args):
     for name in sorted(spares):
         master = design["components"][name][0]
         is_tie = master in tie_masters.values()
+        if "SCD" in masters[master]["pins"] or "SCE" in masters[master]["pins"]:
+            scan_flops.append("%s is a scan flop (%s)" % (name, master))
+
+        # A taken spare keeps its master and place, and has left its ties
+        if name in used:
+            tied = [pin for pin, view in masters[master]["pins"].items()
+                    if view["direction"] == "INPUT" and view["use"] not in ("POWER", "GROUND") and
+                    [d[1] for d in drivers.get(pin_net.get((name, pin)), [])] in
+                    ([tie_masters["tielo"]], [tie_masters["tiehi"]])]
+            inputs_total = [pin for pin, view in masters[master]["pins"].items()
+                            if view["direction"] == "INPUT" and view["use"] not in ("POWER", "GROUND")]
+            if len(tied) == len(inputs_total):
+                idle_used.append("%s is listed as taken but every input is still on a tie" % name)
+            continue
         for pin, view in masters[master]["pins"].items():
             if view["use"] in ("POWER", "GROUND"):
                 continue
@@ -379,9 +396,7 @@ def run(args):
                                                               " and ".join(d[0] for d in driven) or "nothing"))
             if pin in ("CLK", "GATE", "GATE_N") and (net is None or design["net_use"].get(net) == "CLOCK"):
                 clock_pins.append("%s/%s on clock net %s" % (name, pin, net))
-        if "SCD" in masters[master]["pins"] or "SCE" in masters[master]["pins"]:
-            scan_flops.append("%s is a scan flop (%s)" % (name, master))
-    flops = [name for name in spares if "CLK" in masters[design["components"][name][0]]["pins"]]
+    flops = [name for name in spares if "CLK" in masters[design["components"][name][0]]["pins"] and name not in used]
     check.item("inputs tied", "%d of %d" % (inputs - len(untied), inputs), "a tie of the cluster, low unless listed",
                not untied, untied)
     check.item("outputs open", "%d of %d" % (outputs - len(open_outputs) - len(loaded_ties), outputs),
@@ -392,6 +407,11 @@ def run(args):
                clock_pins or ["no spare flop found"])
     check.item("flops off the chains", "%d of %d" % (len(flops) - len(scan_flops), len(flops)),
                "no scan flop, output open", not scan_flops, scan_flops)
+    if used:
+        check.item("taken by an ECO", "%d listed, %d found in use" % (len(used), len(used) - len(unknown_used) -
+                                                                    len(idle_used)),
+                   "each a spare off its ties", not unknown_used and not idle_used,
+                   ["%s is not a spare cell" % name for name in unknown_used] + idle_used)
 
     # Distance from every point of the rows to the nearest cluster
     macros = [component_box(design, masters, name) for name, (master, x, *_) in design["components"].items()
@@ -461,6 +481,7 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--config", default="flow/config.tcl")
     parser.add_argument("--lef", nargs="*", help="LEF files; default the kit's cells and the SRAM")
+    parser.add_argument("--used", nargs="*", default=[], help="spare cells that an ECO has taken")
     args = parser.parse_args()
     try:
         return run(args)

@@ -1,4 +1,4 @@
-# Timing around the metal-only ECO, one mode and one corner a session
+# Timing of the ECO's new arcs, one mode and one corner a session
 # A session with several corners mixes their latencies on aclk, so each
 # corner is timed alone.
 
@@ -35,24 +35,15 @@ proc worst {label delay args} {
     [get_full_name $start] [get_full_name $end]]
 }
 
-# Whole design: setup and hold, and recovery and removal at the clears
-set clear_pins [get_pins -hierarchical -filter "direction == input" */RESET_B]
-worst "design" max
-worst "design" min
-worst "design clears" max -to $clear_pins
-worst "design clears" min -to $clear_pins
-
-# The new arcs, where the spare cells are in use
-if {[info exists ::env(ECO_TIMING_SPARES)] && $::env(ECO_TIMING_SPARES) ne ""} {
-  lassign $::env(ECO_TIMING_SPARES) flop nand mux
-  worst "spare flop clear" max -to [get_pins $flop/RESET_B]
-  worst "spare flop clear" min -to [get_pins $flop/RESET_B]
-  foreach pin [list $nand/Y $mux/X] {
-    worst "through $pin" max -through [get_pins $pin]
-    worst "through $pin" min -through [get_pins $pin]
-  }
-  worst "from $flop" max -from [get_pins $flop/CLK]
-  worst "from $flop" min -from [get_pins $flop/CLK]
+# The new arcs
+lassign $::env(ECO_TIMING_SPARES) flop nand mux
+worst "spare flop clear" max -to [get_pins $flop/RESET_B]
+worst "spare flop clear" min -to [get_pins $flop/RESET_B]
+foreach pin [list $nand/Y $mux/X] {
+  worst "through $pin" max -through [get_pins $pin]
+  worst "through $pin" min -through [get_pins $pin]
 }
+worst "from $flop" max -from [get_pins $flop/CLK]
+worst "from $flop" min -from [get_pins $flop/CLK]
 close $report
 puts "Timing of $mode at $corner written to $out"

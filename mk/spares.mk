@@ -2,13 +2,16 @@
 
 SPARE_DIR ?= $(BUILD)/spares
 SPARE_DEF ?= $(BUILD)/final/$(TOP).def
+# Spare cells that an ECO has taken
+SPARE_USED ?=
 
 .PHONY: check-spares check-spares-fails
 
 # Count, contents, ties, reach and share of the spare clusters
 check-spares:
 	@mkdir -p $(SPARE_DIR)
-	@set -o pipefail; $(PYTHON) checks/spare_check.py $(SPARE_DEF) --config flow/config.tcl | tee $(SPARE_DIR)/spares.log
+	@set -o pipefail; $(PYTHON) checks/spare_check.py $(SPARE_DEF) --config flow/config.tcl \
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) | tee $(SPARE_DIR)/spares.log
 
 # Run the check on a copy that must fail, with the message it must give
 # 1: case, 2: message expected in the output
@@ -21,10 +24,16 @@ define spare_expect_fail
 endef
 
 # The check must fail without the spares, and without the cluster at the
-# notch's inner corner, where the hub is
+# notch's inner corner, where the hub is. On an ECO's layout, whose nets join
+# taken spares to the logic, it must fail where the taken spares are not listed.
 check-spares-fails:
 	@mkdir -p $(SPARE_DIR)
+ifeq ($(SPARE_USED),)
 	@$(PYTHON) checks/spare_remove.py $(SPARE_DEF) $(SPARE_DIR)/no_spares.def
 	$(call spare_expect_fail,no_spares,no spare cells named)
 	@$(PYTHON) checks/spare_remove.py $(SPARE_DEF) $(SPARE_DIR)/no_hub_cluster.def --near 0.5 0.5
 	$(call spare_expect_fail,no_hub_cluster,FAIL  reach: )
+else
+	@cp $(SPARE_DEF) $(SPARE_DIR)/taken_unlisted.def
+	$(call spare_expect_fail,taken_unlisted,FAIL  inputs tied: )
+endif
