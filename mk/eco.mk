@@ -11,7 +11,7 @@ ECO_CHECK_VARS = BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) ECO_SRC=$(ECO_SRC) RT
   MODEL_RUN="$(MODEL_RUN)" NOTE_RUN_NAME="$(NOTE_RUN_NAME)" NOTE_CHAINS=$(BUILD)/place/scan_chains.rpt \
   SPARE_USED="$(ECO_SPARE_USED)"
 
-.PHONY: eco-synth eco-layout views views-20 eco-check-floorplan eco-equiv eco-signoff-design
+.PHONY: eco-synth eco-layout views eco-check-floorplan eco-equiv eco-signoff-design
 
 # Synthesis of the patched copy, which the proofs and the sign-off command compare the ECO's netlist with
 eco-synth: $(ECO_SRC)/done
@@ -21,8 +21,6 @@ eco-layout: $(ECO_BUILD)/final/$(TOP).gds $(ECO_BUILD)/final/$(TOP).png $(ECO_BU
 
 # The hand-off set is release 2.1's; views-20 gives release 2.0's own
 views: eco-layout
-
-views-20: $(BUILD)/views/done $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 
 # Run a check of release 2.0's layout on the ECO's layout and RTL
 eco-check-%:
