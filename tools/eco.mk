@@ -2,7 +2,7 @@
 
 ECO_TIMING_MODES   ?= func mbist shift
 ECO_TIMING_CORNERS ?= slow fast
-ECO_SPARES         ?= spare_3_flop_0 spare_3_nand_0 spare_3_mux_0
+ECO_SPARES         ?= spare_3_flop_0 spare_3_nand_0 spare_3_mux_0 spare_3_nand_1
 
 STAMP_spare_eco := $(FLOW_CONFIG) $(PNR_HOOKS) flow/scenes.tcl flow/spare_eco.tcl $(SDC_FILES) $(BUILD)/final/$(TOP).odb
 STAMP_VARS_spare_eco := ECO_BUILD=$(ECO_BUILD)

@@ -22,3 +22,27 @@ check-reset-x-bad: $(XCHECK_DIR)/files.f
 	else \
 	  grep '^reset_x: .*unknown' $(XCHECK_DIR)/bad.log && echo "reset_x: the run without reset failed as it must"; \
 	fi
+
+# The same check on a netlist, with the kit's cell models and no timing
+XCHECK_NETLIST ?= $(BUILD)/final/$(TOP).v
+
+.PHONY: check-reset-x-netlist check-reset-x-netlist-bad
+
+$(XCHECK_DIR)/netlist.f: $(XCHECK_NETLIST) FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(NETSIM_MODELS) $(XCHECK_NETLIST) checks/reset_x_tb.sv > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+check-reset-x-netlist: $(XCHECK_DIR)/netlist.f netsim-models
+	poppy sim -nospecify -DFUNCTIONAL -f $< --top reset_x_tb > $(XCHECK_DIR)/netlist.log 2>&1 || \
+	  { tail -20 $(XCHECK_DIR)/netlist.log; exit 1; }
+	@grep '^reset_x:' $(XCHECK_DIR)/netlist.log
+	@grep -q '^reset_x: PASS' $(XCHECK_DIR)/netlist.log
+
+# The netlist run without a reset must fail
+check-reset-x-netlist-bad: $(XCHECK_DIR)/netlist.f netsim-models
+	@if poppy sim -nospecify -DFUNCTIONAL -f $< --top reset_x_tb +skip_reset > $(XCHECK_DIR)/netlist_bad.log 2>&1; then \
+	  echo "reset_x: a netlist run without reset passed"; exit 1; \
+	else \
+	  grep '^reset_x: .*unknown' $(XCHECK_DIR)/netlist_bad.log && echo "reset_x: the netlist run without reset failed as it must"; \
+	fi
