@@ -274,3 +274,108 @@ named in the release 2.0 record in ``runs/``.
        takes a leaf with room or a new leaf buffer from its cluster.
      - hold cell count in the release 2.0 record; a trial metal-only ECO
        was not run.
+
+Review of the release 2.1 fix
+-----------------------------
+
+The RTL patch of release 2.1 and its gate-level plan (specification,
+"Release 2.1") were reviewed by reading only the requirements, the
+specification's sections on resets, the AXI slave and the spare cells, the
+plan and the patch, by a reviewer who had no part in them. The plan as
+reviewed cleared the flop with ``core_ready`` in every mode and used three
+spare cells. Finding RV-01 changed that, and the plan above is the second
+one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-01
+     - In functional mode ``core_ready`` falls at once with ``aresetn``, so
+       the flop, cleared by it, would change the D inputs of the clk side's
+       strobe and acknowledge flops at any point of a clk cycle, where
+       release 2.0 passes an AXI reset to clk through a synchronizer.
+     - high
+     - The flop is cleared only in test mode (``core_ready | ~test_mode``,
+       a fourth spare cell, ``spare_3_nand_1``). In functional and BIST mode
+       it stays set from the first aclk edge on, so the slave there acts as
+       release 2.0's.
+     - equivalence of the ECO's netlist with the patched RTL; sign-off
+       crossings and slack checks (the flop's clear is constant in func and
+       mbist); bench runs ``resets`` and ``reset_phases``.
+   * - RV-02
+     - Does ``core_ready`` follow ``aresetn`` in test mode?
+     - question
+     - Yes. In test mode it is ``rst_n`` and ``aresetn`` together; the gate
+       that forms it reads the AND of ``test_mode`` and ``aresetn``.
+     - equivalence with the RTL, where ``core_ready_clear_n`` is
+       ``rst_n & axi_rst_n``; bench run ``axi_reset_test_mode``.
+   * - RV-03
+     - The strobe is held off for one edge only, so the fix needs the
+       request set from the accepting edge and cleared at the answering
+       edge.
+     - question
+     - Both hold in the RTL: ``request_q`` is set with the handshake and
+       cleared by the answer, which the flop forces at that edge.
+     - the core reset cases of ``reset_phases`` (release 2.1's test patch):
+       ``rst_n`` between two tck edges at each phase of a read and of a
+       write, SLVERR, and the registers' reset values after it.
+   * - RV-04
+     - Is the chosen leaf on aclk, ungated and not inverted?
+     - question
+     - Yes. The ECO script finds it by walking aclk's tree from an AXI
+       register's clock pin through buffers only.
+     - the ECO's timing reports (the flop is clocked by aclk's rising edge);
+       ``make check-clocks``; sign-off clocks check.
+   * - RV-05
+     - The plan's table left out arcs: the request through the mux, the
+       synchronizer through the NAND, the ready outputs, the lockup latch on
+       the same leaf.
+     - medium
+     - ``make eco-timing`` reports, in each mode and corner, the worst path
+       through each spare output (so through both of its inputs), from the
+       flop and to its clear. The ready outputs and the latch are timed by
+       the sign-off run.
+     - ``make eco-timing``; sign-off slack and port checks.
+   * - RV-06
+     - The shift-mode recovery figure does not fit a 16 ns input delay, and
+       removal in shift mode is not timed.
+     - question
+     - In shift mode the resets reach the flop through the test-mode
+       bypass, like every scan flop's reset. The tester changes the resets
+       only while tck stands still, the exception already written for all
+       reset ports in shift mode.
+     - sign-off crossings check (the written exception); ``make
+       eco-timing`` path reports.
+   * - RV-07
+     - The block is no longer full scan: the new flop is on no chain, and
+       faults at its output are hard to test.
+     - medium
+     - Accepted. A spare flop has no scan input, and a metal-only change
+       cannot swap it. The specification, the scan figures and the
+       integration notes name it.
+     - ``make check-scan`` on the ECO's netlist (the chains are 2.0's);
+       listed as open in the README.
+   * - RV-08
+     - The spare check would fail on the ECO's layout.
+     - medium
+     - The check takes the list of spares that the ECO took.
+     - ``make eco-check-check-spares`` and its fail case with the list left
+       out.
+   * - RV-09
+     - No equivalence run or four-state run of the changed netlist is
+       named.
+     - question
+     - Both run on the ECO's netlist.
+     - ``make eco-equiv``; ``make eco-check-check-reset-x-netlist``.
+   * - RV-10
+     - The plan counted three changed tie nets where two change, and the
+       reset text did not describe a test-mode ``rst_n`` pulse.
+     - low
+     - Both corrected.
+     - this document and the specification.

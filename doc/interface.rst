@@ -193,6 +193,9 @@ BIST requested while BIST waits or runs                 ignored; one run follows
 ABORT with no pass running                              no effect, except that ERROR.ABORTED is not set
 access while the core is in reset                       not accepted (ready low)
 access accepted just before a core reset                answered with SLVERR
+access waiting at an ``rst_n`` pulse between two tck    answered with SLVERR at the next rising
+edges in test mode                                      edge of tck (from release 2.1); a
+                                                        response already valid keeps its OKAY
 access in flight at an AXI reset                        dropped with no response; a write may or
                                                         may not have taken effect (order free)
 access in flight at an AXI reset between two tck        the same as at any AXI reset

@@ -36,10 +36,10 @@ proc worst {label delay args} {
 }
 
 # The new arcs
-lassign $::env(ECO_TIMING_SPARES) flop nand mux
+lassign $::env(ECO_TIMING_SPARES) flop nand mux clear_nand
 worst "spare flop clear" max -to [get_pins $flop/RESET_B]
 worst "spare flop clear" min -to [get_pins $flop/RESET_B]
-foreach pin [list $nand/Y $mux/X] {
+foreach pin [list $nand/Y $mux/X $clear_nand/Y] {
   worst "through $pin" max -through [get_pins $pin]
   worst "through $pin" min -through [get_pins $pin]
 }

@@ -6,9 +6,11 @@ source flow/scenes.tcl
 # Plan of release 2.1
 # Cluster 3 is the nearest to the AXI slave's answer logic. The spare flop
 # takes the aclk leaf nearest to it with room under Liberty's fanout limit.
+# Its clear is gated by test_mode, taken at the aclk root mux's select.
 set eco_cluster        3
 set eco_lost_loads     3
 set eco_clock_register u_axi.request_q
+set eco_clock_mux      u_axi_clock_mux.u_mux
 set eco_fanout_limit   8
 
 set out_dir $::env(SPARE_ECO_DIR)
@@ -137,6 +139,8 @@ set strobe_term [the [lmap iterm [input_terms $request_net] {
 puts "ECO: core not ready on [$not_ready getName], ready on [$ready getName], [llength $lost_loads] loads to move:\
   [lmap iterm $lost_loads {term_name $iterm}]"
 puts "ECO: strobe request at [term_name $strobe_term]"
+set test_mode [pin_net [find_inst $eco_clock_mux] S]
+puts "ECO: test_mode on [$test_mode getName], [llength [input_terms $test_mode]] loads"
 if {[llength $lost_loads] != $eco_lost_loads} {
   error "ECO: [llength $lost_loads] loads of [$not_ready getName], the plan has $eco_lost_loads"
 }
@@ -145,6 +149,7 @@ if {[llength $lost_loads] != $eco_lost_loads} {
 set cluster $eco_cluster
 set flop [find_inst ${spare_prefix}_${cluster}_flop_0]
 set nand [find_inst ${spare_prefix}_${cluster}_nand_0]
+set clear_nand [find_inst ${spare_prefix}_${cluster}_nand_1]
 set mux  [find_inst ${spare_prefix}_${cluster}_mux_0]
 set tie_high [pin_net [find_inst ${spare_prefix}_${cluster}_tiehi_0] L_HI]
 
@@ -216,9 +221,11 @@ proc move_pin {inst pin net} {
   puts "ECO: [$inst getName]/$pin from [expr {$old eq "NULL" ? "nothing" : [$old getName]}] to [$net getName]"
 }
 
+move_pin $clear_nand A $test_mode
+move_pin $clear_nand B $not_ready
 move_pin $flop D $tie_high
 move_pin $flop CLK $leaf
-move_pin $flop RESET_B $ready
+move_pin $flop RESET_B [pin_net $clear_nand Y]
 set alive [pin_net $flop Q]
 move_pin $nand A $ready
 move_pin $nand B $alive
@@ -275,7 +282,7 @@ foreach scene $scenes_defined {
   puts [format "ECO: timing in %s: setup %.3f ns, hold %.3f ns" $scene \
     [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
 }
-set spare_names [lmap inst [list $flop $nand $mux] {$inst getName}]
+set spare_names [lmap inst [list $flop $nand $mux $clear_nand] {$inst getName}]
 report_checks -path_delay min_max -through [get_pins -of_objects [get_cells $spare_names]] \
   -group_path_count 20 -format full_clock_expanded > $out_dir/paths_eco.rpt
 report_checks -path_delay min_max -to [get_pins [lindex $spare_names 0]/RESET_B] \

@@ -2,7 +2,7 @@
 
 ECO_CONFIG    := signoff/dawsonite_vpc_eco.toml
 ECO_RTL_FILES  = $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))")
-ECO_SPARE_USED := spare_3_flop_0 spare_3_nand_0 spare_3_mux_0
+ECO_SPARE_USED := spare_3_flop_0 spare_3_nand_0 spare_3_mux_0 spare_3_nand_1
 
 # Variables that point a check of release 2.0's layout at the ECO's layout and RTL
 # The ECO keeps 2.0's scan chains, so their report is 2.0's.

@@ -46,7 +46,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 9
+max = 11
 
 # Power over the update pass of the workload run, as release 2.0's
 [power]
