@@ -402,6 +402,12 @@ nothing while the request is set or the acknowledge is high, so an access
 that you offer in the first cycle after the pulse is accepted at the fourth
 rising edge of tck at the latest and is answered on its own acknowledge.
 
+A pulse of ``rst_n`` between two tck edges in test mode clears the core, and
+from release 2.1 the slave sees it too. One of its flops marks the pulse until
+the next rising edge of tck, where an access that waits is answered SLVERR,
+with read data zero, and no register strobe is issued for it. A response that
+is already valid keeps its OKAY. That flop is on no scan chain.
+
 Modes
 ~~~~~
 
@@ -911,7 +917,7 @@ the slave answers OKAY. A write is then done on the freshly reset registers.
 Fix
 ~~~
 
-A flop on aclk (``core_alive_q``) is cleared asynchronously by
+In test mode a flop on aclk (``core_alive_q``) is cleared asynchronously by
 ``core_ready`` and set at every aclk edge, so it is low from a core reset
 until the first aclk edge after it. The slave treats the core as lost while
 either ``core_ready`` or that flop is low:
@@ -922,12 +928,15 @@ either ``core_ready`` or that flop is low:
   the acknowledge falls.
 
 The ready outputs and the handshakes still follow ``core_ready`` alone, so a
-ready output and its handshake never disagree. In functional mode the flop
-is low only while the core is in reset and for the aclk cycle after its
-release, when no access waits, so nothing changes there. An AXI reset also
-clears the flop, since ``core_ready`` falls with ``aresetn``. The slave then
-raises no strobe at the first edge after a test-mode ``aresetn`` pulse, which
-the reset table allows.
+ready output and its handshake never disagree. A response that is already
+valid when the pulse comes keeps its OKAY. In functional and BIST mode the
+flop's clear is held off, so the flop is set from the first aclk edge on and
+the slave acts as in release 2.0. A clear in those modes would reach the
+clk side's strobe logic at any time after an ``aresetn`` assertion, without
+a synchronizer. In test mode an AXI reset clears the flop too, since
+``core_ready`` falls with ``aresetn`` there. The slave then raises no strobe
+at the first edge after a test-mode ``aresetn`` pulse, which the reset table
+allows.
 
 Gate-level plan
 ~~~~~~~~~~~~~~~
@@ -938,15 +947,17 @@ its complement, made by a22oi gate from the synchronizer's second stage,
 output (``core_ready``) reaches the two handshake gates, and three gates of
 the answer, the response error and the read data's select. The request
 reaches the strobe logic through a nand2b gate whose B pin reads
-``u_axi.request_q``. The ECO takes three spare cells of cluster 3, which
-stands 110 um from the middle of that logic, and rewires them so:
+``u_axi.request_q``. ``test_mode`` is taken where it selects aclk's root
+clock mux (``u_axi_clock_mux.u_mux``), on a net of its own. The ECO takes
+four spare cells of cluster 3, which stands 110 um from the middle of that
+logic, and rewires them so:
 
 ===================  ========  ==========================  ==========================================
 spare cell           pin       tied before                 net after
 ===================  ========  ==========================  ==========================================
 ``spare_3_flop_0``   D         ``spare_3_tielo_1``         ``spare_3_tiehi_0``
                      CLK       ``spare_3_tielo_1``         aclk leaf ``clknet_leaf_9__000662_``
-                     RESET_B   ``spare_3_tiehi_0``         ``core_ready``, the inverter's output
+                     RESET_B   ``spare_3_tiehi_0``         ``core_alive_clear_n``
                      Q         open                        ``core_alive_q``
 ``spare_3_nand_0``   A         ``spare_3_tiehi_0``         ``core_ready``
                      B         ``spare_3_tiehi_0``         ``core_alive_q``
@@ -955,22 +966,25 @@ spare cell           pin       tied before                 net after
                      A1        ``spare_3_tielo_1``         ``u_axi.request_q``
                      A0        ``spare_3_tielo_1``         unchanged
                      X         open                        the nand2b gate's B pin, moved
+``spare_3_nand_1``   A         ``spare_3_tiehi_0``         ``test_mode``, the root mux's select
+                     B         ``spare_3_tiehi_0``         the complement of ``core_ready``
+                     Y         open                        ``core_alive_clear_n``
 ===================  ========  ==========================  ==========================================
 
-The NAND gives ``core_lost`` in place of the complement, and the mux passes
-the request only while the flop is high. The clock leaf is the aclk leaf
+The first NAND gives ``core_lost`` in place of the complement, the mux
+passes the request only while the flop is high, and the second NAND clears
+the flop only in test mode. The clock leaf is the aclk leaf
 nearest the cluster with room under Liberty's fanout limit of 8. It drove
-one scan lockup latch, 62 um from the flop. The flop's reset is
-``core_ready`` itself. In functional and BIST mode that is the second stage
-of the synchronizer, released on aclk, and in shift mode it is ``rst_n`` and
-``aresetn`` through the bypass. The flop is on no scan chain. Its D pin is
-tied high, so scan capture sees it as a register that comes out of reset
-high at the first tck edge, and the scan chains and their figures do not
-change.
+one scan lockup latch, 62 um from the flop. In test mode the flop's clear
+is ``rst_n`` and ``aresetn`` through the bypass. The flop is on no scan
+chain, so the block is full scan but for this one flop. Its D pin is tied
+high, so scan capture sees it as a register that comes out of reset high at
+the first tck edge, and the scan chains and their figures do not change.
 
-Nine nets are routed again: the three tie nets that lose pins (two) or
-gain one, ``core_ready``, the complement, ``u_axi.request_q``, the aclk leaf
-and the three spare outputs. The ECO script finds the logic by its
+Eleven nets are routed again: the two tie nets that lose pins
+(``spare_3_tiehi_0`` also gains the flop's D), ``core_ready``, the
+complement, ``test_mode``'s net at the root mux, ``u_axi.request_q``, the
+aclk leaf and the four spare outputs. The ECO script finds the logic by its
 connections to ``u_axi.ack_q``, ``u_axi.response_error_q`` and
 ``u_axi.request_q``, not by the generated gate names, and stops if any query
 finds other than the planned count.

@@ -99,6 +99,8 @@ run_step bist-bad     make ${CHECK}check-bist-netlist-bad
 run_step axi-faults   make test-axi-faults
 run_step reset-x      make ${CHECK}check-reset-x
 run_step reset-x-bad  make ${CHECK}check-reset-x-bad
+run_step reset-x-netlist make ${CHECK}check-reset-x-netlist
+run_step reset-x-netlist-bad make ${CHECK}check-reset-x-netlist-bad
 run_step floorplan    make ${FLOORPLAN}
 run_step chains-bad   make check-chains-fails
 run_step clocks       make ${CHECK}check-clocks
