@@ -337,7 +337,12 @@ counts its own cycles, and the counts can be read as registers:
 * ``MAX_PIVOT_CYCLES``: the most cycles from one new pivot to the next pivot of
   the same sweep of one group, over the last pass. A sweep is the
   factorization of one group, or the deletion of one line from one group. The
-  count includes the seed read of the reciprocal.
+  count includes the seed read of the reciprocal. Each pivot is counted once,
+  when it is new. In a factorization every step from one pivot to the next is
+  the same chain whatever the mask: the reciprocal of the pivot with its seed
+  read, the scale of the column below it and the final term of the next
+  pivot. Every factor pass with two active lines or more therefore reads the
+  same figure.
 * ``PASS_CYCLES``: cycles from the start of the last pass to its last
   coefficient beat (update) or its last store write (factor).
 
