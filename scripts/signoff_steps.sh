@@ -73,6 +73,7 @@ run_step scan-bad     make check-scan-bad
 run_step bist         make check-bist-netlist
 run_step bist-bad     make check-bist-netlist-bad
 run_step axi-faults   make test-axi-faults
+run_step bench-mutant make test-bench-mutant
 run_step reset-x      make check-reset-x
 run_step reset-x-bad  make check-reset-x-bad
 run_step floorplan    make check-floorplan
