@@ -32,6 +32,7 @@ help:
 	@echo "make model-test     reference model tests"
 	@echo "make test           every testbench run on the RTL"
 	@echo "make test-axi-faults  every run on the RTL, then each bad AXI slave in tests/faults stopped by its own assertion"
+	@echo "make test-bench-mutant  the solve run failing on a copy with sign-off mutant 19"
 	@echo "make synth          synthesis netlist in $(BUILD)/synth"
 	@echo "make place          floorplan, grid, scan and placement in $(BUILD)/place"
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
