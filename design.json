@@ -40,7 +40,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=masks", "+test=stalls +seed=1", "+test=stalls +seed=2",
                  "+test=resets", "+test=errors", "+test=bist", "+test=axi", "+test=solve",
-                 "+test=axi_reset_test_mode", "+test=reset_phases"]
+                 "+test=axi_reset_test_mode", "+test=reset_phases",
+                 "+test=held_responses"]
   },
   "spec": "doc/spec.rst",
   "model": "model/vpc_model.py",
