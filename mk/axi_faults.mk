@@ -25,15 +25,20 @@ define fault_copy
 endef
 AXI_FAULTS := bresp_dropped rresp_dropped ack_held request_withdrawn
 
-# The run that reaches each fault, and the message that must stop it
-FAULT_RUN_bresp_dropped        := +test=reset_phases
+# The run that reaches each fault, and the message that must stop it. The response faults are reached in a run
+# with no reset after the test-mode entry.
+FAULT_RUN_bresp_dropped        := +test=held_responses
 FAULT_EXPECT_bresp_dropped     := axi_lite_slave: write response dropped before bready
-FAULT_RUN_rresp_dropped        := +test=reset_phases
+FAULT_RUN_rresp_dropped        := +test=held_responses
 FAULT_EXPECT_rresp_dropped     := axi_lite_slave: read response dropped before rready
 FAULT_RUN_ack_held             := +test=axi_reset_test_mode
 FAULT_EXPECT_ack_held          := axi_lite_slave: acknowledge still high when idle
 FAULT_RUN_request_withdrawn    := +test=axi_reset_test_mode
 FAULT_EXPECT_request_withdrawn := axi_lite_slave: request withdrawn before its acknowledge
+
+# Past the assertion, the bench's own port check must fail the run too
+FAULT_BENCH_bresp_dropped := the response was dropped at tck edge
+FAULT_BENCH_rresp_dropped := the response was dropped at tck edge
 
 .PHONY: test-axi-faults $(addprefix test-axi-fault-,$(AXI_FAULTS))
 
@@ -47,3 +52,7 @@ $(addprefix test-axi-fault-,$(AXI_FAULTS)): test-axi-fault-%:
 	@$(MAKE) --no-print-directory test-assertion-fails SIM_DESIGN=$(FAULT_DIR)/$*/design.json \
 	  SIM_RTL="$(call FAULT_RTL_OF,$(FAULT_DIR)/$*)" SIM_DIR=$(FAULT_DIR)/$*/sim SIM_CASE="$(FAULT_RUN_$*)" \
 	  SIM_CASE_EXPECT="$(FAULT_EXPECT_$*)"
+	@if [ -n "$(FAULT_BENCH_$*)" ]; then \
+	  $(MAKE) --no-print-directory test-case-fails SIM_DESIGN=$(FAULT_DIR)/$*/design.json \
+	    SIM_RTL="$(call FAULT_RTL_OF,$(FAULT_DIR)/$*)" SIM_DIR=$(FAULT_DIR)/$*/sim SIM_CASE="$(FAULT_RUN_$*)" \
+	    SIM_CASE_EXPECT="$(FAULT_BENCH_$*)"; fi
