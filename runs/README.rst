@@ -385,3 +385,15 @@ file give the cause and the fix.
      - 0 (routing, drc)
      - 1,525,756
      - "Release 2.0: power recovery on a new layout"
+   * - 24
+     - the testbench's two weaknesses of release 2.0: mutant 19 and the
+       response faults in test mode, with the bench, coverage and mutant
+       checks
+     - RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - "Two weaknesses of the testbench"
