@@ -97,6 +97,7 @@ run_step scan-bad     make ${CHECK}check-scan-bad
 run_step bist         make ${CHECK}check-bist-netlist
 run_step bist-bad     make ${CHECK}check-bist-netlist-bad
 run_step axi-faults   make test-axi-faults
+run_step bench-mutant make test-bench-mutant
 run_step reset-x      make ${CHECK}check-reset-x
 run_step reset-x-bad  make ${CHECK}check-reset-x-bad
 run_step reset-x-netlist make ${CHECK}check-reset-x-netlist
