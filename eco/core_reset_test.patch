@@ -1,8 +1,8 @@
 diff --git a/tb/dawsonite_vpc_tb.sv b/tb/dawsonite_vpc_tb.sv
-index f97e0e9..dcb9699 100644
+index 626f035..79a7321 100644
 --- a/tb/dawsonite_vpc_tb.sv
 +++ b/tb/dawsonite_vpc_tb.sv
-@@ -2343,6 +2343,7 @@ module dawsonite_vpc_tb;
+@@ -2355,6 +2355,7 @@ module dawsonite_vpc_tb;
  
    int test_accept_edges_most = 0;
    int dropped_writes_done = 0;
@@ -10,7 +10,7 @@ index f97e0e9..dcb9699 100644
  
    task automatic enter_test_mode();
      logic [31:0] shifted;
-@@ -2400,6 +2401,27 @@ module dawsonite_vpc_tb;
+@@ -2412,6 +2413,27 @@ module dawsonite_vpc_tb;
      return "between two tck edges";
    endfunction
  
@@ -38,7 +38,7 @@ index f97e0e9..dcb9699 100644
    // Offer an access at once
    task automatic test_offer(input bit write, input logic [11:0] address, input logic [31:0] data);
      if (write) begin
-@@ -2603,6 +2625,241 @@ module dawsonite_vpc_tb;
+@@ -2615,6 +2637,241 @@ module dawsonite_vpc_tb;
      end
    endtask
  
@@ -280,7 +280,7 @@ index f97e0e9..dcb9699 100644
    // Run every phase of an access with each pair of access kinds
    task automatic test_mode_reset_phases(input int reset, input bit span, input int phases,
                                          input logic [7:0] marker_base);
-@@ -2610,13 +2867,21 @@ module dawsonite_vpc_tb;
+@@ -2622,13 +2879,21 @@ module dawsonite_vpc_tb;
        note($sformatf("%s %s at phase %0d of a read and of a write", reset_name(reset), pulse_name(span), phase));
        test_accept_edges_most = 0;
        dropped_writes_done = 0;
@@ -304,7 +304,7 @@ index f97e0e9..dcb9699 100644
        else
          note($sformatf("phase %0d: next access accepted by tck edge %0d after the reset", phase,
                         test_accept_edges_most));
-@@ -2730,6 +2995,12 @@ module dawsonite_vpc_tb;
+@@ -2742,6 +3007,12 @@ module dawsonite_vpc_tb;
      enter_test_mode();
      test_mode_reset_phases(RESET_AXI, 1'b1, 5, 8'h80);
      test_mode_reset_phases(RESET_CORE, 1'b1, 5, 8'hA0);
