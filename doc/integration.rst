@@ -13,12 +13,14 @@ Hand-off views
 --------------
 
 The views are built by make from a checkout of the block. They are those of
-release 2.0, a new layout of release 1.1's function. ``make views`` runs
-every stage from synthesis to the final layout, merges the cells' and the
-SRAM's layouts into the routed design, and writes the abstract, the timing
-models and the constraints from the final database. The files are placed
-under ``build/``. Releases 1.0 and 1.1 are rebuilt from their own commits,
-as the README says.
+release 2.1, a metal-only change of release 2.0's layout. ``make views``
+runs every stage from synthesis to release 2.0's final layout, applies
+release 2.1's change to that routed database, merges the cells' and the
+SRAM's layouts into the result, and writes the abstract, the timing models
+and the constraints from its final database. The files of release 2.1 are
+placed under ``build/r21/``, with the same names as below. ``make views-20``
+writes release 2.0's own views under ``build/``. Releases 1.0 and 1.1 are
+rebuilt from their own commits, as the README says.
 
 =====================  ==========================================  ===============
 view                   file                                        target
@@ -116,6 +118,42 @@ registers are clocked only as a beat enters them. The Liberty models, the
 SDC of each mode, the netlist, the SPEF and the GDS are new, so time your
 chip against release 2.0's views, and take the tap currents from the grid
 note, which gives release 2.0's.
+
+Changes since release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 changes release 2.0's layout in the metal and via layers
+alone. It takes four spare cells of cluster 3 (``spare_3_flop_0``,
+``spare_3_nand_0``, ``spare_3_nand_1`` and ``spare_3_mux_0``), moves their
+pins from their ties to the AXI slave's nets and routes eleven nets again.
+No cell is added, removed, resized or moved, so every base layer is release 2.0's, and the
+power grid's TopVia1 and TopMetal1 are unchanged. The specification
+(section "Release 2.1") gives the cause, the gate-level plan and the new
+timing arcs.
+
+=================================  ===============================  ===============================
+item                               release 2.0                      release 2.1
+=================================  ===============================  ===============================
+ports, pins, taps, outline         as placed in 2.0                 the same, to the database unit
+base layers, TopVia1, TopMetal1    as laid out in 2.0               the same
+cells                              as placed in 2.0                 the same; four spares rewired
+scan chains and their figures      8 chains, full scan              the same; ``spare_3_flop_0``
+                                                                    on no chain
+``rst_n`` pulse in test mode       an access that waits is          an access that waits is
+while an AXI access waits          answered OKAY                    answered SLVERR
+=================================  ===============================  ===============================
+
+Nothing changed at the ports: every port, pin, direction, layer and tap is
+release 2.0's, and so are the port budgets of every mode. The only change
+that you can see from outside is the AXI slave's response in test mode: an
+``rst_n`` pulse between two tck edges while an access waits now answers that
+access SLVERR with read data zero, as the reset table of the specification
+has always said, where releases 1.0 to 2.0 answered it OKAY. In functional
+and BIST mode the slave behaves as in release 2.0. The obstructions of the
+abstract differ from release 2.0's only where the eleven nets run. The
+Liberty models, the SDC of each mode, the netlist, the SPEF and the GDS are
+written again from the ECO's database, so time your chip against release
+2.1's views.
 
 Both netlists leave out the fill cells, which have no function. The netlist
 with supplies carries the VDD and VSS pins of every cell and macro.
@@ -480,7 +518,12 @@ port                  dir  function
 ``scan_out[7:0]``     out  chain outputs, one a chain
 ====================  ===  ===================================================
 
-The chain lengths and the test times are:
+The chain lengths and the test times are below. They are unchanged in
+release 2.1. One flop is on no scan chain from release 2.1 on:
+``spare_3_flop_0``, the spare flop that the release 2.1 change takes (see
+"Changes since release 2.0"). The block is full scan but for that flop.
+Its D pin is tied high and test mode lets ``rst_n`` and ``aresetn`` clear
+it, so a capture sees it as high after the first tck edge out of reset.
 
 .. include:: integration_test.inc
 
@@ -504,7 +547,8 @@ Entering test mode
    ``scan_out[7:0]`` on tck. For a capture, hold scan_en low for one rising
    edge of tck.
 
-The TAP's own registers and the reset synchronizers are not in the chains.
+The TAP's own registers, the reset synchronizers and, from release 2.1,
+``spare_3_flop_0`` are not in the chains.
 
 Leaving test mode
 ~~~~~~~~~~~~~~~~~
@@ -586,7 +630,10 @@ trunks among them, so extract the whole block again and time it in every
 mode at both corners. Run the sign-off command on the result with a
 ``[frozen]`` table that keeps ``base_layers``, which proves that no cell
 moved, and with the patched RTL's synthesis as the reference netlist of
-the equivalence checks. Note that ``make check-spares`` passes only while
-every cluster is whole and unused, so after an ECO it lists the clusters
-that the ECO took cells from. Keep its output from before the ECO as the
-record of the spares.
+the equivalence checks. ``make check-spares`` fails on a cluster that is
+not whole, or on a spare that an ECO took, unless the spare is named in
+its list of taken spares (``SPARE_USED``), so that a new ECO sees which
+spares are left. Release 2.1 took ``spare_3_flop_0``, ``spare_3_nand_0``,
+``spare_3_nand_1`` and ``spare_3_mux_0``; the other cells of cluster 3 and
+the other 86 clusters are untouched. ``spare_3_flop_0`` is clocked by aclk's
+leaf ``clknet_leaf_9__000662_`` and is on no scan chain.

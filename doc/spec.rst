@@ -999,27 +999,30 @@ New timing arcs
 
 Every new arc ends at an aclk or clk register within 150 um, so none comes
 near its bound. The slacks below are from the ECO's layout, on the flow's
-extraction, with one corner a session. The sign-off run gives the figures
-that count.
+extraction, with one corner a session (``make eco-timing``, on the layout
+of the closing run's commit). The sign-off run gives the figures that
+count.
 
 ===============================================  =====  ========  =========  =========
 arc                                              mode   check     slow (ns)  fast (ns)
 ===============================================  =====  ========  =========  =========
-synchronizer to the flop's RESET_B               func   recovery  16.127     16.559
-                                                        removal   0.507      0.179
-``rst_n`` and ``aresetn`` to the flop's RESET_B  shift  recovery  7.855      8.345
-the flop through the NAND to the answer, error   func   setup     14.625     15.903
-and read data flops (aclk)                              hold      0.664      0.245
-                                                 shift  setup     36.739     37.922
-                                                        hold      0.664      0.245
-the flop through the mux to the strobe and       func   setup     6.910      7.801
-acknowledge flops (aclk to clk)                         hold      0.777      0.287
-                                                 shift  setup     37.234     38.149
-                                                        hold      0.787      0.291
+``rst_n`` and ``aresetn`` through the second     shift  recovery  7.426      8.177
+NAND to the flop's RESET_B
+the flop and ``core_ready`` through the first    func   setup     13.175     15.326
+NAND to the answer, error and read data flops           hold      0.936      0.352
+(aclk)                                           shift  setup     35.870     37.564
+                                                        hold      0.936      0.352
+the flop through the mux to the strobe and       func   setup     6.292      7.511
+acknowledge flops (aclk to clk)                         hold      0.856      0.313
+                                                 shift  setup     36.568     37.846
+                                                        hold      0.973      0.353
 ===============================================  =====  ========  =========  =========
 
-Mode mbist gives the func figures. The setup figures of the mux arc in func
-are against clk's period, since that arc crosses from aclk to clk, which
-share rising edges. In shift mode the tester changes the resets only while
-tck stands still, as for every other flop. Removal in shift mode is not timed, because the reset ports have no
-minimum input delay there.
+Mode mbist gives the func figures. In func and mbist mode ``test_mode`` is
+held low, so the second NAND's output is a constant high and the flop's
+clear has no timed arc there: recovery and removal exist in shift mode
+alone. The setup figures of the mux arc in func are against clk's period,
+since that arc crosses from aclk to clk, which share rising edges. In shift
+mode the tester changes the resets only while tck stands still, as for
+every other flop. Removal in shift mode is not timed, because the reset
+ports have no minimum input delay there.
