@@ -33,6 +33,10 @@ run_step equivalence  make equiv
 run_step early        make early
 run_step reset-x      make check-reset-x
 run_step bad-reset-x  make check-reset-x-bad
+run_step bench-mutant make test-bench-mutant
+run_step eco-reproduce make eco-reproduce
+run_step eco-test     make eco-test
+run_step eco-signoff  make eco-check-signoff-ci
 run_step breakdown-bad make power-breakdown-fails cell-counts-fails
 
 if [ "${failed}" -ne 0 ]; then
