@@ -397,3 +397,15 @@ file give the cause and the fix.
      - --
      - --
      - "Two weaknesses of the testbench"
+   * - 25
+     - release 2.1's metal-only ECO on release 2.0's layout: the fix, the
+       bench cases, the ECO's layout, the frozen check and the extra DRC
+       rules; the equivalence of its netlist fails on the reference
+     - layout
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - "Release 2.1: metal-only ECO, not released"
