@@ -25,7 +25,8 @@ treats the core as lost while either is low. The bench change
   simulators.
 * The ECO configuration's lock, design, bench (17 of 17), coverage and
   mutant checks pass on the patched copy; the one survivor is mutant 15,
-  which ``make mutant-proof`` proves equivalent. Mutant 19 is killed.
+  which ``make mutant-proof`` proved equivalent on release 2.0's RTL (not
+  run on the patched copy; the patch does not touch that synchronizer). Mutant 19 is killed.
 
 Gate-level plan and ECO
 -----------------------
