@@ -4,6 +4,10 @@ SYNTH_DIR  ?= $(BUILD)/synth
 EQ_NETLIST ?= $(BUILD)/place/$(TOP).v
 EQ_STAGES  ?= $(SYNTH_DIR)/stages
 EQ_DIR     ?= $(BUILD)/equiv
+# Registers that a netlist edit added after synthesis, as RTL_NAME=INSTANCE pairs: each joins the
+# synthesis's register ladder among the hints as kept in that instance. The hints guide the search
+# alone; eqcheck believes nothing in them.
+EQ_KEPT_REGISTERS ?=
 
 .PHONY: equiv equiv-run equiv-fails equiv-judge equiv-undecided-fails
 
@@ -18,6 +22,12 @@ define eq_run
 	@rm -rf $(2) && mkdir -p $(2)/in
 	@cp $(SLOW_LIBS) $(2)/in/
 	@cp -r $(EQ_STAGES) $(2)/in/stages
+	@if [ -n "$(EQ_KEPT_REGISTERS)" ]; then ladder=$(2)/in/stages/ladder.txt; \
+	  { grep -E '^(#|stage\s)' $$ladder; \
+	    { grep -vE '^(#|stage\s)' $$ladder; \
+	      for pair in $(EQ_KEPT_REGISTERS); do printf '%s\tkept\t%s\tQ\tsame\t-\n' "$${pair%%=*}" "$${pair#*=}"; done; } \
+	    | LC_ALL=C sort -t "$$(printf '\t')" -k1,1; } > $$ladder.new && mv $$ladder.new $$ladder && \
+	  echo "added to the ladder among the hints: $(EQ_KEPT_REGISTERS)"; fi
 	@cp tools/eqcheck_job.yaml $(2)/job_rtl.yaml
 	@cp tools/eqcheck_job_layout.yaml $(2)/job_layout.yaml
 	@echo "writing the reference without scan_out"
