@@ -13,9 +13,18 @@ ECO_CHECK_VARS = BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) ECO_SRC=$(ECO_SRC) RT
 
 .PHONY: eco-synth eco-layout views eco-check-floorplan eco-equiv eco-signoff-design
 
-# Synthesis of the patched copy, which the proofs and the sign-off command compare the ECO's netlist with
-eco-synth: $(ECO_SRC)/done
-	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+# Release 2.1's synthesis netlist: release 2.0's with the ECO's gate-level change, made by the same
+# queries as the ECO on the layout. The proofs and the sign-off command compare the ECO's netlist with it,
+# and it with the patched RTL. A fresh synthesis of the patched RTL maps unchanged logic anew (past-end
+# array reads, registers constant from reset), so the ECO's netlist can't be compared with that one.
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth_eco
+
+$(ECO_SYNTH_DIR)/$(TOP).v: $(BUILD)/synth/$(TOP).v flow/eco_netlist.py
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@set -o pipefail; $(PYTHON) flow/eco_netlist.py $< $@.new 2>&1 | tee $(ECO_SYNTH_DIR)/eco_netlist.log
+	@mv -f $@.new $@
+
+eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SRC)/done
 
 eco-layout: $(ECO_BUILD)/final/$(TOP).gds $(ECO_BUILD)/final/$(TOP).png $(ECO_BUILD)/views/done eco-synth
 
@@ -33,9 +42,11 @@ eco-check-floorplan:
 	  --floorplan $(BUILD)/floorplan/$(TOP).def --placed $(ECO_BUILD)/final/$(TOP).def \
 	  | tee $(ECO_BUILD)/floorplan_check/floorplan_check.txt
 
-# The ECO's final netlist against the patched RTL, through the patched synthesis
+# The ECO's final netlist against the patched RTL, through release 2.1's synthesis netlist, with the
+# stages of release 2.0's synthesis as hints, where the spare flop stands for the RTL's new register
 eco-equiv: eco-synth
-	@$(MAKE) --no-print-directory equiv-run EQ_NETLIST=$(ECO_BUILD)/final/$(TOP).v SYNTH_DIR=$(ECO_BUILD)/synth \
+	@$(MAKE) --no-print-directory equiv-run EQ_NETLIST=$(ECO_BUILD)/final/$(TOP).v SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  EQ_STAGES=$(BUILD)/synth/stages EQ_KEPT_REGISTERS=u_axi.core_alive_q=spare_3_flop_0 \
 	  EQ_DIR=$(ECO_BUILD)/equiv RTL_FILES="$(ECO_RTL_FILES)"
 
 # Lock, design and bench of the ECO's configuration on the patched copy

@@ -14,7 +14,8 @@ power_from = "update_start_ns"
 power_to = "update_end_ns"
 
 [files]
-synth = "$build/synth/dawsonite_vpc.v"
+# Release 2.0's synthesis netlist with the ECO's gate-level change (flow/eco_netlist.py)
+synth = "$build/synth_eco/dawsonite_vpc.v"
 def = "$build/final/dawsonite_vpc.def"
 gds = "$build/final/dawsonite_vpc.gds"
 
