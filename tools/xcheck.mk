@@ -24,11 +24,15 @@ check-reset-x-bad: $(XCHECK_DIR)/files.f
 	fi
 
 # The same check on a netlist, with the kit's cell models and no timing
+# The netlist is read as it stands and never built here: under the ECO's
+# variables the final stage's rule of the layout flow would otherwise lay
+# the patched RTL out anew in place of the ECO's layout.
 XCHECK_NETLIST ?= $(BUILD)/final/$(TOP).v
 
 .PHONY: check-reset-x-netlist check-reset-x-netlist-bad
 
-$(XCHECK_DIR)/netlist.f: $(XCHECK_NETLIST) FORCE
+$(XCHECK_DIR)/netlist.f: FORCE
+	@test -f $(XCHECK_NETLIST) || { echo "reset_x: FAIL, no netlist $(XCHECK_NETLIST); build the layout first"; exit 1; }
 	@mkdir -p $(@D)
 	@printf '%s\n' $(NETSIM_MODELS) $(XCHECK_NETLIST) checks/reset_x_tb.sv > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
