@@ -629,8 +629,10 @@ The router can also move wires of nets that you did not touch, the clock
 trunks among them, so extract the whole block again and time it in every
 mode at both corners. Run the sign-off command on the result with a
 ``[frozen]`` table that keeps ``base_layers``, which proves that no cell
-moved, and with the patched RTL's synthesis as the reference netlist of
-the equivalence checks. ``make check-spares`` fails on a cluster that is
+moved, and with the reference netlist of the equivalence checks made by the
+same change on the synthesis netlist of the release that you change (a new
+synthesis of the patched RTL maps untouched logic anew; the specification's
+section "Release 2.1" gives the case). ``make check-spares`` fails on a cluster that is
 not whole, or on a spare that an ECO took, unless the spare is named in
 its list of taken spares (``SPARE_USED``), so that a new ECO sees which
 spares are left. Release 2.1 took ``spare_3_flop_0``, ``spare_3_nand_0``,

@@ -994,6 +994,21 @@ connections to ``u_axi.ack_q``, ``u_axi.response_error_q`` and
 ``u_axi.request_q``, not by the generated gate names, and stops if any query
 finds other than the planned count.
 
+Reference netlist
+~~~~~~~~~~~~~~~~~
+
+The equivalence checks compare the ECO's routed netlist with release 2.1's
+synthesis netlist: release 2.0's synthesis netlist with the same change.
+``flow/eco_netlist.py`` finds the complement of ``core_ready``, its
+inverter, the strobe's nand2b gate and ``test_mode`` by the ECO script's
+queries, adds the four cells under the spare cells' names, with their tied
+inputs as constants, and moves the same four pins. A new synthesis of the
+patched RTL cannot serve: it maps logic that the patch does not touch anew
+(the sequencer's reads that can pass an array's end take other values, and
+two registers that release 2.0's synthesis kept are dropped), so the ECO's
+netlist, which keeps 2.0's logic, differs from it at 32 registers' next
+states.
+
 New timing arcs
 ~~~~~~~~~~~~~~~
 

@@ -239,6 +239,18 @@ move_pin [$strobe_term getInst] B [pin_net $mux X]
 set touched [lsort -unique $touched]
 
 # Route the touched nets again
+# Every other net is held under dont_touch while the router works, since it
+# cleans up metal patches of the nets around the ones that it routes: without
+# this, five nets that the ECO never touched lost Metal1 patches of 2.0's
+# route, and the sign-off command counted 16 nets rerouted, not 11.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && $net ni $touched && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "ECO: [llength $held_nets] other nets held as they are while the router works"
 global_route -start_incremental
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
@@ -251,6 +263,9 @@ detailed_route -output_drc $out_dir/drc_eco.rpt \
   -top_routing_layer [lindex [split $signal_layers -] 1] \
   -droute_time_limit $route_mend_time_limit -verbose 1
 puts "ECO: [llength $touched] nets routed again: [lmap net $touched {$net getName}]"
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 # Show that no cell changed
 set cells_after [cell_state]
