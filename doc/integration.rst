@@ -622,8 +622,11 @@ Take a spare cell as follows:
 #. Route only the nets whose pins changed. On the final database:
    ``global_route -start_incremental``, the connections of steps 2 to 4,
    ``odb::dbWire_destroy`` on each touched net, ``global_route
-   -end_incremental`` and ``detailed_route``. Leave the fill cells where
-   they are.
+   -end_incremental`` and ``detailed_route``, with every other signal net
+   marked dont_touch for the route and released after it: the router
+   otherwise cleans up metal patches of untouched nets around the ones that
+   it routes (five nets in release 2.1's first closing run). Leave the fill
+   cells where they are.
 
 The router can also move wires of nets that you did not touch, the clock
 trunks among them, so extract the whole block again and time it in every

@@ -140,7 +140,9 @@ run_step grid-solve   make ${CHECK}grid-check GRID_OUT=${CHECK_BUILD}/signoff_so
 run_step grid-bad     make ${CHECK}grid-check-fails
 run_step note-figures make ${CHECK}note-figures NOTE_RUN_NAME="${RUN_NAME}"
 run_step breakdown    make ${CHECK}power-breakdown
-run_step cell-counts  make cell-counts
+# The stages' counts are 2.0's build's; the final netlist and the power are the judged release's
+run_step cell-counts  make cell-counts COUNT_FINAL="${CHECK_BUILD}/final/dawsonite_vpc.v" \
+  POWER_RUN="${CHECK_BUILD}/signoff/dawsonite_vpc"
 
 if [ "${failed}" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
