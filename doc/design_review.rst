@@ -305,8 +305,8 @@ one.
        a fourth spare cell, ``spare_3_nand_1``). In functional and BIST mode
        it stays set from the first aclk edge on, so the slave there acts as
        release 2.0's.
-     - equivalence of the ECO's netlist with the patched RTL; sign-off
-       crossings and slack checks (the flop's clear is constant in func and
+     - equivalence of the ECO's netlist with the patched RTL (undecided,
+       see RV-09); sign-off crossings and slack checks (the flop's clear is constant in func and
        mbist); bench runs ``resets`` and ``reset_phases``.
    * - RV-02
      - Does ``core_ready`` follow ``aresetn`` in test mode?
@@ -314,7 +314,8 @@ one.
      - Yes. In test mode it is ``rst_n`` and ``aresetn`` together; the gate
        that forms it reads the AND of ``test_mode`` and ``aresetn``.
      - equivalence with the RTL, where ``core_ready_clear_n`` is
-       ``rst_n & axi_rst_n``; bench run ``axi_reset_test_mode``.
+       ``rst_n & axi_rst_n`` (undecided, see RV-09); bench run
+       ``axi_reset_test_mode``.
    * - RV-03
      - The strobe is held off for one edge only, so the fix needs the
        request set from the accepting edge and cleared at the answering
@@ -372,7 +373,12 @@ one.
        named.
      - question
      - Both run on the ECO's netlist.
-     - ``make eco-equiv``; ``make eco-check-check-reset-x-netlist``.
+     - ``make eco-equiv``; ``make eco-check-check-reset-x-netlist``. In
+       release 2.1's closing run the four-state run passed and the sign-off
+       command's equiv and rtl checks passed, but the project's proof of
+       the reference netlist against the patched RTL ended without an
+       answer, so the equivalence is open (record "Release 2.1: metal-only
+       ECO, not released").
    * - RV-10
      - The plan counted three changed tie nets where two change, and the
        reset text did not describe a test-mode ``rst_n`` pulse.

@@ -1014,23 +1014,23 @@ New timing arcs
 
 Every new arc ends at an aclk or clk register within 150 um, so none comes
 near its bound. The slacks below are from the ECO's layout, on the flow's
-extraction, with one corner a session (``make eco-timing``, on the layout
-of the closing run's commit). The sign-off run gives the figures that
+extraction, with one corner a session (``make eco-timing``, on the ECO's layout
+of commit 5eb6a89). The sign-off run gives the figures that
 count.
 
 ===============================================  =====  ========  =========  =========
 arc                                              mode   check     slow (ns)  fast (ns)
 ===============================================  =====  ========  =========  =========
-``rst_n`` and ``aresetn`` through the second     shift  recovery  7.426      8.177
+``rst_n`` and ``aresetn`` through the second     shift  recovery  7.422      8.175
 NAND to the flop's RESET_B
-the flop and ``core_ready`` through the first    func   setup     13.175     15.326
-NAND to the answer, error and read data flops           hold      0.936      0.352
-(aclk)                                           shift  setup     35.870     37.564
-                                                        hold      0.936      0.352
-the flop through the mux to the strobe and       func   setup     6.292      7.511
-acknowledge flops (aclk to clk)                         hold      0.856      0.313
-                                                 shift  setup     36.568     37.846
-                                                        hold      0.973      0.353
+the flop and ``core_ready`` through the first    func   setup     13.171     15.324
+NAND to the answer, error and read data flops           hold      0.935      0.351
+(aclk)                                           shift  setup     35.871     37.565
+                                                        hold      0.935      0.351
+the flop through the mux to the strobe and       func   setup     6.302      7.515
+acknowledge flops (aclk to clk)                         hold      0.852      0.311
+                                                 shift  setup     36.578     37.849
+                                                        hold      0.970      0.352
 ===============================================  =====  ========  =========  =========
 
 Mode mbist gives the func figures. In func and mbist mode ``test_mode`` is

@@ -409,3 +409,15 @@ file give the cause and the fix.
      - --
      - --
      - "Release 2.1: metal-only ECO, not released"
+   * - 25a
+     - release 2.1's closing run, clean clone of 27af472: SIGNOFF FAIL on
+       goals (16 nets rerouted, plan 11), 45 of 48 project steps
+       (equivalence undecided; cell count read 2.0's power run)
+     - sign-off, whole, and every project step
+     - +0.295 (sign-off)
+     - 0
+     - +0.236 / +0.071
+     - 0
+     - 0 (routing, drc)
+     - 1,525,756
+     - "Release 2.1: metal-only ECO, not released"
