@@ -106,6 +106,16 @@ DEF, with 0 markers and 0 antenna nets. Four of the 11 took other wires
 than in the closing run, so the new arcs' slacks moved by up to 10 ps (the
 specification's table is from 5eb6a89's layout).
 
+The whole sign-off command on 5eb6a89's ECO layout, in the working build
+(not a clean clone; ``signoff run signoff/dawsonite_vpc_eco.toml -j 12``
+with its own --out): 30 checks passed, lock, frozen and goals among them
+(nets rerouted 11, at most 11), rtl with the same 1,470 points on random
+cycles; record ERROR, since ``runs/signoff.csv`` has no row of the ECO's
+configuration yet: SIGNOFF FAIL on that alone. Against the closing run's
+layout, worst slacks moved by at most 4 ps (removal, ``u_tap``'s reset
+synchronizer), power 39.49 mW. The project's steps were not run on this
+layout.
+
 Slack before and after
 ----------------------
 
@@ -196,7 +206,8 @@ run again on 5eb6a89's layout.
 Not run
 -------
 
-A whole sign-off of 5eb6a89's ECO layout on a clean clone, ``make
-release``, and the renewed ``runs/signoff.csv``. Release 2.1 is not
+A closing run of 5eb6a89's ECO layout on a clean clone (with the project's
+steps and ``--record``), ``make release``, and the renewed
+``runs/signoff.csv``. Release 2.1 is not
 released: the proof of its netlist against the patched RTL is not decided,
 and its closing run has to be repeated with the dont_touch fix.
