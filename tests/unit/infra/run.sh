@@ -23,7 +23,7 @@ declare -A SOURCES=(
   [tap_ctrl_tb]="$RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/tap_ctrl.sv"
   [factor_store_tb]="+define+FUNCTIONAL $GATE $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v $RTL/reset_sync.sv $RTL/sram_512x64.sv $RTL/mbist_ctrl.sv $RTL/factor_store.sv"
 )
-ORDER="stream_tb axi_lite_slave_tb tap_ctrl_tb factor_store_tb"
+ORDER=${ORDER:-"stream_tb axi_lite_slave_tb tap_ctrl_tb factor_store_tb"}
 
 passed=0
 failed=0
