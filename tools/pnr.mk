@@ -29,7 +29,7 @@ STAMP_picture        := flow/picture.tcl $(BUILD)/place/$(TOP).def
 STAMP_picture_final  := flow/picture.tcl $(BUILD)/final/$(TOP).def
 STAMP_check_floorplan := checks/floorplan_check.py $(FLOW_CONFIG) $(BUILD)/floorplan/$(TOP).def $(BUILD)/place/$(TOP).def
 
-.PHONY: floorplan scan pdn place picture check-floorplan check-floorplan-fails cts route eco final gds views-20
+.PHONY: floorplan scan pdn place picture check-floorplan check-floorplan-fails cts route eco final gds views
 
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 scan: $(BUILD)/scan/$(TOP).odb
@@ -41,7 +41,7 @@ route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).png
 gds: $(BUILD)/final/$(TOP).gds
-views-20: $(BUILD)/views/done $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
+views: $(BUILD)/views/done $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png
 
 # One stage of the layout, its log beside its checkpoint
 # 1: stage folder, 2: script name when it differs

@@ -24,9 +24,7 @@ check-reset-x-bad: $(XCHECK_DIR)/files.f
 	fi
 
 # The same check on a netlist, with the kit's cell models and no timing
-# The netlist is read as it stands and never built here: under the ECO's
-# variables the final stage's rule of the layout flow would otherwise lay
-# the patched RTL out anew in place of the ECO's layout.
+# The netlist is read as it stands, so the layout must be built first
 XCHECK_NETLIST ?= $(BUILD)/final/$(TOP).v
 
 .PHONY: check-reset-x-netlist check-reset-x-netlist-bad
