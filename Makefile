@@ -19,16 +19,12 @@ SLOW_LIBS    := $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR
 FAST_LIBS    := $(STDCELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 TYP_LIBS     := $(STDCELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 
-# Release 2.1's ECO: its build folder and the patched copy of the sources
-ECO_BUILD    ?= $(BUILD)/r21
-ECO_SRC      ?= $(BUILD)/eco_src
-
 RTL_FILES    := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
 export BUILD THREADS LANES TOP PDK_ROOT
 
 .PHONY: all help vectors check-vectors model-test test synth floorplan place check-floorplan equiv early \
-        signoff signoff-20 release signoff-run signoff-solve signoff-bist power-table power-table-bad signoff-design signoff-ci ci picture FORCE
+        signoff release signoff-run signoff-solve signoff-bist power-table power-table-bad signoff-design signoff-ci ci picture FORCE
 all: place
 
 help:
@@ -37,6 +33,8 @@ help:
 	@echo "make test           every testbench run on the RTL"
 	@echo "make test-axi-faults  every run on the RTL, then each bad AXI slave in tests/faults stopped by its own assertion"
 	@echo "make test-bench-mutant  the solve run failing on a copy with sign-off mutant 19"
+	@echo "make test-design-faults  every run on the RTL, then each old design fault in tests/faults failing its run"
+	@echo "make test-units     unit tests of the engine and the infrastructure blocks"
 	@echo "make synth          synthesis netlist in $(BUILD)/synth"
 	@echo "make place          floorplan, grid, scan and placement in $(BUILD)/place"
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
@@ -47,15 +45,7 @@ help:
 	@echo "make cts, route, eco  the clock tree, the routed layout and its repair in $(BUILD)/<stage>"
 	@echo "make final          final database, netlist, SPEF, DEF and layout picture in $(BUILD)/final"
 	@echo "make gds            merged GDS in $(BUILD)/final"
-	@echo "make views          release 2.1's hand-off set in $(ECO_BUILD): GDS, picture, netlist, SPEF, LEF abstract, Liberty models and SDC for each mode"
-	@echo "make views-20       release 2.0's hand-off set in $(BUILD)"
-	@echo "make eco-src        the sources with release 2.1's fix and test patches, in $(ECO_SRC)"
-	@echo "make eco-test       every testbench run on the patched copy"
-	@echo "make eco-reproduce  the core reset cases on release 2.0's RTL, which must fail"
-	@echo "make eco-layout     release 2.1's metal-only ECO on release 2.0's layout, its GDS, picture and views"
-	@echo "make eco-timing     the ECO's new arcs in each mode and corner"
-	@echo "make eco-equiv      the ECO's final netlist against the patched RTL"
-	@echo "make eco-check-X    check X of release 2.0's layout on the ECO's layout and RTL"
+	@echo "make views          hand-off set in $(BUILD): GDS, picture, netlist, SPEF, LEF abstract, Liberty models and SDC for each mode"
 	@echo "make check-views    the abstract against the final DEF and the pin rules"
 	@echo "make check-abstract-r11  the abstract's size, outline, pins and taps against release 1.1's (ABSTRACT_NEW)"
 	@echo "make check-abstract-r11-fails  the same comparison on a moved pin, a moved tap, an unparsed and a missing abstract"
@@ -75,8 +65,7 @@ help:
 	@echo "make ci             what continuous integration runs"
 	@echo "make note-docs      copy a run's tables, drop maps and model table into doc/"
 	@echo "make chip-trial     the abstract in $(BUILD)/views (or CHIP_TRIAL_LEF) routed to in a larger die"
-	@echo "make signoff        release 2.0's layout and release 2.1's ECO from a clean build, then the sign-off command and the project's own checks on the ECO"
-	@echo "make signoff-20     release 2.0's own sign-off on its layout"
+	@echo "make signoff        every stage from a clean build, the sign-off command and the project's own checks"
 	@echo "make release        make signoff with the release bars, comparing with runs/signoff.csv"
 
 # Content stamps: a stage is redone when the content of its inputs changes, not their dates
@@ -100,8 +89,10 @@ check-vectors:
 model-test:
 	$(PYTHON) -m pytest -q model
 
--include tools/*.mk
--include mk/*.mk
+# Release 2.1's metal-only ECO on release 2.0's layout is not part of the build; its rules run at
+# commit 95c9ad9
+-include $(filter-out tools/eco.mk,$(wildcard tools/*.mk))
+-include $(filter-out mk/eco.mk mk/eco_src.mk,$(wildcard mk/*.mk))
 
 # Sign-off command, in pieces
 SIGNOFF_JOBS ?= 8
@@ -148,16 +139,10 @@ power-table-bad:
 	@grep -q "report.json is missing" $(BUILD)/power_table_bad/table.log && \
 	  echo "power table: failed on a folder without report.json, as it must"
 
-# Every stage from a clean build, the ECO of release 2.1, the sign-off command
-# on the ECO's layout and the project's own checks
+# Every stage from a clean build, the sign-off command and the project's own checks
 signoff:
 	rm -rf $(BUILD)/stamps
 	scripts/signoff_steps.sh
-
-# Release 2.0's own sign-off on its layout
-signoff-20:
-	rm -rf $(BUILD)/stamps
-	LEVEL=2.0 scripts/signoff_steps.sh
 
 # The same with the release bars, where the record check compares the run's
 # figures with the committed runs/signoff.csv instead of rewriting it

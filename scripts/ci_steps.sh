@@ -22,6 +22,7 @@ run_step() {
 }
 
 run_step model        make model-test
+run_step units        make test-units
 run_step vectors      make check-vectors
 run_step signoff      make signoff-ci
 run_step place        make place
@@ -34,9 +35,7 @@ run_step early        make early
 run_step reset-x      make check-reset-x
 run_step bad-reset-x  make check-reset-x-bad
 run_step bench-mutant make test-bench-mutant
-run_step eco-reproduce make eco-reproduce
-run_step eco-test     make eco-test
-run_step eco-signoff  make eco-check-signoff-ci
+run_step design-faults make test-design-faults
 run_step breakdown-bad make power-breakdown-fails cell-counts-fails
 
 if [ "${failed}" -ne 0 ]; then
