@@ -39,7 +39,8 @@ engine_files="rtl/sequencer.sv rtl/working_buffer.sv rtl/mac_lanes.sv rtl/cmac_l
               rtl/reciprocal.sv rtl/clock_gate.sv tb/cells/sg13g2_slgcp_1.v"
 
 # Reciprocal against the model's vectors
-compile reciprocal --top-module reciprocal_tb tests/unit/engine/reciprocal_tb.sv rtl/reciprocal.sv
+compile reciprocal --top-module reciprocal_tb tests/unit/engine/reciprocal_tb.sv rtl/reciprocal.sv rtl/clock_gate.sv \
+  tb/cells/sg13g2_slgcp_1.v
 run "reciprocal" "$build/reciprocal/Vreciprocal_tb"
 
 # Pivot unit against the deletion columns of the group dumps
