@@ -331,9 +331,11 @@ counts its own cycles, and the counts can be read as registers:
 * ``MAX_GROUP_CYCLES``: the most cycles between the starts of two consecutive
   groups of the last pass. A group starts when its first store read is issued
   (update) or its first beat leaves the matrix stream's input registers
-  (factor). At full rate the factor figure equals the interval between first
-  beats at the port; with gaps in the stream it can differ from it by a few
-  cycles either way.
+  (factor). The input registers take up to three beats ahead of the
+  sequencer, so at full rate the largest interval between first beats at the
+  port equals the factor figure only in a pass of three groups or more. In a
+  pass of two groups, or with gaps in the stream, the two can differ by up to
+  a group's time.
 * ``MAX_PIVOT_CYCLES``: the most cycles from one new pivot to the next pivot of
   the same sweep of one group, over the last pass. A sweep is the
   factorization of one group, or the deletion of one line from one group. The
