@@ -60,8 +60,9 @@ Factor pass
 For each group the block reads the Gram matrix ``G`` (16 beats) from the
 matrix stream, factors it over the lines of ``ACTIVE_MASK`` and writes the
 factor to the store. Entries of idle lines are replaced by the idle pattern
-(below). On completion the factor-valid flag is set and ``FACTOR_MASK`` takes
-the value of ``ACTIVE_MASK``. No coefficients are sent.
+(below). On completion ``FACTOR_MASK`` takes the value of ``ACTIVE_MASK``, and
+the factor-valid flag is set or cleared as given below. No coefficients are
+sent.
 
 Update pass
 ~~~~~~~~~~~
@@ -100,11 +101,14 @@ A start request is refused, with no effect but a sticky bit in ``ERROR``, when:
 Factor valid and the stored mask
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Factor valid guards the store. A completed factor pass sets it. A core reset,
-an aborted pass, an update pass over fewer than 256 groups and memory BIST
-clear it. ``FACTOR_MASK`` is the block's own record of the stored factor's
-lines. The host never writes it, and an update always uses it as the active
-set, so the active mask and the stored factor cannot disagree.
+Factor valid guards the store. A completed factor pass over all 256 groups
+sets it. A completed factor pass over fewer groups keeps it set only when it
+was set and the pass's ``ACTIVE_MASK`` equals the ``FACTOR_MASK`` that it
+replaces, and clears it otherwise. A core reset, an aborted pass, an update pass over fewer than 256
+groups and memory BIST clear it. ``FACTOR_MASK`` is the block's own record of
+the stored factor's lines. The host never writes it, and an update always uses
+it as the active set, so the active mask and the stored factor cannot
+disagree.
 
 Errors and abort
 ~~~~~~~~~~~~~~~~
