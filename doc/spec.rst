@@ -115,12 +115,15 @@ Errors and abort
 
 A pass is aborted by ``CTRL.ABORT``, by a framing error, by a pivot error and
 by a core reset. An aborted pass clears factor valid and leaves the stored
-factors of unfinished groups undefined. Every abort but the core reset sets
+factors of unfinished groups undefined. Groups outside its range keep their
+factors. Every abort but the core reset sets
 ``ERROR.ABORTED``; the core reset clears ``ERROR`` with the other registers.
 
 Framing. Each matrix is 16 beats with ``mat_tlast`` on the 16th. A
 ``mat_tlast`` on another beat, or a 16th beat without it, sets
-``ERROR.FRAMING`` and aborts the pass.
+``ERROR.FRAMING`` and aborts the pass. The error is found when the faulty
+beat leaves the input registers, which can be a group's time after the port
+took it. The groups before it complete.
 
 Flushing. After an abort and after a core reset, ``mat_tready`` is held high
 and every beat is discarded until the next pass start. The source must begin
