@@ -386,15 +386,21 @@ rst_n      clk     Aborts any pass and clears factor valid and the registers.
                    The AXI slave stops accepting accesses at once and
                    answers every access that it has already accepted with
                    SLVERR. The coefficient stream stops, and can cut a group.
-                   The matrix stream is flushed after release.
+                   The matrix stream is flushed after release. BIST's done
+                   and fail flags are kept, and no BIST run starts or
+                   repeats, even with BIST_CTRL left at 1.
 aresetn    aclk    Clears the AXI4-Lite channel state only. A running pass
                    goes on. A register access in flight is dropped without a
                    response, and the core side forgets it. The same holds in
                    test mode, also for a pulse between two tck edges.
 trst_n     tck     Resets the TAP controller, the instruction register, the
-                   test-mode and BIST request registers. BIST in progress
-                   completes; its result is kept in the core.
+                   test-mode and BIST request registers. A BIST request that
+                   waits for a pass, and a run in progress, complete. The
+                   result is kept in the core.
 =========  ======  =========================================================
+
+``rst_n`` and ``trst_n`` asserted together, as at power-up, clear BIST's done
+and fail flags.
 
 Each reset asserts asynchronously and is released through a reset
 synchronizer in its own domain. The SRAM control flops and the flops that
@@ -517,7 +523,13 @@ idle cycle on each side with ``A_MEN`` and ``A_BIST_MEN`` low. The BIST
 pins come from flops without a reset of their own, which the controller's
 reset state clears at the next clock edge, and ``A_BIST_EN`` stays up one
 cycle after the last ``A_BIST_MEN``, also when a core reset stops the march.
-BIST clears factor valid. The TAP reads done and the ten fail flags.
+BIST overwrites every group of the store. BIST clears factor valid and leaves
+``FACTOR_MASK`` as it is.
+
+A BIST run is requested only when the TAP's BIST_CTRL register rises from 0
+to 1. Done and the ten fail flags hold until the next run starts, and the TAP
+reads those of one run together. Section "Resets" gives what each reset does
+to them.
 
 Test
 ----
