@@ -60,9 +60,9 @@ Factor pass
 For each group the block reads the Gram matrix ``G`` (16 beats) from the
 matrix stream, factors it over the lines of ``ACTIVE_MASK`` and writes the
 factor to the store. Entries of idle lines are replaced by the idle pattern
-(below). On completion ``FACTOR_MASK`` takes the value of ``ACTIVE_MASK``, and
-the factor-valid flag is set or cleared as given below. No coefficients are
-sent.
+(below). The pass completes at its last store write. On completion
+``FACTOR_MASK`` takes the value of ``ACTIVE_MASK``, and the factor-valid flag
+is set or cleared as given below. No coefficients are sent.
 
 Update pass
 ~~~~~~~~~~~
@@ -78,8 +78,9 @@ For each group the block:
 6. sends the coefficient matrix (16 beats) on the coefficient stream.
 
 The block may overlap these steps across groups in any way that keeps the
-stream order. On completion ``FACTOR_MASK`` loses the bits of ``LEAVE_MASK``.
-If the pass covered fewer than 256 groups, the store then holds factors of two
+stream order. The pass completes once its last coefficient beat has been
+transferred at the port (``coef_tvalid`` low again). On completion
+``FACTOR_MASK`` loses the bits of ``LEAVE_MASK``. If the pass covered fewer than 256 groups, the store then holds factors of two
 different masks, so factor valid is cleared.
 
 An empty ``LEAVE_MASK`` is allowed and solves with the stored factor as it is.
@@ -352,8 +353,8 @@ counts its own cycles, and the counts can be read as registers:
   read, the scale of the column below it and the final term of the next
   pivot. Every factor pass with two active lines or more therefore reads the
   same figure.
-* ``PASS_CYCLES``: cycles from the start of the last pass to its last
-  coefficient beat (update) or its last store write (factor).
+* ``PASS_CYCLES``: cycles from the start of the last pass to its completion,
+  so a consumer stall at the end of an update pass counts.
 
 The limits are 300 cycles a group and 76,800 a pass with one line leaving,
 336 cycles a group for every leave mask (the 0.75 ms frame is 86,250 cycles
