@@ -80,8 +80,9 @@ For each group the block:
 The block may overlap these steps across groups in any way that keeps the
 stream order. The pass completes once its last coefficient beat has been
 transferred at the port (``coef_tvalid`` low again). On completion
-``FACTOR_MASK`` loses the bits of ``LEAVE_MASK``. If the pass covered fewer than 256 groups, the store then holds factors of two
-different masks, so factor valid is cleared.
+``FACTOR_MASK`` loses the bits of ``LEAVE_MASK``. If the pass covered fewer
+than 256 groups, the store then holds factors of two different masks, so
+factor valid is cleared.
 
 An empty ``LEAVE_MASK`` is allowed and solves with the stored factor as it is.
 
@@ -117,8 +118,8 @@ Errors and abort
 A pass is aborted by ``CTRL.ABORT``, by a framing error, by a pivot error and
 by a core reset. An aborted pass clears factor valid and leaves the stored
 factors of unfinished groups undefined. Groups outside its range keep their
-factors. Every abort but the core reset sets
-``ERROR.ABORTED``; the core reset clears ``ERROR`` with the other registers.
+factors. Every abort but the core reset sets ``ERROR.ABORTED``; the core reset
+clears ``ERROR`` with the other registers.
 
 Framing. Each matrix is 16 beats with ``mat_tlast`` on the 16th. A
 ``mat_tlast`` on another beat, or a 16th beat without it, sets
