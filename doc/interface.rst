@@ -75,12 +75,15 @@ when the next ``coef_tuser[0]`` arrives.
 Registers
 ---------
 
-The AXI4-Lite slave serves one access at a time. Addresses are byte addresses
-of 32-bit registers; bits 1:0 of the address are ignored. Every register is a
-core register: while the core is in reset no access is accepted, and an access
-accepted before the reset answers SLVERR. An address outside the table answers
-SLVERR, and a write to a read-only register is ignored with OKAY. Byte strobes
-are honoured.
+The AXI4-Lite slave serves one access at a time, and takes a write's address
+and data in the same cycle. Addresses are byte addresses of 32-bit registers;
+bits 1:0 of the address are ignored. Every register is a core register: while
+the core is in reset no access is accepted, and an access accepted before the
+reset answers SLVERR. An address outside the table answers SLVERR, and a write
+to a read-only register is ignored with OKAY. A read answered SLVERR returns
+zero after a core reset, and undefined data for an address outside the table.
+Byte strobes are honoured. Bits outside the listed fields read 0, and writes
+to them are ignored.
 
 .. list-table::
    :header-rows: 1
