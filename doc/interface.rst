@@ -145,7 +145,9 @@ to them are ignored.
      - GROUP_DONE
      - RO
      - 0x000
-     - 8:0 groups finished in the running or last pass
+     - 8:0 groups finished in the running or last pass. A group of an update
+       pass is finished when its last beat enters the coefficient stream's
+       output registers.
    * - 0x028
      - PASS_CYCLES
      - RO
@@ -167,7 +169,10 @@ flushed until the first pass start. A core reset clears ``ERROR``; it does not
 set ``ABORTED``. ``BIST_BUSY`` is high while BIST is requested and waiting and
 while it runs.
 ``DONE`` is set when a pass completes and cleared by the next accepted start.
-``BUSY`` is high from an accepted start until completion or abort. The masks
+``BUSY`` is high from an accepted start until completion or abort. An update
+pass completes once its last coefficient beat has been transferred at the port
+(``coef_tvalid`` low again), so a consumer stall at the end of the pass keeps
+``BUSY`` high and counts in ``PASS_CYCLES``. The masks
 and the group range are latched at the start, so writes to them during a pass
 apply to the next pass. The counters ``PASS_CYCLES``, ``MAX_GROUP_CYCLES`` and
 ``MAX_PIVOT_CYCLES`` are cleared at an accepted start and hold their values
