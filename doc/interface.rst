@@ -152,7 +152,7 @@ to them are ignored.
      - PASS_CYCLES
      - RO
      - 0x0
-     - 31:0 cycles of the last completed pass
+     - 31:0 cycles of the running or last pass
    * - 0x02C
      - MAX_GROUP_CYCLES
      - RO
@@ -172,11 +172,12 @@ while it runs.
 ``BUSY`` is high from an accepted start until completion or abort. An update
 pass completes once its last coefficient beat has been transferred at the port
 (``coef_tvalid`` low again), so a consumer stall at the end of the pass keeps
-``BUSY`` high and counts in ``PASS_CYCLES``. The masks
-and the group range are latched at the start, so writes to them during a pass
-apply to the next pass. The counters ``PASS_CYCLES``, ``MAX_GROUP_CYCLES`` and
+``BUSY`` high and counts in ``PASS_CYCLES``. The masks and the group range
+are latched at the start, so writes to them during a pass apply to the next
+pass. The counters ``PASS_CYCLES``, ``MAX_GROUP_CYCLES`` and
 ``MAX_PIVOT_CYCLES`` are cleared at an accepted start and hold their values
-after the pass. ``MAX_GROUP_CYCLES`` and ``MAX_PIVOT_CYCLES`` stop at 0xFFFF.
+after the pass. After an abort they hold what they counted up to it.
+``MAX_GROUP_CYCLES`` and ``MAX_PIVOT_CYCLES`` stop at 0xFFFF.
 
 Requests that meet
 ------------------
