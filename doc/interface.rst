@@ -176,7 +176,8 @@ pass completes once its last coefficient beat has been transferred at the port
 are latched at the start, so writes to them during a pass apply to the next
 pass. The counters ``PASS_CYCLES``, ``MAX_GROUP_CYCLES`` and
 ``MAX_PIVOT_CYCLES`` are cleared at an accepted start and hold their values
-after the pass. After an abort they hold what they counted up to it.
+after the pass. After an abort they hold what they counted up to it, but a
+core reset clears them.
 ``MAX_GROUP_CYCLES`` and ``MAX_PIVOT_CYCLES`` stop at 0xFFFF.
 
 Requests that meet
