@@ -191,11 +191,12 @@ write and read offered in the same aclk cycle           the write is accepted an
                                                         is valid, and returns the value after the
                                                         write
 write to ERROR while a pass sets a bit in that cycle    the new bit is kept; only written ones clear
-CTRL with both START bits                               refused, REFUSED_MASK alone, whatever else
+CTRL with both START bits and no ABORT                  refused, REFUSED_MASK alone, whatever else
                                                         holds
 start refused for several reasons                       only the first bit in the order BUSY, BIST,
                                                         INVALID, MASK is set
-CTRL with ABORT and a START bit                         the abort is done; the start is ignored
+CTRL with ABORT and one or both START bits              the abort is done; the starts are ignored
+                                                        and nothing is refused
 start while a pass runs                                 refused, REFUSED_BUSY; the pass goes on
 start while BIST runs or is pending                     refused, REFUSED_BIST
 update start with factor valid clear                    refused, REFUSED_INVALID
