@@ -236,8 +236,13 @@ BIST_STATUS  1010    12      read only: 0 done, 1 busy (waiting or running),
                              11:2 fail flags of macros 0 to 9
 ===========  ======  ======  =================================================
 
-A BIST request is taken on the rising edge of the synchronized request bit.
-Done and the fail flags hold until the next BIST run starts. test_mode may
+A BIST request is taken on the rising edge of the synchronized request bit,
+so a run is requested only when BIST_CTRL rises from 0 to 1. A core reset
+neither starts nor repeats a run, even with BIST_CTRL left at 1. Done and the
+fail flags hold through a core reset and through a TAP reset until the next
+BIST run starts. ``rst_n`` and ``trst_n`` asserted together, as at power-up,
+clear them. One read of BIST_STATUS gives done and the fail flags of one run.
+test_mode may
 change only while rst_n and aresetn are asserted. A TAP reset (trst_n or the
 Test-Logic-Reset state) clears test_mode, so in test mode it too may happen
 only while rst_n and aresetn are asserted.
