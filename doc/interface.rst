@@ -242,7 +242,7 @@ neither starts nor repeats a run, even with BIST_CTRL left at 1. Done and the
 fail flags hold through a core reset and through a TAP reset until the next
 BIST run starts. ``rst_n`` and ``trst_n`` asserted together, as at power-up,
 clear them. One read of BIST_STATUS gives done and the fail flags of one run.
-test_mode may
-change only while rst_n and aresetn are asserted. A TAP reset (trst_n or the
-Test-Logic-Reset state) clears test_mode, so in test mode it too may happen
-only while rst_n and aresetn are asserted.
+
+test_mode may change only while rst_n and aresetn are asserted. A TAP reset
+(trst_n or the Test-Logic-Reset state) clears test_mode, so in test mode it
+too may happen only while rst_n and aresetn are asserted.
