@@ -371,8 +371,9 @@ accepted (``STATUS.BUSY`` set). ``mat_tready`` is low while no pass runs,
 so beats offered early simply wait. While a pass still runs after its last
 matrix, the block can take up to three beats of the next pass and keeps them
 for it. An abort or a core reset discards them with the flush, so send that
-pass again from its first beat. After an abort or a core reset, however, the block holds
-``mat_tready`` high and discards every beat until the next pass start.
+pass again from its first beat. After an abort or a core reset, however, the
+block holds ``mat_tready`` high and discards every beat until the next pass
+start.
 Stop sending the aborted pass before the host issues the next start, or
 its remaining beats are taken as the new pass's first group. The host sees
 an abort as ``ERROR.ABORTED`` or, after a core reset, as
