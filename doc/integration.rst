@@ -314,9 +314,10 @@ rst_n      clk     The running pass is aborted, factor valid and the
 aresetn    aclk    Only the AXI4-Lite channel state is cleared. A running
                    pass goes on, and an access in flight is dropped without
                    a response.
-trst_n     tck     The TAP, the test-mode register and the BIST request are
-                   cleared. A BIST run in progress completes, and its result
-                   is kept.
+trst_n     tck     The TAP, the test-mode register and the BIST request
+                   register are cleared. A BIST request that waits for a
+                   pass, and a run in progress, complete. The result is kept
+                   in the core.
 =========  ======  =========================================================
 
 Each domain has its own rules:
@@ -328,15 +329,20 @@ rst_n      Assert at any time, and it acts at once. The core leaves reset
            on the second clk edge after the release, so clk must run. The
            AXI slave holds its ready outputs low until it has seen the
            release through its own synchronizer on aclk, so aclk must run
-           too. Run a factor pass before the next update pass, because
-           factor valid is clear.
+           too. Run a factor pass over all 256 groups before the next
+           update pass, because factor valid is clear. A core reset keeps
+           BIST's done and fail flags, and neither starts nor repeats a
+           BIST run, even with BIST_CTRL left at 1.
 aresetn    Assert at any time, and it acts at once. A running pass and a
            BIST run go on. After the release the slave raises its ready
            outputs within a few aclk cycles. Reset the AXI master with it,
            because an access in flight is dropped without a response.
 trst_n     Assert at power-up with the other two. In test mode assert it
            only while rst_n and aresetn are asserted (see below). A BIST run
-           is not stopped by it.
+           is not stopped by it, and BIST's done and fail flags hold through
+           it until the next run starts. Asserted together with rst_n, as at
+           power-up, it clears them. The TAP follows tms from the third
+           rising edge of tck after trst_n rises.
 =========  =================================================================
 
 No port accepts a transfer while the logic behind it is in reset, so a
