@@ -568,7 +568,8 @@ Leaving test mode
 3. Run clk and aclk and release rst_n and aresetn. The reset synchronizers,
    held in reset throughout test mode, then release each domain on its own
    clock.
-4. Run a factor pass, because the core reset has cleared factor valid.
+4. Run a factor pass over all 256 groups, because the core reset has
+   cleared factor valid.
 
 Outside scan, hold scan_en low. A high scan_en in functional operation
 switches every scan flop to its scan input.
@@ -585,7 +586,8 @@ and clk at 115 MHz.
    ``STATUS.BIST_BUSY`` is set. Starts are refused until BIST is done.
 3. Read BIST_STATUS until its done bit is set. Bits 11:2 are the fail flags
    of macros 0 to 9.
-4. Run a factor pass, because BIST clears factor valid.
+4. Run a factor pass over all 256 groups, because BIST clears factor
+   valid.
 
 BIST tests one facing pair of SRAMs at a time, to keep its power below that
 of the update pass. The table above gives its run time.
