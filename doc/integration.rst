@@ -314,9 +314,10 @@ rst_n      clk     The running pass is aborted, factor valid and the
 aresetn    aclk    Only the AXI4-Lite channel state is cleared. A running
                    pass goes on, and an access in flight is dropped without
                    a response.
-trst_n     tck     The TAP, the test-mode register and the BIST request are
-                   cleared. A BIST run in progress completes, and its result
-                   is kept.
+trst_n     tck     The TAP, the test-mode register and the BIST request
+                   register are cleared. A BIST request that waits for a
+                   pass, and a run in progress, complete. The result is kept
+                   in the core.
 =========  ======  =========================================================
 
 Each domain has its own rules:
@@ -328,15 +329,20 @@ rst_n      Assert at any time, and it acts at once. The core leaves reset
            on the second clk edge after the release, so clk must run. The
            AXI slave holds its ready outputs low until it has seen the
            release through its own synchronizer on aclk, so aclk must run
-           too. Run a factor pass before the next update pass, because
-           factor valid is clear.
+           too. Run a factor pass over all 256 groups before the next
+           update pass, because factor valid is clear. A core reset keeps
+           BIST's done and fail flags, and neither starts nor repeats a
+           BIST run, even with BIST_CTRL left at 1.
 aresetn    Assert at any time, and it acts at once. A running pass and a
            BIST run go on. After the release the slave raises its ready
            outputs within a few aclk cycles. Reset the AXI master with it,
            because an access in flight is dropped without a response.
 trst_n     Assert at power-up with the other two. In test mode assert it
            only while rst_n and aresetn are asserted (see below). A BIST run
-           is not stopped by it.
+           is not stopped by it, and BIST's done and fail flags hold through
+           it until the next run starts. Asserted together with rst_n, as at
+           power-up, it clears them. The TAP follows tms from the third
+           rising edge of tck after trst_n rises.
 =========  =================================================================
 
 No port accepts a transfer while the logic behind it is in reset, so a
@@ -368,8 +374,12 @@ Matrix source
 
 Begin each pass at its first group, after the host's start has been
 accepted (``STATUS.BUSY`` set). ``mat_tready`` is low while no pass runs,
-so beats offered early simply wait. After an abort or a core reset, however, the block holds
-``mat_tready`` high and discards every beat until the next pass start.
+so beats offered early simply wait. While a pass still runs after its last
+matrix, the block can take up to three beats of the next pass and keeps them
+for it. An abort or a core reset discards them with the flush, so send that
+pass again from its first beat. After an abort or a core reset, however, the
+block holds ``mat_tready`` high and discards every beat until the next pass
+start.
 Stop sending the aborted pass before the host issues the next start, or
 its remaining beats are taken as the new pass's first group. The host sees
 an abort as ``ERROR.ABORTED`` or, after a core reset, as
@@ -558,7 +568,8 @@ Leaving test mode
 3. Run clk and aclk and release rst_n and aresetn. The reset synchronizers,
    held in reset throughout test mode, then release each domain on its own
    clock.
-4. Run a factor pass, because the core reset has cleared factor valid.
+4. Run a factor pass over all 256 groups, because the core reset has
+   cleared factor valid.
 
 Outside scan, hold scan_en low. A high scan_en in functional operation
 switches every scan flop to its scan input.
@@ -575,7 +586,8 @@ and clk at 115 MHz.
    ``STATUS.BIST_BUSY`` is set. Starts are refused until BIST is done.
 3. Read BIST_STATUS until its done bit is set. Bits 11:2 are the fail flags
    of macros 0 to 9.
-4. Run a factor pass, because BIST clears factor valid.
+4. Run a factor pass over all 256 groups, because BIST clears factor
+   valid.
 
 BIST tests one facing pair of SRAMs at a time, to keep its power below that
 of the update pass. The table above gives its run time.

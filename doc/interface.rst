@@ -64,20 +64,26 @@ low in reset and while no pass runs. After an abort or a core reset it is
 high and every beat is discarded, until the next pass start.
 
 The coefficient stream carries one coefficient matrix a group of an update
-pass. ``coef_tvalid`` is low in reset. While it is low, ``coef_tdata``,
-``coef_tlast`` and ``coef_tuser`` hold the last beat offered, or zero after a
-core reset. A core reset can end a group early; the consumer drops that group
+pass. ``coef_tvalid`` falls at once when ``rst_n`` is asserted and is low in
+reset. ``coef_tdata``, ``coef_tlast`` and ``coef_tuser`` change only at clk
+edges, and read zero from the first clk edge of a core reset. In functional
+and BIST mode, while ``coef_tvalid`` is low, they hold the last beat offered,
+or zero after a core reset. In test mode they are free while ``coef_tvalid``
+is low. A core reset can end a group early; the consumer drops that group
 when the next ``coef_tuser[0]`` arrives.
 
 Registers
 ---------
 
-The AXI4-Lite slave serves one access at a time. Addresses are byte addresses
-of 32-bit registers; bits 1:0 of the address are ignored. Every register is a
-core register: while the core is in reset no access is accepted, and an access
-accepted before the reset answers SLVERR. An address outside the table answers
-SLVERR, and a write to a read-only register is ignored with OKAY. Byte strobes
-are honoured.
+The AXI4-Lite slave serves one access at a time, and takes a write's address
+and data in the same cycle. Addresses are byte addresses of 32-bit registers;
+bits 1:0 of the address are ignored. Every register is a core register: while
+the core is in reset no access is accepted, and an access accepted before the
+reset answers SLVERR. An address outside the table answers SLVERR, and a write
+to a read-only register is ignored with OKAY. A read answered SLVERR returns
+zero after a core reset, and undefined data for an address outside the table.
+Byte strobes are honoured. Bits outside the listed fields read 0, and writes
+to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -139,12 +145,14 @@ are honoured.
      - GROUP_DONE
      - RO
      - 0x000
-     - 8:0 groups finished in the running or last pass
+     - 8:0 groups finished in the running or last pass. A group of an update
+       pass is finished when its last beat enters the coefficient stream's
+       output registers.
    * - 0x028
      - PASS_CYCLES
      - RO
      - 0x0
-     - 31:0 cycles of the last completed pass
+     - 31:0 cycles of the running or last pass
    * - 0x02C
      - MAX_GROUP_CYCLES
      - RO
@@ -161,11 +169,16 @@ flushed until the first pass start. A core reset clears ``ERROR``; it does not
 set ``ABORTED``. ``BIST_BUSY`` is high while BIST is requested and waiting and
 while it runs.
 ``DONE`` is set when a pass completes and cleared by the next accepted start.
-``BUSY`` is high from an accepted start until completion or abort. The masks
-and the group range are latched at the start, so writes to them during a pass
-apply to the next pass. The counters ``PASS_CYCLES``, ``MAX_GROUP_CYCLES`` and
+``BUSY`` is high from an accepted start until completion or abort. An update
+pass completes once its last coefficient beat has been transferred at the port
+(``coef_tvalid`` low again), so a consumer stall at the end of the pass keeps
+``BUSY`` high and counts in ``PASS_CYCLES``. The masks and the group range
+are latched at the start, so writes to them during a pass apply to the next
+pass. The counters ``PASS_CYCLES``, ``MAX_GROUP_CYCLES`` and
 ``MAX_PIVOT_CYCLES`` are cleared at an accepted start and hold their values
-after the pass. ``MAX_GROUP_CYCLES`` and ``MAX_PIVOT_CYCLES`` stop at 0xFFFF.
+after the pass. After an abort they hold what they counted up to it, but a
+core reset clears them.
+``MAX_GROUP_CYCLES`` and ``MAX_PIVOT_CYCLES`` stop at 0xFFFF.
 
 Requests that meet
 ------------------
@@ -178,11 +191,12 @@ write and read offered in the same aclk cycle           the write is accepted an
                                                         is valid, and returns the value after the
                                                         write
 write to ERROR while a pass sets a bit in that cycle    the new bit is kept; only written ones clear
-CTRL with both START bits                               refused, REFUSED_MASK alone, whatever else
+CTRL with both START bits and no ABORT                  refused, REFUSED_MASK alone, whatever else
                                                         holds
 start refused for several reasons                       only the first bit in the order BUSY, BIST,
                                                         INVALID, MASK is set
-CTRL with ABORT and a START bit                         the abort is done; the start is ignored
+CTRL with ABORT and one or both START bits              the abort is done; the starts are ignored
+                                                        and nothing is refused
 start while a pass runs                                 refused, REFUSED_BUSY; the pass goes on
 start while BIST runs or is pending                     refused, REFUSED_BIST
 update start with factor valid clear                    refused, REFUSED_INVALID
@@ -222,8 +236,13 @@ BIST_STATUS  1010    12      read only: 0 done, 1 busy (waiting or running),
                              11:2 fail flags of macros 0 to 9
 ===========  ======  ======  =================================================
 
-A BIST request is taken on the rising edge of the synchronized request bit.
-Done and the fail flags hold until the next BIST run starts. test_mode may
-change only while rst_n and aresetn are asserted. A TAP reset (trst_n or the
-Test-Logic-Reset state) clears test_mode, so in test mode it too may happen
-only while rst_n and aresetn are asserted.
+A BIST request is taken on the rising edge of the synchronized request bit,
+so a run is requested only when BIST_CTRL rises from 0 to 1. A core reset
+neither starts nor repeats a run, even with BIST_CTRL left at 1. Done and the
+fail flags hold through a core reset and through a TAP reset until the next
+BIST run starts. ``rst_n`` and ``trst_n`` asserted together, as at power-up,
+clear them. One read of BIST_STATUS gives done and the fail flags of one run.
+
+test_mode may change only while rst_n and aresetn are asserted. A TAP reset
+(trst_n or the Test-Logic-Reset state) clears test_mode, so in test mode it
+too may happen only while rst_n and aresetn are asserted.

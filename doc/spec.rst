@@ -60,8 +60,9 @@ Factor pass
 For each group the block reads the Gram matrix ``G`` (16 beats) from the
 matrix stream, factors it over the lines of ``ACTIVE_MASK`` and writes the
 factor to the store. Entries of idle lines are replaced by the idle pattern
-(below). On completion the factor-valid flag is set and ``FACTOR_MASK`` takes
-the value of ``ACTIVE_MASK``. No coefficients are sent.
+(below). The pass completes at its last store write. On completion
+``FACTOR_MASK`` takes the value of ``ACTIVE_MASK``, and the factor-valid flag
+is set or cleared as given below. No coefficients are sent.
 
 Update pass
 ~~~~~~~~~~~
@@ -77,9 +78,11 @@ For each group the block:
 6. sends the coefficient matrix (16 beats) on the coefficient stream.
 
 The block may overlap these steps across groups in any way that keeps the
-stream order. On completion ``FACTOR_MASK`` loses the bits of ``LEAVE_MASK``.
-If the pass covered fewer than 256 groups, the store then holds factors of two
-different masks, so factor valid is cleared.
+stream order. The pass completes once its last coefficient beat has been
+transferred at the port (``coef_tvalid`` low again). On completion
+``FACTOR_MASK`` loses the bits of ``LEAVE_MASK``. If the pass covered fewer
+than 256 groups, the store then holds factors of two different masks, so
+factor valid is cleared.
 
 An empty ``LEAVE_MASK`` is allowed and solves with the stored factor as it is.
 
@@ -100,23 +103,29 @@ A start request is refused, with no effect but a sticky bit in ``ERROR``, when:
 Factor valid and the stored mask
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Factor valid guards the store. A completed factor pass sets it. A core reset,
-an aborted pass, an update pass over fewer than 256 groups and memory BIST
-clear it. ``FACTOR_MASK`` is the block's own record of the stored factor's
-lines. The host never writes it, and an update always uses it as the active
-set, so the active mask and the stored factor cannot disagree.
+Factor valid guards the store. A completed factor pass over all 256 groups
+sets it. A completed factor pass over fewer groups keeps it set only when it
+was set and the pass's ``ACTIVE_MASK`` equals the ``FACTOR_MASK`` that it
+replaces, and clears it otherwise. A core reset, an aborted pass, an update pass over fewer than 256
+groups and memory BIST clear it. ``FACTOR_MASK`` is the block's own record of
+the stored factor's lines. The host never writes it, and an update always uses
+it as the active set, so the active mask and the stored factor cannot
+disagree.
 
 Errors and abort
 ~~~~~~~~~~~~~~~~
 
 A pass is aborted by ``CTRL.ABORT``, by a framing error, by a pivot error and
 by a core reset. An aborted pass clears factor valid and leaves the stored
-factors of unfinished groups undefined. Every abort but the core reset sets
-``ERROR.ABORTED``; the core reset clears ``ERROR`` with the other registers.
+factors of unfinished groups undefined. Groups outside its range keep their
+factors. Every abort but the core reset sets ``ERROR.ABORTED``; the core reset
+clears ``ERROR`` with the other registers.
 
 Framing. Each matrix is 16 beats with ``mat_tlast`` on the 16th. A
 ``mat_tlast`` on another beat, or a 16th beat without it, sets
-``ERROR.FRAMING`` and aborts the pass.
+``ERROR.FRAMING`` and aborts the pass. The error is found when the faulty
+beat leaves the input registers, which can be a group's time after the port
+took it. The groups before it complete.
 
 Flushing. After an abort and after a core reset, ``mat_tready`` is held high
 and every beat is discarded until the next pass start. The source must begin
@@ -331,9 +340,11 @@ counts its own cycles, and the counts can be read as registers:
 * ``MAX_GROUP_CYCLES``: the most cycles between the starts of two consecutive
   groups of the last pass. A group starts when its first store read is issued
   (update) or its first beat leaves the matrix stream's input registers
-  (factor). At full rate the factor figure equals the interval between first
-  beats at the port; with gaps in the stream it can differ from it by a few
-  cycles either way.
+  (factor). The input registers take up to three beats ahead of the
+  sequencer, so at full rate the largest interval between first beats at the
+  port equals the factor figure only in a pass of three groups or more. In a
+  pass of two groups, or with gaps in the stream, the two can differ by up to
+  a group's time.
 * ``MAX_PIVOT_CYCLES``: the most cycles from one new pivot to the next pivot of
   the same sweep of one group, over the last pass. A sweep is the
   factorization of one group, or the deletion of one line from one group. The
@@ -343,8 +354,8 @@ counts its own cycles, and the counts can be read as registers:
   read, the scale of the column below it and the final term of the next
   pivot. Every factor pass with two active lines or more therefore reads the
   same figure.
-* ``PASS_CYCLES``: cycles from the start of the last pass to its last
-  coefficient beat (update) or its last store write (factor).
+* ``PASS_CYCLES``: cycles from the start of the last pass to its completion,
+  so a consumer stall at the end of an update pass counts.
 
 The limits are 300 cycles a group and 76,800 a pass with one line leaving,
 336 cycles a group for every leave mask (the 0.75 ms frame is 86,250 cycles
@@ -377,15 +388,21 @@ rst_n      clk     Aborts any pass and clears factor valid and the registers.
                    The AXI slave stops accepting accesses at once and
                    answers every access that it has already accepted with
                    SLVERR. The coefficient stream stops, and can cut a group.
-                   The matrix stream is flushed after release.
+                   The matrix stream is flushed after release. BIST's done
+                   and fail flags are kept, and no BIST run starts or
+                   repeats, even with BIST_CTRL left at 1.
 aresetn    aclk    Clears the AXI4-Lite channel state only. A running pass
                    goes on. A register access in flight is dropped without a
                    response, and the core side forgets it. The same holds in
                    test mode, also for a pulse between two tck edges.
 trst_n     tck     Resets the TAP controller, the instruction register, the
-                   test-mode and BIST request registers. BIST in progress
-                   completes; its result is kept in the core.
+                   test-mode and BIST request registers. A BIST request that
+                   waits for a pass, and a run in progress, complete. The
+                   result is kept in the core.
 =========  ======  =========================================================
+
+``rst_n`` and ``trst_n`` asserted together, as at power-up, clear BIST's done
+and fail flags.
 
 Each reset asserts asynchronously and is released through a reset
 synchronizer in its own domain. The SRAM control flops and the flops that
@@ -508,7 +525,13 @@ idle cycle on each side with ``A_MEN`` and ``A_BIST_MEN`` low. The BIST
 pins come from flops without a reset of their own, which the controller's
 reset state clears at the next clock edge, and ``A_BIST_EN`` stays up one
 cycle after the last ``A_BIST_MEN``, also when a core reset stops the march.
-BIST clears factor valid. The TAP reads done and the ten fail flags.
+BIST overwrites every group of the store. BIST clears factor valid and leaves
+``FACTOR_MASK`` as it is.
+
+A BIST run is requested only when the TAP's BIST_CTRL register rises from 0
+to 1. Done and the ten fail flags hold until the next run starts, and the TAP
+reads those of one run together. Section "Resets" gives what each reset does
+to them.
 
 Test
 ----
