@@ -369,3 +369,56 @@ def test_vectors_up_to_date(tmp_path):
             generated = os.path.join(folder, name)
             relative = os.path.relpath(generated, tmp_path)
             assert filecmp.cmp(generated, os.path.join(committed, relative), shallow=False), relative
+
+
+# Clamp sites and the values past a failing pivot
+
+def sites(clamps):
+    return [(name, index) for _, name, index, _ in clamps]
+
+
+def test_h2_clamp_site():
+    channel = gv.set_entries(gv.identity_channel(), {(3, 3): 0.58, (0, 3): 1.2})
+    block = vm.Block()
+    block.factor_pass([vm.gram_from_channel(channel)], 0xFF, 7, 1)
+    assert block.error == 0
+    block.update_pass([channel], 0x01, 7, 1)
+    assert block.error == vm.ERROR_OVERFLOW
+    assert sites(block.flags.clamps) == [("h2", (0, 3))]
+    assert block.flags.clamps[0][0] == 7 and block.flags.clamps[0][3][0] > 32767
+
+
+def indefinite_gram(earlier_clamp):
+    gram = gv.identity_channel()
+    gv.set_entries(gram, {(3, 0): 1.5, (0, 3): 1.5, (3, 3): 0.5, (5, 0): -0.9, (0, 5): -0.9,
+                          (5, 3): 0.9, (3, 5): 0.9})
+    if earlier_clamp:
+        gv.set_entries(gram, {(0, 0): 0.6, (2, 0): 1.5, (0, 2): 1.5})
+    return gram
+
+
+def test_values_past_a_failing_pivot_set_no_overflow():
+    block = vm.Block()
+    block.factor_pass([indefinite_gram(False)], 0xFF, 0, 1)
+    assert block.error == vm.ERROR_PIVOT | vm.ERROR_ABORTED
+    assert block.flags.clamps == []
+    assert sites(block.flags.past_error) == [("t", (5, 3))]
+
+
+def test_clamps_before_a_failing_pivot_stay_flagged():
+    block = vm.Block()
+    block.factor_pass([indefinite_gram(True)], 0xFF, 0, 1)
+    assert block.error == vm.ERROR_PIVOT | vm.ERROR_ABORTED | vm.ERROR_OVERFLOW
+    assert ("l", (2, 0)) in sites(block.flags.clamps)
+    assert all(index[1] < 3 for _, index in sites(block.flags.clamps))
+
+
+def test_values_past_a_failing_gamma_set_no_overflow():
+    gram = gv.identity_channel()
+    channel = gv.set_entries(gv.identity_channel(), {(0, 1): 1.9, (0, 2): 0.5, (1, 2): 0.5})
+    block = vm.Block()
+    block.factor_pass([gram], 0xFF, 0, 1)
+    block.update_pass([channel], 0x01, 0, 1)
+    assert block.error == vm.ERROR_PIVOT | vm.ERROR_ABORTED
+    assert block.flags.clamps == []
+    assert ("h", (0, 1)) in sites(block.flags.past_error)

@@ -18,6 +18,21 @@ ERROR_REFUSED_MASK = 1 << 7
 class Flags:
     def __init__(self):
         self.overflow = False
+        self.group = None
+        self.clamps = []
+        self.past_error = []
+
+    # Record where a clamp changed a value, as group, name, indices and the value before the clamp
+    def clamp(self, site, value):
+        self.overflow = True
+        site = site or ("unnamed",)
+        self.clamps.append((self.group, site[0], site[1:], value))
+
+    # Keep the values past a failing pivot or gamma apart, since their clamps set no overflow
+    def past(self):
+        scratch = Flags()
+        scratch.group = self.group
+        return scratch
 
 
 class PivotError(Exception):
@@ -39,18 +54,18 @@ def rnd(x, s):
     return (x + (1 << (s - 1))) >> s
 
 
-def sat16(x, flags=None):
+def sat16(x, flags=None, site=None):
     if x > 32767 or x < -32768:
         if flags is not None:
-            flags.overflow = True
+            flags.clamp(site, x)
         return 32767 if x > 0 else -32768
     return x
 
 
-def usat24(x, flags=None):
+def usat24(x, flags=None, site=None):
     if x > 0xFFFFFF or x < 0:
         if flags is not None:
-            flags.overflow = True
+            flags.clamp(site, x)
         return 0xFFFFFF if x > 0 else 0
     return x
 
@@ -79,8 +94,11 @@ def crnd(a, s):
     return (rnd(a[0], s), rnd(a[1], s))
 
 
-def csat16(a, flags=None):
-    return (sat16(a[0], flags), sat16(a[1], flags))
+def csat16(a, flags=None, site=None):
+    result = (sat16(a[0]), sat16(a[1]))
+    if result != a and flags is not None:
+        flags.clamp(site, a)
+    return result
 
 
 def active_lines(mask):
@@ -92,10 +110,10 @@ def active_lines(mask):
 RECIP_TABLE = [(2 ** 22 + (64 + k) // 2) // (64 + k) for k in range(65)]
 
 
-def recip(x, flags=None, trace=None):
+def recip(x, flags=None, trace=None, site=None):
     if x <= 0:
         if flags is not None:
-            flags.overflow = True
+            flags.clamp(site, x)
         return 0xFFFFFF
     e = x.bit_length() - 1
     m = (x << (23 - e)) & 0xFFFFFF
@@ -107,7 +125,7 @@ def recip(x, flags=None, trace=None):
     s = 13 - e
     y = y1 << s if s >= 0 else rnd(y1, -s)
     note(trace, "recip", (x, e, m, i, f, y0, err, y1, y))
-    return usat24(y, flags)
+    return usat24(y, flags, site)
 
 
 # Factor representation
@@ -205,6 +223,13 @@ def unpack_matrix(beats):
 
 # Factor pass
 
+def column_entry(gram, lines, l, t, i, j, flags):
+    total = cscale(gram[lines[i]][lines[j]], 1 << 14)
+    for k in range(j):
+        total = csub(total, cmul(l[i][k], conj(t[j][k])))
+    return csat16(crnd(total, 14), flags, ("t", lines[i], lines[j]))
+
+
 def factor_group(gram, active_mask, flags=None, trace=None):
     lines = active_lines(active_mask)
     n = len(lines)
@@ -218,10 +243,17 @@ def factor_group(gram, active_mask, flags=None, trace=None):
         for k in range(j):
             total -= cmul(l[j][k], conj(t[j][k]))[0]
         raw = rnd(total, 8)
+
+        # Stop at a failing pivot, keeping the clamps of its column apart
         if raw < PIVOT_MIN:
+            if flags is not None:
+                past = flags.past()
+                for i in range(j + 1, n):
+                    column_entry(gram, lines, l, t, i, j, past)
+                flags.past_error += past.clamps
             raise PivotError("factor", lines[j], raw)
-        d = usat24(raw, flags)
-        r = recip(d, flags)
+        d = usat24(raw, flags, ("d", lines[j]))
+        r = recip(d, flags, site=("r", lines[j]))
         factor.d[lines[j]] = d
         factor.r[lines[j]] = r
         note(trace, "d", d, lines[j])
@@ -229,11 +261,8 @@ def factor_group(gram, active_mask, flags=None, trace=None):
 
         # Form the column below
         for i in range(j + 1, n):
-            total = cscale(gram[lines[i]][lines[j]], 1 << 14)
-            for k in range(j):
-                total = csub(total, cmul(l[i][k], conj(t[j][k])))
-            t[i][j] = csat16(crnd(total, 14), flags)
-            l[i][j] = csat16(crnd(cscale(t[i][j], r), 15), flags)
+            t[i][j] = column_entry(gram, lines, l, t, i, j, flags)
+            l[i][j] = csat16(crnd(cscale(t[i][j], r), 15), flags, ("l", lines[i], lines[j]))
             factor.l[lines[i]][lines[j]] = l[i][j]
             note(trace, "t", t[i][j], lines[i], lines[j])
             note(trace, "l", l[i][j], lines[i], lines[j])
@@ -254,15 +283,15 @@ def delete_line(factor, k, flags=None, trace=None):
         tj = above[j]
 
         # Update pivot and weight
-        p = csat16(crnd(z[j], 14), flags)
+        p = csat16(crnd(z[j], 14), flags, ("p", tj))
         u = p[0] * p[0] + p[1] * p[1]
-        q_next = usat24(q + rnd(u * factor.r[tj], 28), flags)
+        q_next = usat24(q + rnd(u * factor.r[tj], 28), flags, ("q", tj))
         if j > 0:
-            alpha = recip(q, flags)
-        dnew = usat24(factor.d[tj] + rnd(u * alpha, 28), flags)
-        rnew = recip(dnew, flags)
-        b = usat24(rnd(alpha * rnew, 20), flags)
-        beta = csat16(crnd(cscale(conj(p), b), 15), flags)
+            alpha = recip(q, flags, site=("alpha", tj))
+        dnew = usat24(factor.d[tj] + rnd(u * alpha, 28), flags, ("dnew", tj))
+        rnew = recip(dnew, flags, site=("rnew", tj))
+        b = usat24(rnd(alpha * rnew, 20), flags, ("b", tj))
+        beta = csat16(crnd(cscale(conj(p), b), 15), flags, ("beta", tj))
         for name, value in (("p", p), ("u", u), ("q", q), ("alpha", alpha), ("dnew", dnew),
                             ("rnew", rnew), ("b", b), ("beta", beta)):
             note(trace, name, value, tj)
@@ -271,9 +300,9 @@ def delete_line(factor, k, flags=None, trace=None):
         for i in range(j + 1, m):
             ti = above[i]
             z[i] = csub(z[i], cmul(factor.l[ti][tj], p))
-            zr = csat16(crnd(z[i], 14), flags)
+            zr = csat16(crnd(z[i], 14), flags, ("zr", ti, tj))
             total = cadd(cscale(factor.l[ti][tj], 1 << 14), cmul(beta, zr))
-            factor.l[ti][tj] = csat16(crnd(total, 14), flags)
+            factor.l[ti][tj] = csat16(crnd(total, 14), flags, ("l", ti, tj))
             note(trace, "zr", zr, ti, tj)
             note(trace, "l", factor.l[ti][tj], ti, tj)
 
@@ -299,6 +328,13 @@ def delete_lines(factor, leave_mask, flags=None, trace=None):
 
 # Solve and corrections
 
+def correction_factor(v, p, n, c, j, flags):
+    total = (0, 0)
+    for k in range(n):
+        total = cadd(total, cmul(v[k], p[k][j]))
+    return csat16(crnd(total, 14), flags, ("h", c, j))
+
+
 def solve_group(factor, channel, flags=None, trace=None):
     lines = active_lines(factor.mask())
     n = len(lines)
@@ -312,16 +348,16 @@ def solve_group(factor, channel, flags=None, trace=None):
             total = cscale(conj(channel[c][lines[i]]), 1 << 14)
             for k in range(i):
                 total = csub(total, cmul(l[lines[i]][lines[k]], y[k]))
-            y[i] = csat16(crnd(total, 14), flags)
+            y[i] = csat16(crnd(total, 14), flags, ("y", i, c))
             note(trace, "y", y[i], i, c)
-        s = [csat16(crnd(cscale(y[i], factor.r[lines[i]]), 15), flags) for i in range(n)]
+        s = [csat16(crnd(cscale(y[i], factor.r[lines[i]]), 15), flags, ("s", i, c)) for i in range(n)]
         for i in range(n):
             note(trace, "s", s[i], i, c)
         for i in reversed(range(n)):
             total = cscale(s[i], 1 << 14)
             for k in range(i + 1, n):
                 total = csub(total, cmul(conj(l[lines[k]][lines[i]]), p[k][c]))
-            p[i][c] = csat16(crnd(total, 14), flags)
+            p[i][c] = csat16(crnd(total, 14), flags, ("P", i, c))
             note(trace, "P", p[i][c], i, c)
 
     # Correct for idle receivers
@@ -334,24 +370,28 @@ def solve_group(factor, channel, flags=None, trace=None):
         for k in range(n):
             total -= cmul(v[k], p[k][c])[0]
         raw = rnd(total, 8)
+        columns.remove(c)
+
+        # Stop at a failing gamma, keeping the clamps of its h apart
         if raw < PIVOT_MIN:
+            if flags is not None:
+                past = flags.past()
+                for j in columns:
+                    correction_factor(v, p, n, c, j, past)
+                flags.past_error += past.clamps
             raise PivotError("correction", c, raw)
-        gamma = usat24(raw, flags)
-        ig = recip(gamma, flags)
+        gamma = usat24(raw, flags, ("gamma", c))
+        ig = recip(gamma, flags, site=("ig", c))
         note(trace, "gamma", gamma, c)
         note(trace, "ig", ig, c)
-        columns.remove(c)
         for j in columns:
-            total = (0, 0)
-            for k in range(n):
-                total = cadd(total, cmul(v[k], p[k][j]))
-            h = csat16(crnd(total, 14), flags)
-            h2 = csat16(crnd(cscale(h, ig), 15), flags)
+            h = correction_factor(v, p, n, c, j, flags)
+            h2 = csat16(crnd(cscale(h, ig), 15), flags, ("h2", c, j))
             note(trace, "h", h, c, j)
             note(trace, "h2", h2, c, j)
             for k in range(n):
                 total = cadd(cscale(p[k][j], 1 << 14), cmul(p[k][c], h2))
-                p[k][j] = csat16(crnd(total, 14), flags)
+                p[k][j] = csat16(crnd(total, 14), flags, ("Pc", c, k, j))
                 note(trace, "P", p[k][j], k, j)
 
     # Place coefficients by line
@@ -384,6 +424,7 @@ class Block:
         self.factor_mask = 0
         self.error = 0
         self.group_done = 0
+        self.flags = Flags()
 
     def refuse(self, bit):
         self.error |= bit
@@ -400,8 +441,9 @@ class Block:
         if active_mask == 0 or not self.range_ok(first, count):
             return self.refuse(ERROR_REFUSED_MASK)
         self.group_done = 0
-        flags = Flags()
+        flags = self.flags = Flags()
         for index in range(count):
+            flags.group = first + index
             try:
                 factor = factor_group(grams[index], active_mask, flags, trace)
             except PivotError:
@@ -425,10 +467,11 @@ class Block:
         if not self.range_ok(first, count):
             return self.refuse(ERROR_REFUSED_MASK)
         self.group_done = 0
-        flags = Flags()
+        flags = self.flags = Flags()
         coefs = []
         for index in range(count):
             group = first + index
+            flags.group = group
             try:
                 factor = unpack_factor(*self.store[group])
                 factor = delete_lines(factor, leave_mask, flags, trace)
