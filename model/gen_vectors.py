@@ -1,5 +1,6 @@
 # Test vector generator
 
+import cmath
 import math
 import os
 import random
@@ -14,6 +15,7 @@ MASKS_SEED = 2
 CHAINED_SEED = 3
 ERRORS_SEED = 4
 RECIP_SEED = 5
+OVERFLOW_SEED = 6
 
 MASK_CASES = [0x03, 0x07, 0x0F, 0x1F, 0x3F, 0x7F, 0xC0, 0x81, 0x5A, 0xA4, 0x18, 0x55, 0xE7, 0xFE, 0x04]
 LIST_END = (1 << 64) - 1
@@ -199,6 +201,233 @@ def error_cases(folder):
     return results
 
 
+# Overflow flag cases
+
+# Lines of one lane round at three lanes
+ROUND_LINES = 3
+
+
+def same_round(first, second):
+    return first // ROUND_LINES == second // ROUND_LINES
+
+
+def near_identity_gram(rng, spread):
+    gram = identity_channel()
+    for row in range(vm.LINES):
+        gram[row][row] = from_complex(1.0 + rng.uniform(-spread, spread))
+        for col in range(row):
+            set_gram(gram, row, col, complex(rng.uniform(-spread, spread), rng.uniform(-spread, spread)))
+    return gram
+
+
+def set_gram(gram, row, col, value):
+    gram[row][col] = from_complex(value)
+    gram[col][row] = from_complex(value.conjugate())
+
+
+def clamp_text(clamps):
+    return ", ".join(f"{name} {' '.join(map(str, index))}" for _, name, index, _ in clamps) or "none"
+
+
+def run_passes(grams, channels, active_mask, leave_mask, first):
+    block = vm.Block()
+    count = len(grams)
+    block.factor_pass(grams, active_mask, first, count)
+    factor = (block.error, block.group_done, block.flags)
+    block.error = 0
+    coefs = []
+    update = (0, 0, vm.Flags())
+    if block.factor_valid:
+        coefs = block.update_pass(channels, leave_mask, first, count)
+        update = (block.error, block.group_done, block.flags)
+    return factor, update, coefs
+
+
+def search(what, attempts, make, accept):
+    for _ in range(attempts):
+        case = make()
+        result = run_passes(*case)
+        if accept(*result):
+            return case, result
+    raise RuntimeError(f"no {what} case in {attempts} attempts")
+
+
+def h2_case(rng, first, sign):
+    def make():
+        channel = random_channel(rng, 0.1)
+        line = rng.choice([1, 2, 3, 4, 6, 7])
+        receiver = rng.choice([0, 5])
+        set_entries(channel, {(line, line): rng.uniform(0.55, 0.62),
+                              (receiver, line): sign * rng.uniform(1.15, 1.3)})
+        return [vm.gram_from_channel(channel)], [channel], 0xFF, 0x21, first
+
+    def accept(factor, update, coefs):
+        clamps = update[2].clamps
+        return (factor[0] == 0 and update[0] == vm.ERROR_OVERFLOW and len(clamps) == 1 and clamps[0][1] == "h2"
+                and sign * clamps[0][3][0] > 32767)
+
+    return search("h2", 200, make, accept)
+
+
+def pivot_case(rng, first, column, row):
+    def make():
+        gram = near_identity_gram(rng, 0.05)
+        earlier = rng.randrange(column)
+        pivot_coupling = rng.choice([1, -1]) * rng.uniform(1.2, 1.6)
+        row_coupling = rng.choice([1, -1]) * rng.uniform(0.7, 1.2)
+        set_gram(gram, column, earlier, complex(pivot_coupling, rng.uniform(-0.2, 0.2)))
+        set_gram(gram, column, column, complex(rng.uniform(0.3, 0.8), 0))
+        set_gram(gram, row, earlier, complex(row_coupling, rng.uniform(-0.2, 0.2)))
+        sign = 1 if pivot_coupling * row_coupling > 0 else -1
+        set_gram(gram, row, column, complex(-sign * rng.uniform(0.3, 0.9), 0))
+        clean = vm.gram_from_channel(random_channel(rng, 0.1))
+        return [clean, gram], None, 0xFF, 0x00, first
+
+    def accept(factor, update, coefs):
+        past = factor[2].past_error
+        return (factor[0] == vm.ERROR_PIVOT | vm.ERROR_ABORTED and not factor[2].clamps and past
+                and all(name == "t" and index[1] == column for _, name, index, _ in past)
+                and any(same_round(index[0], column) for _, _, index, _ in past))
+
+    return search("pivot", 500, make, accept)
+
+
+def early_clamp_case(rng, first, column):
+    def make():
+        gram = near_identity_gram(rng, 0.05)
+        set_gram(gram, column - 1, column - 1, complex(rng.uniform(0.5, 0.7), 0))
+        set_gram(gram, column, column - 1, complex(rng.choice([1, -1]) * rng.uniform(1.0, 1.5), 0))
+        set_gram(gram, column, column, complex(rng.uniform(0.5, 1.0), 0))
+        return [gram], None, 0xFF, 0x00, first
+
+    def accept(factor, update, coefs):
+        clamps = factor[2].clamps
+        return (factor[0] == vm.ERROR_PIVOT | vm.ERROR_ABORTED | vm.ERROR_OVERFLOW
+                and [(name, index) for _, name, index, _ in clamps] == [("l", (column, column - 1))])
+
+    return search("early clamp", 200, make, accept)
+
+
+def clamp_complex(value):
+    return complex(max(-1.99, min(1.99, value.real)), max(-1.99, min(1.99, value.imag)))
+
+
+# Grow the receiver's row along one column of its lane round, as in a channel that changed after the factor pass
+def drift_row(rng, channel, receiver):
+    column = rng.choice([line for line in range(vm.LINES) if line != receiver and same_round(line, receiver)])
+    angle = rng.uniform(0, 2 * math.pi)
+    entries = {(receiver, column): cmath.rect(rng.uniform(1.8, 1.99), angle)}
+    for other in range(vm.LINES):
+        if other not in (receiver, column) and rng.random() < 0.4:
+            entries[(receiver, other)] = cmath.rect(rng.uniform(0.2, 0.8), angle + rng.uniform(-0.5, 0.5))
+            entries[(column, other)] = cmath.rect(rng.uniform(0.1, 0.4), rng.uniform(-0.5, 0.5))
+    return set_entries(channel, {key: clamp_complex(value) for key, value in entries.items()})
+
+
+def gamma_case(rng, first, receiver):
+    def make():
+        channels = [random_channel(rng, 0.1) for _ in range(2)]
+        grams = [vm.gram_from_channel(channel) for channel in channels]
+        drift_row(rng, channels[1], receiver)
+        return grams, channels, 0xFF, 1 << receiver, first
+
+    def accept(factor, update, coefs):
+        past = update[2].past_error
+        return (factor[0] == 0 and update[0] == vm.ERROR_PIVOT | vm.ERROR_ABORTED and update[1] == 1
+                and not update[2].clamps and past
+                and all(name == "h" and index[0] == receiver for _, name, index, _ in past)
+                and any(same_round(index[1], receiver) for _, _, index, _ in past))
+
+    return search("gamma", 500, make, accept)
+
+
+def gamma_after_h2_case(rng, first):
+    def make():
+        channel = random_channel(rng, 0.1)
+        line = rng.choice([1, 2, 3, 4])
+        set_entries(channel, {(line, line): rng.uniform(0.55, 0.62),
+                              (0, line): rng.choice([1, -1]) * rng.uniform(1.15, 1.3)})
+        gram = vm.gram_from_channel(channel)
+        drift_row(rng, channel, 5)
+        return [gram], [channel], 0xFF, 0x21, first
+
+    def accept(factor, update, coefs):
+        past = update[2].past_error
+        return (factor[0] == 0 and update[0] == vm.ERROR_PIVOT | vm.ERROR_ABORTED | vm.ERROR_OVERFLOW
+                and all(name in ("h2", "Pc") and index[0] == 0 for _, name, index, _ in update[2].clamps)
+                and any(same_round(index[1], 5) for _, _, index, _ in past))
+
+    return search("gamma after h2", 500, make, accept)
+
+
+# Line 3 lies along line 1 and line 2 mostly along line 1, so deleting line 1 clamps beta and l 3 2
+def deletion_clamp_channel(rng):
+    channel = random_channel(rng, 0.02)
+    return set_entries(channel, {(1, 1): 1.0, (1, 2): 0.2, (2, 2): 0.2, (1, 3): 1.4, (3, 3): 0.2})
+
+
+def next_deletion_case(rng, first):
+    def make():
+        channels = [random_channel(rng, 0.1), deletion_clamp_channel(rng)]
+        grams = [vm.gram_from_channel(channel) for channel in channels]
+        drift_row(rng, channels[0], 1)
+        return grams, channels, 0xFF, 0x03, first
+
+    def accept(factor, update, coefs):
+        return (factor[0] == 0 and not factor[2].clamps and update[0] == vm.ERROR_PIVOT | vm.ERROR_ABORTED
+                and update[1] == 0 and not update[2].clamps and not update[2].past_error)
+
+    case, result = search("next deletion", 500, make, accept)
+    flags = vm.Flags()
+    vm.delete_lines(vm.factor_group(case[0][1], 0xFF), 0x03, flags)
+    assert flags.clamps
+    print(f"  the next group's deletion alone clamps {clamp_text(flags.clamps)}")
+    return case, result
+
+
+def overflow_cases(folder):
+    rng = random.Random(OVERFLOW_SEED)
+    cases = [
+        ("h2 clamps high, its only clamp", h2_case(rng, 10, 1)),
+        ("h2 clamps low, its only clamp", h2_case(rng, 20, -1)),
+        ("pivot fails at column 3, t of its round would clamp", pivot_case(rng, 30, 3, 5)),
+        ("pivot fails at column 1, t of its round would clamp", pivot_case(rng, 40, 1, 2)),
+        ("pivot fails at column 6, t of its round would clamp", pivot_case(rng, 50, 6, 7)),
+        ("l of column 3 clamps, then pivot 4 fails", early_clamp_case(rng, 60, 4)),
+        ("gamma of receiver 4 fails, h of its round would clamp", gamma_case(rng, 70, 4)),
+        ("gamma of receiver 1 fails, h of its round would clamp", gamma_case(rng, 80, 1)),
+        ("h2 of receiver 0 clamps, then gamma of receiver 5 fails", gamma_after_h2_case(rng, 90)),
+        ("gamma of receiver 1 fails while the next group's deletion clamps", next_deletion_case(rng, 100)),
+    ]
+    print(f"overflow: {len(cases)} cases")
+    grams_all, channels_all, coefs_all, entries = [], [], [], []
+    for number, (label, (case, result)) in enumerate(cases):
+        grams, channels, active_mask, leave_mask, first = case
+        factor, update, coefs = result
+        count = len(grams)
+        channels = channels or [identity_channel() for _ in grams]
+        offset = 16 * len(grams_all)
+        entries.append(f"{offset:04x}{count:02x}{first:02x}{active_mask:02x}{leave_mask:02x}"
+                       f"{factor[0]:02x}{factor[1]:02x}{update[0]:02x}{update[1]:02x}")
+        grams_all += grams
+        channels_all += channels
+        coefs_all += coefs + [[[(0, 0)] * vm.LINES for _ in range(vm.LINES)] for _ in range(count - len(coefs))]
+        print(f"  case {number}: {label}")
+        print(f"    factor pass ERROR {factor[0]:#04x}, GROUP_DONE {factor[1]}, clamps {clamp_text(factor[2].clamps)},"
+              f" past the pivot {clamp_text(factor[2].past_error)}")
+        if leave_mask:
+            print(f"    update pass LEAVE_MASK {leave_mask:#04x}: ERROR {update[0]:#04x}, GROUP_DONE {update[1]},"
+                  f" clamps {clamp_text(update[2].clamps)}, past the gamma {clamp_text(update[2].past_error)}")
+    entries.append(f"{(1 << 80) - 1:020x}")
+    write_lines(os.path.join(folder, "overflow_list.hex"),
+                "first beat, GROUP_COUNT, GROUP_FIRST, ACTIVE_MASK, LEAVE_MASK, then ERROR and GROUP_DONE "
+                "after the factor pass and after the update pass", entries)
+    write_beats(os.path.join(folder, "overflow_gram.hex"), "Gram matrices of the overflow cases", grams_all)
+    write_beats(os.path.join(folder, "overflow_chan.hex"), "channel matrices of the overflow cases", channels_all)
+    write_beats(os.path.join(folder, "overflow_coef.hex"),
+                "coefficients of the overflow cases, zero for groups that the update pass does not reach", coefs_all)
+
+
 # Unit test vectors
 
 def recip_inputs():
@@ -309,6 +538,7 @@ def main():
     chained_data = chained_partial(folder)
     mask_traces = mask_cases(folder)
     error_cases(folder)
+    overflow_cases(folder)
     recip_vectors(units)
     unit_dumps(units, workload_data, chained_data, mask_traces)
     print("done")
