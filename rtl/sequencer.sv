@@ -2345,6 +2345,7 @@ module sequencer #(
         COR_SCALE: begin
           op_bus_b_re   = 25'(cor_ig);
           op_bus_scalar = 1'b1;
+          op_tag        = {TAG_WORK, 8'd0};
           issue_slots = 4'(1) << cor_round;
           for (int lane = 0; lane < LANES; lane++) begin
             lane_line[lane]         = 3'(int'(cor_round) * LANES + lane);
@@ -2468,6 +2469,11 @@ module sequencer #(
       overflow_event = 1'b1;
     end
   end
+
+  a_result_tagged: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (op_valid & op_last) != '0 |-> op_tag[TAG-1:TAG-4] != TAG_NONE
+  ) else $error("sequencer: an operation that leaves a result has no tag, so its clamp would not reach OVERFLOW");
 
   a_factor_reciprocal_taken: assert property (
     @(posedge clk) disable iff (!rst_n)
