@@ -2448,24 +2448,42 @@ module sequencer #(
   end
 
   // Overflow from any saturation in the pass
+  logic lane_overflow;
+  logic sweep_overflow;
+
+  always_comb begin
+    lane_overflow  = 1'b0;
+    sweep_overflow = 1'b0;
+    if (busy && result_kind != TAG_NONE && result_kind != TAG_DELETE && (result_valid & result_overflow) != '0) begin
+      lane_overflow = 1'b1;
+    end
+    if (busy && result_kind == TAG_DELETE && (result_valid & result_overflow) != '0) begin
+      sweep_overflow = 1'b1;
+    end
+    if (busy && pivot_overflow) begin
+      sweep_overflow = 1'b1;
+    end
+    if (del_active && z_pick_valid && del_zc[z_pick] != del_lc[z_pick] && (z_round_re[16] || z_round_im[16])) begin
+      sweep_overflow = 1'b1;
+    end
+    if (del_active && l_pick_valid && !l_from_fifo && (l_round_re[16] || l_round_im[16])) begin
+      sweep_overflow = 1'b1;
+    end
+    if (start_issue && (p_round_re[16] || p_round_im[16])) begin
+      sweep_overflow = 1'b1;
+    end
+  end
+
+  // Drop the clamps of a failing pivot's or gamma's own round, which come after it
   always_comb begin
     overflow_event = 1'b0;
-    if (busy && result_kind != TAG_NONE && (result_valid & result_overflow) != '0) begin
+    if (lane_overflow && !pivot_error) begin
       overflow_event = 1'b1;
     end
     if (busy && rescale_overflow != '0) begin
       overflow_event = 1'b1;
     end
-    if (busy && pivot_overflow) begin
-      overflow_event = 1'b1;
-    end
-    if (del_active && z_pick_valid && del_zc[z_pick] != del_lc[z_pick] && (z_round_re[16] || z_round_im[16])) begin
-      overflow_event = 1'b1;
-    end
-    if (del_active && l_pick_valid && !l_from_fifo && (l_round_re[16] || l_round_im[16])) begin
-      overflow_event = 1'b1;
-    end
-    if (start_issue && (p_round_re[16] || p_round_im[16])) begin
+    if (sweep_overflow) begin
       overflow_event = 1'b1;
     end
   end
