@@ -2450,6 +2450,8 @@ module sequencer #(
   // Overflow from any saturation in the pass
   logic lane_overflow;
   logic sweep_overflow;
+  logic sweep_overflow_held;
+  logic sweep_next_group;
 
   always_comb begin
     lane_overflow  = 1'b0;
@@ -2474,6 +2476,20 @@ module sequencer #(
     end
   end
 
+  // Hold the next group's deletion clamps until this group's corrections end, since a failing gamma
+  // stops the pass before that deletion
+  assign sweep_next_group = (pass_state == UPDATE_CORRECT);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_overflow_held <= 1'b0;
+    end else if (pass_abort || !sweep_next_group) begin
+      sweep_overflow_held <= 1'b0;
+    end else if (sweep_overflow) begin
+      sweep_overflow_held <= 1'b1;
+    end
+  end
+
   // Drop the clamps of a failing pivot's or gamma's own round, which come after it
   always_comb begin
     overflow_event = 1'b0;
@@ -2483,7 +2499,10 @@ module sequencer #(
     if (busy && rescale_overflow != '0) begin
       overflow_event = 1'b1;
     end
-    if (sweep_overflow) begin
+    if (sweep_overflow && !sweep_next_group) begin
+      overflow_event = 1'b1;
+    end
+    if (sweep_overflow_held && !sweep_next_group) begin
       overflow_event = 1'b1;
     end
   end
