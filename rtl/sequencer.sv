@@ -2345,6 +2345,7 @@ module sequencer #(
         COR_SCALE: begin
           op_bus_b_re   = 25'(cor_ig);
           op_bus_scalar = 1'b1;
+          op_tag        = {TAG_WORK, 8'd0};
           issue_slots = 4'(1) << cor_round;
           for (int lane = 0; lane < LANES; lane++) begin
             lane_line[lane]         = 3'(int'(cor_round) * LANES + lane);
@@ -2447,27 +2448,69 @@ module sequencer #(
   end
 
   // Overflow from any saturation in the pass
+  logic lane_overflow;
+  logic sweep_overflow;
+  logic sweep_overflow_held;
+  logic sweep_next_group;
+
+  always_comb begin
+    lane_overflow  = 1'b0;
+    sweep_overflow = 1'b0;
+    if (busy && result_kind != TAG_NONE && result_kind != TAG_DELETE && (result_valid & result_overflow) != '0) begin
+      lane_overflow = 1'b1;
+    end
+    if (busy && result_kind == TAG_DELETE && (result_valid & result_overflow) != '0) begin
+      sweep_overflow = 1'b1;
+    end
+    if (busy && pivot_overflow) begin
+      sweep_overflow = 1'b1;
+    end
+    if (del_active && z_pick_valid && del_zc[z_pick] != del_lc[z_pick] && (z_round_re[16] || z_round_im[16])) begin
+      sweep_overflow = 1'b1;
+    end
+    if (del_active && l_pick_valid && !l_from_fifo && (l_round_re[16] || l_round_im[16])) begin
+      sweep_overflow = 1'b1;
+    end
+    if (start_issue && (p_round_re[16] || p_round_im[16])) begin
+      sweep_overflow = 1'b1;
+    end
+  end
+
+  // Hold the next group's deletion clamps until this group's corrections end, since a failing gamma
+  // stops the pass before that deletion
+  assign sweep_next_group = (pass_state == UPDATE_CORRECT);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_overflow_held <= 1'b0;
+    end else if (pass_abort || !sweep_next_group) begin
+      sweep_overflow_held <= 1'b0;
+    end else if (sweep_overflow) begin
+      sweep_overflow_held <= 1'b1;
+    end
+  end
+
+  // Drop the clamps of a failing pivot's or gamma's own round, which come after it
   always_comb begin
     overflow_event = 1'b0;
-    if (busy && result_kind != TAG_NONE && (result_valid & result_overflow) != '0) begin
+    if (lane_overflow && !pivot_error) begin
       overflow_event = 1'b1;
     end
     if (busy && rescale_overflow != '0) begin
       overflow_event = 1'b1;
     end
-    if (busy && pivot_overflow) begin
+    if (sweep_overflow && !sweep_next_group) begin
       overflow_event = 1'b1;
     end
-    if (del_active && z_pick_valid && del_zc[z_pick] != del_lc[z_pick] && (z_round_re[16] || z_round_im[16])) begin
-      overflow_event = 1'b1;
-    end
-    if (del_active && l_pick_valid && !l_from_fifo && (l_round_re[16] || l_round_im[16])) begin
-      overflow_event = 1'b1;
-    end
-    if (start_issue && (p_round_re[16] || p_round_im[16])) begin
+    if (sweep_overflow_held && !sweep_next_group) begin
       overflow_event = 1'b1;
     end
   end
+
+  a_result_tagged: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (op_valid & op_last) != '0 |-> op_tag[TAG-1:TAG-4] != TAG_NONE
+  ) else $error("sequencer: an operation that leaves a result has no tag, so its clamp would not reach OVERFLOW");
 
   a_factor_reciprocal_taken: assert property (
     @(posedge clk) disable iff (!rst_n)
