@@ -5,6 +5,9 @@ DESIGN_FAULTS :=
 # BIST request and result across resets
 
 # AXI slave and coefficient stream across resets
+DESIGN_FAULTS += coef_beat_torn
+FAULT_RUN_coef_beat_torn     := +test=resets
+FAULT_BENCH_coef_beat_torn   := coefficient beat changed in the core reset before a clk edge
 
 # End of an update pass and the stored mask
 

@@ -76,7 +76,7 @@ module stream_out (
   // stays out of the gate's enable and selects the hold below, because a
   // gate's clock arrives ahead of the port registers' and would then sit on
   // the port's path.
-  assign main_pending = skid_valid | beat_valid;
+  assign main_pending = skid_valid | beat_valid | ~rst_n;
 
   clock_gate u_main_gate (
     .clk         (clk),
@@ -85,7 +85,10 @@ module stream_out (
     .gated_clk   (main_clk)
   );
 
-  always_ff @(posedge main_clk or negedge rst_n) begin
+  // Clear the beat at the first clk edge of a core reset, not at once.
+  // coef_tvalid alone falls with the reset, so a beat that the consumer
+  // takes as the reset asserts is always whole.
+  always_ff @(posedge main_clk) begin
     if (!rst_n) begin
       main_data <= '0;
       main_last <= 1'b0;
