@@ -5,6 +5,9 @@ DESIGN_FAULTS :=
 # BIST request and result across resets
 
 # AXI slave and coefficient stream across resets
+DESIGN_FAULTS += core_reset_split
+FAULT_UNIT_core_reset_split  := axi_core_reset_tb
+FAULT_BENCH_core_reset_split := axi_lite_slave: responding with no response valid
 DESIGN_FAULTS += coef_beat_torn
 FAULT_RUN_coef_beat_torn     := +test=resets
 FAULT_BENCH_coef_beat_torn   := coefficient beat changed in the core reset before a clk edge

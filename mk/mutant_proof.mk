@@ -34,9 +34,10 @@ define mutant_proof
 	@echo "mutant $(1) is proved equivalent to the frozen RTL on the AXI side"
 endef
 
-# The first stage of the synchronizer that brings aresetn into clk loses its reset
+# The first stage of the synchronizer that brings aresetn into clk loses its reset. The slave's other two-flop
+# synchronizer, which takes the core reset onto aclk, keeps the frozen module.
 mutant-proof-alive:
-	$(call mutant_proof,alive,,s/\n\s*stage1 <= RESET_VALUE;//; s/\n\s*stage1 <= data_in;//; \
+	$(call mutant_proof,alive,s/\bsync_2ff_mutated u_core_seen_reset_sync\b/sync_2ff u_core_seen_reset_sync/,s/\n\s*stage1 <= RESET_VALUE;//; s/\n\s*stage1 <= data_in;//; \
 	s/(\n  always_ff)/\n  always_ff \@(posedge clk) begin\n    stage1 <= data_in;\n  end\n$$1/,$(MUTANT_CLOCKS))
 
 # ack_q is taken as 0 in the offer condition

@@ -43,6 +43,9 @@ module axi_lite_slave (
 
   // aclk side
   logic          core_ready_clear_n;
+  logic          core_ready_async;
+  logic          core_seen_hold_n;
+  logic          core_ready_sync;
   logic          core_ready;
   logic          core_alive_clear_n;
   logic          core_alive_q;
@@ -75,19 +78,35 @@ module axi_lite_slave (
   logic          ack_q;
   logic [31:0]   response_data_q;
   logic          response_error_q;
+  logic          request_fresh_q;
 
   // Checks
   logic          axi_reset_seen;
 
-  // Synchronize the core reset into aclk, asserting at once and releasing on aclk
+  // Catch a core reset of any length on aclk, asserting at once and releasing on aclk
   assign core_ready_clear_n = core_rst_async_n & axi_rst_n;
 
   reset_sync u_core_ready_reset_sync (
     .clk         (aclk),
     .rst_async_n (core_ready_clear_n),
     .test_mode   (test_mode),
-    .rst_sync_n  (core_ready)
+    .rst_sync_n  (core_ready_async)
   );
+
+  // Take its assertion onto aclk edges too, so that one edge decides for every flop below.
+  // Straight from the port, a core reset could fall inside the spread of the paths into
+  // the state, the response flags and the ready outputs, and split one access.
+  assign core_seen_hold_n = ~test_mode;
+
+  sync_2ff u_core_seen_reset_sync (
+    .clk      (aclk),
+    .rst_n    (core_seen_hold_n),
+    .data_in  (core_ready_async),
+    .data_out (core_ready_sync)
+  );
+
+  // Test mode bypasses both, and the tester moves the resets only between tck edges
+  assign core_ready = test_mode ? core_ready_async : core_ready_sync;
 
   // Mark a core reset in test mode until the next aclk edge.
   // There an rst_n pulse can fall between two tck edges, with core_ready
@@ -105,7 +124,7 @@ module axi_lite_slave (
 
   assign core_lost = ~core_ready | ~core_alive_q;
 
-  // Close the address and data channels as soon as the core enters reset
+  // Close the address and data channels once the core reset is seen
   assign s_axi_awready = write_ready_q & core_ready;
   assign s_axi_wready  = write_ready_q & core_ready;
   assign s_axi_arready = read_ready_q & core_ready;
@@ -209,8 +228,22 @@ module axi_lite_slave (
   );
 
   assign axi_alive    = test_mode ? axi_rst_n : axi_alive_sync;
+
+  // After a core reset, hide every request until the slave has seen that reset
+  // and dropped the access that it answers with SLVERR. The core can leave a
+  // short reset before aclk sees it, and must not carry out such an access.
+  // In test mode core_lost can fall again at the edge that answers, and the
+  // test-mode flop already hides the request up to there.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      request_fresh_q <= 1'b0;
+    end else if (!request_q && (core_lost || test_mode)) begin
+      request_fresh_q <= 1'b1;
+    end
+  end
+
   // Issue no strobe for an access that a core reset has cut off
-  assign request_seen = request_q & axi_alive & core_alive_q;
+  assign request_seen = request_q & axi_alive & core_alive_q & request_fresh_q;
 
   // Issue the one-cycle strobe toward the register file
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -255,6 +288,16 @@ module axi_lite_slave (
     @(posedge aclk) disable iff (!axi_rst_n)
     !(s_axi_bvalid && s_axi_rvalid)
   ) else $error("axi_lite_slave: two responses at once");
+
+  a_respond_has_response: assert property (
+    @(posedge aclk) disable iff (!axi_rst_n)
+    state == RESPOND |-> s_axi_bvalid || s_axi_rvalid
+  ) else $error("axi_lite_slave: responding with no response valid");
+
+  a_response_in_respond: assert property (
+    @(posedge aclk) disable iff (!axi_rst_n)
+    state != RESPOND |-> !s_axi_bvalid && !s_axi_rvalid
+  ) else $error("axi_lite_slave: response valid outside RESPOND");
 
   a_write_first: assert property (
     @(posedge aclk) disable iff (!axi_rst_n)

@@ -40,7 +40,7 @@ reason = "in test mode the reset synchronizers are bypassed and the tester chang
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn", "trst_n"]
-reason = "asynchronous reset ports, each released through a reset synchronizer in its own domain"
+reason = "asynchronous reset ports, each asserted at once in its own domain and released through a reset synchronizer there; the AXI slave's state, response and ready logic sees the core reset only through a second two-flop synchronizer on aclk, so both of its edges reach that logic at aclk edges"
 
 [[crossing]]
 scheme = "static"

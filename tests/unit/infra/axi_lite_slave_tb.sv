@@ -243,28 +243,31 @@ module axi_lite_slave_tb;
         #(4.348 * delay);
         rst_n = 1'b0;
         reset_time = $time;
+        repeat (2) @(posedge aclk);
         #0.5;
-        check(!awready && !wready && !arready, "ready high just after the core reset asserted");
+        check(!awready && !wready && !arready, "ready high at the second aclk edge of the core reset");
       end
       begin
         while (!(as_read ? rvalid : bvalid)) @(posedge aclk or posedge rvalid or posedge bvalid);
         answer_time = $time;
       end
     join_any
-    answered_before = (answer_time != 0) && rst_n;
     #0.1;
     // Collect the response while the core stays in reset
     if (as_read) rready = 1'b1; else bready = 1'b1;
     wait_handshake(as_read ? R : B, 20, done);
     check(done, $sformatf("no response after a core reset %0d half-cycles into the access", delay));
     response = as_read ? rresp : bresp;
+    if (answer_time == 0) answer_time = $time;
+    // The slave sees the reset at the second aclk edge after it, and answers from the core's response until then
+    answered_before = answer_time < reset_time + 2 * 17.392;
     if (answered_before) finished_accesses++; else cut_accesses++;
-    if (answered_before) begin
+    if (answer_time < reset_time) begin
       check(response == 2'b00, "response before the core reset was not OKAY");
-    end else begin
+    end else if (!answered_before) begin
       check(response == 2'b10, $sformatf("access cut by a core reset at %0d answered %0d, expected SLVERR", delay, response));
-      if (as_read) check(rdata == 32'h0, "SLVERR read returned data");
     end
+    if (as_read && response == 2'b10) check(rdata == 32'h0, "SLVERR read returned data");
     #1;
     bready = 1'b0;
     rready = 1'b0;
@@ -424,7 +427,7 @@ module axi_lite_slave_tb;
       #1 rready = 1'b0;
     end
 
-    $display("axi_lite_slave_tb: offered ready drops with the core reset");
+    $display("axi_lite_slave_tb: offered ready closes at the second aclk edge of the core reset");
     begin
       bit done;
       int count_before;
@@ -432,20 +435,22 @@ module axi_lite_slave_tb;
       start_write(12'h01C, 32'h1C1C_1C1C, 4'hF);
       wait (awready);
       #1 rst_n = 1'b0;
-      #0.1;
-      check(!awready && !wready, "ready still high after the core reset asserted");
-      repeat (4) @(posedge aclk);
-      check(!bvalid && strobes == count_before, $sformatf("write taken while the core reset asserted (bvalid %0d, %0d strobes)", bvalid, strobes - count_before));
-      #1 rst_n = 1'b1;
-      wait_handshake(AW, 20, done);
-      check(done, "write never accepted after the core reset");
+      wait_handshake(AW, 1, done);
+      check(done, "offered ready closed before the slave saw the core reset");
       #1;
       awvalid = 1'b0;
       wvalid  = 1'b0;
-      bready  = 1'b1;
-      wait_handshake(B, 50, done);
-      check(done && bresp == 2'b00 && strobes == count_before + 1, "write after the core reset failed");
-      #1 bready = 1'b0;
+      @(posedge aclk);
+      #0.1;
+      check(!awready && !wready && !arready, "ready still high at the second aclk edge of the core reset");
+      bready = 1'b1;
+      wait_handshake(B, 20, done);
+      check(done && bresp == 2'b10 && strobes == count_before,
+            $sformatf("write taken as the core reset asserted: answered %0d, %0d strobes", bresp, strobes - count_before));
+      #1;
+      bready = 1'b0;
+      rst_n = 1'b1;
+      axi_write(12'h01C, 32'h1C1C_1C1C, 4'hF, 2'b00);
       axi_read(12'h01C, 32'h1C1C_1C1C, 2'b00);
     end
 

@@ -20,10 +20,11 @@ GATE="$ROOT/tb/cells/sg13g2_slgcp_1.v $RTL/clock_gate.sv"
 declare -A SOURCES=(
   [stream_tb]="$GATE $RTL/stream_in.sv $RTL/stream_out.sv"
   [axi_lite_slave_tb]="$RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/axi_lite_slave.sv"
+  [axi_core_reset_tb]="$RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/axi_lite_slave.sv"
   [tap_ctrl_tb]="$RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/tap_ctrl.sv"
   [factor_store_tb]="+define+FUNCTIONAL $GATE $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v $RTL/reset_sync.sv $RTL/sram_512x64.sv $RTL/mbist_ctrl.sv $RTL/factor_store.sv"
 )
-ORDER=${ORDER:-"stream_tb axi_lite_slave_tb tap_ctrl_tb factor_store_tb"}
+ORDER=${ORDER:-"stream_tb axi_lite_slave_tb axi_core_reset_tb tap_ctrl_tb factor_store_tb"}
 
 passed=0
 failed=0
@@ -32,12 +33,12 @@ mkdir -p "$WORK"
 # A missing simulator or macro model is a failure, never a skip
 if ! command -v verilator > /dev/null; then
   echo "run.sh: verilator not found"
-  echo "0 passed, 4 failed"
+  echo "0 passed, 5 failed"
   exit 1
 fi
 if [ ! -f "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v" ]; then
   echo "run.sh: SRAM model not found in $SRAM"
-  echo "0 passed, 4 failed"
+  echo "0 passed, 5 failed"
   exit 1
 fi
 
