@@ -152,8 +152,9 @@ module axi_core_reset_tb;
   endtask
 
   // Assert rst_n 0.1 ns before the aclk edge at which an access waits in REQUEST with no acknowledge. One flop
-  // of the access keeps its old value at that edge, as a slower path into it would: rvalid_q or bvalid_q
-  // (kept 0), or the state (kept 1). The access must be answered SLVERR once, and the next one OKAY.
+  // of the access gets its old value back just after that edge, as if a slower path into it had missed the edge:
+  // rvalid_q or bvalid_q (kept 0), or the state (kept 1). The access must be answered SLVERR once, and the next
+  // one OKAY.
   task automatic cut_case(bit as_read, int kept);
     string what;
     string kind;
@@ -201,16 +202,13 @@ module axi_core_reset_tb;
     held_valid = as_read ? u_dut.rvalid_q : u_dut.bvalid_q;
     held_state = u_dut.state;
     rst_n = 1'b0;
-    if (kept == 1)
-      force u_dut.state = type(u_dut.state)'(held_state);
-    else if (as_read)
-      force u_dut.rvalid_q = held_valid;
-    else
-      force u_dut.bvalid_q = held_valid;
     #(0.6);
-    release u_dut.state;
-    release u_dut.rvalid_q;
-    release u_dut.bvalid_q;
+    if (kept == 1)
+      u_dut.state = type(u_dut.state)'(held_state);
+    else if (as_read)
+      u_dut.rvalid_q = held_valid;
+    else
+      u_dut.bvalid_q = held_valid;
 
     // Take every response for a while: exactly one, SLVERR, read data zero
     #1;
