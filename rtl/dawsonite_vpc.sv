@@ -229,7 +229,10 @@ module dawsonite_vpc #(
     .bist_fail    (bist_fail)
   );
 
-  sync_2ff u_bist_request_sync (
+  // Reset to 1, as the sequencer's copy is, so that a core reset makes no rising edge
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_bist_request_sync (
     .clk      (core_clk),
     .rst_n    (core_rst_n),
     .data_in  (bist_request_tck),

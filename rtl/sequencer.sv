@@ -594,7 +594,7 @@ module sequencer #(
   // Memory BIST grant
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_request_q <= 1'b0;
+      bist_request_q <= 1'b1;
       bist_pending   <= 1'b0;
       bist_granted   <= 1'b0;
       bist_start     <= 1'b0;
