@@ -3,6 +3,7 @@
 module bist_grant_miter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         result_rst_n,
   input  logic         test_mode,
   input  logic         reg_valid,
   input  logic         reg_write,
@@ -61,19 +62,20 @@ module bist_grant_miter (
   );
 
   mbist_ctrl u_frozen_mbist (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .start       (frozen_start),
-    .running     (frozen_bist[0]),
-    .done        (frozen_bist[1]),
-    .starting    (frozen_bist[2]),
-    .pair_enable (frozen_bist[7:3]),
-    .pair_access (frozen_bist[12:8]),
-    .write       (frozen_bist[13]),
-    .read        (frozen_bist[14]),
-    .address     (frozen_bist[23:15]),
-    .data_even   (frozen_bist[24]),
-    .data_odd    (frozen_bist[25])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .result_rst_n (result_rst_n),
+    .start        (frozen_start),
+    .running      (frozen_bist[0]),
+    .done         (frozen_bist[1]),
+    .starting     (frozen_bist[2]),
+    .pair_enable  (frozen_bist[7:3]),
+    .pair_access  (frozen_bist[12:8]),
+    .write        (frozen_bist[13]),
+    .read         (frozen_bist[14]),
+    .address      (frozen_bist[23:15]),
+    .data_even    (frozen_bist[24]),
+    .data_odd     (frozen_bist[25])
   );
 
   logic        mutated_start;
@@ -102,19 +104,20 @@ module bist_grant_miter (
   );
 
   mbist_ctrl u_mutated_mbist (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .start       (mutated_start),
-    .running     (mutated_bist[0]),
-    .done        (mutated_bist[1]),
-    .starting    (mutated_bist[2]),
-    .pair_enable (mutated_bist[7:3]),
-    .pair_access (mutated_bist[12:8]),
-    .write       (mutated_bist[13]),
-    .read        (mutated_bist[14]),
-    .address     (mutated_bist[23:15]),
-    .data_even   (mutated_bist[24]),
-    .data_odd    (mutated_bist[25])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .result_rst_n (result_rst_n),
+    .start        (mutated_start),
+    .running      (mutated_bist[0]),
+    .done         (mutated_bist[1]),
+    .starting     (mutated_bist[2]),
+    .pair_enable  (mutated_bist[7:3]),
+    .pair_access  (mutated_bist[12:8]),
+    .write        (mutated_bist[13]),
+    .read         (mutated_bist[14]),
+    .address      (mutated_bist[23:15]),
+    .data_even    (mutated_bist[24]),
+    .data_odd     (mutated_bist[25])
   );
 
   // Hold reset for the first eight steps, then compare the grant's outputs at every step

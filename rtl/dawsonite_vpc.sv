@@ -93,6 +93,17 @@ module dawsonite_vpc #(
     .rst_sync_n  (tap_rst_n)
   );
 
+  // Clear the BIST result only while rst_n and trst_n are both asserted, as at
+  // power-up, so that either reset alone keeps it for the TAP to read
+  logic result_rst_n;
+
+  reset_sync u_result_reset_sync (
+    .clk         (core_clk),
+    .rst_async_n (rst_n | trst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (result_rst_n)
+  );
+
   // Register bus, clk domain
   logic         reg_valid;
   logic         reg_write;
@@ -198,6 +209,7 @@ module dawsonite_vpc #(
   factor_store u_store (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .result_rst_n (result_rst_n),
     .test_mode    (test_mode),
     .read         (store_read),
     .write        (store_write),

@@ -3,6 +3,7 @@
 module factor_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         result_rst_n,
   input  logic         test_mode,
 
   input  logic         read,
@@ -62,19 +63,20 @@ module factor_store (
   );
 
   mbist_ctrl u_mbist (
-    .clk         (bist_clk),
-    .rst_n       (rst_n),
-    .start       (bist_start),
-    .running     (bist_running),
-    .done        (bist_done),
-    .starting    (bist_starting),
-    .pair_enable (pair_enable),
-    .pair_access (pair_access),
-    .write       (bist_write),
-    .read        (bist_read),
-    .address     (bist_address),
-    .data_even   (bist_data_even),
-    .data_odd    (bist_data_odd)
+    .clk          (bist_clk),
+    .rst_n        (rst_n),
+    .result_rst_n (result_rst_n),
+    .start        (bist_start),
+    .running      (bist_running),
+    .done         (bist_done),
+    .starting     (bist_starting),
+    .pair_enable  (pair_enable),
+    .pair_access  (pair_access),
+    .write        (bist_write),
+    .read         (bist_read),
+    .address      (bist_address),
+    .data_even    (bist_data_even),
+    .data_odd     (bist_data_odd)
   );
 
   assign bist_write_data = {32{bist_data_odd, bist_data_even}};
@@ -180,8 +182,9 @@ module factor_store (
 
     assign read_data[64*k +: 64] = staged_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    // Keep the fail flag through a core reset, as done is kept
+    always_ff @(posedge clk or negedge result_rst_n) begin
+      if (!result_rst_n) begin
         fail_q[k] <= 1'b0;
       end else if (bist_starting) begin
         fail_q[k] <= 1'b0;

@@ -3,6 +3,7 @@
 module mbist_ctrl (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       result_rst_n,
   input  logic       start,
 
   output logic       running,
@@ -68,14 +69,12 @@ module mbist_ctrl (
       element   <= 3'd0;
       count     <= 9'd0;
       second_op <= 1'b0;
-      done_q    <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
-            state  <= GAP;
-            pair   <= 3'd0;
-            done_q <= 1'b0;
+            state <= GAP;
+            pair  <= 3'd0;
           end
         end
         GAP: begin
@@ -107,10 +106,21 @@ module mbist_ctrl (
           state <= DRAIN;
         end
         default: begin
-          state  <= IDLE;
-          done_q <= 1'b1;
+          state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Keep done through a core reset. Only a new run or the power-up reset
+  // clears it, so the TAP reads the last run's result until the next start.
+  always_ff @(posedge clk or negedge result_rst_n) begin
+    if (!result_rst_n) begin
+      done_q <= 1'b0;
+    end else if (starting) begin
+      done_q <= 1'b0;
+    end else if (state == DRAIN) begin
+      done_q <= 1'b1;
     end
   end
 

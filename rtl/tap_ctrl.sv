@@ -51,6 +51,8 @@ module tap_ctrl (
   logic        tdo_q;
   logic        busy_sync;
   logic        done_sync;
+  logic        done_seen;
+  logic [9:0]  fail_captured;
   logic [9:0]  fail_qualified;
 
   // State machine
@@ -114,8 +116,22 @@ module tap_ctrl (
     .data_out (done_sync)
   );
 
-  // The fail flags are static once done is set, so done qualifies them
-  assign fail_qualified = done_sync ? bist_fail : 10'd0;
+  // Take the fail flags at the rise of the synchronized done, when they have
+  // held still since done rose in clk. Done and the flags then come from one
+  // run, also while the core clears both at the next start.
+  always_ff @(posedge tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      done_seen     <= 1'b0;
+      fail_captured <= 10'd0;
+    end else begin
+      done_seen <= done_sync;
+      if (done_sync && !done_seen) begin
+        fail_captured <= bist_fail;
+      end
+    end
+  end
+
+  assign fail_qualified = done_seen ? fail_captured : 10'd0;
 
   // Data register values at Capture-DR
   always_comb begin
@@ -123,7 +139,7 @@ module tap_ctrl (
       IDCODE:      dr_capture = ID_VALUE;
       TEST_MODE:   dr_capture = {31'd0, test_mode_q};
       BIST_CTRL:   dr_capture = {31'd0, bist_request_q};
-      BIST_STATUS: dr_capture = {20'd0, fail_qualified, busy_sync, done_sync};
+      BIST_STATUS: dr_capture = {20'd0, fail_qualified, busy_sync, done_seen};
       default:     dr_capture = 32'd0;
     endcase
   end

@@ -6,6 +6,7 @@ module factor_store_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic trst_n = 1'b0;
   int   errors = 0;
   int   cycle = 0;
 
@@ -13,12 +14,21 @@ module factor_store_tb;
   always @(posedge clk) cycle <= cycle + 1;
 
   logic core_rst_n;
+  logic result_rst_n;
 
   reset_sync u_core_reset_sync (
     .clk         (clk),
     .rst_async_n (rst_n),
     .test_mode   (1'b0),
     .rst_sync_n  (core_rst_n)
+  );
+
+  // The BIST result clears only while both resets are asserted
+  reset_sync u_result_reset_sync (
+    .clk         (clk),
+    .rst_async_n (rst_n | trst_n),
+    .test_mode   (1'b0),
+    .rst_sync_n  (result_rst_n)
   );
 
   logic         read = 1'b0;
@@ -35,6 +45,7 @@ module factor_store_tb;
   factor_store u_dut (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .result_rst_n (result_rst_n),
     .test_mode    (1'b0),
     .read         (read),
     .write        (write),
@@ -184,7 +195,9 @@ module factor_store_tb;
     $display("factor_store_tb: reset");
     repeat (4) @(posedge clk);
     check(!bist_running && !bist_done && !read_valid, "status high in reset");
-    #1 rst_n = 1'b1;
+    #1;
+    rst_n = 1'b1;
+    trst_n = 1'b1;
     repeat (3) @(posedge clk);
 
     $display("factor_store_tb: write and read back single words");
@@ -250,6 +263,28 @@ module factor_store_tb;
     repeat (50) @(posedge clk);
     check(bist_fail == 10'b01_0000_0000 && bist_done, "fail flags not held");
 
+    $display("factor_store_tb: a core reset alone keeps done and the fail flags");
+    #1 rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    check(bist_fail == 10'b01_0000_0000 && bist_done, "done or the fail flags cleared by a core reset");
+    #1 rst_n = 1'b1;
+    repeat (5) @(posedge clk);
+    check(bist_fail == 10'b01_0000_0000 && bist_done && !bist_running,
+          $sformatf("after a core reset: done %0d, fail flags %b, expected done and macro 8", bist_done, bist_fail));
+
+    $display("factor_store_tb: trst_n alone keeps them, both resets together clear them");
+    #1 trst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    check(bist_fail == 10'b01_0000_0000 && bist_done, "done or the fail flags cleared by trst_n alone");
+    #1 rst_n = 1'b0;
+    #1 check(!bist_done && bist_fail == 10'd0, "done or the fail flags kept with both resets asserted");
+    repeat (3) @(posedge clk);
+    #1;
+    trst_n = 1'b1;
+    rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    check(!bist_done && bist_fail == 10'd0 && !bist_running, "BIST status set after both resets");
+
     $display("factor_store_tb: fault in the last read only, seen before done");
     #1 bist_start = 1'b1;
     @(posedge clk);
@@ -277,7 +312,7 @@ module factor_store_tb;
     @(posedge clk);
     #1 check(u_dut.pair_enable == 5'd0, "A_BIST_EN held two cycles into the reset");
     repeat (2) @(posedge clk);
-    check(!bist_running && !bist_done && bist_fail == 10'd0, "BIST state not cleared by the core reset");
+    check(!bist_running && !bist_done && bist_fail == 10'd0, "BIST running, or a result set, after a core reset stopped it");
     check(u_dut.pair_enable == 5'd0, "A_BIST_EN still high in reset");
     #1 rst_n = 1'b1;
     repeat (3) @(posedge clk);
