@@ -113,8 +113,34 @@ module tap_ctrl_tb;
     while (length > 0 && out[length] != 1'b1) length--;
   endtask
 
+  // Read BIST_STATUS from Run-Test/Idle while done and the fail flags change between two tck edges. lead is the
+  // count of rising edges from the change to the Capture-DR edge, 1 to 6.
+  task automatic status_across_change(int lead, logic done_value, logic [9:0] fail_value, output logic [11:0] status);
+    logic [63:0] out;
+    fork
+      begin
+        repeat (4) step(1'b0);
+        shift_dr(12, 64'h0, out);
+      end
+      begin
+        repeat (7 - lead) @(posedge tck);
+        #2;
+        bist_done = done_value;
+        bist_fail = fail_value;
+      end
+    join
+    status = out[11:0];
+  endtask
+
+  // Expect either no result or the whole result of the given run
+  task automatic check_one_run(logic [11:0] status, logic [9:0] fail_value, int lead, string change);
+    check(status == 12'h000 || status == {fail_value, 2'b01},
+          $sformatf("BIST_STATUS captured %b %0d tck edges after %s, not one run's result", status, lead, change));
+  endtask
+
   initial begin
     logic [63:0] out;
+    logic [11:0] status;
     logic [3:0]  captured;
     int          length;
 
@@ -209,6 +235,40 @@ module tap_ctrl_tb;
     repeat (3) @(posedge tck);
     shift_dr(12, 64'h0, out);
     check(out[11:0] == 12'b0, $sformatf("fail flags passed without done: %b", out[11:0]));
+
+    $display("tap_ctrl_tb: done and the fail flags of one run at every Capture-DR edge");
+    for (int lead = 1; lead <= 6; lead++) begin
+      bist_done = 1'b1;
+      bist_fail = 10'h004;
+      repeat (6) @(posedge tck);
+      shift_dr(12, 64'h0, out);
+      check(out[11:0] == {10'h004, 2'b01}, $sformatf("BIST_STATUS of a run that failed macro 2 read %b", out[11:0]));
+      status_across_change(lead, 1'b0, 10'h000, status);
+      check_one_run(status, 10'h004, lead, "done and the fail flags cleared together");
+      repeat (6) @(posedge tck);
+      status_across_change(lead, 1'b1, 10'h008, status);
+      check_one_run(status, 10'h008, lead, "a run that failed macro 3 set done");
+      repeat (6) @(posedge tck);
+      shift_dr(12, 64'h0, out);
+      check(out[11:0] == {10'h008, 2'b01}, $sformatf("BIST_STATUS of a run that failed macro 3 read %b", out[11:0]));
+      status_across_change(lead, 1'b0, 10'h000, status);
+      check_one_run(status, 10'h008, lead, "done and the fail flags cleared together");
+    end
+
+    $display("tap_ctrl_tb: trst_n alone keeps the result readable");
+    bist_done = 1'b1;
+    bist_fail = 10'h204;
+    repeat (6) @(posedge tck);
+    #7 trst_n = 1'b0;
+    #50 trst_n = 1'b1;
+    repeat (3) @(posedge tck);
+    step(1'b0);
+    load_instruction(BIST_STATUS, captured);
+    shift_dr(12, 64'h0, out);
+    check(out[11:0] == {10'h204, 2'b01}, $sformatf("BIST_STATUS after trst_n read %b", out[11:0]));
+    bist_done = 1'b0;
+    bist_fail = 10'h000;
+    repeat (6) @(posedge tck);
 
     $display("tap_ctrl_tb: Pause-DR keeps the shift");
     load_instruction(IDCODE, captured);
