@@ -3,6 +3,17 @@
 DESIGN_FAULTS :=
 
 # BIST request and result across resets
+DESIGN_FAULTS += bist_request_on_reset
+FAULT_RUN_bist_request_on_reset   := +test=bist
+FAULT_BENCH_bist_request_on_reset := 40 cycles after a core reset with BIST_CTRL at 1: STATUS reads
+
+DESIGN_FAULTS += bist_result_on_reset
+FAULT_RUN_bist_result_on_reset    := +test=bist
+FAULT_BENCH_bist_result_on_reset  := after a core reset with BIST_CTRL at 1, expected 001
+
+DESIGN_FAULTS += bist_fail_lags_done
+FAULT_UNIT_bist_fail_lags_done    := tap_ctrl_tb
+FAULT_BENCH_bist_fail_lags_done   := not the result of one run
 
 # AXI slave and coefficient stream across resets
 

@@ -135,7 +135,7 @@ module tap_ctrl_tb;
   // Expect either no result or the whole result of the given run
   task automatic check_one_run(logic [11:0] status, logic [9:0] fail_value, int lead, string change);
     check(status == 12'h000 || status == {fail_value, 2'b01},
-          $sformatf("BIST_STATUS captured %b %0d tck edges after %s, not one run's result", status, lead, change));
+          $sformatf("BIST_STATUS captured %b %0d tck edges after %s, not the result of one run", status, lead, change));
   endtask
 
   initial begin
