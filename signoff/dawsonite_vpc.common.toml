@@ -39,6 +39,12 @@ reason = "in test mode the reset synchronizers are bypassed and the tester chang
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_n", "trst_n"]
+to = ["u_result_reset_sync.*"]
+reason = "the BIST result clears only while rst_n and trst_n are both asserted, and that reset is released through a reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
 from = ["rst_n", "aresetn", "trst_n"]
 reason = "asynchronous reset ports, each released through a reset synchronizer in its own domain"
 
@@ -51,7 +57,7 @@ reason = "the TAP's test-mode register changes only while rst_n and aresetn are 
 scheme = "synchroniser"
 from = ["u_tap.bist_request_q*"]
 to = ["u_bist_request_sync.*"]
-reason = "the TAP's BIST request enters clk through a two-flop synchronizer, and a request is taken on its rising edge"
+reason = "the TAP's BIST request enters clk through a two-flop synchronizer and is taken on its rising edge. The synchronizer and the edge memory reset to 1, so a core reset makes no edge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -62,8 +68,8 @@ reason = "BIST busy and done enter tck through two-flop synchronizers in the TAP
 [[crossing]]
 scheme = "qualified"
 from = ["u_store.fail_q*"]
-to = ["u_tap.dr_shift*"]
-reason = "the fail flags hold still once done is set, and the TAP captures them only behind the synchronized done"
+to = ["u_tap.fail_captured*"]
+reason = "the fail flags hold still from the rise of done until the next BIST start, since no reset alone clears them, and the TAP loads them only at the rise of its synchronized done"
 
 [[crossing]]
 scheme = "other"
