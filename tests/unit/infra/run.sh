@@ -21,10 +21,11 @@ declare -A SOURCES=(
   [stream_tb]="$GATE $RTL/stream_in.sv $RTL/stream_out.sv"
   [axi_lite_slave_tb]="$RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/axi_lite_slave.sv"
   [axi_core_reset_tb]="$RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/axi_lite_slave.sv"
+  [axi_reset_edge_tb]="$RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/axi_lite_slave.sv"
   [tap_ctrl_tb]="$RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/tap_ctrl.sv"
   [factor_store_tb]="+define+FUNCTIONAL $GATE $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v $RTL/reset_sync.sv $RTL/sram_512x64.sv $RTL/mbist_ctrl.sv $RTL/factor_store.sv"
 )
-ORDER=${ORDER:-"stream_tb axi_lite_slave_tb axi_core_reset_tb tap_ctrl_tb factor_store_tb"}
+ORDER=${ORDER:-"stream_tb axi_lite_slave_tb axi_core_reset_tb axi_reset_edge_tb tap_ctrl_tb factor_store_tb"}
 
 passed=0
 failed=0
@@ -33,12 +34,12 @@ mkdir -p "$WORK"
 # A missing simulator or macro model is a failure, never a skip
 if ! command -v verilator > /dev/null; then
   echo "run.sh: verilator not found"
-  echo "0 passed, 5 failed"
+  echo "0 passed, $(echo $ORDER | wc -w) failed"
   exit 1
 fi
 if [ ! -f "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v" ]; then
   echo "run.sh: SRAM model not found in $SRAM"
-  echo "0 passed, 5 failed"
+  echo "0 passed, $(echo $ORDER | wc -w) failed"
   exit 1
 fi
 
