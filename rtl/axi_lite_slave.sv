@@ -64,6 +64,8 @@ module axi_lite_slave (
 
   // Requests toward clk
   logic          request_q;
+  logic          request_confirmed_q;
+  logic          request_toward_core;
   logic          access_write_q;
   logic [11:2]   access_addr_q;
   logic [31:0]   access_wdata_q;
@@ -197,6 +199,21 @@ module axi_lite_slave (
     end
   end
 
+  // Confirm the request at the next aclk edge.
+  // An AXI reset just before the accepting edge can leave request_q set beside
+  // a torn access. Its clear has then been low for a whole cycle at the next
+  // edge, so a torn access never reaches clk. Test mode needs no confirmation,
+  // because the tester moves the resets only between tck edges.
+  always_ff @(posedge aclk) begin
+    if (!axi_rst_n) begin
+      request_confirmed_q <= 1'b0;
+    end else begin
+      request_confirmed_q <= request_q & (state == REQUEST) & ~answer;
+    end
+  end
+
+  assign request_toward_core = test_mode ? request_q : request_confirmed_q;
+
   // Hold the access for the core
   always_ff @(posedge aclk) begin
     if (write_accept) begin
@@ -243,7 +260,7 @@ module axi_lite_slave (
   end
 
   // Issue no strobe for an access that a core reset has cut off
-  assign request_seen = request_q & axi_alive & core_alive_q & request_fresh_q;
+  assign request_seen = request_toward_core & axi_alive & core_alive_q & request_fresh_q;
 
   // Issue the one-cycle strobe toward the register file
   always_ff @(posedge clk or negedge core_rst_n) begin
