@@ -11,6 +11,9 @@ FAULT_BENCH_core_reset_split := axi_lite_slave: responding with no response vali
 DESIGN_FAULTS += coef_beat_torn
 FAULT_RUN_coef_beat_torn     := +test=resets
 FAULT_BENCH_coef_beat_torn   := coefficient beat changed in the core reset before a clk edge
+DESIGN_FAULTS += axi_reset_torn
+FAULT_UNIT_axi_reset_torn    := axi_reset_edge_tb
+FAULT_BENCH_axi_reset_torn   := register strobe for an access torn by the AXI reset
 
 # End of an update pass and the stored mask
 
