@@ -40,7 +40,7 @@ reason = "in test mode the reset synchronizers are bypassed and the tester chang
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn", "trst_n"]
-reason = "asynchronous reset ports, each asserted at once in its own domain and released through a reset synchronizer there; the AXI slave's state, response and ready logic sees the core reset only through a second two-flop synchronizer on aclk, so both of its edges reach that logic at aclk edges"
+reason = "asynchronous reset ports, each asserted at once in its own domain and released through a reset synchronizer there; the AXI slave's state, response and ready logic sees the core reset only through a second two-flop synchronizer on aclk, so both of its edges reach that logic at aclk edges; a request crosses to clk only from a flop set at the aclk edge after its acceptance, which an AXI reset that fell before that acceptance holds clear, so an access that such a reset split never reaches the core"
 
 [[crossing]]
 scheme = "static"
