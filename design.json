@@ -39,7 +39,7 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=masks", "+test=stalls +seed=1", "+test=stalls +seed=2",
-                 "+test=resets", "+test=errors", "+test=overflow", "+test=bist", "+test=axi", "+test=solve",
+                 "+test=resets", "+test=errors", "+test=bist", "+test=axi", "+test=solve",
                  "+test=axi_reset_test_mode", "+test=reset_phases",
                  "+test=held_responses"]
   },

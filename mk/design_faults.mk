@@ -30,15 +30,15 @@ FAULT_BENCH_axi_reset_torn   := register strobe for an access torn by the AXI re
 
 # Overflow flag
 DESIGN_FAULTS += overflow_h2_untagged
-FAULT_RUN_overflow_h2_untagged   := +test=overflow
+FAULT_RUN_overflow_h2_untagged   := +test=errors
 FAULT_BENCH_overflow_h2_untagged := overflow case 0, update pass: ERROR reads 00000000, expected 00000004
 
 DESIGN_FAULTS += overflow_past_pivot
-FAULT_RUN_overflow_past_pivot   := +test=overflow
+FAULT_RUN_overflow_past_pivot   := +test=errors
 FAULT_BENCH_overflow_past_pivot := overflow case 2, factor pass: ERROR reads 0000000e, expected 0000000a
 
 DESIGN_FAULTS += overflow_next_deletion
-FAULT_RUN_overflow_next_deletion   := +test=overflow
+FAULT_RUN_overflow_next_deletion   := +test=errors
 FAULT_BENCH_overflow_next_deletion := overflow case 9, update pass: ERROR reads 0000000e, expected 0000000a
 
 .PHONY: test-design-faults $(addprefix test-design-fault-,$(DESIGN_FAULTS))
