@@ -262,6 +262,7 @@ module dawsonite_vpc #(
     .out_last         (out_last),
     .out_user         (out_user),
     .out_ready        (out_ready),
+    .out_pending      (coef_tvalid),
     .store_read       (store_read),
     .store_write      (store_write),
     .store_address    (store_address),

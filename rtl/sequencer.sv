@@ -28,6 +28,7 @@ module sequencer #(
   output logic         out_last,
   output logic [1:0]   out_user,
   input  logic         out_ready,
+  input  logic         out_pending,
 
   output logic         store_read,
   output logic         store_write,
@@ -84,7 +85,8 @@ module sequencer #(
     UPDATE_DELETE,
     UPDATE_SOLVE,
     UPDATE_CORRECT,
-    UPDATE_FINISH
+    UPDATE_FINISH,
+    UPDATE_HANDOVER
   } pass_state_t;
 
   // Channel side of an update group
@@ -488,6 +490,11 @@ module sequencer #(
         end
         UPDATE_FINISH: begin
           if (drain_done) begin
+            pass_state <= UPDATE_HANDOVER;
+          end
+        end
+        UPDATE_HANDOVER: begin
+          if (!out_pending) begin
             pass_state <= PASS_IDLE;
           end
         end
@@ -495,8 +502,9 @@ module sequencer #(
     end
   end
 
+  // An update pass ends once its last beat has left the port, not when it enters the output registers
   assign pass_complete = (pass_state == FACTOR_STORE && store_step == 2'd1 && last_group)
-                       || (pass_state == UPDATE_FINISH && drain_done);
+                       || (pass_state == UPDATE_HANDOVER && !out_pending);
 
   // Group starts and finishes
   assign group_started  = (pass_state == FACTOR_LOAD && factor_load_beat && in_index == 4'd0)
