@@ -294,12 +294,55 @@ def test_masks_and_refusals():
 
     block = vm.Block()
     block.factor_pass(grams, 0x7F, 0, 4)
+    assert not block.factor_valid and block.factor_mask == 0x7F
+    block.factor_pass(fill_grams(), 0x7F, 0, 256)
+    block.factor_pass(grams, 0x7F, 0, 4)
     assert block.factor_valid and block.factor_mask == 0x7F
     assert block.update_pass(channels, 0x80, 0, 4) is None
     assert block.update_pass(channels, 0x7F, 0, 4) is None
     assert block.error == vm.ERROR_REFUSED_MASK
     assert len(block.update_pass(channels, 0x01, 0, 4)) == 4
     assert block.factor_mask == 0x7E and not block.factor_valid
+
+
+def fill_grams():
+    return [vm.gram_from_channel(gv.identity_channel())] * 256
+
+
+def test_shorter_factor_pass_keeps_factor_valid_only_as_a_refresh():
+    channels = random_channels(52, 0.1, 4)
+    grams = [vm.gram_from_channel(channel) for channel in channels]
+
+    # Check a refresh with the stored mask, then solve on it
+    block = vm.Block()
+    block.factor_pass(fill_grams(), 0xFF, 0, 256)
+    block.factor_pass(grams, 0xFF, 10, 4)
+    assert block.factor_valid and block.factor_mask == 0xFF
+    assert len(block.update_pass(channels, 0x00, 10, 4)) == 4
+
+    # Check a shorter pass over another mask
+    block = vm.Block()
+    block.factor_pass(fill_grams(), 0xFF, 0, 256)
+    block.factor_pass(grams[:2], 0xFF, 10, 2)
+    block.factor_pass(grams[2:], 0xFE, 12, 2)
+    assert not block.factor_valid and block.factor_mask == 0xFE
+    assert block.update_pass(channels, 0x00, 10, 4) is None
+    assert block.error == vm.ERROR_REFUSED_INVALID
+
+    # Check a shorter pass after a shorter update, with the mask that the update left
+    block = vm.Block()
+    block.factor_pass(fill_grams(), 0xFF, 0, 256)
+    block.factor_pass(grams, 0xFF, 10, 4)
+    block.update_pass(channels[:2], 0x01, 10, 2)
+    assert not block.factor_valid and block.factor_mask == 0xFE
+    block.factor_pass(grams[:2], 0xFE, 10, 2)
+    assert not block.factor_valid and block.factor_mask == 0xFE
+    assert block.update_pass(channels, 0x00, 10, 4) is None
+    assert block.error == vm.ERROR_REFUSED_INVALID
+
+    # Check that a pass over every group sets factor valid whatever came before
+    block.factor_pass(fill_grams(), 0xFE, 0, 256)
+    assert block.factor_valid and block.factor_mask == 0xFE
 
 
 def test_update_pass_over_every_group_keeps_factor_valid():

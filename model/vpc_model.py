@@ -413,7 +413,11 @@ class Block:
             self.store[first + index] = pack_factor(factor)
             self.group_done += 1
         else:
-            self.factor_valid = True
+            # A shorter pass keeps factor valid only as a refresh of the stored mask
+            if count == 256:
+                self.factor_valid = True
+            elif active_mask != self.factor_mask:
+                self.factor_valid = False
             self.factor_mask = active_mask
         return []
 
