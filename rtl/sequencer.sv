@@ -383,8 +383,12 @@ module sequencer #(
             factor_valid <= 1'b0;
           end
         end else begin
-          factor_mask  <= run_active;
-          factor_valid <= 1'b1;
+          factor_mask <= run_active;
+          if (run_count == 9'h100) begin
+            factor_valid <= 1'b1;
+          end else if (run_active != factor_mask) begin
+            factor_valid <= 1'b0;
+          end
         end
       end
       if (bist_start) begin
