@@ -7,6 +7,13 @@ DESIGN_FAULTS :=
 # AXI slave and coefficient stream across resets
 
 # End of an update pass and the stored mask
+DESIGN_FAULTS += pass_done_before_last_beat
+FAULT_RUN_pass_done_before_last_beat   := +test=workload
+FAULT_BENCH_pass_done_before_last_beat := 500 cycles into a coefficient stall before
+
+DESIGN_FAULTS += factor_valid_any_range
+FAULT_RUN_factor_valid_any_range   := +test=workload
+FAULT_BENCH_factor_valid_any_range := an update was accepted on stored factors that are not all of FACTOR_MASK
 
 # Overflow flag
 
