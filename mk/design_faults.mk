@@ -27,6 +27,13 @@ FAULT_UNIT_axi_reset_torn    := axi_reset_edge_tb
 FAULT_BENCH_axi_reset_torn   := register strobe for an access torn by the AXI reset
 
 # End of an update pass and the stored mask
+DESIGN_FAULTS += pass_done_before_last_beat
+FAULT_RUN_pass_done_before_last_beat   := +test=workload
+FAULT_BENCH_pass_done_before_last_beat := 500 cycles into a coefficient stall before
+
+DESIGN_FAULTS += factor_valid_any_range
+FAULT_RUN_factor_valid_any_range   := +test=workload
+FAULT_BENCH_factor_valid_any_range := an update was accepted on stored factors that are not all of FACTOR_MASK
 
 # Overflow flag
 DESIGN_FAULTS += overflow_h2_untagged
