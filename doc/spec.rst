@@ -138,7 +138,10 @@ sets ``ERROR.PIVOT`` and aborts the pass. A Gram matrix that is not positive
 definite gives this error.
 
 Overflow. Any saturation in the arithmetic below sets the sticky
-``ERROR.OVERFLOW``. The pass goes on with the saturated value.
+``ERROR.OVERFLOW``. The pass goes on with the saturated value. A pivot error
+stops the arithmetic at the failing pivot or ``gamma``, so no value after it
+sets ``OVERFLOW``, including the next group's deletion, which the block may
+already have begun. Saturations before it stay flagged.
 
 Numeric formats
 ---------------
@@ -234,9 +237,8 @@ ignored), and ``l_ij`` for ``L[a_i][a_j]``. For ``j = 0`` to ``n - 1``::
         l_ij = sat16(rnd(t_ij * r_j, 15))
 
 ``t_ij`` is the entry before division by the pivot, so ``t_jk`` stands for
-``l_jk d_k``. A ``d_j`` below 4096, taken before the clamp, is a pivot error.
-The group's arithmetic stops at that pivot, so its clamp and the values after
-it set no overflow. Saturations earlier in the pass stay flagged.
+``l_jk d_k``. A ``d_j`` below 4096, taken before the clamp, is a pivot error,
+and its own clamp sets no overflow.
 
 Line deletion arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,7 +300,7 @@ order, with ``v_k = C[c][a_k]``::
 
 All ``h`` of one idle receiver are formed from ``P`` before any column of that
 step changes. A ``gamma`` below 4096, taken before the clamp, is a pivot error,
-and as in the factor pass the group's arithmetic stops there.
+and its own clamp sets no overflow.
 The coefficient sent for transmitter ``a_i`` and receiver ``a_c`` is
 ``P[i][a_c]``; every coefficient in an idle row or column is zero.
 
