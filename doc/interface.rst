@@ -147,7 +147,8 @@ to them are ignored.
      - 0x000
      - 8:0 groups finished in the running or last pass. A group of an update
        pass is finished when its last beat enters the coefficient stream's
-       output registers.
+       two output registers, so the count can be full while two beats still
+       wait at the port.
    * - 0x028
      - PASS_CYCLES
      - RO
@@ -170,11 +171,10 @@ set ``ABORTED``. ``BIST_BUSY`` is high while BIST is requested and waiting and
 while it runs.
 ``DONE`` is set when a pass completes and cleared by the next accepted start.
 ``BUSY`` is high from an accepted start until completion or abort. An update
-pass completes once its last coefficient beat has been transferred at the port
-(``coef_tvalid`` low again), so a consumer stall at the end of the pass keeps
-``BUSY`` high and counts in ``PASS_CYCLES``. The masks and the group range
-are latched at the start, so writes to them during a pass apply to the next
-pass. The counters ``PASS_CYCLES``, ``MAX_GROUP_CYCLES`` and
+pass completes in the cycle after its last coefficient beat has moved at the
+port, so a consumer stall at the end of the pass keeps ``BUSY`` high and counts
+in ``PASS_CYCLES``. The masks and the group range are latched at the start,
+so writes to them during a pass apply to the next pass. The counters ``PASS_CYCLES``, ``MAX_GROUP_CYCLES`` and
 ``MAX_PIVOT_CYCLES`` are cleared at an accepted start and hold their values
 after the pass. After an abort they hold what they counted up to it, but a
 core reset clears them.

@@ -78,8 +78,8 @@ For each group the block:
 6. sends the coefficient matrix (16 beats) on the coefficient stream.
 
 The block may overlap these steps across groups in any way that keeps the
-stream order. The pass completes once its last coefficient beat has been
-transferred at the port (``coef_tvalid`` low again). On completion
+stream order. The pass completes in the cycle after its last coefficient
+beat has moved at the port. On completion
 ``FACTOR_MASK`` loses the bits of ``LEAVE_MASK``. If the pass covered fewer
 than 256 groups, the store then holds factors of two different masks, so
 factor valid is cleared.
@@ -356,8 +356,10 @@ counts its own cycles, and the counts can be read as registers:
   read, the scale of the column below it and the final term of the next
   pivot. Every factor pass with two active lines or more therefore reads the
   same figure.
-* ``PASS_CYCLES``: cycles from the start of the last pass to its completion,
-  so a consumer stall at the end of an update pass counts.
+* ``PASS_CYCLES``: cycles of the last pass, from its accepted start to the
+  cycle in which its last coefficient beat moves at the port (update) or to
+  its last store write (factor), so a consumer stall at the end of an update
+  pass counts.
 
 The limits are 300 cycles a group and 76,800 a pass with one line leaving,
 336 cycles a group for every leave mask (the 0.75 ms frame is 86,250 cycles
