@@ -423,7 +423,9 @@ provided that no group was dropped. A group is cut short in two cases:
   The block still sends the beats that its two output registers hold, at
   most two, and then sends nothing more in that pass.
 * A core reset drops ``coef_tvalid`` at once, whatever the output registers
-  hold.
+  hold. ``coef_tdata``, ``coef_tlast`` and ``coef_tuser`` change only at clk
+  edges and read zero from the first clk edge of the reset, so a beat that
+  you take is always whole.
 
 In both cases the cut group has no ``coef_tlast`` and is dropped at the next
 ``coef_tuser[0]``, which is the first beat of the next pass. Your consumer

@@ -66,11 +66,14 @@ high and every beat is discarded, until the next pass start.
 The coefficient stream carries one coefficient matrix a group of an update
 pass. ``coef_tvalid`` falls at once when ``rst_n`` is asserted and is low in
 reset. ``coef_tdata``, ``coef_tlast`` and ``coef_tuser`` change only at clk
-edges, and read zero from the first clk edge of a core reset. In functional
-and BIST mode, while ``coef_tvalid`` is low, they hold the last beat offered,
-or zero after a core reset. In test mode they are free while ``coef_tvalid``
-is low. A core reset can end a group early; the consumer drops that group
-when the next ``coef_tuser[0]`` arrives.
+edges, and read zero from the first clk edge of a core reset, so a beat that
+you take is always whole. In functional and BIST mode, while ``coef_tvalid``
+is low, they hold the last beat offered, or zero after a core reset. In test
+mode their registers are clocked at every rising edge of tck, so while
+``coef_tvalid`` is low they follow the block's internal beat data, and they
+read zero from the first tck edge of a core reset. A core reset can end a
+group early, and the consumer drops that group when the next
+``coef_tuser[0]`` arrives.
 
 Registers
 ---------

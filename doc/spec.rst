@@ -478,7 +478,8 @@ matrix stream       main register (129)                     ``main_advance`` wit
                                                             or ``ready_q``
 matrix stream       register slice (133)                    ``transfer``
 coefficient stream  skid register (131)                     ``accept``
-coefficient stream  main register (131)                     ``skid_valid`` or ``beat_valid``
+coefficient stream  main register (131)                     ``skid_valid``, ``beat_valid`` or the
+                                                            core reset
 ==================  ======================================  ===================================
 
 A staging register is clocked only in the cycle after a functional or BIST
@@ -486,7 +487,11 @@ read at its macro, because its value is used only in the next cycle. Its gate
 adds no delay to the macro's read path, and each macro has its own gate so
 that the gate can be placed beside the macro. The main registers of the
 streams are clocked only as a beat enters them, so that between beats the
-coefficient ports hold the last beat offered. The BIST controller holds its
+coefficient ports hold the last beat offered. A core reset drops
+``coef_tvalid`` at once and enables the coefficient main register's gate, so
+``coef_tdata``, ``coef_tlast`` and ``coef_tuser`` change only at clk edges and
+read zero from the first clk edge of the reset. A beat that the consumer
+takes as the reset asserts is therefore whole. The BIST controller holds its
 idle values between marches, and the gate stays open through every core
 reset, which clears its BIST pin flops.
 
