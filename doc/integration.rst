@@ -308,9 +308,10 @@ reset      clock   effect when asserted alone
 =========  ======  =========================================================
 rst_n      clk     The running pass is aborted, factor valid and the
                    registers are cleared, and the coefficient stream stops,
-                   which can cut a group. AXI accesses are not accepted, and
-                   those already accepted are answered with SLVERR. After
-                   release the matrix stream is flushed until the next start.
+                   which can cut a group. From the second rising edge of
+                   aclk, AXI accesses are not accepted and those that wait
+                   are answered with SLVERR. After release the matrix
+                   stream is flushed until the next start.
 aresetn    aclk    Only the AXI4-Lite channel state is cleared. A running
                    pass goes on, and an access in flight is dropped without
                    a response.
@@ -327,15 +328,16 @@ reset      rules for the chip
 =========  =================================================================
 rst_n      Assert at any time, and it acts at once. The core leaves reset
            on the second clk edge after the release, so clk must run. The
-           AXI slave holds its ready outputs low until it has seen the
-           release through its own synchronizer on aclk, so aclk must run
-           too. Run a factor pass over all 256 groups before the next
+           AXI slave sees both edges of the reset through synchronizers on
+           aclk. Its ready outputs fall at the second rising edge of aclk
+           after rst_n falls and can rise again at the fourth after it
+           rises, so aclk must run too. Run a factor pass over all 256 groups before the next
            update pass, because factor valid is clear. A core reset keeps
            BIST's done and fail flags, and neither starts nor repeats a
            BIST run, even with BIST_CTRL left at 1.
 aresetn    Assert at any time, and it acts at once. A running pass and a
-           BIST run go on. After the release the slave raises its ready
-           outputs within a few aclk cycles. Reset the AXI master with it,
+           BIST run go on. After the release the slave can raise its
+           ready outputs from the sixth rising edge of aclk. Reset the AXI master with it,
            because an access in flight is dropped without a response.
 trst_n     Assert at power-up with the other two. In test mode assert it
            only while rst_n and aresetn are asserted (see below). A BIST run
@@ -345,8 +347,10 @@ trst_n     Assert at power-up with the other two. In test mode assert it
            rising edge of tck after trst_n rises.
 =========  =================================================================
 
-No port accepts a transfer while the logic behind it is in reset, so a
-master only has to wait for ready.
+No port accepts a transfer while the logic behind it is in reset, but for
+the AXI slave in the first two aclk edges of a core reset. An access that it
+accepts there is answered SLVERR and never carried out, so a master only has
+to wait for ready.
 
 At power-up, assert all three resets together. trst_n then clears
 test_mode before the core and AXI resets are released.

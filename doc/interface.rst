@@ -79,14 +79,26 @@ Registers
 ---------
 
 The AXI4-Lite slave serves one access at a time, and takes a write's address
-and data in the same cycle. Addresses are byte addresses of 32-bit registers;
-bits 1:0 of the address are ignored. Every register is a core register: while
-the core is in reset no access is accepted, and an access accepted before the
-reset answers SLVERR. An address outside the table answers SLVERR, and a write
-to a read-only register is ignored with OKAY. A read answered SLVERR returns
-zero after a core reset, and undefined data for an address outside the table.
-Byte strobes are honoured. Bits outside the listed fields read 0, and writes
-to them are ignored.
+and data in the same cycle. In functional and BIST mode the response is valid
+from the third rising edge of aclk after the handshake, and in test mode from
+the third rising edge of tck. Addresses are byte addresses of 32-bit
+registers, and bits 1:0 of the address are ignored.
+
+Every register is a core register. The slave sees a core reset at aclk
+edges. Its ready outputs fall at the second rising edge of aclk after
+``rst_n`` falls, and at the next edge every access that waits is answered
+SLVERR. An access accepted after ``rst_n`` falls, up to that second edge, is
+answered SLVERR too. An access answered SLVERR at a core reset is never
+carried out after the reset. The ready outputs can rise again at the fourth
+rising edge of aclk after ``rst_n`` rises, or at the sixth after ``aresetn``
+rises if that comes later. In test mode the slave sees ``rst_n`` at once, and
+its ready outputs fall with it.
+
+An address outside the table answers SLVERR, and a write to a read-only
+register is ignored with OKAY. A read answered SLVERR returns zero after a
+core reset, and undefined data for an address outside the table. Byte
+strobes are honoured. Bits outside the listed fields read 0, and writes to
+them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -177,10 +189,10 @@ while it runs.
 pass completes in the cycle after its last coefficient beat has moved at the
 port, so a consumer stall at the end of the pass keeps ``BUSY`` high and counts
 in ``PASS_CYCLES``. The masks and the group range are latched at the start,
-so writes to them during a pass apply to the next pass. The counters ``PASS_CYCLES``, ``MAX_GROUP_CYCLES`` and
-``MAX_PIVOT_CYCLES`` are cleared at an accepted start and hold their values
-after the pass. After an abort they hold what they counted up to it, but a
-core reset clears them.
+so writes to them during a pass apply to the next pass. The counters
+``PASS_CYCLES``, ``MAX_GROUP_CYCLES`` and ``MAX_PIVOT_CYCLES`` are cleared
+at an accepted start and hold their values after the pass. After an abort
+they hold what they counted up to it, but a core reset clears them.
 ``MAX_GROUP_CYCLES`` and ``MAX_PIVOT_CYCLES`` stop at 0xFFFF.
 
 Requests that meet
@@ -208,11 +220,19 @@ leaving no line
 BIST requested during a pass                            BIST waits for the end of the pass
 BIST requested while BIST waits or runs                 ignored; one run follows
 ABORT with no pass running                              no effect, except that ERROR.ABORTED is not set
-access while the core is in reset                       not accepted (ready low)
-access accepted just before a core reset                answered with SLVERR
+access offered from the second rising edge of aclk      not accepted (ready low)
+after ``rst_n`` falls to the fourth after it rises
+access waiting at a core reset                          answered with SLVERR at the third rising
+                                                        edge of aclk after ``rst_n`` falls, unless
+                                                        the core answered it before the second;
+                                                        never carried out after the reset
+access accepted after ``rst_n`` falls, up to the        answered with SLVERR; never carried out
+second rising edge of aclk
 access waiting at an ``rst_n`` pulse between two tck    answered with SLVERR at the next rising
-edges in test mode                                      edge of tck (from release 2.1); a
-                                                        response already valid keeps its OKAY
+edges in test mode                                      edge of tck; a response already valid
+                                                        keeps its OKAY
+access whose handshake edge an AXI reset meets          dropped with no response; never takes
+                                                        effect
 access in flight at an AXI reset                        dropped with no response; a write may or
                                                         may not have taken effect (order free)
 access in flight at an AXI reset between two tck        the same as at any AXI reset

@@ -389,9 +389,10 @@ Resets
 reset      domain  effect when asserted alone
 =========  ======  =========================================================
 rst_n      clk     Aborts any pass and clears factor valid and the registers.
-                   The AXI slave stops accepting accesses at once and
-                   answers every access that it has already accepted with
-                   SLVERR. The coefficient stream stops, and can cut a group.
+                   From the second rising edge of aclk the AXI slave
+                   accepts no access and answers every access that waits
+                   with SLVERR. The coefficient stream stops, and can cut a
+                   group.
                    The matrix stream is flushed after release. BIST's done
                    and fail flags are kept, and no BIST run starts or
                    repeats, even with BIST_CTRL left at 1.
@@ -411,11 +412,24 @@ and fail flags.
 Each reset asserts asynchronously and is released through a reset
 synchronizer in its own domain. The SRAM control flops and the flops that
 carry requests and responses between clk and aclk have synchronous clears, so
-a reset never cuts a macro write in its hold window. The AXI slave learns of a
-core reset through a synchronizer whose output asserts asynchronously with
-``rst_n`` and releases two aclk cycles after both resets are high; its ready
-outputs are cleared by it directly. The core learns of an AXI reset through a
-two-flop synchronizer and then drops any request in flight.
+a reset never cuts a macro write in its hold window.
+
+The AXI slave learns of a core reset through a reset synchronizer on aclk
+followed by a two-flop synchronizer, so both edges of the reset reach its
+logic at aclk edges. Its ready outputs fall at the second rising edge of aclk
+after ``rst_n`` falls, and at the next edge every access that waits for the
+core is answered SLVERR, with read data zero. An access that the core
+answered before that second edge keeps its response. An access can still be
+accepted up to that edge, and is then answered SLVERR. No access answered
+SLVERR at a core reset is carried out after the reset, because the core takes
+no request from before it. The ready outputs can rise again at the fourth
+rising edge of aclk after ``rst_n`` rises, or at the sixth after ``aresetn``
+rises if that comes later, so aclk must run.
+
+The core learns of an AXI reset through a two-flop synchronizer and then
+drops any request in flight. In functional and BIST mode a request reaches
+the core only at the rising edge of aclk after its handshake, so an access
+whose handshake edge an AXI reset meets never takes effect.
 
 In test mode the reset synchronizers are bypassed, so you can pulse
 ``aresetn`` between two tck edges. The request and acknowledge flags between
@@ -428,11 +442,12 @@ nothing while the request is set or the acknowledge is high, so an access
 that you offer in the first cycle after the pulse is accepted at the fourth
 rising edge of tck at the latest and is answered on its own acknowledge.
 
-A pulse of ``rst_n`` between two tck edges in test mode clears the core, and
-from release 2.1 the slave sees it too. One of its flops marks the pulse until
-the next rising edge of tck, where an access that waits is answered SLVERR,
-with read data zero, and no register strobe is issued for it. A response that
-is already valid keeps its OKAY. That flop is on no scan chain.
+In test mode the slave's two synchronizers are bypassed too, so its ready
+outputs fall with ``rst_n``. A pulse of ``rst_n`` between two tck edges
+clears the core, and one of the slave's flops marks the pulse until the next
+rising edge of tck, where an access that waits is answered SLVERR, with read
+data zero, and no register strobe is issued for it. A response that is
+already valid keeps its OKAY.
 
 Modes
 ~~~~~
