@@ -308,10 +308,12 @@ reset      clock   effect when asserted alone
 =========  ======  =========================================================
 rst_n      clk     The running pass is aborted, factor valid and the
                    registers are cleared, and the coefficient stream stops,
-                   which can cut a group. From the second rising edge of
-                   aclk, AXI accesses are not accepted and those that wait
-                   are answered with SLVERR. After release the matrix
-                   stream is flushed until the next start.
+                   which can cut a group. A BIST run in progress stops,
+                   and a BIST request that waits is dropped. From the
+                   second rising edge of aclk, AXI accesses are not
+                   accepted and those that wait are answered with SLVERR.
+                   After release the matrix stream is flushed until the
+                   next start.
 aresetn    aclk    Only the AXI4-Lite channel state is cleared. A running
                    pass goes on, and an access in flight is dropped without
                    a response.
@@ -333,8 +335,9 @@ rst_n      Assert at any time, and it acts at once. The core leaves reset
            after rst_n falls and can rise again at the fourth after it
            rises, so aclk must run too. Run a factor pass over all 256 groups before the next
            update pass, because factor valid is clear. A core reset keeps
-           BIST's done and fail flags, and neither starts nor repeats a
-           BIST run, even with BIST_CTRL left at 1.
+           the done and fail flags of a completed BIST run and starts no
+           run, so shift a 0 and then a 1 into BIST_CTRL to request one
+           after it. A run that it stops reads done and the flags as 0.
 aresetn    Assert at any time, and it acts at once. A running pass and a
            BIST run go on. After the release the slave can raise its
            ready outputs from the sixth rising edge of aclk. Reset the AXI master with it,
@@ -573,7 +576,8 @@ Leaving test mode
 2. Load TEST_MODE and shift a 0, or reset the TAP.
 3. Run clk and aclk and release rst_n and aresetn. The reset synchronizers,
    held in reset throughout test mode, then release each domain on its own
-   clock.
+   clock. BIST's done and fail flags read 0 afterwards, because their own
+   synchronizer was held in reset too.
 4. Run a factor pass over all 256 groups, because the core reset has
    cleared factor valid.
 
@@ -586,8 +590,10 @@ Memory BIST
 Memory BIST runs in functional mode, with test_mode at 0, rst_n released
 and clk at 115 MHz.
 
-1. Load BIST_CTRL and shift a 1 into its register. A request is taken on
-   the rising edge of the request bit, so shift a 0 first if it is already 1.
+1. Load BIST_CTRL and shift a 0 and then a 1 into its register. A request
+   is taken only on a rise of the synchronized request bit while the core
+   is out of reset, so a bit that is already 1, or that rose during a core
+   reset, requests nothing.
 2. If a pass is running, the request waits until the pass ends, and
    ``STATUS.BIST_BUSY`` is set. Starts are refused until BIST is done.
 3. Read BIST_STATUS until its done bit is set. Bits 11:2 are the fail flags

@@ -219,6 +219,12 @@ LEAVE_MASK naming a line outside FACTOR_MASK, or        refused, REFUSED_MASK
 leaving no line
 BIST requested during a pass                            BIST waits for the end of the pass
 BIST requested while BIST waits or runs                 ignored; one run follows
+BIST_CTRL rising while ``rst_n`` is asserted            not taken; no run follows
+core reset while a BIST request waits for a pass        the request is dropped; no run follows
+core reset during a BIST run                            the run stops; done and the fail flags
+                                                        read 0
+TAP reset while a BIST request waits for a pass, or     the run takes place and completes
+during a BIST run
 ABORT with no pass running                              no effect, except that ERROR.ABORTED is not set
 access offered from the second rising edge of aclk      not accepted (ready low)
 after ``rst_n`` falls to the fourth after it rises
@@ -259,12 +265,17 @@ BIST_STATUS  1010    12      read only: 0 done, 1 busy (waiting or running),
                              11:2 fail flags of macros 0 to 9
 ===========  ======  ======  =================================================
 
-A BIST request is taken on the rising edge of the synchronized request bit,
-so a run is requested only when BIST_CTRL rises from 0 to 1. A core reset
-neither starts nor repeats a run, even with BIST_CTRL left at 1. Done and the
-fail flags hold through a core reset and through a TAP reset until the next
-BIST run starts. ``rst_n`` and ``trst_n`` asserted together, as at power-up,
-clear them. One read of BIST_STATUS gives done and the fail flags of one run.
+A BIST request is taken on the rising edge of the synchronized request bit
+while the core is out of reset, so a run is requested only when BIST_CTRL
+rises from 0 to 1. A rise while ``rst_n`` is asserted is not taken, and a
+core reset starts no run, so after a core reset you shift a 0 and then a 1
+to request one. A core reset stops a run in progress, and done and the fail
+flags then read 0, because the run's start cleared them. Otherwise done and
+the fail flags hold until the next BIST run starts, also through a core
+reset or a TAP reset alone. ``rst_n`` and ``trst_n`` asserted together, as
+at power-up, clear them, and so does leaving test mode. The TAP takes the
+flags at the rise of its synchronized done, so one read of BIST_STATUS gives
+done and the fail flags of one run.
 
 test_mode may change only while rst_n and aresetn are asserted. A TAP reset
 (trst_n or the Test-Logic-Reset state) clears test_mode, so in test mode it

@@ -393,9 +393,10 @@ rst_n      clk     Aborts any pass and clears factor valid and the registers.
                    accepts no access and answers every access that waits
                    with SLVERR. The coefficient stream stops, and can cut a
                    group.
-                   The matrix stream is flushed after release. BIST's done
-                   and fail flags are kept, and no BIST run starts or
-                   repeats, even with BIST_CTRL left at 1.
+                   The matrix stream is flushed after release. A BIST run
+                   in progress stops, and a BIST request that waits is
+                   dropped. No BIST run starts, whatever BIST_CTRL holds.
+                   Done and the fail flags of a completed run are kept.
 aresetn    aclk    Clears the AXI4-Lite channel state only. A running pass
                    goes on. A register access in flight is dropped without a
                    response, and the core side forgets it. The same holds in
@@ -403,11 +404,14 @@ aresetn    aclk    Clears the AXI4-Lite channel state only. A running pass
 trst_n     tck     Resets the TAP controller, the instruction register, the
                    test-mode and BIST request registers. A BIST request that
                    waits for a pass, and a run in progress, complete. The
-                   result is kept in the core.
+                   result is kept in the core, and BIST_STATUS shows it
+                   again once the TAP has taken it anew.
 =========  ======  =========================================================
 
 ``rst_n`` and ``trst_n`` asserted together, as at power-up, clear BIST's done
-and fail flags.
+and fail flags, through a reset synchronizer of their own on clk. That
+synchronizer is held in reset in test mode, so leaving test mode clears them
+too.
 
 Each reset asserts asynchronously and is released through a reset
 synchronizer in its own domain. The SRAM control flops and the flops that
@@ -552,10 +556,15 @@ cycle after the last ``A_BIST_MEN``, also when a core reset stops the march.
 BIST overwrites every group of the store. BIST clears factor valid and leaves
 ``FACTOR_MASK`` as it is.
 
-A BIST run is requested only when the TAP's BIST_CTRL register rises from 0
-to 1. Done and the ten fail flags hold until the next run starts, and the TAP
-reads those of one run together. Section "Resets" gives what each reset does
-to them.
+A BIST request is taken on the rising edge of the synchronized BIST_CTRL bit
+while the core is out of reset. A rise of BIST_CTRL while ``rst_n`` is
+asserted is not taken, and a core reset starts no run, so after a core reset
+you shift a 0 and then a 1 into BIST_CTRL to request one. A run's start
+clears done and the ten fail flags, so after a run that a core reset stopped
+they read 0. Otherwise they hold until the next run starts. The TAP takes the
+flags into tck at the rise of its synchronized done, so BIST_STATUS shows done
+and the flags of one run. Section "Resets" gives what each reset does to
+them.
 
 Test
 ----
