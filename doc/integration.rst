@@ -333,7 +333,7 @@ rst_n      Assert at any time, and it acts at once. The core leaves reset
            AXI slave sees both edges of the reset through synchronizers on
            aclk. Its ready outputs fall at the second rising edge of aclk
            after rst_n falls and can rise again at the fourth after it
-           rises, so aclk must run too. Run a factor pass over all 256 groups before the next
+           rises, so aclk must run too. Run a factor pass before the next
            update pass, because factor valid is clear. A core reset keeps
            the done and fail flags of a completed BIST run and starts no
            run, so shift a 0 and then a 1 into BIST_CTRL to request one
@@ -578,8 +578,7 @@ Leaving test mode
    held in reset throughout test mode, then release each domain on its own
    clock. BIST's done and fail flags read 0 afterwards, because their own
    synchronizer was held in reset too.
-4. Run a factor pass over all 256 groups, because the core reset has
-   cleared factor valid.
+4. Run a factor pass, because the core reset has cleared factor valid.
 
 Outside scan, hold scan_en low. A high scan_en in functional operation
 switches every scan flop to its scan input.
@@ -598,8 +597,7 @@ and clk at 115 MHz.
    ``STATUS.BIST_BUSY`` is set. Starts are refused until BIST is done.
 3. Read BIST_STATUS until its done bit is set. Bits 11:2 are the fail flags
    of macros 0 to 9.
-4. Run a factor pass over all 256 groups, because BIST clears factor
-   valid.
+4. Run a factor pass, because BIST clears factor valid.
 
 BIST tests one facing pair of SRAMs at a time, to keep its power below that
 of the update pass. The table above gives its run time.

@@ -214,7 +214,8 @@ CTRL with ABORT and one or both START bits              the abort is done; the s
                                                         and nothing is refused
 start while a pass runs                                 refused, REFUSED_BUSY; the pass goes on
 start while BIST runs or is pending                     refused, REFUSED_BIST
-update start with factor valid clear                    refused, REFUSED_INVALID
+update start with factor valid clear, or with a group  refused, REFUSED_INVALID
+outside the kept range of valid groups
 LEAVE_MASK naming a line outside FACTOR_MASK, or        refused, REFUSED_MASK
 leaving no line
 BIST requested during a pass                            BIST waits for the end of the pass

@@ -61,8 +61,9 @@ For each group the block reads the Gram matrix ``G`` (16 beats) from the
 matrix stream, factors it over the lines of ``ACTIVE_MASK`` and writes the
 factor to the store. Entries of idle lines are replaced by the idle pattern
 (below). The pass completes at its last store write. On completion
-``FACTOR_MASK`` takes the value of ``ACTIVE_MASK``, and the factor-valid flag
-is set or cleared as given below. No coefficients are sent.
+``FACTOR_MASK`` takes the value of ``ACTIVE_MASK``, factor valid is set, and
+the range of valid groups is kept or replaced as given below. No
+coefficients are sent.
 
 Update pass
 ~~~~~~~~~~~
@@ -93,8 +94,8 @@ A start request is refused, with no effect but a sticky bit in ``ERROR``, when:
 
 * a pass is running (``REFUSED_BUSY``),
 * memory BIST is running or pending (``REFUSED_BIST``),
-* an update pass is requested while factor valid is clear
-  (``REFUSED_INVALID``),
+* an update pass is requested while factor valid is clear, or over groups
+  that do not all lie inside the kept range (``REFUSED_INVALID``),
 * ``LEAVE_MASK`` names a line that is not in ``FACTOR_MASK``, or leaves no line
   active, or a factor pass has an empty ``ACTIVE_MASK`` (``REFUSED_MASK``),
 * ``GROUP_COUNT`` is zero or ``GROUP_FIRST + GROUP_COUNT`` exceeds 256
@@ -103,14 +104,19 @@ A start request is refused, with no effect but a sticky bit in ``ERROR``, when:
 Factor valid and the stored mask
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Factor valid guards the store. A completed factor pass over all 256 groups
-sets it. A completed factor pass over fewer groups keeps it set only when it
-was set and the pass's ``ACTIVE_MASK`` equals the ``FACTOR_MASK`` that it
-replaces, and clears it otherwise. A core reset, an aborted pass, an update pass over fewer than 256
-groups and memory BIST clear it. ``FACTOR_MASK`` is the block's own record of
-the stored factor's lines. The host never writes it, and an update always uses
-it as the active set, so the active mask and the stored factor cannot
-disagree.
+Factor valid guards the store. With factor valid and ``FACTOR_MASK`` the
+block keeps the range of groups whose stored factors have the lines of
+``FACTOR_MASK``. A completed factor pass over the groups ``a`` to ``b`` with
+``ACTIVE_MASK`` ``M`` sets factor valid and sets ``FACTOR_MASK`` to ``M``. If
+factor valid was set, ``M`` equalled ``FACTOR_MASK`` and ``a`` to ``b`` lies
+inside the kept range, the range stays as it was, since the pass was a
+partial refresh. Otherwise the range becomes ``a`` to ``b``. An update pass
+over fewer than 256 groups clears factor valid, and so do a core reset, an
+aborted pass and memory BIST.
+
+``FACTOR_MASK`` is the block's own record of the stored factor's lines. The
+host never writes it, and an update always uses it as the active set, so the
+active mask and the stored factor cannot disagree.
 
 Errors and abort
 ~~~~~~~~~~~~~~~~
