@@ -583,7 +583,8 @@ scan flops. The frozen RTL has 12,026 scan flops, so each chain holds 1,503
 or 1,504 flops. One pattern is shifted in 1,504 tck cycles, which takes
 60.16 us at 25 MHz. A chain never joins the clk and aclk trees without a
 lockup latch, and never ends on a synchronizer's first stage. The TAP's own
-registers and the reset synchronizers are not scanned.
+registers, the reset synchronizers and the first stage of every other
+synchronizer are not scanned.
 
 Floorplan
 ---------
@@ -958,148 +959,38 @@ them back and more, with 0.324 ns less setup slack after placement. The
 scan chains were not ordered by leaf, so the hold cells were not expected
 to fall, and the hold cells that remain end mostly at the macros' inputs.
 
-Release 2.1
+Release 3.0
 -----------
 
-Release 2.1 changes one behaviour of release 2.0 in the metal and via
-layers alone, with spare cells, on 2.0's routed layout. No cell is added,
-removed, resized or moved, so the base layers stay as they are, and so do the
-pins, the taps, the outline and the grid's TopVia1 and TopMetal1.
+Release 3.0 is a new layout of the RTL for the slot of releases 1.1 and 2.0.
+It keeps their ports, pins, taps and outline, and the flow places every pin
+from release 1.1's table. The floorplan, the power grid, the clock structure
+and the spare cells (section "Spare cells") are release 2.0's, and the block
+is full scan.
 
-The fault
-~~~~~~~~~
+The function differs from release 2.0's in the points below. Each section
+named gives the behaviour in full.
 
-The reset table asks that a core reset answer every access that the AXI
-slave has already accepted with SLVERR. Releases 1.0 to 2.0 answer OKAY
-when, in test mode, ``rst_n`` pulses between two rising edges of tck while
-an access waits. The slave learns of the core reset only through
-``core_ready``, the output of its reset synchronizer. In test mode the
-synchronizer is bypassed, so ``core_ready`` follows ``rst_n`` and is high
-again at both edges around such a pulse. The pulse clears the core's
-registers and the strobe flop, but not the request and acknowledge flags,
-which have synchronous clears. After the pulse the clk side therefore
-issues the strobe again, or takes the acknowledge that it already has, and
-the slave answers OKAY. A write is then done on the freshly reset registers.
+* A clamp of ``h2`` sets ``OVERFLOW``, and no clamp after a failing pivot or
+  ``gamma`` does ("Errors and abort").
+* An update pass completes in the cycle after its last coefficient beat has
+  moved at the port, and ``PASS_CYCLES`` counts up to that beat ("Update
+  pass", "Cycle budget").
+* Factor valid covers a kept range of groups, and an update pass outside it
+  is refused ("Factor valid and the stored mask").
+* A core reset clears ``coef_tdata``, ``coef_tlast`` and ``coef_tuser`` at its
+  first clk edge rather than at once, so a beat taken as it asserts is whole
+  ("Clock gating").
+* The AXI slave sees a core reset at aclk edges, and answers an access that
+  it accepts before it sees the reset with SLVERR, without carrying it out
+  ("Resets").
+* An access whose handshake edge an AXI reset meets never takes effect
+  ("Resets"), and a register access in functional and BIST mode takes one
+  aclk cycle more (interface, "Registers").
+* A core reset stops a BIST run and starts none. Done and the fail flags hold
+  through a core reset or a TAP reset alone, and the TAP reads those of one
+  run ("Memory BIST").
+* In test mode an ``rst_n`` pulse between two tck edges answers a waiting
+  AXI access with SLVERR ("Resets").
 
-Fix
-~~~
-
-In test mode a flop on aclk (``core_alive_q``) is cleared asynchronously by
-``core_ready`` and set at every aclk edge, so it is low from a core reset
-until the first aclk edge after it. The slave treats the core as lost while
-either ``core_ready`` or that flop is low:
-
-- the access that waits is answered at that edge, with SLVERR and read data
-  zero, and
-- the request is hidden from the clk side, so no strobe is issued for it and
-  the acknowledge falls.
-
-The ready outputs and the handshakes still follow ``core_ready`` alone, so a
-ready output and its handshake never disagree. A response that is already
-valid when the pulse comes keeps its OKAY. In functional and BIST mode the
-flop's clear is held off, so the flop is set from the first aclk edge on and
-the slave acts as in release 2.0. A clear in those modes would reach the
-clk side's strobe logic at any time after an ``aresetn`` assertion, without
-a synchronizer. In test mode an AXI reset clears the flop too, since
-``core_ready`` falls with ``aresetn`` there. The slave then raises no strobe
-at the first edge after a test-mode ``aresetn`` pulse, which the reset table
-allows.
-
-Gate-level plan
-~~~~~~~~~~~~~~~
-
-On 2.0's netlist the slave's logic reads ``core_ready`` through one net of
-its complement, made by a22oi gate from the synchronizer's second stage,
-``rst_n`` and ``test_mode``. That net has four loads: an inverter, whose
-output (``core_ready``) reaches the two handshake gates, and three gates of
-the answer, the response error and the read data's select. The request
-reaches the strobe logic through a nand2b gate whose B pin reads
-``u_axi.request_q``. ``test_mode`` is taken where it selects aclk's root
-clock mux (``u_axi_clock_mux.u_mux``), on a net of its own. The ECO takes
-four spare cells of cluster 3, which stands 110 um from the middle of that
-logic, and rewires them so:
-
-===================  ========  ==========================  ==========================================
-spare cell           pin       tied before                 net after
-===================  ========  ==========================  ==========================================
-``spare_3_flop_0``   D         ``spare_3_tielo_1``         ``spare_3_tiehi_0``
-                     CLK       ``spare_3_tielo_1``         aclk leaf ``clknet_leaf_9__000662_``
-                     RESET_B   ``spare_3_tiehi_0``         ``core_alive_clear_n``
-                     Q         open                        ``core_alive_q``
-``spare_3_nand_0``   A         ``spare_3_tiehi_0``         ``core_ready``
-                     B         ``spare_3_tiehi_0``         ``core_alive_q``
-                     Y         open                        the three loads of the complement, moved
-``spare_3_mux_0``    S         ``spare_3_tielo_1``         ``core_alive_q``
-                     A1        ``spare_3_tielo_1``         ``u_axi.request_q``
-                     A0        ``spare_3_tielo_1``         unchanged
-                     X         open                        the nand2b gate's B pin, moved
-``spare_3_nand_1``   A         ``spare_3_tiehi_0``         ``test_mode``, the root mux's select
-                     B         ``spare_3_tiehi_0``         the complement of ``core_ready``
-                     Y         open                        ``core_alive_clear_n``
-===================  ========  ==========================  ==========================================
-
-The first NAND gives ``core_lost`` in place of the complement, the mux
-passes the request only while the flop is high, and the second NAND clears
-the flop only in test mode. The clock leaf is the aclk leaf
-nearest the cluster with room under Liberty's fanout limit of 8. It drove
-one scan lockup latch, 62 um from the flop. In test mode the flop's clear
-is ``rst_n`` and ``aresetn`` through the bypass. The flop is on no scan
-chain, so the block is full scan but for this one flop. Its D pin is tied
-high, so scan capture sees it as a register that comes out of reset high at
-the first tck edge, and the scan chains and their figures do not change.
-
-Eleven nets are routed again: the two tie nets that lose pins
-(``spare_3_tiehi_0`` also gains the flop's D), ``core_ready``, the
-complement, ``test_mode``'s net at the root mux, ``u_axi.request_q``, the
-aclk leaf and the four spare outputs. The ECO script finds the logic by its
-connections to ``u_axi.ack_q``, ``u_axi.response_error_q`` and
-``u_axi.request_q``, not by the generated gate names, and stops if any query
-finds other than the planned count.
-
-Reference netlist
-~~~~~~~~~~~~~~~~~
-
-The equivalence checks compare the ECO's routed netlist with release 2.1's
-synthesis netlist: release 2.0's synthesis netlist with the same change.
-``flow/eco_netlist.py`` finds the complement of ``core_ready``, its
-inverter, the strobe's nand2b gate and ``test_mode`` by the ECO script's
-queries, adds the four cells under the spare cells' names, with their tied
-inputs as constants, and moves the same four pins. A new synthesis of the
-patched RTL cannot serve: it maps logic that the patch does not touch anew
-(the sequencer's reads that can pass an array's end take other values, and
-two registers that release 2.0's synthesis kept are dropped), so the ECO's
-netlist, which keeps 2.0's logic, differs from it at 32 registers' next
-states.
-
-New timing arcs
-~~~~~~~~~~~~~~~
-
-Every new arc ends at an aclk or clk register within 150 um, so none comes
-near its bound. The slacks below are from the ECO's layout, on the flow's
-extraction, with one corner a session (``make eco-timing``, on the ECO's layout
-of commit 5eb6a89). The sign-off run gives the figures that
-count.
-
-===============================================  =====  ========  =========  =========
-arc                                              mode   check     slow (ns)  fast (ns)
-===============================================  =====  ========  =========  =========
-``rst_n`` and ``aresetn`` through the second     shift  recovery  7.422      8.175
-NAND to the flop's RESET_B
-the flop and ``core_ready`` through the first    func   setup     13.171     15.324
-NAND to the answer, error and read data flops           hold      0.935      0.351
-(aclk)                                           shift  setup     35.871     37.565
-                                                        hold      0.935      0.351
-the flop through the mux to the strobe and       func   setup     6.302      7.515
-acknowledge flops (aclk to clk)                         hold      0.852      0.311
-                                                 shift  setup     36.578     37.849
-                                                        hold      0.970      0.352
-===============================================  =====  ========  =========  =========
-
-Mode mbist gives the func figures. In func and mbist mode ``test_mode`` is
-held low, so the second NAND's output is a constant high and the flop's
-clear has no timed arc there: recovery and removal exist in shift mode
-alone. The setup figures of the mux arc in func are against clk's period,
-since that arc crosses from aclk to clk, which share rising edges. In shift
-mode the tester changes the resets only while tck stands still, as for
-every other flop. Removal in shift mode is not timed, because the reset
-ports have no minimum input delay there.
+FIGURES
