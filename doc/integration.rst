@@ -12,15 +12,13 @@ interface".
 Hand-off views
 --------------
 
-The views are built by make from a checkout of the block. They are those of
-release 2.1, a metal-only change of release 2.0's layout. ``make views``
-runs every stage from synthesis to release 2.0's final layout, applies
-release 2.1's change to that routed database, merges the cells' and the
-SRAM's layouts into the result, and writes the abstract, the timing models
-and the constraints from its final database. The files of release 2.1 are
-placed under ``build/r21/``, with the same names as below. ``make views-20``
-writes release 2.0's own views under ``build/``. Releases 1.0 and 1.1 are
-rebuilt from their own commits, as the README says.
+The views are built by make from a checkout of the block. They are release
+3.0's hand-off set, built from the sources of the checked-out commit.
+``make views`` runs every stage from synthesis to the final layout, merges
+the cells' and the SRAM's layouts into the result, and writes the abstract,
+the timing models and the constraints from its final database. The files
+are placed under ``build/``, with the names below. Releases 1.0, 1.1 and
+2.0 are rebuilt from their own commits, as the README says.
 
 =====================  ==========================================  ===============
 view                   file                                        target
@@ -75,15 +73,14 @@ edge and runs the router's checker. It passes only with no violation, no
 unrouted net, no tap without TopVia2 and no pin within spacing of an
 obstruction.
 
-Release 2.0 is a new layout of release 1.1's function for the same place
-in your chip. Its abstract keeps release 1.1's size, the L on OVERLAP, every
-signal pin and the ten TopMetal1 taps exactly, so your floorplan, grid and
-routing need no change. Only the obstructions differ, because the block's
-routing is new. The repository carries release 1.1's pins as a table
-(``flow/pins_r11.tsv``), written from the abstract
-that ``make views`` built on release 1.1's commit. ``make
-check-abstract-r11`` compares a build's abstract with that table to the
-database unit, in each pin's name, direction, use, layer and rectangles,
+Releases 2.0 and 3.0 are new layouts for the same place in your chip. Their
+abstracts keep release 1.1's size, the L on OVERLAP, every signal pin and
+the ten TopMetal1 taps exactly, so your floorplan, grid and routing need no
+change. Only the obstructions differ, because the block's routing is new.
+The repository carries release 1.1's pins as a table (``flow/pins_r11.tsv``),
+written from the abstract that ``make views`` built on release 1.1's commit.
+``make check-abstract-r11`` compares a build's abstract with that table to
+the database unit, in each pin's name, direction, use, layer and rectangles,
 and fails on any pin or tap that is added, missing, moved, resized or on
 another layer, and on any change of size or outline. The sign-off steps run
 it on the views of the release they sign off. Release 1.1's abstract and
@@ -115,45 +112,55 @@ same as in release 1.1. Only the values of ``coef_tdata``, ``coef_tlast``
 and ``coef_tuser`` while ``coef_tvalid`` is low changed: they now hold the
 last beat offered, or zero after a core reset, because the stream's output
 registers are clocked only as a beat enters them. The Liberty models, the
-SDC of each mode, the netlist, the SPEF and the GDS are new, so time your
-chip against release 2.0's views, and take the tap currents from the grid
-note, which gives release 2.0's.
+SDC of each mode, the netlist, the SPEF and the GDS of release 2.0 were new.
 
 Changes since release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 changes release 2.0's layout in the metal and via layers
-alone. It takes four spare cells of cluster 3 (``spare_3_flop_0``,
-``spare_3_nand_0``, ``spare_3_nand_1`` and ``spare_3_mux_0``), moves their
-pins from their ties to the AXI slave's nets and routes eleven nets again.
-No cell is added, removed, resized or moved, so every base layer is release 2.0's, and the
-power grid's TopVia1 and TopMetal1 are unchanged. The specification
-(section "Release 2.1") gives the cause, the gate-level plan and the new
-timing arcs.
+Release 3.0 is a new layout of the block's RTL with release 2.0's
+floorplan, grid, clock structure and spare cells. It changes no port, pin,
+tap or outline, and the port budgets of every mode are release 2.0's, so it
+drops into the same slot. The behaviours below changed. The specification
+(section "Release 3.0") lists them with the sections that give them in full.
 
 =================================  ===============================  ===============================
-item                               release 2.0                      release 2.1
+item                               release 2.0                      release 3.0
 =================================  ===============================  ===============================
-ports, pins, taps, outline         as placed in 2.0                 the same, to the database unit
-base layers, TopVia1, TopMetal1    as laid out in 2.0               the same
-cells                              as placed in 2.0                 the same; four spares rewired
-scan chains and their figures      8 chains, full scan              the same; ``spare_3_flop_0``
-                                                                    on no chain
+end of an update pass              when its last beat enters the    in the cycle after its last
+                                   output registers, with up to     beat has moved at the port
+                                   two beats still at the port
+``PASS_CYCLES``, update pass       counts to that entry             counts to the cycle in which
+                                                                    the last beat moves
+factor valid                       set by every completed factor    kept for a range of groups, and
+                                   pass                             an update outside it is refused
+``ERROR.OVERFLOW``                 not set by a clamp of ``h2``,    set by every clamp before a
+                                   and set by some clamps after a   failing pivot or ``gamma``,
+                                   failing pivot or ``gamma``       and by none after it
+``coef_tdata``, ``coef_tlast``,    cleared at once, with            cleared at the first clk edge
+``coef_tuser`` at a core reset     ``coef_tvalid``                  of the reset
+AXI slave at a core reset          ready falls at once, and a       ready falls at the second aclk
+                                   waiting access is answered       edge, and an access accepted
+                                   SLVERR at the next aclk edge     after rst_n falls is answered
+                                                                    SLVERR, never carried out
+AXI slave after a core reset       ready from the second aclk       ready from the fourth aclk
+                                   edge after the release           edge after the release
+access at an AXI reset on its      could reach the registers torn   never takes effect
+handshake edge
+register access, func and mbist    response from the second aclk    response from the third aclk
+                                   edge after the handshake         edge after the handshake
+BIST request at a core reset       a core reset with BIST_CTRL at   a core reset starts no run and
+                                   1 started a run                  stops a run in progress
+BIST done and fail flags           cleared by a core reset          held through a core reset or a
+                                                                    TAP reset alone
 ``rst_n`` pulse in test mode       an access that waits is          an access that waits is
 while an AXI access waits          answered OKAY                    answered SLVERR
 =================================  ===============================  ===============================
 
-Nothing changed at the ports: every port, pin, direction, layer and tap is
-release 2.0's, and so are the port budgets of every mode. The only change
-that you can see from outside is the AXI slave's response in test mode: an
-``rst_n`` pulse between two tck edges while an access waits now answers that
-access SLVERR with read data zero, as the reset table of the specification
-has always said, where releases 1.0 to 2.0 answered it OKAY. In functional
-and BIST mode the slave behaves as in release 2.0. The obstructions of the
-abstract differ from release 2.0's only where the eleven nets run. The
-Liberty models, the SDC of each mode, the netlist, the SPEF and the GDS are
-written again from the ECO's database, so time your chip against release
-2.1's views.
+The Liberty models, the SDC of each mode, the netlist, the SPEF, the GDS
+and the abstract's obstructions are new, so time your chip against release
+3.0's views, and take its tap currents from the grid note.
+
+FIGURES
 
 Both netlists leave out the fill cells, which have no function. The netlist
 with supplies carries the VDD and VSS pins of every cell and macro.
@@ -537,14 +544,12 @@ port                  dir  function
 ``scan_out[7:0]``     out  chain outputs, one a chain
 ====================  ===  ===================================================
 
-The chain lengths and the test times are below. They are unchanged in
-release 2.1. One flop is on no scan chain from release 2.1 on:
-``spare_3_flop_0``, the spare flop that the release 2.1 change takes (see
-"Changes since release 2.0"). The block is full scan but for that flop.
-Its D pin is tied high and test mode lets ``rst_n`` and ``aresetn`` clear
-it, so a capture sees it as high after the first tck edge out of reset.
+The block is full scan. The chain lengths and the test times below are
+release 2.0's, from its closing run.
 
 .. include:: integration_test.inc
+
+FIGURES
 
 A pattern shifts for as many tck cycles as the longest chain has flops and
 captures on one more, and the next load overlaps the unload. The lockup
@@ -566,8 +571,8 @@ Entering test mode
    ``scan_out[7:0]`` on tck. For a capture, hold scan_en low for one rising
    edge of tck.
 
-The TAP's own registers, the reset synchronizers and, from release 2.1,
-``spare_3_flop_0`` are not in the chains.
+The TAP's own registers, the reset synchronizers and the first stage of
+each other synchronizer are not in the chains.
 
 Leaving test mode
 ~~~~~~~~~~~~~~~~~
@@ -615,7 +620,7 @@ budget").
 Metal-only ECOs
 ---------------
 
-From release 2.0 on, the block carries 87 clusters of spare cells, so that
+From release 2.0 on, the block carries clusters of spare cells, so that
 a change of function found after tape-out can be made in the metal and via
 layers alone, with every cell left where it stands. Each cluster holds two
 inverters, two NAND2, two NOR2, an a21oi, a mux2, a buf_2 and a plain
@@ -645,22 +650,18 @@ Take a spare cell as follows:
    ``global_route -start_incremental``, the connections of steps 2 to 4,
    ``odb::dbWire_destroy`` on each touched net, ``global_route
    -end_incremental`` and ``detailed_route``, with every other signal net
-   marked dont_touch for the route and released after it: the router
-   otherwise cleans up metal patches of untouched nets around the ones that
-   it routes (five nets in release 2.1's first closing run). Leave the fill
-   cells where they are.
+   marked dont_touch for the route and released after it, because the
+   router otherwise cleans up metal patches of untouched nets around the
+   ones that it routes. Leave the fill cells where they are.
 
 The router can also move wires of nets that you did not touch, the clock
 trunks among them, so extract the whole block again and time it in every
 mode at both corners. Run the sign-off command on the result with a
 ``[frozen]`` table that keeps ``base_layers``, which proves that no cell
 moved, and with the reference netlist of the equivalence checks made by the
-same change on the synthesis netlist of the release that you change (a new
-synthesis of the patched RTL maps untouched logic anew; the specification's
-section "Release 2.1" gives the case). ``make check-spares`` fails on a cluster that is
-not whole, or on a spare that an ECO took, unless the spare is named in
-its list of taken spares (``SPARE_USED``), so that a new ECO sees which
-spares are left. Release 2.1 took ``spare_3_flop_0``, ``spare_3_nand_0``,
-``spare_3_nand_1`` and ``spare_3_mux_0``; the other cells of cluster 3 and
-the other 86 clusters are untouched. ``spare_3_flop_0`` is clocked by aclk's
-leaf ``clknet_leaf_9__000662_`` and is on no scan chain.
+same change on the synthesis netlist of the release that you change,
+because a new synthesis of the patched RTL maps untouched logic anew.
+``make check-spares`` fails on a cluster that is not whole, or on a spare
+that an ECO took, unless the spare is named in its list of taken spares
+(``SPARE_USED``), so that a new ECO sees which spares are left. No ECO has
+been made on release 3.0, so every cluster is whole.
