@@ -398,11 +398,11 @@ rst_n      clk     Aborts any pass and clears factor valid and the registers.
                    From the second rising edge of aclk the AXI slave
                    accepts no access and answers every access that waits
                    with SLVERR. The coefficient stream stops, and can cut a
-                   group.
-                   The matrix stream is flushed after release. A BIST run
-                   in progress stops, and a BIST request that waits is
-                   dropped. No BIST run starts, whatever BIST_CTRL holds.
-                   Done and the fail flags of a completed run are kept.
+                   group. The matrix stream is flushed after release. A
+                   BIST run in progress stops, and a BIST request that
+                   waits is dropped. No BIST run starts, whatever BIST_CTRL
+                   holds. Done and the fail flags of a completed run are
+                   kept.
 aresetn    aclk    Clears the AXI4-Lite channel state only. A running pass
                    goes on. A register access in flight is dropped without a
                    response, and the core side forgets it. The same holds in
@@ -432,7 +432,7 @@ core is answered SLVERR, with read data zero. An access that the core
 answered before that second edge keeps its response. An access can still be
 accepted up to that edge, and is then answered SLVERR. No access answered
 SLVERR at a core reset is carried out after the reset, because the core takes
-no request from before it. The ready outputs can rise again at the fourth
+no request from before the reset. The ready outputs can rise again at the fourth
 rising edge of aclk after ``rst_n`` rises, or at the sixth after ``aresetn``
 rises if that comes later, so aclk must run.
 
