@@ -66,24 +66,39 @@ high and every beat is discarded, until the next pass start.
 The coefficient stream carries one coefficient matrix a group of an update
 pass. ``coef_tvalid`` falls at once when ``rst_n`` is asserted and is low in
 reset. ``coef_tdata``, ``coef_tlast`` and ``coef_tuser`` change only at clk
-edges, and read zero from the first clk edge of a core reset. In functional
-and BIST mode, while ``coef_tvalid`` is low, they hold the last beat offered,
-or zero after a core reset. In test mode they are free while ``coef_tvalid``
-is low. A core reset can end a group early; the consumer drops that group
-when the next ``coef_tuser[0]`` arrives.
+edges, and read zero from the first clk edge of a core reset, so a beat that
+you take is always whole. In functional and BIST mode, while ``coef_tvalid``
+is low, they hold the last beat offered, or zero after a core reset. In test
+mode their registers are clocked at every rising edge of tck, so while
+``coef_tvalid`` is low they follow the block's internal beat data, and they
+read zero from the first tck edge of a core reset. A core reset can end a
+group early, and the consumer drops that group when the next
+``coef_tuser[0]`` arrives.
 
 Registers
 ---------
 
 The AXI4-Lite slave serves one access at a time, and takes a write's address
-and data in the same cycle. Addresses are byte addresses of 32-bit registers;
-bits 1:0 of the address are ignored. Every register is a core register: while
-the core is in reset no access is accepted, and an access accepted before the
-reset answers SLVERR. An address outside the table answers SLVERR, and a write
-to a read-only register is ignored with OKAY. A read answered SLVERR returns
-zero after a core reset, and undefined data for an address outside the table.
-Byte strobes are honoured. Bits outside the listed fields read 0, and writes
-to them are ignored.
+and data in the same cycle. In functional and BIST mode the response is valid
+from the third rising edge of aclk after the handshake, and in test mode from
+the third rising edge of tck. Addresses are byte addresses of 32-bit
+registers, and bits 1:0 of the address are ignored.
+
+Every register is a core register. The slave sees a core reset at aclk
+edges. Its ready outputs fall at the second rising edge of aclk after
+``rst_n`` falls, and at the next edge every access that waits is answered
+SLVERR. An access accepted after ``rst_n`` falls, up to that second edge, is
+answered SLVERR too. An access answered SLVERR at a core reset is never
+carried out after the reset. The ready outputs can rise again at the fourth
+rising edge of aclk after ``rst_n`` rises, or at the sixth after ``aresetn``
+rises if that comes later. In test mode the slave sees ``rst_n`` at once, and
+its ready outputs fall with it.
+
+An address outside the table answers SLVERR, and a write to a read-only
+register is ignored with OKAY. A read answered SLVERR returns zero after a
+core reset, and undefined data for an address outside the table. Byte
+strobes are honoured. Bits outside the listed fields read 0, and writes to
+them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +162,8 @@ to them are ignored.
      - 0x000
      - 8:0 groups finished in the running or last pass. A group of an update
        pass is finished when its last beat enters the coefficient stream's
-       output registers.
+       two output registers, so the count can be full while two beats still
+       wait at the port.
    * - 0x028
      - PASS_CYCLES
      - RO
@@ -170,14 +186,13 @@ set ``ABORTED``. ``BIST_BUSY`` is high while BIST is requested and waiting and
 while it runs.
 ``DONE`` is set when a pass completes and cleared by the next accepted start.
 ``BUSY`` is high from an accepted start until completion or abort. An update
-pass completes once its last coefficient beat has been transferred at the port
-(``coef_tvalid`` low again), so a consumer stall at the end of the pass keeps
-``BUSY`` high and counts in ``PASS_CYCLES``. The masks and the group range
-are latched at the start, so writes to them during a pass apply to the next
-pass. The counters ``PASS_CYCLES``, ``MAX_GROUP_CYCLES`` and
-``MAX_PIVOT_CYCLES`` are cleared at an accepted start and hold their values
-after the pass. After an abort they hold what they counted up to it, but a
-core reset clears them.
+pass completes in the cycle after its last coefficient beat has moved at the
+port, so a consumer stall at the end of the pass keeps ``BUSY`` high and counts
+in ``PASS_CYCLES``. The masks and the group range are latched at the start,
+so writes to them during a pass apply to the next pass. The counters
+``PASS_CYCLES``, ``MAX_GROUP_CYCLES`` and ``MAX_PIVOT_CYCLES`` are cleared
+at an accepted start and hold their values after the pass. After an abort
+they hold what they counted up to it, but a core reset clears them.
 ``MAX_GROUP_CYCLES`` and ``MAX_PIVOT_CYCLES`` stop at 0xFFFF.
 
 Requests that meet
@@ -199,17 +214,32 @@ CTRL with ABORT and one or both START bits              the abort is done; the s
                                                         and nothing is refused
 start while a pass runs                                 refused, REFUSED_BUSY; the pass goes on
 start while BIST runs or is pending                     refused, REFUSED_BIST
-update start with factor valid clear                    refused, REFUSED_INVALID
+update start with factor valid clear, or with a group  refused, REFUSED_INVALID
+outside the kept range of valid groups
 LEAVE_MASK naming a line outside FACTOR_MASK, or        refused, REFUSED_MASK
 leaving no line
 BIST requested during a pass                            BIST waits for the end of the pass
 BIST requested while BIST waits or runs                 ignored; one run follows
+BIST_CTRL rising while ``rst_n`` is asserted            not taken; no run follows
+core reset while a BIST request waits for a pass        the request is dropped; no run follows
+core reset during a BIST run                            the run stops; done and the fail flags
+                                                        read 0
+TAP reset while a BIST request waits for a pass, or     the run takes place and completes
+during a BIST run
 ABORT with no pass running                              no effect, except that ERROR.ABORTED is not set
-access while the core is in reset                       not accepted (ready low)
-access accepted just before a core reset                answered with SLVERR
+access offered from the second rising edge of aclk      not accepted (ready low)
+after ``rst_n`` falls to the fourth after it rises
+access waiting at a core reset                          answered with SLVERR at the third rising
+                                                        edge of aclk after ``rst_n`` falls, unless
+                                                        the core answered it before the second;
+                                                        never carried out after the reset
+access accepted after ``rst_n`` falls, up to the        answered with SLVERR; never carried out
+second rising edge of aclk
 access waiting at an ``rst_n`` pulse between two tck    answered with SLVERR at the next rising
-edges in test mode                                      edge of tck (from release 2.1); a
-                                                        response already valid keeps its OKAY
+edges in test mode                                      edge of tck; a response already valid
+                                                        keeps its OKAY
+access whose handshake edge an AXI reset meets          dropped with no response; never takes
+                                                        effect
 access in flight at an AXI reset                        dropped with no response; a write may or
                                                         may not have taken effect (order free)
 access in flight at an AXI reset between two tck        the same as at any AXI reset
@@ -236,12 +266,17 @@ BIST_STATUS  1010    12      read only: 0 done, 1 busy (waiting or running),
                              11:2 fail flags of macros 0 to 9
 ===========  ======  ======  =================================================
 
-A BIST request is taken on the rising edge of the synchronized request bit,
-so a run is requested only when BIST_CTRL rises from 0 to 1. A core reset
-neither starts nor repeats a run, even with BIST_CTRL left at 1. Done and the
-fail flags hold through a core reset and through a TAP reset until the next
-BIST run starts. ``rst_n`` and ``trst_n`` asserted together, as at power-up,
-clear them. One read of BIST_STATUS gives done and the fail flags of one run.
+A BIST request is taken on the rising edge of the synchronized request bit
+while the core is out of reset, so a run is requested only when BIST_CTRL
+rises from 0 to 1. A rise while ``rst_n`` is asserted is not taken, and a
+core reset starts no run, so after a core reset you shift a 0 and then a 1
+to request one. A core reset stops a run in progress, and done and the fail
+flags then read 0, because the run's start cleared them. Otherwise done and
+the fail flags hold until the next BIST run starts, also through a core
+reset or a TAP reset alone. ``rst_n`` and ``trst_n`` asserted together, as
+at power-up, clear them, and so does leaving test mode. The TAP takes the
+flags at the rise of its synchronized done, so one read of BIST_STATUS gives
+done and the fail flags of one run.
 
 test_mode may change only while rst_n and aresetn are asserted. A TAP reset
 (trst_n or the Test-Logic-Reset state) clears test_mode, so in test mode it

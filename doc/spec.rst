@@ -61,8 +61,9 @@ For each group the block reads the Gram matrix ``G`` (16 beats) from the
 matrix stream, factors it over the lines of ``ACTIVE_MASK`` and writes the
 factor to the store. Entries of idle lines are replaced by the idle pattern
 (below). The pass completes at its last store write. On completion
-``FACTOR_MASK`` takes the value of ``ACTIVE_MASK``, and the factor-valid flag
-is set or cleared as given below. No coefficients are sent.
+``FACTOR_MASK`` takes the value of ``ACTIVE_MASK``, factor valid is set, and
+the range of valid groups is kept or replaced as given below. No
+coefficients are sent.
 
 Update pass
 ~~~~~~~~~~~
@@ -78,8 +79,8 @@ For each group the block:
 6. sends the coefficient matrix (16 beats) on the coefficient stream.
 
 The block may overlap these steps across groups in any way that keeps the
-stream order. The pass completes once its last coefficient beat has been
-transferred at the port (``coef_tvalid`` low again). On completion
+stream order. The pass completes in the cycle after its last coefficient
+beat has moved at the port. On completion
 ``FACTOR_MASK`` loses the bits of ``LEAVE_MASK``. If the pass covered fewer
 than 256 groups, the store then holds factors of two different masks, so
 factor valid is cleared.
@@ -93,8 +94,8 @@ A start request is refused, with no effect but a sticky bit in ``ERROR``, when:
 
 * a pass is running (``REFUSED_BUSY``),
 * memory BIST is running or pending (``REFUSED_BIST``),
-* an update pass is requested while factor valid is clear
-  (``REFUSED_INVALID``),
+* an update pass is requested while factor valid is clear, or over groups
+  that do not all lie inside the kept range (``REFUSED_INVALID``),
 * ``LEAVE_MASK`` names a line that is not in ``FACTOR_MASK``, or leaves no line
   active, or a factor pass has an empty ``ACTIVE_MASK`` (``REFUSED_MASK``),
 * ``GROUP_COUNT`` is zero or ``GROUP_FIRST + GROUP_COUNT`` exceeds 256
@@ -103,14 +104,19 @@ A start request is refused, with no effect but a sticky bit in ``ERROR``, when:
 Factor valid and the stored mask
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Factor valid guards the store. A completed factor pass over all 256 groups
-sets it. A completed factor pass over fewer groups keeps it set only when it
-was set and the pass's ``ACTIVE_MASK`` equals the ``FACTOR_MASK`` that it
-replaces, and clears it otherwise. A core reset, an aborted pass, an update pass over fewer than 256
-groups and memory BIST clear it. ``FACTOR_MASK`` is the block's own record of
-the stored factor's lines. The host never writes it, and an update always uses
-it as the active set, so the active mask and the stored factor cannot
-disagree.
+Factor valid guards the store. With factor valid and ``FACTOR_MASK`` the
+block keeps the range of groups whose stored factors have the lines of
+``FACTOR_MASK``. A completed factor pass over the groups ``a`` to ``b`` with
+``ACTIVE_MASK`` ``M`` sets factor valid and sets ``FACTOR_MASK`` to ``M``. If
+factor valid was set, ``M`` equalled ``FACTOR_MASK`` and ``a`` to ``b`` lies
+inside the kept range, the range stays as it was, since the pass was a
+partial refresh. Otherwise the range becomes ``a`` to ``b``. An update pass
+over fewer than 256 groups clears factor valid, and so do a core reset, an
+aborted pass and memory BIST.
+
+``FACTOR_MASK`` is the block's own record of the stored factor's lines. The
+host never writes it, and an update always uses it as the active set, so the
+active mask and the stored factor cannot disagree.
 
 Errors and abort
 ~~~~~~~~~~~~~~~~
@@ -138,7 +144,10 @@ sets ``ERROR.PIVOT`` and aborts the pass. A Gram matrix that is not positive
 definite gives this error.
 
 Overflow. Any saturation in the arithmetic below sets the sticky
-``ERROR.OVERFLOW``. The pass goes on with the saturated value.
+``ERROR.OVERFLOW``. The pass goes on with the saturated value. A pivot error
+stops the arithmetic at the failing pivot or ``gamma``, so no value after it
+sets ``OVERFLOW``, including the next group's deletion, which the block may
+already have begun. Saturations before it stay flagged.
 
 Numeric formats
 ---------------
@@ -234,9 +243,8 @@ ignored), and ``l_ij`` for ``L[a_i][a_j]``. For ``j = 0`` to ``n - 1``::
         l_ij = sat16(rnd(t_ij * r_j, 15))
 
 ``t_ij`` is the entry before division by the pivot, so ``t_jk`` stands for
-``l_jk d_k``. A ``d_j`` below 4096, taken before the clamp, is a pivot error.
-The group's arithmetic stops at that pivot, so its clamp and the values after
-it set no overflow. Saturations earlier in the pass stay flagged.
+``l_jk d_k``. A ``d_j`` below 4096, taken before the clamp, is a pivot error,
+and its own clamp sets no overflow.
 
 Line deletion arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,7 +306,7 @@ order, with ``v_k = C[c][a_k]``::
 
 All ``h`` of one idle receiver are formed from ``P`` before any column of that
 step changes. A ``gamma`` below 4096, taken before the clamp, is a pivot error,
-and as in the factor pass the group's arithmetic stops there.
+and its own clamp sets no overflow.
 The coefficient sent for transmitter ``a_i`` and receiver ``a_c`` is
 ``P[i][a_c]``; every coefficient in an idle row or column is zero.
 
@@ -354,8 +362,10 @@ counts its own cycles, and the counts can be read as registers:
   read, the scale of the column below it and the final term of the next
   pivot. Every factor pass with two active lines or more therefore reads the
   same figure.
-* ``PASS_CYCLES``: cycles from the start of the last pass to its completion,
-  so a consumer stall at the end of an update pass counts.
+* ``PASS_CYCLES``: cycles of the last pass, from its accepted start to the
+  cycle in which its last coefficient beat moves at the port (update) or to
+  its last store write (factor), so a consumer stall at the end of an update
+  pass counts.
 
 The limits are 300 cycles a group and 76,800 a pass with one line leaving,
 336 cycles a group for every leave mask (the 0.75 ms frame is 86,250 cycles
@@ -385,12 +395,14 @@ Resets
 reset      domain  effect when asserted alone
 =========  ======  =========================================================
 rst_n      clk     Aborts any pass and clears factor valid and the registers.
-                   The AXI slave stops accepting accesses at once and
-                   answers every access that it has already accepted with
-                   SLVERR. The coefficient stream stops, and can cut a group.
-                   The matrix stream is flushed after release. BIST's done
-                   and fail flags are kept, and no BIST run starts or
-                   repeats, even with BIST_CTRL left at 1.
+                   From the second rising edge of aclk the AXI slave
+                   accepts no access and answers every access that waits
+                   with SLVERR. The coefficient stream stops, and can cut a
+                   group. The matrix stream is flushed after release. A
+                   BIST run in progress stops, and a BIST request that
+                   waits is dropped. No BIST run starts, whatever BIST_CTRL
+                   holds. Done and the fail flags of a completed run are
+                   kept.
 aresetn    aclk    Clears the AXI4-Lite channel state only. A running pass
                    goes on. A register access in flight is dropped without a
                    response, and the core side forgets it. The same holds in
@@ -398,20 +410,36 @@ aresetn    aclk    Clears the AXI4-Lite channel state only. A running pass
 trst_n     tck     Resets the TAP controller, the instruction register, the
                    test-mode and BIST request registers. A BIST request that
                    waits for a pass, and a run in progress, complete. The
-                   result is kept in the core.
+                   result is kept in the core, and BIST_STATUS shows it
+                   again once the TAP has taken it anew.
 =========  ======  =========================================================
 
 ``rst_n`` and ``trst_n`` asserted together, as at power-up, clear BIST's done
-and fail flags.
+and fail flags, through a reset synchronizer of their own on clk. That
+synchronizer is held in reset in test mode, so leaving test mode clears them
+too.
 
 Each reset asserts asynchronously and is released through a reset
 synchronizer in its own domain. The SRAM control flops and the flops that
 carry requests and responses between clk and aclk have synchronous clears, so
-a reset never cuts a macro write in its hold window. The AXI slave learns of a
-core reset through a synchronizer whose output asserts asynchronously with
-``rst_n`` and releases two aclk cycles after both resets are high; its ready
-outputs are cleared by it directly. The core learns of an AXI reset through a
-two-flop synchronizer and then drops any request in flight.
+a reset never cuts a macro write in its hold window.
+
+The AXI slave learns of a core reset through a reset synchronizer on aclk
+followed by a two-flop synchronizer, so both edges of the reset reach its
+logic at aclk edges. Its ready outputs fall at the second rising edge of aclk
+after ``rst_n`` falls, and at the next edge every access that waits for the
+core is answered SLVERR, with read data zero. An access that the core
+answered before that second edge keeps its response. An access can still be
+accepted up to that edge, and is then answered SLVERR. No access answered
+SLVERR at a core reset is carried out after the reset, because the core takes
+no request from before the reset. The ready outputs can rise again at the fourth
+rising edge of aclk after ``rst_n`` rises, or at the sixth after ``aresetn``
+rises if that comes later, so aclk must run.
+
+The core learns of an AXI reset through a two-flop synchronizer and then
+drops any request in flight. In functional and BIST mode a request reaches
+the core only at the rising edge of aclk after its handshake, so an access
+whose handshake edge an AXI reset meets never takes effect.
 
 In test mode the reset synchronizers are bypassed, so you can pulse
 ``aresetn`` between two tck edges. The request and acknowledge flags between
@@ -424,11 +452,12 @@ nothing while the request is set or the acknowledge is high, so an access
 that you offer in the first cycle after the pulse is accepted at the fourth
 rising edge of tck at the latest and is answered on its own acknowledge.
 
-A pulse of ``rst_n`` between two tck edges in test mode clears the core, and
-from release 2.1 the slave sees it too. One of its flops marks the pulse until
-the next rising edge of tck, where an access that waits is answered SLVERR,
-with read data zero, and no register strobe is issued for it. A response that
-is already valid keeps its OKAY. That flop is on no scan chain.
+In test mode the slave's two synchronizers are bypassed too, so its ready
+outputs fall with ``rst_n``. A pulse of ``rst_n`` between two tck edges
+clears the core, and one of the slave's flops marks the pulse until the next
+rising edge of tck, where an access that waits is answered SLVERR, with read
+data zero, and no register strobe is issued for it. A response that is
+already valid keeps its OKAY.
 
 Modes
 ~~~~~
@@ -474,7 +503,8 @@ matrix stream       main register (129)                     ``main_advance`` wit
                                                             or ``ready_q``
 matrix stream       register slice (133)                    ``transfer``
 coefficient stream  skid register (131)                     ``accept``
-coefficient stream  main register (131)                     ``skid_valid`` or ``beat_valid``
+coefficient stream  main register (131)                     ``skid_valid``, ``beat_valid`` or the
+                                                            core reset
 ==================  ======================================  ===================================
 
 A staging register is clocked only in the cycle after a functional or BIST
@@ -482,7 +512,11 @@ read at its macro, because its value is used only in the next cycle. Its gate
 adds no delay to the macro's read path, and each macro has its own gate so
 that the gate can be placed beside the macro. The main registers of the
 streams are clocked only as a beat enters them, so that between beats the
-coefficient ports hold the last beat offered. The BIST controller holds its
+coefficient ports hold the last beat offered. A core reset drops
+``coef_tvalid`` at once and enables the coefficient main register's gate, so
+``coef_tdata``, ``coef_tlast`` and ``coef_tuser`` change only at clk edges and
+read zero from the first clk edge of the reset. A beat that the consumer
+takes as the reset asserts is therefore whole. The BIST controller holds its
 idle values between marches, and the gate stays open through every core
 reset, which clears its BIST pin flops.
 
@@ -528,10 +562,15 @@ cycle after the last ``A_BIST_MEN``, also when a core reset stops the march.
 BIST overwrites every group of the store. BIST clears factor valid and leaves
 ``FACTOR_MASK`` as it is.
 
-A BIST run is requested only when the TAP's BIST_CTRL register rises from 0
-to 1. Done and the ten fail flags hold until the next run starts, and the TAP
-reads those of one run together. Section "Resets" gives what each reset does
-to them.
+A BIST request is taken on the rising edge of the synchronized BIST_CTRL bit
+while the core is out of reset. A rise of BIST_CTRL while ``rst_n`` is
+asserted is not taken, and a core reset starts no run, so after a core reset
+you shift a 0 and then a 1 into BIST_CTRL to request one. A run's start
+clears done and the ten fail flags, so after a run that a core reset stopped
+they read 0. Otherwise they hold until the next run starts. The TAP takes the
+flags into tck at the rise of its synchronized done, so BIST_STATUS shows done
+and the flags of one run. Section "Resets" gives what each reset does to
+them.
 
 Test
 ----
@@ -544,7 +583,8 @@ scan flops. The frozen RTL has 12,026 scan flops, so each chain holds 1,503
 or 1,504 flops. One pattern is shifted in 1,504 tck cycles, which takes
 60.16 us at 25 MHz. A chain never joins the clk and aclk trees without a
 lockup latch, and never ends on a synchronizer's first stage. The TAP's own
-registers and the reset synchronizers are not scanned.
+registers, the reset synchronizers and the first stage of every other
+synchronizer are not scanned.
 
 Floorplan
 ---------
@@ -919,148 +959,38 @@ them back and more, with 0.324 ns less setup slack after placement. The
 scan chains were not ordered by leaf, so the hold cells were not expected
 to fall, and the hold cells that remain end mostly at the macros' inputs.
 
-Release 2.1
+Release 3.0
 -----------
 
-Release 2.1 changes one behaviour of release 2.0 in the metal and via
-layers alone, with spare cells, on 2.0's routed layout. No cell is added,
-removed, resized or moved, so the base layers stay as they are, and so do the
-pins, the taps, the outline and the grid's TopVia1 and TopMetal1.
+Release 3.0 is a new layout of the RTL for the slot of releases 1.1 and 2.0.
+It keeps their ports, pins, taps and outline, and the flow places every pin
+from release 1.1's table. The floorplan, the power grid, the clock structure
+and the spare cells (section "Spare cells") are release 2.0's, and the block
+is full scan.
 
-The fault
-~~~~~~~~~
+The function differs from release 2.0's in the points below. Each section
+named gives the behaviour in full.
 
-The reset table asks that a core reset answer every access that the AXI
-slave has already accepted with SLVERR. Releases 1.0 to 2.0 answer OKAY
-when, in test mode, ``rst_n`` pulses between two rising edges of tck while
-an access waits. The slave learns of the core reset only through
-``core_ready``, the output of its reset synchronizer. In test mode the
-synchronizer is bypassed, so ``core_ready`` follows ``rst_n`` and is high
-again at both edges around such a pulse. The pulse clears the core's
-registers and the strobe flop, but not the request and acknowledge flags,
-which have synchronous clears. After the pulse the clk side therefore
-issues the strobe again, or takes the acknowledge that it already has, and
-the slave answers OKAY. A write is then done on the freshly reset registers.
+* A clamp of ``h2`` sets ``OVERFLOW``, and no clamp after a failing pivot or
+  ``gamma`` does ("Errors and abort").
+* An update pass completes in the cycle after its last coefficient beat has
+  moved at the port, and ``PASS_CYCLES`` counts up to that beat ("Update
+  pass", "Cycle budget").
+* Factor valid covers a kept range of groups, and an update pass outside it
+  is refused ("Factor valid and the stored mask").
+* A core reset clears ``coef_tdata``, ``coef_tlast`` and ``coef_tuser`` at its
+  first clk edge rather than at once, so a beat taken as it asserts is whole
+  ("Clock gating").
+* The AXI slave sees a core reset at aclk edges, and answers an access that
+  it accepts before it sees the reset with SLVERR, without carrying it out
+  ("Resets").
+* An access whose handshake edge an AXI reset meets never takes effect
+  ("Resets"), and a register access in functional and BIST mode takes one
+  aclk cycle more (interface, "Registers").
+* A core reset stops a BIST run and starts none. Done and the fail flags hold
+  through a core reset or a TAP reset alone, and the TAP reads those of one
+  run ("Memory BIST").
+* In test mode an ``rst_n`` pulse between two tck edges answers a waiting
+  AXI access with SLVERR ("Resets").
 
-Fix
-~~~
-
-In test mode a flop on aclk (``core_alive_q``) is cleared asynchronously by
-``core_ready`` and set at every aclk edge, so it is low from a core reset
-until the first aclk edge after it. The slave treats the core as lost while
-either ``core_ready`` or that flop is low:
-
-- the access that waits is answered at that edge, with SLVERR and read data
-  zero, and
-- the request is hidden from the clk side, so no strobe is issued for it and
-  the acknowledge falls.
-
-The ready outputs and the handshakes still follow ``core_ready`` alone, so a
-ready output and its handshake never disagree. A response that is already
-valid when the pulse comes keeps its OKAY. In functional and BIST mode the
-flop's clear is held off, so the flop is set from the first aclk edge on and
-the slave acts as in release 2.0. A clear in those modes would reach the
-clk side's strobe logic at any time after an ``aresetn`` assertion, without
-a synchronizer. In test mode an AXI reset clears the flop too, since
-``core_ready`` falls with ``aresetn`` there. The slave then raises no strobe
-at the first edge after a test-mode ``aresetn`` pulse, which the reset table
-allows.
-
-Gate-level plan
-~~~~~~~~~~~~~~~
-
-On 2.0's netlist the slave's logic reads ``core_ready`` through one net of
-its complement, made by a22oi gate from the synchronizer's second stage,
-``rst_n`` and ``test_mode``. That net has four loads: an inverter, whose
-output (``core_ready``) reaches the two handshake gates, and three gates of
-the answer, the response error and the read data's select. The request
-reaches the strobe logic through a nand2b gate whose B pin reads
-``u_axi.request_q``. ``test_mode`` is taken where it selects aclk's root
-clock mux (``u_axi_clock_mux.u_mux``), on a net of its own. The ECO takes
-four spare cells of cluster 3, which stands 110 um from the middle of that
-logic, and rewires them so:
-
-===================  ========  ==========================  ==========================================
-spare cell           pin       tied before                 net after
-===================  ========  ==========================  ==========================================
-``spare_3_flop_0``   D         ``spare_3_tielo_1``         ``spare_3_tiehi_0``
-                     CLK       ``spare_3_tielo_1``         aclk leaf ``clknet_leaf_9__000662_``
-                     RESET_B   ``spare_3_tiehi_0``         ``core_alive_clear_n``
-                     Q         open                        ``core_alive_q``
-``spare_3_nand_0``   A         ``spare_3_tiehi_0``         ``core_ready``
-                     B         ``spare_3_tiehi_0``         ``core_alive_q``
-                     Y         open                        the three loads of the complement, moved
-``spare_3_mux_0``    S         ``spare_3_tielo_1``         ``core_alive_q``
-                     A1        ``spare_3_tielo_1``         ``u_axi.request_q``
-                     A0        ``spare_3_tielo_1``         unchanged
-                     X         open                        the nand2b gate's B pin, moved
-``spare_3_nand_1``   A         ``spare_3_tiehi_0``         ``test_mode``, the root mux's select
-                     B         ``spare_3_tiehi_0``         the complement of ``core_ready``
-                     Y         open                        ``core_alive_clear_n``
-===================  ========  ==========================  ==========================================
-
-The first NAND gives ``core_lost`` in place of the complement, the mux
-passes the request only while the flop is high, and the second NAND clears
-the flop only in test mode. The clock leaf is the aclk leaf
-nearest the cluster with room under Liberty's fanout limit of 8. It drove
-one scan lockup latch, 62 um from the flop. In test mode the flop's clear
-is ``rst_n`` and ``aresetn`` through the bypass. The flop is on no scan
-chain, so the block is full scan but for this one flop. Its D pin is tied
-high, so scan capture sees it as a register that comes out of reset high at
-the first tck edge, and the scan chains and their figures do not change.
-
-Eleven nets are routed again: the two tie nets that lose pins
-(``spare_3_tiehi_0`` also gains the flop's D), ``core_ready``, the
-complement, ``test_mode``'s net at the root mux, ``u_axi.request_q``, the
-aclk leaf and the four spare outputs. The ECO script finds the logic by its
-connections to ``u_axi.ack_q``, ``u_axi.response_error_q`` and
-``u_axi.request_q``, not by the generated gate names, and stops if any query
-finds other than the planned count.
-
-Reference netlist
-~~~~~~~~~~~~~~~~~
-
-The equivalence checks compare the ECO's routed netlist with release 2.1's
-synthesis netlist: release 2.0's synthesis netlist with the same change.
-``flow/eco_netlist.py`` finds the complement of ``core_ready``, its
-inverter, the strobe's nand2b gate and ``test_mode`` by the ECO script's
-queries, adds the four cells under the spare cells' names, with their tied
-inputs as constants, and moves the same four pins. A new synthesis of the
-patched RTL cannot serve: it maps logic that the patch does not touch anew
-(the sequencer's reads that can pass an array's end take other values, and
-two registers that release 2.0's synthesis kept are dropped), so the ECO's
-netlist, which keeps 2.0's logic, differs from it at 32 registers' next
-states.
-
-New timing arcs
-~~~~~~~~~~~~~~~
-
-Every new arc ends at an aclk or clk register within 150 um, so none comes
-near its bound. The slacks below are from the ECO's layout, on the flow's
-extraction, with one corner a session (``make eco-timing``, on the ECO's layout
-of commit 5eb6a89). The sign-off run gives the figures that
-count.
-
-===============================================  =====  ========  =========  =========
-arc                                              mode   check     slow (ns)  fast (ns)
-===============================================  =====  ========  =========  =========
-``rst_n`` and ``aresetn`` through the second     shift  recovery  7.422      8.175
-NAND to the flop's RESET_B
-the flop and ``core_ready`` through the first    func   setup     13.171     15.324
-NAND to the answer, error and read data flops           hold      0.935      0.351
-(aclk)                                           shift  setup     35.871     37.565
-                                                        hold      0.935      0.351
-the flop through the mux to the strobe and       func   setup     6.302      7.515
-acknowledge flops (aclk to clk)                         hold      0.852      0.311
-                                                 shift  setup     36.578     37.849
-                                                        hold      0.970      0.352
-===============================================  =====  ========  =========  =========
-
-Mode mbist gives the func figures. In func and mbist mode ``test_mode`` is
-held low, so the second NAND's output is a constant high and the flop's
-clear has no timed arc there: recovery and removal exist in shift mode
-alone. The setup figures of the mux arc in func are against clk's period,
-since that arc crosses from aclk to clk, which share rising edges. In shift
-mode the tester changes the resets only while tck stands still, as for
-every other flop. Removal in shift mode is not timed, because the reset
-ports have no minimum input delay there.
+FIGURES
