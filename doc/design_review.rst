@@ -279,12 +279,13 @@ Review of the release 2.1 fix
 -----------------------------
 
 The RTL patch of release 2.1 and its gate-level plan (specification,
-"Release 2.1") were reviewed by reading only the requirements, the
+"Release 2.1", as it stands at commit 95c9ad9) were reviewed by reading only the requirements, the
 specification's sections on resets, the AXI slave and the spare cells, the
 plan and the patch, by a reviewer who had no part in them. The plan as
 reviewed cleared the flop with ``core_ready`` in every mode and used three
 spare cells. Finding RV-01 changed that, and the plan above is the second
-one.
+one. From release 3.0 on the fix is part of the RTL, and the ECO's rules
+named below run at commit 95c9ad9.
 
 .. list-table::
    :header-rows: 1
@@ -385,3 +386,117 @@ one.
      - low
      - Both corrected.
      - this document and the specification.
+
+Faults at the ports and across resets
+-------------------------------------
+
+Release 2.0's RTL with the release 2.1 fix was run at its ports against the
+specification, the interface and the integration notes, and its reset
+crossings were read against the RTL. Each fault below is mended in release
+3.0's RTL. Its test was seen to fail on a copy of the sources with the old
+behaviour put back (``tests/faults/``), and ``make test-design-faults``
+repeats that for every fault. The last three rows are what the reading of
+the reset crossings found beyond these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PF-01
+     - A core reset with BIST_CTRL left at 1 started a second BIST run by
+       itself, since the request's synchronizer and edge memory cleared to 0.
+     - high
+     - Both reset to 1, so a core reset makes no rising edge.
+     - bench run ``bist``; ``bist_request_on_reset``
+   * - PF-02
+     - An update pass read DONE, and PASS_CYCLES stopped, while its last
+       two beats still waited in the output registers under a consumer
+       stall.
+     - medium
+     - The pass completes once its last beat has moved at the port.
+     - bench run ``workload`` (stall before the last two beats);
+       ``pass_done_before_last_beat``
+   * - PF-03
+     - Factor passes over parts of the store with different masks set
+       factor valid, so an update read factors of one mask as factors of
+       another and returned wrong coefficients with no error.
+     - high
+     - The block keeps the range of groups whose factors have FACTOR_MASK's
+       lines, and refuses an update outside it.
+     - bench run ``workload`` (both sequences and a refresh); model tests;
+       ``factor_valid_any_range``
+   * - PF-04
+     - A clamp of ``h2`` did not set ERROR.OVERFLOW: the correction's scale
+       step carried no work tag.
+     - medium
+     - The step carries the ordinary tag; an assertion requires a tag on
+       every operation that leaves a result.
+     - bench run ``errors`` (overflow cases 0 and 1);
+       ``overflow_h2_untagged``
+   * - PF-05
+     - Clamps of values that the specification places after a failing pivot
+       or ``gamma`` set ERROR.OVERFLOW: those of the same lane round, and of
+       the next group's deletion that runs beside the corrections.
+     - medium
+     - Clamps of the failing round are dropped, and the next group's
+       deletion clamps wait until the corrections end.
+     - bench run ``errors`` (overflow cases 2 to 9); ``overflow_past_pivot``,
+       ``overflow_next_deletion``
+   * - PF-06
+     - A core reset just before an aclk edge could split the AXI slave's
+       flops of one access and hang the slave until ``aresetn``.
+     - high
+     - The slave sees the core reset only through a two-flop synchronizer
+       behind the reset synchronizer on aclk; assertions require a response
+       in RESPOND and none outside it.
+     - unit test ``axi_core_reset_tb``; bench run ``reset_phases``;
+       ``core_reset_split``
+   * - PF-07
+     - A core reset just before a clk edge could show a last beat with
+       ``coef_tvalid`` and ``coef_tlast`` high and some data bits cleared.
+     - high
+     - Only ``coef_tvalid`` falls at once; data, last and user change at clk
+       edges.
+     - bench run ``resets``; ``coef_beat_torn``
+   * - PF-08
+     - A core reset cleared the BIST result, and for two tck edges the TAP
+       could read done with no fail flag.
+     - high
+     - Done and the flags hold through a core or TAP reset alone; the TAP
+       takes the flags at the rise of its synchronized done.
+     - bench run ``bist``; unit test ``tap_ctrl_tb``;
+       ``bist_result_on_reset``, ``bist_fail_lags_done``
+   * - PF-09
+     - An AXI reset just before the edge that accepts an access could set
+       the request with a mix of old and new address or data, and the clk
+       side could issue the strobe for it.
+     - high
+     - A request reaches clk only from a flop set one aclk edge after the
+       handshake, which such a reset holds clear.
+     - unit test ``axi_reset_edge_tb``; ``axi_reset_torn``
+   * - PF-10
+     - The factor store's SRAM control flops clear synchronously on the
+       core reset, whose assertion is asynchronous, so an access at the
+       reset's edge can be torn; so can the BIST pins, ``mat_tready`` and
+       the slave's acknowledge on clk.
+     - low
+     - Not changed. A core reset clears factor valid, and only a factor
+       pass sets it again, over the groups that it writes, so no update
+       reads a group that a torn access can have hit. A torn BIST access
+       lands in a store that the stopped run leaves undefined. The matrix
+       stream is flushed after the reset.
+     - reasoning from the RTL, not a test
+   * - PF-11
+     - The AXI slave can accept an access up to the second aclk edge after
+       ``rst_n`` falls, against "no port accepts a transfer while the logic
+       behind it is in reset".
+     - low
+     - Accepted: the access is answered SLVERR and never carried out. A
+       ready that falls at once cannot agree with the slave's own
+       acceptance at every edge.
+     - unit test ``axi_core_reset_tb``; bench run ``reset_phases``
