@@ -294,9 +294,6 @@ def test_masks_and_refusals():
 
     block = vm.Block()
     block.factor_pass(grams, 0x7F, 0, 4)
-    assert not block.factor_valid and block.factor_mask == 0x7F
-    block.factor_pass(fill_grams(), 0x7F, 0, 256)
-    block.factor_pass(grams, 0x7F, 0, 4)
     assert block.factor_valid and block.factor_mask == 0x7F
     assert block.update_pass(channels, 0x80, 0, 4) is None
     assert block.update_pass(channels, 0x7F, 0, 4) is None
@@ -309,40 +306,74 @@ def fill_grams():
     return [vm.gram_from_channel(gv.identity_channel())] * 256
 
 
-def test_shorter_factor_pass_keeps_factor_valid_only_as_a_refresh():
+def refused_invalid(block, channels, leave_mask, first, count):
+    block.error = 0
+    return block.update_pass(channels, leave_mask, first, count) is None and block.error == vm.ERROR_REFUSED_INVALID
+
+
+def test_update_refused_outside_the_stored_range_of_factor_mask():
     channels = random_channels(52, 0.1, 4)
     grams = [vm.gram_from_channel(channel) for channel in channels]
 
-    # Check a refresh with the stored mask, then solve on it
+    # Check sequence A: two halves factored with different masks
+    for first in (0, 100, 252):
+        block = vm.Block()
+        block.factor_pass(grams[:2], 0xFF, first, 2)
+        block.factor_pass(grams[2:], 0xFE, first + 2, 2)
+        assert block.factor_valid and block.factor_mask == 0xFE
+        assert refused_invalid(block, channels, 0x00, first, 4)
+        assert len(block.update_pass(channels[2:], 0x00, first + 2, 2)) == 2
+
+    # Check sequence B: a shorter update, then half of its groups factored with the mask that it left
+    for first in (0, 100, 252):
+        block = vm.Block()
+        block.factor_pass(grams, 0xFF, first, 4)
+        assert len(block.update_pass(channels[:2], 0x01, first, 2)) == 2
+        assert not block.factor_valid and block.factor_mask == 0xFE
+        block.factor_pass(grams[:2], 0xFE, first, 2)
+        assert block.factor_valid and block.factor_mask == 0xFE
+        assert refused_invalid(block, channels, 0x00, first, 4)
+        assert len(block.update_pass(channels[:2], 0x00, first, 2)) == 2
+
+
+def test_refresh_inside_the_stored_range_keeps_it():
+    channels = random_channels(53, 0.1, 4)
+    grams = [vm.gram_from_channel(channel) for channel in channels]
     block = vm.Block()
     block.factor_pass(fill_grams(), 0xFF, 0, 256)
     block.factor_pass(grams, 0xFF, 10, 4)
     assert block.factor_valid and block.factor_mask == 0xFF
     assert len(block.update_pass(channels, 0x00, 10, 4)) == 4
 
-    # Check a shorter pass over another mask
+    # Check that the refresh kept every group, and that it survives an update over every group
     block = vm.Block()
     block.factor_pass(fill_grams(), 0xFF, 0, 256)
-    block.factor_pass(grams[:2], 0xFF, 10, 2)
-    block.factor_pass(grams[2:], 0xFE, 12, 2)
-    assert not block.factor_valid and block.factor_mask == 0xFE
-    assert block.update_pass(channels, 0x00, 10, 4) is None
-    assert block.error == vm.ERROR_REFUSED_INVALID
-
-    # Check a shorter pass after a shorter update, with the mask that the update left
-    block = vm.Block()
-    block.factor_pass(fill_grams(), 0xFF, 0, 256)
-    block.factor_pass(grams, 0xFF, 10, 4)
-    block.update_pass(channels[:2], 0x01, 10, 2)
-    assert not block.factor_valid and block.factor_mask == 0xFE
-    block.factor_pass(grams[:2], 0xFE, 10, 2)
-    assert not block.factor_valid and block.factor_mask == 0xFE
-    assert block.update_pass(channels, 0x00, 10, 4) is None
-    assert block.error == vm.ERROR_REFUSED_INVALID
-
-    # Check that a pass over every group sets factor valid whatever came before
-    block.factor_pass(fill_grams(), 0xFE, 0, 256)
+    block.update_pass([gv.identity_channel()] * 256, 0x01, 0, 256)
+    block.factor_pass(grams, 0xFE, 10, 4)
     assert block.factor_valid and block.factor_mask == 0xFE
+    assert len(block.update_pass([gv.identity_channel()] * 20, 0x00, 0, 20)) == 20
+
+
+def test_update_refused_outside_the_stored_range():
+    channels = random_channels(54, 0.1, 8)
+    grams = [vm.gram_from_channel(channel) for channel in channels]
+    block = vm.Block()
+    block.factor_pass(grams[:4], 0xFF, 10, 4)
+    assert refused_invalid(block, channels, 0x00, 8, 4)
+    assert refused_invalid(block, channels, 0x00, 12, 4)
+    assert refused_invalid(block, channels, 0x00, 0, 256)
+
+    # Check that a bad range stays a mask refusal, and that a clear factor valid comes first
+    block.error = 0
+    assert block.update_pass(channels, 0x00, 250, 8) is None and block.error == vm.ERROR_REFUSED_MASK
+    assert len(block.update_pass(channels[:4], 0x00, 10, 4)) == 4
+    assert refused_invalid(block, channels, 0x00, 10, 4)
+
+    # Check that a factor pass over other groups with the same mask moves the range
+    block.factor_pass(grams, 0xFF, 20, 8)
+    block.factor_pass(grams[:4], 0xFF, 16, 4)
+    assert refused_invalid(block, channels, 0x00, 20, 4)
+    assert len(block.update_pass(channels[:4], 0x00, 16, 4)) == 4
 
 
 def test_update_pass_over_every_group_keeps_factor_valid():

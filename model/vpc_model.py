@@ -422,6 +422,7 @@ class Block:
         self.store = {}
         self.factor_valid = False
         self.factor_mask = 0
+        self.stored_range = (0, 0)
         self.error = 0
         self.group_done = 0
         self.flags = Flags()
@@ -455,16 +456,24 @@ class Block:
             self.store[first + index] = pack_factor(factor)
             self.group_done += 1
         else:
-            # A shorter pass keeps factor valid only as a refresh of the stored mask
-            if count == 256:
-                self.factor_valid = True
-            elif active_mask != self.factor_mask:
-                self.factor_valid = False
+            # Keep the stored range on a refresh inside it, else take the pass's groups
+            low, high = self.stored_range
+            last = first + count - 1
+            refresh = self.factor_valid and active_mask == self.factor_mask and low <= first and last <= high
+            if not refresh:
+                self.stored_range = (first, last)
+            self.factor_valid = True
             self.factor_mask = active_mask
         return []
 
+    def inside_stored_range(self, first, count):
+        low, high = self.stored_range
+        return low <= first and first + count - 1 <= high
+
     def update_pass(self, channels, leave_mask, first, count, trace=None):
         if not self.factor_valid:
+            return self.refuse(ERROR_REFUSED_INVALID)
+        if self.range_ok(first, count) and not self.inside_stored_range(first, count):
             return self.refuse(ERROR_REFUSED_INVALID)
         if leave_mask & ~self.factor_mask or leave_mask == self.factor_mask:
             return self.refuse(ERROR_REFUSED_MASK)
