@@ -194,6 +194,9 @@ module sequencer #(
   logic        bist_blocking;
   logic        range_bad;
   logic [9:0]  range_end;
+  logic [7:0]  stored_first;
+  logic [7:0]  stored_last;
+  logic        outside_stored;
 
   logic        pass_complete;
   logic        pass_abort;
@@ -223,6 +226,9 @@ module sequencer #(
   assign range_end     = 10'(group_first_reg) + 10'(group_count_reg);
   assign range_bad     = (group_count_reg == '0) || (range_end > 10'd256);
 
+  // Groups of an update outside those whose stored factors have the lines of FACTOR_MASK
+  assign outside_stored = (group_first_reg < stored_first) || (range_end > 10'(stored_last) + 10'd1);
+
   always_comb begin
     refuse_bits = '0;
     if (start_factor && start_update) begin
@@ -231,7 +237,7 @@ module sequencer #(
       refuse_bits[4] = 1'b1;
     end else if (bist_blocking) begin
       refuse_bits[5] = 1'b1;
-    end else if (start_update && !factor_valid) begin
+    end else if (start_update && (!factor_valid || (!range_bad && outside_stored))) begin
       refuse_bits[6] = 1'b1;
     end else if (start_factor && (active_mask_reg == '0 || range_bad)) begin
       refuse_bits[7] = 1'b1;
@@ -327,6 +333,8 @@ module sequencer #(
   logic [8:0]  run_count;
   logic [8:0]  group_index;
   logic [7:0]  group_number;
+  logic [7:0]  run_last;
+  logic        refresh_stored;
   logic        last_group;
   logic        first_group;
 
@@ -352,9 +360,14 @@ module sequencer #(
   logic        factor_load_beat;
 
   assign group_number = run_first + group_index[7:0];
+  assign run_last     = run_first + run_count[7:0] - 8'd1;
   assign last_group   = (group_index + 9'd1 == run_count);
   assign first_group  = (group_index == 9'd0);
   assign pass_abort   = busy & (abort_request | (in_frame_error) | pivot_error);
+
+  // A factor pass with FACTOR_MASK inside the stored groups refreshes them
+  assign refresh_stored = factor_valid && run_active == factor_mask && run_first >= stored_first
+                        && run_last <= stored_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -363,6 +376,8 @@ module sequencer #(
       done         <= 1'b0;
       factor_valid <= 1'b0;
       factor_mask  <= 8'h00;
+      stored_first <= 8'h00;
+      stored_last  <= 8'h00;
       flushing     <= 1'b1;
     end else begin
       if (start_accept) begin
@@ -383,11 +398,12 @@ module sequencer #(
             factor_valid <= 1'b0;
           end
         end else begin
-          factor_mask <= run_active;
-          if (run_count == 9'h100) begin
-            factor_valid <= 1'b1;
-          end else if (run_active != factor_mask) begin
-            factor_valid <= 1'b0;
+          factor_mask  <= run_active;
+          factor_valid <= 1'b1;
+
+          if (!refresh_stored) begin
+            stored_first <= run_first;
+            stored_last  <= run_last;
           end
         end
       end
