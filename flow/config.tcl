@@ -238,9 +238,12 @@ set aclk_trim_cells   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set aclk_trim_rounds  3
 set aclk_trim_step    0.002
 set aclk_trim_pairs   4
-# Passes of trim and route again while the routed match is worse than this
+# Passes of trim and route again while the routed match is worse than this.
+# Routing the trimmed cells again moved the match by 35 to 60 ps more than
+# the sizes foretold, so a match that leaves 5 ps or more of the 0.05 ns
+# limit is kept as routed.
 set aclk_retrim_passes 3
-set aclk_retrim_above 0.03
+set aclk_retrim_above 0.045
 
 # Steps that a stage hook may replace
 # These are the plain OpenROAD forms. A file named by PNR_HOOKS, read last,

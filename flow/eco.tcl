@@ -157,8 +157,15 @@ for {set pass 1} {$pass <= $aclk_retrim_passes && [aclk_mismatch $gaps] > $aclk_
   global_connect
   extract_routed
   array unset ::clk_latency
+  set before [aclk_mismatch $gaps]
   set gaps [aclk_gaps]
   puts [format "aclk against clk after trim pass %d is routed: slow %+.4f ns, fast %+.4f ns" $pass {*}$gaps]
+
+  # Stop where a pass made the match worse, since the next one moves it as far
+  if {[aclk_mismatch $gaps] > $before} {
+    puts "aclk trim pass $pass made the match worse; no further pass"
+    break
+  }
 }
 
 # Repair what the extracted wires show
