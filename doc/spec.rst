@@ -95,7 +95,9 @@ A start request is refused, with no effect but a sticky bit in ``ERROR``, when:
 * a pass is running (``REFUSED_BUSY``),
 * memory BIST is running or pending (``REFUSED_BIST``),
 * an update pass is requested while factor valid is clear, or over groups
-  that do not all lie inside the kept range (``REFUSED_INVALID``),
+  that do not all lie inside the kept range, which is checked only when
+  ``GROUP_FIRST`` and ``GROUP_COUNT`` are valid (``REFUSED_INVALID``, alone
+  even where ``LEAVE_MASK`` is also at fault),
 * ``LEAVE_MASK`` names a line that is not in ``FACTOR_MASK``, or leaves no line
   active, or a factor pass has an empty ``ACTIVE_MASK`` (``REFUSED_MASK``),
 * ``GROUP_COUNT`` is zero or ``GROUP_FIRST + GROUP_COUNT`` exceeds 256
