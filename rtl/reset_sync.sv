@@ -25,6 +25,14 @@ module reset_sync (
   end
 
   // Scan flops take the reset port directly in test mode
-  assign rst_sync_n = test_mode ? rst_async_n : stage2;
+  // A kept cell, so that synthesis cannot merge the port into the logic
+  // behind the synchronizer, where case analysis on test_mode no longer
+  // blocks it in functional mode.
+  sg13g2_mux2_1 u_mux (
+    .A0 (stage2),
+    .A1 (rst_async_n),
+    .S  (test_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule

@@ -15,15 +15,16 @@ WORK=$BUILD/unit_infra
 THREADS=${THREADS:-4}
 SRAM=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 GATE="$ROOT/tb/cells/sg13g2_slgcp_1.v $RTL/clock_gate.sv"
+MUX="$ROOT/tb/cells/sg13g2_mux2_1.v"
 
 # Name each test with its sources
 declare -A SOURCES=(
   [stream_tb]="$GATE $RTL/stream_in.sv $RTL/stream_out.sv"
-  [axi_lite_slave_tb]="$RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/axi_lite_slave.sv"
-  [axi_core_reset_tb]="$RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/axi_lite_slave.sv"
-  [axi_reset_edge_tb]="$RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/axi_lite_slave.sv"
-  [tap_ctrl_tb]="$RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/tap_ctrl.sv"
-  [factor_store_tb]="+define+FUNCTIONAL $GATE $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v $RTL/reset_sync.sv $RTL/sram_512x64.sv $RTL/mbist_ctrl.sv $RTL/factor_store.sv"
+  [axi_lite_slave_tb]="$MUX $RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/axi_lite_slave.sv"
+  [axi_core_reset_tb]="$MUX $RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/axi_lite_slave.sv"
+  [axi_reset_edge_tb]="$MUX $RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/axi_lite_slave.sv"
+  [tap_ctrl_tb]="$MUX $RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/tap_ctrl.sv"
+  [factor_store_tb]="+define+FUNCTIONAL $GATE $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v $MUX $RTL/reset_sync.sv $RTL/sram_512x64.sv $RTL/mbist_ctrl.sv $RTL/factor_store.sv"
 )
 ORDER=${ORDER:-"stream_tb axi_lite_slave_tb axi_core_reset_tb axi_reset_edge_tb tap_ctrl_tb factor_store_tb"}
 
