@@ -249,24 +249,25 @@ for {set round 0} {$round < $reroute_rounds} {incr round} {
     -droute_time_limit $route_mend_time_limit -verbose 1
 }
 
-# Repair the antennas that the routed design still breaks
+# Repair the antennas that the routed design breaks or nearly breaks
 # The router repairs antennas only at the end of a route with no marker
 # left, and one marker that no round could mend left 1,113 nets unrepaired.
+# The repair runs with its margin even where no net breaks a rule, because
+# the sign-off check reads the same wires with higher ratios than this
+# tool's check: 230.6 against 179.3 on Metal3 of a BIST address net.
 set antenna_nets [check_antennas]
 puts "Nets that break an antenna rule: $antenna_nets"
-if {$antenna_nets > 0} {
-  remove_fillers
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin
-  detailed_placement
-  check_placement
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $out_dir/drc_antenna.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -droute_time_limit $route_mend_time_limit -verbose 1
-  puts "Nets that break an antenna rule after the repair: [check_antennas]"
-}
+remove_fillers
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+check_placement
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $out_dir/drc_antenna.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -droute_time_limit $route_mend_time_limit -verbose 1
+puts "Nets that break an antenna rule after the repair: [check_antennas]"
 
 # Save the changed design
 write_db $out_dir/$design.odb
