@@ -65,7 +65,7 @@ set macro_pairs {
   D {southeast 0}
   E {southeast 1}
 }
-set channel_max_density 15
+set channel_max_density 10
 set staging_rows        2
 # Rows beside each macro that hold only its own cells: the staging
 # registers, a row of tie cells under the pins, and a row left free for the
