@@ -967,8 +967,9 @@ Release 3.0
 Release 3.0 is a new layout of the RTL for the slot of releases 1.1 and 2.0.
 It keeps their ports, pins, taps and outline, and the flow places every pin
 from release 1.1's table. The floorplan, the power grid, the clock structure
-and the spare cells (section "Spare cells") are release 2.0's, and the block
-is full scan.
+and the spare cells (section "Spare cells") are release 2.0's, but the macro
+channels take other cells up to 10% of their area instead of 15%, and the
+block is full scan.
 
 The function differs from release 2.0's in the points below. Each section
 named gives the behaviour in full.
