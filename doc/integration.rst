@@ -17,8 +17,10 @@ The views are built by make from a checkout of the block. They are release
 ``make views`` runs every stage from synthesis to the final layout, merges
 the cells' and the SRAM's layouts into the result, and writes the abstract,
 the timing models and the constraints from its final database. The files
-are placed under ``build/``, with the names below. Releases 1.0, 1.1 and
-2.0 are rebuilt from their own commits, as the README says.
+are placed under ``build/``, with the names below. Release 3.0 is not
+signed off yet, so take release 2.0's set, rebuilt from its own commit as
+the README says, for a chip that you sign off; releases 1.0 and 1.1 are
+rebuilt the same way.
 
 =====================  ==========================================  ===============
 view                   file                                        target
@@ -158,9 +160,8 @@ while an AXI access waits          answered OKAY                    answered SLV
 
 The Liberty models, the SDC of each mode, the netlist, the SPEF, the GDS
 and the abstract's obstructions are new, so time your chip against release
-3.0's views, and take its tap currents from the grid note.
-
-FIGURES
+3.0's views once it is released. The grid note and the generated tables
+of these notes still give release 2.0's figures.
 
 Both netlists leave out the fill cells, which have no function. The netlist
 with supplies carries the VDD and VSS pins of every cell and macro.
@@ -548,8 +549,6 @@ The block is full scan. The chain lengths and the test times below are
 release 2.0's, from its closing run.
 
 .. include:: integration_test.inc
-
-FIGURES
 
 A pattern shifts for as many tck cycles as the longest chain has flops and
 captures on one more, and the next load overlaps the unload. The lockup

@@ -996,4 +996,6 @@ named gives the behaviour in full.
 * In test mode an ``rst_n`` pulse between two tck edges answers a waiting
   AXI access with SLVERR ("Resets").
 
-FIGURES
+Release 3.0 is not signed off yet. Its closing run, and what that run left
+open, are in the record "Release 3.0: design faults mended in the RTL, laid
+out once".
