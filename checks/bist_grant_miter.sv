@@ -16,6 +16,7 @@ module bist_grant_miter (
   input  logic         in_last,
   input  logic         in_frame_error,
   input  logic         out_ready,
+  input  logic         out_pending,
   input  logic [639:0] store_read_data,
   input  logic         store_read_valid,
   input  logic         bist_request,
