@@ -421,3 +421,38 @@ file give the cause and the fix.
      - 0 (routing, drc)
      - 1,525,756
      - "Release 2.1: metal-only ECO, not released"
+   * - 26
+     - release 3.0's layout trial on the mended RTL before the stored range
+       (build of 0eb1bbf); sign-off slack, electrical and clocks only
+     - layout
+     - +0.321 (sign-off)
+     - 0
+     - +0.061 (fast)
+     - 0
+     - 0 (router)
+     - --
+     - "Release 3.0: design faults mended in the RTL, laid out once"
+   * - 26a
+     - release 3.0 closing tries on c24960a, 9c689d9 and a10444c, each
+       stopped: aclk match after routed trims, crossings and antenna, global
+       route congestion
+     - layout; sign-off in part
+     - --
+     - --
+     - --
+     - congestion (a10444c)
+     - 1 antenna net (9c689d9)
+     - --
+     - "Release 3.0: design faults mended in the RTL, laid out once"
+   * - 26b
+     - release 3.0's closing run, clean clone of 65a8dfe: SIGNOFF FAIL on
+       clocks (one pin's slew 162 ps, limit 150); project clock check
+       failed (aclk 0.090 ns); cut off in its axi-faults step
+     - sign-off, whole; project steps in part
+     - +0.006 (sign-off)
+     - 0
+     - +0.059
+     - 0
+     - 0 (routing, drc)
+     - 1,541,900
+     - "Release 3.0: design faults mended in the RTL, laid out once"
