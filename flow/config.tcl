@@ -219,6 +219,13 @@ set setup_margin      0.0
 set slew_margin       15
 set cap_margin        15
 
+# Clock slew on the routed design, worst over the flow's scenes
+# Sign-off holds clock pins to 150 ps at the typical corner. On release
+# 3.0's closing run the flow's slow-corner extraction read 1.40 times
+# sign-off's typical slew at the worst pin (0.228 ns against 162.35 ps), so
+# 0.19 ns here stands for about 136 ps there.
+set clock_slew_limit  0.19
+
 # Routing
 # Global routing gets every track: with the usual reserve for pin access
 # the channel mouths and the hub overflow on this die.

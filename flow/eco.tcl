@@ -79,13 +79,25 @@ puts [format "Before the repair: setup %.3f ns, hold %.3f ns" $setup_slack $hold
 # The trunk copies clk's and should need no trim. Sizes are chosen on the
 # extracted wires, and the changed cells' nets are routed again with the
 # held nets below.
+set trial_spef $out_dir/trial.spef
 set gaps [aclk_gaps]
 puts [format "aclk against clk as routed: slow %+.4f ns, fast %+.4f ns" {*}$gaps]
 set trimmed {}
 if {[aclk_mismatch $gaps] > $aclk_retrim_above} {
-  set trimmed [balance_aclk $aclk_trim_rounds]
+  annotate_routed $trial_spef
+  set trimmed [balance_aclk $aclk_trim_rounds $trial_spef]
 }
 puts "aclk trunk cells trimmed after routing: [llength $trimmed]"
+
+# Upsize the clock drivers whose sinks' slew is over the flow's limit
+# The tree is built on estimated wires; a leaf that the tree builder gave
+# one register 270 um from its siblings read 162 ps at sign-off's typical
+# corner on release 3.0's closing run, against 150. The resized drivers'
+# nets are routed again with the held nets below.
+annotate_routed $trial_spef
+set resized [repair_clock_slew $clock_slew_limit $trial_spef]
+puts "Clock drivers upsized for slew: [llength $resized]"
+set trimmed [lsort -unique [concat $trimmed $resized]]
 
 # Repair slew and load on the nets that the modes hold constant
 # Case analysis holds test_mode, scan_en, scan_in and the BIST pair outputs
@@ -133,7 +145,8 @@ puts [format "aclk against clk after the trim is routed: slow %+.4f ns, fast %+.
 # A resized cell can move in legalization, so its routed wires differ from
 # those that the sizes were chosen on.
 for {set pass 1} {$pass <= $aclk_retrim_passes && [aclk_mismatch $gaps] > $aclk_retrim_above} {incr pass} {
-  set trimmed [balance_aclk $aclk_trim_rounds]
+  annotate_routed $trial_spef
+  set trimmed [balance_aclk $aclk_trim_rounds $trial_spef]
   if {[llength $trimmed] == 0} {
     break
   }
@@ -268,6 +281,41 @@ detailed_route -output_drc $out_dir/drc_antenna.rpt \
   -top_routing_layer [lindex [split $signal_layers -] 1] \
   -droute_time_limit $route_mend_time_limit -verbose 1
 puts "Nets that break an antenna rule after the repair: [check_antennas]"
+
+# Check the clock slew and the aclk match once more
+# The antenna repair moves wires to higher layers on about a thousand nets.
+# A clock driver whose loads it took over the limit is upsized and its nets
+# routed again.
+extract_routed
+array unset ::clk_latency
+puts [format "aclk against clk as written: slow %+.4f ns, fast %+.4f ns" {*}[aclk_gaps]]
+set over [clock_slews_over $clock_slew_limit]
+puts "Clock pins over the slew limit after the antenna repair: [expr {[llength $over] / 2}]"
+if {[llength $over] > 0} {
+  annotate_routed $trial_spef
+  set resized [repair_clock_slew $clock_slew_limit $trial_spef]
+  remove_fillers
+  global_route -start_incremental
+  foreach name $resized {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/drc_clock_slew.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -droute_time_limit $route_mend_time_limit -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  extract_routed
+  puts "Clock pins over the slew limit after their drivers were upsized: [expr {[llength [clock_slews_over $clock_slew_limit]] / 2}]"
+  puts "Nets that break an antenna rule after the upsizing: [check_antennas]"
+}
 
 # Save the changed design
 write_db $out_dir/$design.odb

@@ -218,24 +218,39 @@ proc aclk_latencies {} {
   return [list [scene_latency aclk func_slow] [scene_latency aclk func_fast]]
 }
 
-# Gaps after resizing delay cells, read on estimated wires
-# changes: a list of instance and size pairs. The change is added to the
-# gaps on the extracted wires; the cells are sized back afterwards.
-proc aclk_trial {changes gaps estimated} {
+# Parasitics of the routed wires from a SPEF file
+# The session's extraction is written to the file and read back. A resized
+# cell's nets lose their parasitics, and reading the file again gives them
+# their routed wires back, so that a trial size is timed on the wires that
+# it will drive: trials timed on estimated wires foretold the routed aclk
+# match 23 to 53 ps early on release 3.0's closing run.
+proc annotate_routed {file} {
+  extract_for_spef
+  write_spef $file
+  read_spef $file
+}
+
+# Resize cells, time the routed wires and size the cells back
+# changes: a list of instance and size pairs; measure: the command whose
+# result is returned. The sized-back cells' nets are left without
+# parasitics until the file is read again.
+proc routed_trial {changes spef measure} {
   set masters {}
   foreach {name size} $changes {
     set inst [get_cells $name]
-    lappend masters $inst [get_property $inst ref_name]
+    lappend masters $inst [get_property $inst ref_name] [[[ord::get_db_block] findInst $name] isDoNotTouch]
     unset_dont_touch $inst
     replace_cell $inst $size
   }
-  estimate_parasitics -placement
-  set latencies [aclk_latencies]
-  foreach {inst master} $masters {
+  read_spef $spef
+  set result [uplevel 1 $measure]
+  foreach {inst master kept} $masters {
     replace_cell $inst $master
-    set_dont_touch $inst
+    if {$kept} {
+      set_dont_touch $inst
+    }
   }
-  return [lmap gap $gaps now $latencies before $estimated {expr {$gap + $now - $before}}]
+  return $result
 }
 
 # Resize aclk's delay cells until its arrival matches clk's at both corners
@@ -243,22 +258,19 @@ proc aclk_trial {changes gaps estimated} {
 # tree, whose wires scale little, so no match at one corner holds at the
 # other. Each round tries every delay cell in every size of the trim list,
 # and the pairs of changes whose summed effects look best, and keeps the
-# change that most lowers the larger of the two gaps. A resized cell's nets
-# lose their extracted parasitics, which made trials read 8 ps fast, so each
-# trial's change is read on estimated wires and added to the gaps on the
-# extracted ones. Returns the changed instances, whose wires must be routed
-# again; the session is extracted again at the end.
-proc balance_aclk {rounds} {
+# change that most lowers the larger of the two gaps. Each trial is timed on
+# the routed wires of the SPEF file. Returns the changed instances, whose
+# wires must be routed again; the session is extracted again at the end.
+proc balance_aclk {rounds spef} {
   array unset ::clk_latency
   set block [ord::get_db_block]
   set delays [lsort [lmap inst [$block getInsts] {
     if {![string match aclk_trunk_* [$inst getName]]} continue
     $inst getName
   }]]
+  read_spef $spef
   set gaps [aclk_gaps]
   puts [format "aclk against clk before the balance: slow %+.4f ns, fast %+.4f ns" {*}$gaps]
-  estimate_parasitics -placement
-  set estimated [aclk_latencies]
   set changed {}
   for {set round 0} {$round < $rounds} {incr round} {
 
@@ -268,7 +280,7 @@ proc balance_aclk {rounds} {
       set master [get_property [get_cells $name] ref_name]
       foreach size $::aclk_trim_cells {
         if {$size ne $master} {
-          lappend singles [list $name $size] [aclk_trial [list $name $size] $gaps $estimated]
+          lappend singles [list $name $size] [routed_trial [list $name $size] $spef aclk_gaps]
         }
       }
     }
@@ -287,7 +299,7 @@ proc balance_aclk {rounds} {
     }
     foreach pair [lrange [lsort -real -index 0 $pairs] 0 [expr {$::aclk_trim_pairs - 1}]] {
       set change [lindex $pair 1]
-      lappend candidates $change [aclk_trial $change $gaps $estimated]
+      lappend candidates $change [routed_trial $change $spef aclk_gaps]
     }
 
     # Keep the best change
@@ -311,12 +323,88 @@ proc balance_aclk {rounds} {
       lappend changed $name
       puts "aclk delay $name now $size"
     }
-    estimate_parasitics -placement
-    set estimated [aclk_latencies]
     puts [format "aclk against clk expected after round %d: slow %+.4f ns, fast %+.4f ns" $round {*}$gaps]
   }
   extract_routed
   return [lsort -unique $changed]
+}
+
+# Clock sink pins over a slew limit
+# The sinks are the clock pins of registers, macros and clock gates. The
+# slew is the worst over the session's scenes. Returns pin and slew pairs.
+proc clock_slews_over {limit} {
+  set over {}
+  foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical *u_icg/CLK]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      lappend over [get_full_name $pin] $slew
+    }
+  }
+  return $over
+}
+
+# Worst slew at the loads of a net's driver
+proc driver_load_slew {driver} {
+  set worst 0.0
+  set net [get_nets -of_objects [get_pins -of_objects [get_cells $driver] -filter "direction == output"]]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Upsize the drivers of clock sinks whose slew is over the limit
+# Sign-off judges clock-pin slew at the typical corner; the flow times the
+# slow one, where the same pin reads about 1.4 times as much on the flow's
+# extraction. Each driver takes the smallest of the tree's buffer sizes
+# that brings its loads under the limit on the routed wires of the SPEF
+# file. Returns the resized instances, whose wires must be routed again.
+proc repair_clock_slew {limit spef} {
+  read_spef $spef
+  set drivers {}
+  foreach {pin slew} [clock_slews_over $limit] {
+    set driver [get_full_name [get_cells -of_objects [get_pins -of_objects       [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]]
+    puts [format "Clock pin %s: slew %.3f ns over %.3f, driven by %s" $pin $slew $limit $driver]
+    if {$driver ni $drivers} {
+      lappend drivers $driver
+    }
+  }
+  set resized {}
+  foreach driver $drivers {
+    set master [get_property [get_cells $driver] ref_name]
+    set index [lsearch -exact $::cts_buffers $master]
+    if {$index < 0} {
+      puts "Clock slew: $driver is a $master, not one of the tree's buffers; left as it is"
+      continue
+    }
+    set chosen {}
+    foreach size [lrange $::cts_buffers [expr {$index + 1}] end] {
+      set slew [routed_trial [list $driver $size] $spef [list driver_load_slew $driver]]
+      puts [format "Clock slew: %s as %s gives %.3f ns" $driver $size $slew]
+      set chosen $size
+      if {$slew <= $limit} {
+        break
+      }
+    }
+    if {$chosen eq {}} {
+      puts "Clock slew: $driver is the largest buffer already; left as it is"
+      continue
+    }
+    set inst [get_cells $driver]
+    set kept [[[ord::get_db_block] findInst $driver] isDoNotTouch]
+    unset_dont_touch $inst
+    replace_cell $inst $chosen
+    if {$kept} {
+      set_dont_touch $inst
+    }
+    lappend resized $driver
+    puts "Clock slew: $driver now $chosen"
+  }
+  read_spef $spef
+  return $resized
 }
 
 # Size aclk's trunk to clk's arrival at both corners

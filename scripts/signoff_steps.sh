@@ -69,12 +69,12 @@ bist_pid=$!
 
 # Run the project's own checks on the sources, the final netlist and the layout meanwhile
 run_step units        make test-units
-run_step design-faults make test-design-faults
+run_step design-faults make -j3 -O test-design-faults
 run_step scan         make check-scan
 run_step scan-bad     make check-scan-bad
 run_step bist         make check-bist-netlist
 run_step bist-bad     make check-bist-netlist-bad
-run_step axi-faults   make test-axi-faults
+run_step axi-faults   make -j3 -O test-axi-faults
 run_step bench-mutant make test-bench-mutant
 run_step reset-x      make check-reset-x
 run_step reset-x-bad  make check-reset-x-bad
