@@ -5,6 +5,9 @@ module mutant_miter (
   input  logic        clk,
   input  logic        aclk,
 `endif
+`ifdef TEST_MODE_INPUT
+  input  logic        test_mode,
+`endif
   input  logic        rst_n,
   input  logic        aresetn,
   input  logic [11:0] s_axi_awaddr,
@@ -42,16 +45,37 @@ module mutant_miter (
   assign aclk = phase[1];
 `endif
 
-  // Build both sides as the top connects them, in functional mode
+  // Test mode, a free input that changes only while both resets are asserted
+  // (specification, "Clocks, resets and modes"), or functional mode alone.
+  // In test mode both trees take the test clock, here at clk's rate.
+`ifdef TEST_MODE_INPUT
+  logic last_test_mode = 1'b0;
+
+  always @($global_clock) begin
+    last_test_mode <= test_mode;
+  end
+
+  always @* begin
+    if (test_mode != last_test_mode) begin
+      assume (!rst_n && !aresetn);
+    end
+  end
+`else
+  logic test_mode;
+
+  assign test_mode = 1'b0;
+`endif
+
+  // Build both sides as the top connects them
   logic frozen_core_clk;
   logic frozen_axi_clk;
   logic frozen_core_rst_n;
   logic frozen_axi_rst_n;
 
-  clock_mux u_frozen_core_clock_mux (.clk_func(clk), .clk_test(1'b0), .select_test(1'b0), .clk_out(frozen_core_clk));
-  clock_mux u_frozen_axi_clock_mux (.clk_func(aclk), .clk_test(1'b0), .select_test(1'b0), .clk_out(frozen_axi_clk));
-  reset_sync u_frozen_core_reset_sync (.clk(frozen_core_clk), .rst_async_n(rst_n), .test_mode(1'b0), .rst_sync_n(frozen_core_rst_n));
-  reset_sync u_frozen_axi_reset_sync (.clk(frozen_axi_clk), .rst_async_n(aresetn), .test_mode(1'b0), .rst_sync_n(frozen_axi_rst_n));
+  clock_mux u_frozen_core_clock_mux (.clk_func(clk), .clk_test(clk), .select_test(test_mode), .clk_out(frozen_core_clk));
+  clock_mux u_frozen_axi_clock_mux (.clk_func(aclk), .clk_test(clk), .select_test(test_mode), .clk_out(frozen_axi_clk));
+  reset_sync u_frozen_core_reset_sync (.clk(frozen_core_clk), .rst_async_n(rst_n), .test_mode(test_mode), .rst_sync_n(frozen_core_rst_n));
+  reset_sync u_frozen_axi_reset_sync (.clk(frozen_axi_clk), .rst_async_n(aresetn), .test_mode(test_mode), .rst_sync_n(frozen_axi_rst_n));
 
   axi_lite_slave u_frozen (
     .aclk             (frozen_axi_clk),
@@ -59,7 +83,7 @@ module mutant_miter (
     .clk              (frozen_core_clk),
     .core_rst_n       (frozen_core_rst_n),
     .core_rst_async_n (rst_n),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .s_axi_awready    (frozen_out[0]),
     .s_axi_wready     (frozen_out[1]),
     .s_axi_bresp      (frozen_out[3:2]),
@@ -81,10 +105,10 @@ module mutant_miter (
   logic mutated_core_rst_n;
   logic mutated_axi_rst_n;
 
-  clock_mux_mutated u_mutated_core_clock_mux (.clk_func(clk), .clk_test(1'b0), .select_test(1'b0), .clk_out(mutated_core_clk));
-  clock_mux_mutated u_mutated_axi_clock_mux (.clk_func(aclk), .clk_test(1'b0), .select_test(1'b0), .clk_out(mutated_axi_clk));
-  reset_sync_mutated u_mutated_core_reset_sync (.clk(mutated_core_clk), .rst_async_n(rst_n), .test_mode(1'b0), .rst_sync_n(mutated_core_rst_n));
-  reset_sync_mutated u_mutated_axi_reset_sync (.clk(mutated_axi_clk), .rst_async_n(aresetn), .test_mode(1'b0), .rst_sync_n(mutated_axi_rst_n));
+  clock_mux_mutated u_mutated_core_clock_mux (.clk_func(clk), .clk_test(clk), .select_test(test_mode), .clk_out(mutated_core_clk));
+  clock_mux_mutated u_mutated_axi_clock_mux (.clk_func(aclk), .clk_test(clk), .select_test(test_mode), .clk_out(mutated_axi_clk));
+  reset_sync_mutated u_mutated_core_reset_sync (.clk(mutated_core_clk), .rst_async_n(rst_n), .test_mode(test_mode), .rst_sync_n(mutated_core_rst_n));
+  reset_sync_mutated u_mutated_axi_reset_sync (.clk(mutated_axi_clk), .rst_async_n(aresetn), .test_mode(test_mode), .rst_sync_n(mutated_axi_rst_n));
 
   axi_lite_slave_mutated u_mutated (
     .aclk             (mutated_axi_clk),
@@ -92,7 +116,7 @@ module mutant_miter (
     .clk              (mutated_core_clk),
     .core_rst_n       (mutated_core_rst_n),
     .core_rst_async_n (rst_n),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .s_axi_awready    (mutated_out[0]),
     .s_axi_wready     (mutated_out[1]),
     .s_axi_bresp      (mutated_out[3:2]),

@@ -3,10 +3,11 @@
 MUTANT_PROOF_DIR ?= $(BUILD)/mutant_proof
 MUTANT_RTL       := $(filter %/clock_mux.sv %/sync_2ff.sv %/reset_sync.sv %/axi_lite_slave.sv,$(RTL_FILES))
 
-.PHONY: mutant-proof mutant-proof-alive mutant-proof-offer mutant-proof-granted mutant-proof-fails mutant-proof-granted-fails mutant-proof-granted-gap
+.PHONY: mutant-proof mutant-proof-alive mutant-proof-offer mutant-proof-hold mutant-proof-hold-bypass mutant-proof-granted mutant-proof-fails mutant-proof-granted-fails mutant-proof-granted-gap
 
 # The copies carry no assertions, which the prover's reader refuses, and the mutated copy's modules end in _mutated
-# 1: mutant, 2: perl edit of the mutated axi_lite_slave.sv, 3: perl edit of the mutated sync_2ff.sv, 4: -DFREE_CLOCKS or nothing
+# 1: mutant, 2: perl edit of the mutated axi_lite_slave.sv, 3: perl edit of the mutated sync_2ff.sv, 4: the miter's defines
+# (FREE_CLOCKS, TEST_MODE_INPUT, FREE_TEST_MODE) or nothing, 5: perl edit of the mutated reset_sync.sv
 define mutant_proof
 	@echo "mutant $(1): proof of the AXI side against the frozen RTL in $(MUTANT_PROOF_DIR)/$(1)"
 	@rm -rf $(MUTANT_PROOF_DIR)/$(1) && mkdir -p $(MUTANT_PROOF_DIR)/$(1)/src
@@ -17,8 +18,9 @@ define mutant_proof
 	done
 	@perl -pi -e '$(2)' $(MUTANT_PROOF_DIR)/$(1)/src/mutated_axi_lite_slave.sv
 	@perl -0pi -e '$(3)' $(MUTANT_PROOF_DIR)/$(1)/src/mutated_sync_2ff.sv
+	@perl -0pi -e '$(5)' $(MUTANT_PROOF_DIR)/$(1)/src/mutated_reset_sync.sv
 	@cd $(MUTANT_PROOF_DIR)/$(1)/src && diff axi_lite_slave.sv mutated_axi_lite_slave.sv | grep -v _mutated; \
-	  diff sync_2ff.sv mutated_sync_2ff.sv | grep -v _mutated; true
+	  diff sync_2ff.sv mutated_sync_2ff.sv | grep -v _mutated; diff reset_sync.sv mutated_reset_sync.sv | grep -v _mutated; true
 	@if grep -q "Channel rules" $(MUTANT_PROOF_DIR)/$(1)/src/*.sv; then echo "FAIL: a copy still holds its assertions"; exit 1; fi
 	@if cmp -s <(sed 's/_mutated//g' $(MUTANT_PROOF_DIR)/$(1)/src/mutated_axi_lite_slave.sv) $(MUTANT_PROOF_DIR)/$(1)/src/axi_lite_slave.sv && \
 	    cmp -s <(sed 's/_mutated//g' $(MUTANT_PROOF_DIR)/$(1)/src/mutated_sync_2ff.sv) $(MUTANT_PROOF_DIR)/$(1)/src/sync_2ff.sv; then \
@@ -40,11 +42,29 @@ mutant-proof-alive:
 	$(call mutant_proof,alive,s/\bsync_2ff_mutated u_core_seen_reset_sync\b/sync_2ff u_core_seen_reset_sync/,s/\n\s*stage1 <= RESET_VALUE;//; s/\n\s*stage1 <= data_in;//; \
 	s/(\n  always_ff)/\n  always_ff \@(posedge clk) begin\n    stage1 <= data_in;\n  end\n$$1/,$(MUTANT_CLOCKS))
 
+# The core-ready reset synchronizer of the slave is not held in reset in test mode (test_mode taken as 0 in its
+# hold_n). Its output follows rst_n through the bypass in test mode either way, and test mode changes only while
+# rst_n is asserted, which clears both synchronizers, so the proof gives test_mode as a free input with that rule
+# and a test clock at clk's rate. The mutated synchronizer is a module of its own, so that the miter's own
+# synchronizers keep the frozen logic.
+# 1: name, 2: perl edit of the mutated synchronizer's copy
+define hold_proof
+	$(call mutant_proof,$(1),s/\breset_sync_mutated u_core_ready_reset_sync\b/reset_sync_hold_mutated u_core_ready_reset_sync/,,-DTEST_MODE_INPUT,\
+	$$_ .= "\n" . ((s/\breset_sync_mutated\b/reset_sync_hold_mutated/r) =~ s/$(2)/r))
+endef
+
+mutant-proof-hold:
+	$(call hold_proof,hold,rst_async_n & ~test_mode;/rst_async_n \& ~1'\''b0;)
+
+# The same synchronizer without its test-mode bypass differs at the ready outputs in test mode, so the proof must fail
+mutant-proof-hold-bypass:
+	$(call hold_proof,bypass,\.S  \(test_mode\)/.S  (1'\''b0))
+
 # ack_q is taken as 0 in the offer condition
 mutant-proof-offer:
 	$(call mutant_proof,offer,s/^(\s*assign can_offer\s*=.*)~ack_q &/$$1~1'\''b0 &/,,$(MUTANT_CLOCKS))
 
-mutant-proof: mutant-proof-alive mutant-proof-offer mutant-proof-granted
+mutant-proof: mutant-proof-alive mutant-proof-offer mutant-proof-hold mutant-proof-granted
 
 # With clk and aclk unrelated the first mutant differs at the ports, so the proof must fail
 mutant-proof-fails: mutant-proof-granted-fails
@@ -53,6 +73,11 @@ mutant-proof-fails: mutant-proof-granted-fails
 	@grep -q "DONE (FAIL, rc=2)" $(MUTANT_PROOF_DIR)_fails/alive/proof.log || \
 	  { echo "FAIL: the proof stopped for another reason"; exit 1; }
 	@echo "the proof failed on the mutant with clk and aclk unrelated, as it must"
+	@if $(MAKE) --no-print-directory mutant-proof-hold-bypass MUTANT_PROOF_DIR=$(MUTANT_PROOF_DIR)_fails; then \
+	  echo "FAIL: the test-mode proof passed the synchronizer without its bypass"; exit 1; fi
+	@grep -q "DONE (FAIL, rc=2)" $(MUTANT_PROOF_DIR)_fails/bypass/proof.log || \
+	  { echo "FAIL: the proof stopped for another reason"; exit 1; }
+	@echo "the test-mode proof failed on the synchronizer without its bypass, as it must"
 
 # Proof of the BIST grant's survivor, a sequencer with its own BIST controller on each side.
 # The grant logic reads the rest of the sequencer only through busy and start_accept, and the rest reads it only
