@@ -17,10 +17,9 @@ The views are built by make from a checkout of the block. They are release
 ``make views`` runs every stage from synthesis to the final layout, merges
 the cells' and the SRAM's layouts into the result, and writes the abstract,
 the timing models and the constraints from its final database. The files
-are placed under ``build/``, with the names below. Release 3.0 is not
-signed off yet, so take release 2.0's set, rebuilt from its own commit as
-the README says, for a chip that you sign off; releases 1.0 and 1.1 are
-rebuilt the same way.
+are placed under ``build/``, with the names below. Release 3.0 is signed
+off; releases 1.0, 1.1 and 2.0 are rebuilt from their own commits as the
+README says.
 
 =====================  ==========================================  ===============
 view                   file                                        target
@@ -160,8 +159,20 @@ while an AXI access waits          answered OKAY                    answered SLV
 
 The Liberty models, the SDC of each mode, the netlist, the SPEF, the GDS
 and the abstract's obstructions are new, so time your chip against release
-3.0's views once it is released. The grid note and the generated tables
-of these notes still give release 2.0's figures.
+3.0's views. Its closing run (``make signoff`` on a clean clone of commit
+11a8307) gave these figures, against release 2.0's:
+
+=================================  ===============================  ===============================
+item                               release 2.0                      release 3.0
+=================================  ===============================  ===============================
+update pass, typical corner        39.49 mW                         40.62 mW
+solve window, BIST run             41.76 mW, 34.89 mW               42.97 mW, 35.41 mW
+clk's mean insertion, slow corner  2.454 ns                         2.336 ns
+aclk against clk, slow and fast    -0.022 ns, +0.038 ns             +0.041 ns, -0.001 ns
+=================================  ===============================  ===============================
+
+The grid note and the generated tables of these notes give release 3.0's
+figures, from the same run.
 
 Both netlists leave out the fill cells, which have no function. The netlist
 with supplies carries the VDD and VSS pins of every cell and macro.
@@ -546,7 +557,7 @@ port                  dir  function
 ====================  ===  ===================================================
 
 The block is full scan. The chain lengths and the test times below are
-release 2.0's, from its closing run.
+release 3.0's, from its closing run.
 
 .. include:: integration_test.inc
 

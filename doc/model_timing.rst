@@ -52,27 +52,27 @@ the data arrival less the launching edge.
 
 .. generated tables begin
 
-Figures from the build of commit 7ce879a.
+Figures from the build of commit 11a8307.
 
 ======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
                               setup (ns)      hold (ns)       longest output (ns)  shortest output (ns)
 ----------------------------  --------------  --------------  -------------------  --------------------  --------
 corner  interface             model   block   model   block   model      block     model      block      gap (ps)
 ======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
-slow    ``mat_*``             -0.242  -0.242  1.680   1.680   4.613      4.612     3.890      3.891      1
-slow    ``coef_*``            1.930   1.930   1.560   1.560   4.755      4.750     2.756      2.757      5
-slow    ``s_axi_*``           0.309   0.308   1.800   1.800   3.283      3.282     2.619      2.619      1
-slow    TAP (functional)      1.883   1.883   -0.389  -0.389  1.201      1.200     1.037      1.038      1
-typ     ``mat_*``             -0.197  -0.197  1.121   1.121   2.981      2.979     2.470      2.470      1
-typ     ``coef_*``            1.201   1.201   1.043   1.043   3.055      3.054     1.775      1.776      3
-typ     ``s_axi_*``           0.121   0.120   1.233   1.232   2.164      2.163     1.730      1.730      1
-typ     TAP (functional)      1.176   1.176   -0.227  -0.227  0.768      0.768     0.661      0.662      1
-fast    ``mat_*``             -0.184  -0.184  0.795   0.795   2.016      2.014     1.688      1.689      1
-fast    ``coef_*``            0.744   0.744   0.750   0.750   2.050      2.049     1.218      1.218      1
-fast    ``s_axi_*``           0.007   0.007   0.909   0.909   1.520      1.520     1.222      1.222      1
-fast    TAP (functional)      0.778   0.778   -0.141  -0.141  0.519      0.519     0.446      0.447      1
-slow    TAP and scan (shift)  8.937   8.937   1.996   1.996   6.370      6.366     1.037      1.038      5
-fast    TAP and scan (shift)  3.603   3.603   0.907   0.907   2.775      2.774     0.446      0.447      1
+slow    ``mat_*``             0.231   0.231   1.498   1.498   4.244      4.243     3.600      3.600      1
+slow    ``coef_*``            2.511   2.511   1.378   1.378   4.959      4.954     2.801      2.802      5
+slow    ``s_axi_*``           0.503   0.503   1.808   1.808   3.551      3.551     2.591      2.590      2
+slow    TAP (functional)      1.483   1.483   -0.452  -0.452  1.283      1.282     1.136      1.137      1
+typ     ``mat_*``             0.047   0.047   1.045   1.045   2.779      2.779     2.323      2.323      1
+typ     ``coef_*``            1.526   1.526   0.913   0.913   3.205      3.205     1.803      1.804      2
+typ     ``s_axi_*``           0.261   0.261   1.204   1.204   2.304      2.304     1.683      1.683      2
+typ     TAP (functional)      0.925   0.925   -0.271  -0.271  0.827      0.827     0.731      0.732      1
+fast    ``mat_*``             -0.055  -0.055  0.776   0.776   1.916      1.915     1.614      1.615      0
+fast    ``coef_*``            0.949   0.949   0.654   0.654   2.167      2.166     1.231      1.232      1
+fast    ``s_axi_*``           0.143   0.143   0.852   0.852   1.573      1.573     1.157      1.157      1
+fast    TAP (functional)      0.606   0.606   -0.163  -0.163  0.564      0.565     0.495      0.496      1
+slow    TAP and scan (shift)  5.368   5.368   1.820   1.820   6.159      6.155     1.136      1.137      5
+fast    TAP and scan (shift)  2.257   2.257   0.868   0.868   2.795      2.793     0.495      0.496      2
 ======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
 
 No port's figure differs by more than 20 ps between the model and the block.

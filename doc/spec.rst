@@ -581,9 +581,9 @@ The block has eight scan chains, one for each pair of ``scan_in`` and
 ``scan_out`` pins, stitched by location after global placement. Every scan
 flop is on a chain, and the chains are balanced within one flop, so that a
 chain holds ``N/8`` flops rounded down or up, where ``N`` is the number of
-scan flops. The frozen RTL has 12,026 scan flops, so each chain holds 1,503
-or 1,504 flops. One pattern is shifted in 1,504 tck cycles, which takes
-60.16 us at 25 MHz. A chain never joins the clk and aclk trees without a
+scan flops. Release 3.0's netlist has 12,052 scan flops, so each chain
+holds 1,506 or 1,507 flops. One pattern is shifted in 1,507 tck cycles,
+which takes 60.28 us at 25 MHz. A chain never joins the clk and aclk trees without a
 lockup latch, and never ends on a synchronizer's first stage. The TAP's own
 registers, the reset synchronizers and the first stage of every other
 synchronizer are not scanned.
@@ -700,8 +700,8 @@ must lie within 200 um of a cluster's centre, and the spare cells, ties
 aside, must be 1% to 2% of the logic cells (every standard cell but
 buffers, delay cells, ties, fill and antenna diodes). ``make check-spares``
 holds the final DEF to these rules and to the cluster contents above. On
-release 2.0's closing run (``make signoff`` on a clean clone of commit
-7ce879a) it gave:
+release 3.0's closing run (``make signoff`` on a clean clone of commit
+11a8307) it gave:
 
 =================================  ====================================
 figure                             value
@@ -710,12 +710,12 @@ clusters                           87 (72 on the grid, 15 in channels)
 spare cells                        870
 tie cells                          261
 area                               12,786 um2
-farthest row point from a cluster  175.5 um, in pair E's channel
-share of the logic cells           1.18% of 73,847
+farthest row point from a cluster  175.5 um, at (2487.5, 818.4)
+share of the logic cells           1.17% of 74,347
 =================================  ====================================
 
 The spares take 0.81% of release 1.1's standard cell area of
-1,572,746 um2, which release 2.0 may not exceed.
+1,572,746 um2, which releases 2.0 and 3.0 may not exceed.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -901,9 +901,13 @@ clk's trunk: the buffers on clk's way to a register near aclk's registers
 whose clock arrives at clk's mean latency, the same cells beside the same
 places, as many levels as make up the latency that aclk's own tree lacks.
 The copy is sized at both corners with the tree's own buffer sizes, and the
-routed stage sizes it again where routing moved the match by more than
-0.03 ns. The four delay cells of 1.1 draw 0.01 mW, so there is no power
-gain; the change is for the match at both corners.
+routed stage sizes it again where the routed match leaves less than 5 ps of
+the 0.05 ns limit, timing each trial size on the routed wires. The same
+stage upsizes any clock driver whose sinks' slew is over 0.19 ns at the
+slow corner on its extraction, which stands for about 136 ps at sign-off's
+typical corner against its limit of 150 ps. The four delay cells of 1.1
+draw 0.01 mW, so there is no power gain; the change is for the match at
+both corners.
 
 Spare cells. Between 1% and 2% of the 69,515 logic cells, 695 to 1,390
 cells, stand in clusters spread over the core. The clusters as built are
@@ -996,6 +1000,7 @@ named gives the behaviour in full.
 * In test mode an ``rst_n`` pulse between two tck edges answers a waiting
   AXI access with SLVERR ("Resets").
 
-Release 3.0 is not signed off yet. Its closing run, and what that run left
-open, are in the record "Release 3.0: design faults mended in the RTL, laid
-out once".
+Release 3.0's closing run (``make signoff`` on a clean clone of commit
+11a8307) gave SIGNOFF PASS, and every project step passed. The record
+"Release 3.0: design faults mended in the RTL, laid out once" gives it with
+the tries before it.

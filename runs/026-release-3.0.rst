@@ -9,7 +9,7 @@ mended in the RTL, with release 2.1's fix folded in from its patches, and
 the result is laid out once as release 3.0. The design review's table
 "Faults at the ports and across resets" lists each fault with its mend and
 its test. This record gives the tests that failed before each mend, what
-each mend cost, and the closing run.
+each mend cost, and the two closing runs.
 
 Tests that failed before the mends
 ----------------------------------
@@ -18,7 +18,7 @@ Each test was first run on the old design, where it failed, and each old
 behaviour is kept as a patch in ``tests/faults/`` that ``make
 test-design-faults`` applies to a copy of the sources. The run or unit test
 must then fail with the message below, in both simulators for a bench run.
-In the closing run on commit 65a8dfe every one did:
+In both closing runs, on commits 65a8dfe and 11a8307, every one did:
 
 ==========================  ======================  ===================================================
 patch                       run or unit test        message that the old design must give
@@ -144,12 +144,12 @@ its margin was tried on that run's routed database: it changed the
 routing of 1,195 nets' guides, added 13 diodes, and OpenROAD's antenna
 check, which the sign-off command runs, found no net over a rule.
 
-The closing run
----------------
+The first closing run
+---------------------
 
 ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`` on a clean
 clone of commit 65a8dfe ended SIGNOFF FAIL, with 28 checks passed and one
-failed (``excerpts/release-3.0-closing-signoff.txt``)::
+failed (``excerpts/release-3.0-first-closing-signoff.txt``)::
 
   FAIL  clocks       30 of 33 items passed, 1655 s
         fail slew/func/typ_1p20V_25C: 162.35 ps (at most 150), u_seq.u_pivot.beta_im[11]$_DFF_P_/CLK; 1 of 12131 pins over
@@ -161,13 +161,98 @@ update pass (goal 61.5), 1,541,900 um2 of standard cells. The layout took
 1,452 s. aclk against clk was +0.0002 ns slow and -0.0594 ns fast as
 routed; the routed trim moved it to +0.0747 and -0.0209 ns, and one more
 pass to +0.0891 ns slow, so the project's clock check failed at 0.090 ns.
-Of the project's steps, the layout, unit tests, old design faults (2,793
-s, every one failing as it must), scan, BIST, the four-state checks, the
-floorplan, outline and their bad cases passed, and the clock check failed;
-the session ended while the run was in its ``axi-faults`` step, so the
-steps after it, the power table and the grid check among them, did not run
-in this run. ``runs/signoff.csv`` was not renewed from it.
+Of the project's 43 steps 40 passed and three failed: the clock check, and
+the proof of the BIST grant's surviving mutant with its bad case, because
+the proof's miter at 65a8dfe gave the sequencer no ``out_pending`` input
+(mended at e00ad43, where both pass again). The old design faults took
+2,793 s, every one failing as it must; the whole run took 102 minutes. An
+earlier version of this record said that the run stopped in its
+``axi-faults`` step; its log shows that every step ran.
+``runs/signoff.csv`` was not renewed from it.
 
-What stays open: the slew of one clock pin, not traced (the antenna repair
-now runs after the last timing repair and is a suspect), and the aclk
-match, which the routed trim does not hold.
+The slew was traced afterwards on that run's databases. The tree builder
+gave the leaf ``clkbuf_leaf_2__000862_`` (buf_4) one register 270 um south
+of its siblings, over 498 um of wire (0.12 pF). The net is the same in the
+tree, routed and final databases, so neither the antenna repair nor any
+later stage made it. The flow's slow-corner extraction read 0.228 ns at
+that pin, where the tree's estimate had put no clock pin over 0.14 ns.
+Sign-off's slow corner read 0.249 ns and its typical 162 ps there, and the
+next pins 0.171 and 128 ps, so its typical slew is about 0.71 times the
+flow's slow-corner figure.
+
+The routed trim was traced on the same routed database. Its trials were
+timed on estimated wires and added to the extracted gaps, and each routed
+result came 23 to 53 ps later than foretold. Timed on the routed wires
+(each trial re-reads a SPEF file of the extraction), the first trim foretold
++0.0368 and -0.0449 ns and routed to +0.0767 and -0.0144 ns, still 30 to 40
+ps later. The trimmed trunk cells kept their places and the rerouted nets
+their length within 2.5%, but in the DEF their new routes have two to six
+times as many Metal2 segments, and more vias, than their first routes, so a reroute of the
+trunk makes it slower than its first route. That offset is not modelled.
+
+
+Two changes to the routed ECO followed (commit 11a8307). Each trial size of
+aclk's trunk is timed on the routed wires, read back from a SPEF file of
+the session's extraction, and the clock drivers whose sinks read over 0.19
+ns of slew at the slow corner are upsized, with the smallest of the tree's
+buffer sizes that brings their loads under it, before the held nets are
+routed. Both run again after the antenna repair. Run on the first closing
+run's routed database, the ECO upsized ``clkbuf_leaf_2__000862_`` to buf_8
+(0.142 ns at that pin on the flow's extraction), and the quick sign-off
+(``--only slack,electrical,clocks``) passed with 112.41 ps at the pin.
+
+The second closing run
+----------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`` on a clean
+clone of commit 11a8307 ended SIGNOFF PASS, with 29 checks passed and the
+five others not applicable, and all 44 of the project's steps passed, in 83
+minutes (``excerpts/release-3.0-closing-signoff.txt``). Its tree and routed
+database were those of the first closing run to the last figure (aclk as
+routed +0.0002 ns slow and -0.0594 ns fast), so the layout repeats from the
+committed files.
+
+=============================  ==============================================
+item                           result
+=============================  ==============================================
+setup, slow corner             +0.014 ns (func, mbist)
+hold                           +0.210 ns slow, +0.059 ns fast
+clock-pin slew, typical        112.41 ps at most (limit 150)
+power, typical corner          update pass 40.62 mW (goal 61.5), solve
+                               window 42.97 mW, BIST 35.41 mW
+standard cell area             1,541,970 um2 (goal 1,572,750)
+synthesized cells              72,766; 67,294 without buffers and ties
+aclk against clk               +0.041 ns slow, -0.001 ns fast (limit 0.05)
+clk's mean insertion, slow     2.336 ns
+static drop at 1.25 times      0.46% VDD, 0.50% VSS (update pass); 0.50%
+                               and 0.54% (solve)
+worst current density          39% of the limit, a VDD Metal1 rail in the
+                               northwest arm, at 1.25 times the solve
+scan chains                    1,506 and 1,507 flops; 11,411 predicted bits
+                               captured, none differ
+BIST on the netlist            done within 51,752 cycles, no fail flag
+coverage                       98.59% of lines, 97.49% of branches
+mutants                        28 of 30, 20 of 20 in control logic
+old design faults              every one failed its test (1,166 s, three
+                               copies at a time)
+=============================  ==============================================
+
+The routed trim went as on the routed database above: it foretold +0.0368
+and -0.0449 ns and routed to +0.0767 and -0.0144 ns, and its second pass
+foretold +0.0105 and -0.0253 ns and routed to +0.0408 and -0.0011 ns, where
+it stopped. The match holds with 9 ps to spare, by a trim whose reroute
+came 30 ps later than it foretold in each pass.
+
+The two mutants that survived the draw are the ``axi_alive`` synchronizer's
+first stage without a reset, which ``make mutant-proof`` proved equal to
+the frozen RTL in this run, and the slave's core-ready reset synchronizer
+not held in test mode (``test_mode`` taken as 0 in its hold). The second
+survived the draw of 65a8dfe too, and no record listed it. A proof of it
+was added after this run (commit 10ac982): the AXI miter takes
+``test_mode`` as a free input that changes only while both resets are
+asserted, as the specification allows, and the mutant is proved equal at
+the slave's ports; the same proof fails on the synchronizer without its
+test-mode bypass. A version of the proof that let test mode change at any
+time passed as well, because the synchronizer after it is held in test
+mode too. That proof is not part of this run's steps; it passed on its own
+(``make mutant-proof``, ``make mutant-proof-fails``).

@@ -447,12 +447,26 @@ file give the cause and the fix.
    * - 26b
      - release 3.0's closing run, clean clone of 65a8dfe: SIGNOFF FAIL on
        clocks (one pin's slew 162 ps, limit 150); project clock check
-       failed (aclk 0.090 ns); cut off in its axi-faults step
-     - sign-off, whole; project steps in part
+       failed (aclk 0.090 ns), and the BIST grant proof (miter without
+       out_pending); 40 of 43 project steps passed
+     - sign-off, whole; project steps, whole
      - +0.006 (sign-off)
      - 0
      - +0.059
      - 0
      - 0 (routing, drc)
      - 1,541,900
+     - "Release 3.0: design faults mended in the RTL, laid out once"
+   * - 26c
+     - release 3.0's closing run, clean clone of 11a8307 (routed trial
+       sizes timed on routed wires, clock drivers upsized for slew):
+       SIGNOFF PASS, 29 checks; all 44 project steps passed; aclk +0.041 /
+       -0.001 ns
+     - sign-off, whole; project steps, whole
+     - +0.014 (sign-off)
+     - 0
+     - +0.059
+     - 0
+     - 0 (routing, drc)
+     - 1,541,970
      - "Release 3.0: design faults mended in the RTL, laid out once"
