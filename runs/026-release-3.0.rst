@@ -255,4 +255,19 @@ the slave's ports; the same proof fails on the synchronizer without its
 test-mode bypass. A version of the proof that let test mode change at any
 time passed as well, because the synchronizer after it is held in test
 mode too. That proof is not part of this run's steps; it passed on its own
-(``make mutant-proof``, ``make mutant-proof-fails``).
+(``make mutant-proof``, ``make mutant-proof-fails``), and in the release run
+below.
+
+The release run
+---------------
+
+``make release THREADS=8 SIGNOFF_JOBS=8`` on a clean clone of commit
+adf8cdf, which holds this run's ``runs/signoff.csv`` and the hold proof,
+ended SIGNOFF PASS with the release bars: 30 checks passed, among them
+record (25 of 25 figures equal to the committed ones), and all 44 project
+steps passed, the mutant proofs of ``axi_alive``, the offer condition, the
+held synchronizer and the BIST grant among them, in 88 minutes
+(``excerpts/release-3.0-release-signoff.txt``). The layout repeated the
+closing run's: aclk +0.0407 and -0.0012 ns as written. The sign-off draw
+left the same two survivors. ``.ci/run`` on a clean clone of adf8cdf, with
+an empty HOME, passed its 16 steps in 86 minutes.

@@ -470,3 +470,15 @@ file give the cause and the fix.
      - 0 (routing, drc)
      - 1,541,970
      - "Release 3.0: design faults mended in the RTL, laid out once"
+   * - 26d
+     - release 3.0's release run, clean clone of adf8cdf: SIGNOFF PASS with
+       the release bars, 30 checks (record 25 of 25); all 44 project steps
+       passed
+     - sign-off, whole; project steps, whole
+     - +0.014 (sign-off)
+     - 0
+     - +0.059
+     - 0
+     - 0 (routing, drc)
+     - 1,541,970
+     - "Release 3.0: design faults mended in the RTL, laid out once"
