@@ -351,10 +351,11 @@ counts its own cycles, and the counts can be read as registers:
   groups of the last pass. A group starts when its first store read is issued
   (update) or its first beat leaves the matrix stream's input registers
   (factor). The input registers take up to three beats ahead of the
-  sequencer, so at full rate the largest interval between first beats at the
-  port equals the factor figure only in a pass of three groups or more. In a
-  pass of two groups, or with gaps in the stream, the two can differ by up to
-  a group's time.
+  sequencer, also while the last pass still runs, so at full rate the largest
+  interval between first beats at the port equals the factor figure only in a
+  pass of three groups or more whose first beat the port takes after the
+  start. Otherwise the two can differ by up to a group's time, and also by the
+  time that the first beats waited for the start.
 * ``MAX_PIVOT_CYCLES``: the most cycles from one new pivot to the next pivot of
   the same sweep of one group, over the last pass. A sweep is the
   factorization of one group, or the deletion of one line from one group. The
