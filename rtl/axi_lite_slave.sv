@@ -78,8 +78,6 @@ module axi_lite_slave (
   logic          request_seen;
   logic          reg_valid_q;
   logic          ack_q;
-  logic          ack_confirmed_q;
-  logic          ack_toward_axi;
   logic [31:0]   response_data_q;
   logic          response_error_q;
   logic          request_fresh_q;
@@ -135,7 +133,7 @@ module axi_lite_slave (
 
   assign write_accept = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
   assign read_accept  = s_axi_arready & s_axi_arvalid;
-  assign answer       = (state == REQUEST) & (ack_toward_axi | core_lost);
+  assign answer       = (state == REQUEST) & (ack_q | core_lost);
 
   // Offer nothing while a request that an AXI reset dropped can still raise a
   // strobe and an acknowledge, which the next access would take as its own
@@ -291,24 +289,6 @@ module axi_lite_slave (
     end
   end
 
-  // Confirm the acknowledge at the next clk edge.
-  // A core reset just before the edge that ends the strobe's cycle can set
-  // ack_q beside response flops that took the cleared read data or kept their
-  // old value. The reset has then been asserted for a whole cycle at the next
-  // edge, so such an acknowledge never reaches aclk, and the response that
-  // aclk takes was captured before any reset. The confirmation falls with
-  // ack_q, so it is never high without it. Test mode needs no confirmation,
-  // because the tester moves the resets only between tck edges.
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      ack_confirmed_q <= 1'b0;
-    end else begin
-      ack_confirmed_q <= ack_q & request_seen;
-    end
-  end
-
-  assign ack_toward_axi = test_mode ? ack_q : ack_confirmed_q;
-
   assign reg_valid = reg_valid_q;
   assign reg_write = access_write_q;
   assign reg_addr  = access_addr_q;
@@ -377,11 +357,6 @@ module axi_lite_slave (
     @(posedge aclk) disable iff (!axi_rst_n)
     request_q && !ack_q && !core_lost && !axi_reset_seen |=> request_q
   ) else $error("axi_lite_slave: request withdrawn before its acknowledge");
-
-  a_confirmed_needs_ack: assert property (
-    @(posedge clk)
-    ack_confirmed_q |-> ack_q
-  ) else $error("axi_lite_slave: acknowledge confirmed without its acknowledge");
 
   a_strobe_single: assert property (
     @(posedge clk) disable iff (!core_rst_n)
