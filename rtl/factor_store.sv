@@ -48,6 +48,7 @@ module factor_store (
   logic [1:0]  expected_stage2;
   logic [63:0] expected_word;
   logic [9:0]  fail_q;
+  logic        clear_flags_q;
 
   // Clock the BIST controller only while it starts, runs or is in reset.
   // Between marches its state holds, and its pin flops already hold what idle
@@ -112,6 +113,15 @@ module factor_store (
   end
 
   assign expected_word = {32{expected_stage2}};
+
+  // Clear the fail flags one edge after a start has cleared done
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_flags_q <= 1'b0;
+    end else begin
+      clear_flags_q <= bist_starting;
+    end
+  end
 
   // Control flops, staging register and comparator beside each macro
   for (genvar k = 0; k < 10; k++) begin : g_bank
@@ -186,7 +196,7 @@ module factor_store (
     always_ff @(posedge clk or negedge result_rst_n) begin
       if (!result_rst_n) begin
         fail_q[k] <= 1'b0;
-      end else if (bist_starting) begin
+      end else if (clear_flags_q) begin
         fail_q[k] <= 1'b0;
       end else if (compare_stage2[k / 2] && staged_q != expected_word) begin
         fail_q[k] <= 1'b1;

@@ -36,6 +36,7 @@ module mbist_ctrl (
   logic [8:0]  count;
   logic        second_op;
   logic        done_q;
+  logic        finished_q;
 
   logic        single_op;
   logic        op_read;
@@ -112,14 +113,26 @@ module mbist_ctrl (
     end
   end
 
+  // Mark the edge after the last compare
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finished_q <= 1'b0;
+    end else begin
+      finished_q <= (state == DRAIN);
+    end
+  end
+
   // Keep done through a core reset. Only a new run or the power-up reset
   // clears it, so the TAP reads the last run's result until the next start.
+  // Done rises one edge after the last fail flag can change and falls one edge
+  // before the flags clear, so a core reset at any edge changes either done or
+  // the flags, never both.
   always_ff @(posedge clk or negedge result_rst_n) begin
     if (!result_rst_n) begin
       done_q <= 1'b0;
     end else if (starting) begin
       done_q <= 1'b0;
-    end else if (state == DRAIN) begin
+    end else if (finished_q) begin
       done_q <= 1'b1;
     end
   end
@@ -141,7 +154,7 @@ module mbist_ctrl (
     data_odd  <= op_invert ^ checkerboard;
   end
 
-  assign running = (state != IDLE);
+  assign running = (state != IDLE) | finished_q;
   assign done    = done_q;
 
   a_one_pair: assert property (

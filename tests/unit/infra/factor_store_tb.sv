@@ -181,6 +181,7 @@ module factor_store_tb;
     begin_cycle = cycle;
     #1 bist_start = 1'b0;
     @(posedge clk);
+    #1;
     check(bist_running && !bist_done, "BIST not running after its start");
     check(bist_fail == 10'd0, "fail flags not cleared at the start");
     while (!bist_done && cycle - begin_cycle < 60000) @(posedge clk);
