@@ -33,7 +33,7 @@ help:
 	@echo "make test           every testbench run on the RTL"
 	@echo "make test-axi-faults  every run on the RTL, then each bad AXI slave in tests/faults stopped by its own assertion"
 	@echo "make test-bench-mutant  the solve run failing on a copy with sign-off mutant 19"
-	@echo "make test-design-faults  every run on the RTL, then each old design fault in tests/faults failing its run"
+	@echo "make test-design-faults  every run on the RTL, then each design fault in tests/faults failing its run"
 	@echo "make test-units     unit tests of the engine and the infrastructure blocks"
 	@echo "make synth          synthesis netlist in $(BUILD)/synth"
 	@echo "make place          floorplan, grid, scan and placement in $(BUILD)/place"

@@ -1,4 +1,4 @@
-# Design faults of release 2.0, each put back into a copy, where its bench run must fail
+# Design faults, each put back into a copy, where its bench run or unit test must fail
 
 DESIGN_FAULTS :=
 
@@ -15,6 +15,10 @@ DESIGN_FAULTS += bist_fail_lags_done
 FAULT_UNIT_bist_fail_lags_done    := tap_ctrl_tb
 FAULT_BENCH_bist_fail_lags_done   := not the result of one run
 
+DESIGN_FAULTS += bist_result_split
+FAULT_UNIT_bist_result_split      := bist_reset_edge_tb
+FAULT_BENCH_bist_result_split     := is not the result of one run
+
 # AXI slave and coefficient stream across resets
 DESIGN_FAULTS += core_reset_split
 FAULT_UNIT_core_reset_split  := axi_core_reset_tb
@@ -25,6 +29,11 @@ FAULT_BENCH_coef_beat_torn   := coefficient beat changed in the core reset befor
 DESIGN_FAULTS += axi_reset_torn
 FAULT_UNIT_axi_reset_torn    := axi_reset_edge_tb
 FAULT_BENCH_axi_reset_torn   := register strobe for an access torn by the AXI reset
+
+# Not an old fault: a slave whose acknowledge the core reset leaves set, where the split shows
+DESIGN_FAULTS += ack_kept_at_core_reset
+FAULT_UNIT_ack_kept_at_core_reset  := axi_response_split_tb
+FAULT_BENCH_ack_kept_at_core_reset := OKAY with rdata 00000050
 
 # End of an update pass and the stored mask
 DESIGN_FAULTS += pass_done_before_last_beat
@@ -50,13 +59,13 @@ FAULT_BENCH_overflow_next_deletion := overflow case 9, update pass: ERROR reads 
 
 .PHONY: test-design-faults $(addprefix test-design-fault-,$(DESIGN_FAULTS))
 
-# Pass every run on the sources as they are, then fail each copy with an old fault
+# Pass every run on the sources as they are, then fail each copy with its fault
 test-design-faults: test $(addprefix test-design-fault-,$(DESIGN_FAULTS))
-	@echo "every old design fault failed its bench run"
+	@echo "every design fault failed its bench run or unit test"
 
 # A fault that the ports cannot show fails its unit test (FAULT_UNIT_x) with the message FAULT_BENCH_x instead
 $(addprefix test-design-fault-,$(DESIGN_FAULTS)): test-design-fault-%:
-	@echo "old design fault $*: $$(head -1 tests/faults/$*.patch)"
+	@echo "design fault $*: $$(head -1 tests/faults/$*.patch)"
 	$(call fault_copy,$(FAULT_DIR)/$*,tests/faults/$*.patch)
 	@if [ -z "$(FAULT_UNIT_$*)" ]; then \
 	  $(MAKE) --no-print-directory test-case-fails SIM_DESIGN=$(FAULT_DIR)/$*/design.json \
@@ -66,8 +75,8 @@ $(addprefix test-design-fault-,$(DESIGN_FAULTS)): test-design-fault-%:
 	  log=$(FAULT_DIR)/$*/unit.log; \
 	  if RTL=$(abspath $(FAULT_DIR)/$*/rtl) BUILD=$(abspath $(FAULT_DIR)/$*) ORDER=$(FAULT_UNIT_$*) \
 	      tests/unit/infra/run.sh > $$log 2>&1; then \
-	    echo "FAIL: unit test $(FAULT_UNIT_$*) passed the old design (log $$log)"; exit 1; fi; \
+	    echo "FAIL: unit test $(FAULT_UNIT_$*) passed the faulty design (log $$log)"; exit 1; fi; \
 	  grep -F -m 4 '$(FAULT_BENCH_$*)' $$log || \
 	    { echo "FAIL: unit test $(FAULT_UNIT_$*) failed for another reason (log $$log)"; tail -5 $$log; exit 1; }; \
-	  echo "unit test $(FAULT_UNIT_$*) failed on the old design with the expected message, as it must"; \
+	  echo "unit test $(FAULT_UNIT_$*) failed on the faulty design with the expected message, as it must"; \
 	fi

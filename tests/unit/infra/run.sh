@@ -23,10 +23,12 @@ declare -A SOURCES=(
   [axi_lite_slave_tb]="$MUX $RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/axi_lite_slave.sv"
   [axi_core_reset_tb]="$MUX $RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/axi_lite_slave.sv"
   [axi_reset_edge_tb]="$MUX $RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/axi_lite_slave.sv"
+  [axi_response_split_tb]="$MUX $RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/axi_lite_slave.sv"
   [tap_ctrl_tb]="$MUX $RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/tap_ctrl.sv"
   [factor_store_tb]="+define+FUNCTIONAL $GATE $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v $MUX $RTL/reset_sync.sv $RTL/sram_512x64.sv $RTL/mbist_ctrl.sv $RTL/factor_store.sv"
+  [bist_reset_edge_tb]="+define+FUNCTIONAL $GATE $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v $MUX $RTL/reset_sync.sv $RTL/sync_2ff.sv $RTL/sram_512x64.sv $RTL/mbist_ctrl.sv $RTL/factor_store.sv $RTL/tap_ctrl.sv"
 )
-ORDER=${ORDER:-"stream_tb axi_lite_slave_tb axi_core_reset_tb axi_reset_edge_tb tap_ctrl_tb factor_store_tb"}
+ORDER=${ORDER:-"stream_tb axi_lite_slave_tb axi_core_reset_tb axi_reset_edge_tb axi_response_split_tb tap_ctrl_tb factor_store_tb bist_reset_edge_tb"}
 
 passed=0
 failed=0
