@@ -393,10 +393,11 @@ Faults at the ports and across resets
 Release 2.0's RTL with the release 2.1 fix was run at its ports against the
 specification, the interface and the integration notes, and its reset
 crossings were read against the RTL. Each fault below is mended in release
-3.0's RTL. Its test was seen to fail on a copy of the sources with the old
-behaviour put back (``tests/faults/``), and ``make test-design-faults``
-repeats that for every fault. The last three rows are what the reading of
-the reset crossings found beyond these faults.
+3.0's RTL, and the BIST result of PF-10 in release 3.1's. Its test was seen
+to fail on a copy of the sources with the old behaviour put back
+(``tests/faults/``), and ``make test-design-faults`` repeats that for every
+fault. The last three rows are what the reading of the reset crossings found
+beyond these faults.
 
 .. list-table::
    :header-rows: 1
@@ -480,17 +481,34 @@ the reset crossings found beyond these faults.
        handshake, which such a reset holds clear.
      - unit test ``axi_reset_edge_tb``; ``axi_reset_torn``
    * - PF-10
-     - The factor store's SRAM control flops clear synchronously on the
-       core reset, whose assertion is asynchronous, so an access at the
-       reset's edge can be torn; so can the BIST pins, ``mat_tready`` and
-       the slave's acknowledge on clk.
-     - low
-     - Not changed. A core reset clears factor valid, and only a factor
-       pass sets it again, over the groups that it writes, so no update
-       reads a group that a torn access can have hit. A torn BIST access
-       lands in a store that the stopped run leaves undefined. The matrix
-       stream is flushed after the reset.
-     - reasoning from the RTL, not a test
+     - A core reset asserts at once and ends at clk edges, so flops of one
+       access that it clears in different ways can disagree at the edge
+       where it falls. Done and the fail flags of BIST, which a core reset
+       keeps, changed at the same edge as the last compare and as a run's
+       start, so such a reset could set done with the last compare lost or
+       a false fail, or keep done with some flags cleared. BIST_STATUS then
+       showed done with flags of no run. The SRAM control flops, the BIST
+       pins, ``mat_tready`` and the slave's acknowledge on clk can be split
+       in the same way.
+     - medium
+     - Done rises one clk edge after the last compare, and a start clears
+       the flags one edge after done, both from flops that the core reset
+       clears at once, so a core reset changes done or the flags, never
+       both (release 3.1). The other splits are not changed, because no
+       port shows them. A cut store write can land in any group, but a core
+       reset clears factor valid, and an update is accepted only inside the
+       groups of a factor pass completed after the reset, which writes every
+       word of them. A cut BIST access lands in a store that the stopped run
+       leaves undefined, and the next run writes every address before it
+       reads one. ``mat_tready`` falls with the reset, and every beat near it
+       is discarded by the flush. The acknowledge is set at the clk edge
+       that ends the strobe, which is always an aclk edge, and aclk reads it
+       at its next edge, two clk edges later. At the clk edge between, a
+       reset that fell before the strobe's end has been asserted for a whole
+       cycle and clears the acknowledge, so the access is answered SLVERR.
+     - unit tests ``bist_reset_edge_tb`` and ``axi_response_split_tb``;
+       ``bist_result_split``, ``ack_kept_at_core_reset``; reasoning from the
+       RTL for the store, the BIST pins and the matrix stream
    * - PF-11
      - The AXI slave can accept an access up to the second aclk edge after
        ``rst_n`` falls, against "no port accepts a transfer while the logic

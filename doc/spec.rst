@@ -126,7 +126,8 @@ Errors and abort
 A pass is aborted by ``CTRL.ABORT``, by a framing error, by a pivot error and
 by a core reset. An aborted pass clears factor valid and leaves the stored
 factors of unfinished groups undefined. Groups outside its range keep their
-factors. Every abort but the core reset sets ``ERROR.ABORTED``; the core reset
+factors, except at a core reset, which can cut a store write and leave a word
+of any group undefined. Every abort but the core reset sets ``ERROR.ABORTED``; the core reset
 clears ``ERROR`` with the other registers.
 
 Framing. Each matrix is 16 beats with ``mat_tlast`` on the 16th. A
@@ -569,11 +570,13 @@ A BIST request is taken on the rising edge of the synchronized BIST_CTRL bit
 while the core is out of reset. A rise of BIST_CTRL while ``rst_n`` is
 asserted is not taken, and a core reset starts no run, so after a core reset
 you shift a 0 and then a 1 into BIST_CTRL to request one. A run's start
-clears done and the ten fail flags, so after a run that a core reset stopped
-they read 0. Otherwise they hold until the next run starts. The TAP takes the
-flags into tck at the rise of its synchronized done, so BIST_STATUS shows done
-and the flags of one run. Section "Resets" gives what each reset does to
-them.
+clears done, and the ten fail flags one clk cycle later, so after a run that a
+core reset stopped they read 0. Otherwise they hold until the next run starts.
+Done rises one clk cycle after the last compare. Done and the flags therefore
+never change at the same clk edge, and a core reset at any edge changes one or
+the other. The TAP takes the flags into tck at the rise of its synchronized
+done, so BIST_STATUS shows done and the flags of one run. Section "Resets"
+gives what each reset does to them.
 
 Test
 ----
