@@ -195,27 +195,72 @@ puts "Repair on the routed design took [expr {[clock seconds] - $start}] s"
 # names loses its wires and is routed again from new guides. Where the same
 # markers come back, the named nets also lose their non-default rule, and
 # a cell that a marker names moves by two sites, so that its pins are
-# reached another way.
+# reached another way. A short between a signal net and a supply names only
+# the nets, though the supply shape is often inside the cell whose pin the
+# router could not reach, so the cells of that net under the marker are
+# named too. The first move goes toward the middle of the cell's row: a
+# cell at the end of a row next to the notch has no way up from a pin at
+# that end, since the notch's blockage is closer than the spacing rule.
 proc marker_sources {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set nets {}
   set insts {}
+  set marker_nets {}
   set file [open $report]
   foreach line [split [read $file] "\n"] {
-    if {![regexp {^\s*srcs:} $line]} {
+    if {[regexp {^\s*srcs:} $line]} {
+      set marker_nets {}
+      foreach {- kind name} [regexp -all -inline {(net|inst):(\S+)} $line] {
+        set name [string map {"\\" ""} $name]
+        if {$kind eq "net"} {
+          lappend marker_nets $name
+        }
+        if {$kind eq "net" && $name ni {VDD VSS} && $name ni $nets} {
+          lappend nets $name
+        } elseif {$kind eq "inst" && $name ni $insts} {
+          lappend insts $name
+        }
+      }
       continue
     }
-    foreach {- kind name} [regexp -all -inline {(net|inst):(\S+)} $line] {
-      set name [string map {"\\" ""} $name]
-      if {$kind eq "net" && $name ni {VDD VSS} && $name ni $nets} {
-        lappend nets $name
-      } elseif {$kind eq "inst" && $name ni $insts} {
-        lappend insts $name
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line - x0 y0 x1 y1]} {
+      continue
+    }
+    set supplies [lmap name $marker_nets {expr {$name in {VDD VSS} ? $name : [continue]}}]
+    set signals [lmap name $marker_nets {expr {$name ni {VDD VSS} ? $name : [continue]}}]
+    if {[llength $supplies] == 0 || [llength $signals] != 1} {
+      continue
+    }
+    set net [$block findNet [lindex $signals 0]]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      if {[$box xMin] <= $x0 * $dbu && [$box xMax] >= $x1 * $dbu &&
+          [$box yMin] <= $y0 * $dbu && [$box yMax] >= $y1 * $dbu && [$inst getName] ni $insts} {
+        lappend insts [$inst getName]
       }
     }
   }
   close $file
   return [list $nets $insts]
 }
+
+# Sign of a move toward the middle of the row that holds a cell
+proc inward_sign {block inst} {
+  lassign [$inst getLocation] x y
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} {
+      return [expr {$x - [$box xMin] < [$box xMax] - $x ? 1 : -1}]
+    }
+  }
+  return 1
+}
+
 set block [ord::get_db_block]
 set site [expr {round($site_width * [$block getDbUnitsPerMicron])}]
 for {set round 0} {$round < $reroute_rounds} {incr round} {
@@ -231,7 +276,8 @@ for {set round 0} {$round < $reroute_rounds} {incr round} {
     foreach name $insts {
       set inst [$block findInst $name]
       lassign [$inst getLocation] x y
-      $inst setLocation [expr {$x + 2 * $site * ($round % 2 ? 1 : -1)}] $y
+      set sign [expr {[inward_sign $block $inst] * ($round % 2 ? 1 : -1)}]
+      $inst setLocation [expr {$x + 2 * $site * $sign}] $y
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $nets} {
