@@ -4,11 +4,11 @@ Dawsonite-VPC grid note
 The block has its own power grid, fed from the chip's TopMetal2 grid at five
 taps a rail. This note gives what you need to feed it: the tap positions,
 the current of each tap, the static drop over the block and the current
-density in its straps and vias. Every figure comes from release 3.0's
-closing run (``make signoff`` on a clean clone of commit 11a8307, a new
+density in its straps and vias. Every figure comes from release 3.1's
+closing run (``make signoff`` on a clean clone of commit 5750c78, a new
 layout in the frozen outline of 3,208.32 x 2,139.48 um), and the tables say
-so. Releases 2.0 and 3.0 keep release 1.1's grid and taps. Release 3.0
-draws 40.62 mW over the update pass, 3% more than release 2.0 and about 41%
+so. Releases 2.0 to 3.1 keep release 1.1's grid and taps. Release 3.1
+draws 40.35 mW over the update pass, 2% more than release 2.0 and about 41%
 less than release 1.1, and its taps carry currents in that proportion. The limits are the specification's
 (section "Power grid").
 
@@ -90,9 +90,9 @@ drop of each rail lies along the notch's west edge, about 700 um north of
 its inner corner, where the hub's logic is far from every tap. The west tap at 3H/4 carries the most current, because the northwest
 arm's logic is far from the south taps.
 
-The highest share of its limit is on one Metal1 rail piece in the northwest
-arm (39% at 1.25 times the solve's power), and the next at the TopVia1 cuts
-of the rail via stack under the south tap at W/2 (35%). Over the standard
+The highest share of its limit is at the TopVia1 cuts of the rail via stack
+under the south tap at W/2 (34% at 1.25 times the solve's power), and the
+next on Metal1 rail pieces (31%). Over the standard
 cells each Metal5 strap lies on a rail, and where it crosses a TopMetal1
 strap the two are joined by the TopVia1 array of the rail's stack, four
 cuts at each crossing. The rails and those cuts, and not the straps, set
@@ -102,13 +102,13 @@ carries one current through Via1 to Via4, so those layers share one row.
 The drop maps show the worst drop in each square of about 21 um at 1.25 times the
 update pass's power, VDD first, from dark blue (no drop) to red (24 mV),
 with grey squares holding no cell pin and black squares at the taps. They
-are drawn from release 3.0's closing run.
+are drawn from release 3.1's closing run.
 
 .. image:: grid_drop_vdd.png
-   :alt: VDD drop map at 1.25 times the update pass's power, release 3.0
+   :alt: VDD drop map at 1.25 times the update pass's power, release 3.1
 
 .. image:: grid_drop_vss.png
-   :alt: VSS drop map at 1.25 times the update pass's power, release 3.0
+   :alt: VSS drop map at 1.25 times the update pass's power, release 3.1
 
 Running the checks
 ------------------

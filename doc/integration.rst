@@ -115,6 +115,19 @@ last beat offered, or zero after a core reset, because the stream's output
 registers are clocked only as a beat enters them. The Liberty models, the
 SDC of each mode, the netlist, the SPEF and the GDS of release 2.0 were new.
 
+Changes since release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 is a new layout of release 3.0's RTL in the same slot, with
+the same ports, pins, taps and outline. One behaviour changed: BIST's done
+rises one clk cycle after the last compare, and a start clears the fail
+flags one cycle after done, so a core reset at any clk edge leaves
+BIST_STATUS with the result of one run or with done clear. BIST_BUSY lasts
+one cycle longer. Its views are new, so time your chip against release
+3.1's. Its closing run gave 40.35 mW over the update pass, 42.65 mW over the
+solve window and 35.78 mW over the BIST run at the typical corner, and aclk
++0.037 ns and -0.009 ns against clk at the slow and fast corners.
+
 Changes since release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -171,8 +184,9 @@ clk's mean insertion, slow corner  2.454 ns                         2.336 ns
 aclk against clk, slow and fast    -0.022 ns, +0.038 ns             +0.041 ns, -0.001 ns
 =================================  ===============================  ===============================
 
-The grid note and the generated tables of these notes give release 3.0's
-figures, from the same run.
+The grid note and the generated tables of these notes give release 3.1's
+figures, from its closing run (``make signoff`` on a clean clone of commit
+5750c78).
 
 Both netlists leave out the fill cells, which have no function. The netlist
 with supplies carries the VDD and VSS pins of every cell and macro.

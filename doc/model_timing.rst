@@ -52,27 +52,27 @@ the data arrival less the launching edge.
 
 .. generated tables begin
 
-Figures from the build of commit 11a8307.
+Figures from the build of commit 5750c78.
 
 ======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
                               setup (ns)      hold (ns)       longest output (ns)  shortest output (ns)
 ----------------------------  --------------  --------------  -------------------  --------------------  --------
 corner  interface             model   block   model   block   model      block     model      block      gap (ps)
 ======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
-slow    ``mat_*``             0.231   0.231   1.498   1.498   4.244      4.243     3.600      3.600      1
-slow    ``coef_*``            2.511   2.511   1.378   1.378   4.959      4.954     2.801      2.802      5
-slow    ``s_axi_*``           0.503   0.503   1.808   1.808   3.551      3.551     2.591      2.590      2
-slow    TAP (functional)      1.483   1.483   -0.452  -0.452  1.283      1.282     1.136      1.137      1
-typ     ``mat_*``             0.047   0.047   1.045   1.045   2.779      2.779     2.323      2.323      1
-typ     ``coef_*``            1.526   1.526   0.913   0.913   3.205      3.205     1.803      1.804      2
-typ     ``s_axi_*``           0.261   0.261   1.204   1.204   2.304      2.304     1.683      1.683      2
-typ     TAP (functional)      0.925   0.925   -0.271  -0.271  0.827      0.827     0.731      0.732      1
-fast    ``mat_*``             -0.055  -0.055  0.776   0.776   1.916      1.915     1.614      1.615      0
-fast    ``coef_*``            0.949   0.949   0.654   0.654   2.167      2.166     1.231      1.232      1
-fast    ``s_axi_*``           0.143   0.143   0.852   0.852   1.573      1.573     1.157      1.157      1
-fast    TAP (functional)      0.606   0.606   -0.163  -0.163  0.564      0.565     0.495      0.496      1
-slow    TAP and scan (shift)  5.368   5.368   1.820   1.820   6.159      6.155     1.136      1.137      5
-fast    TAP and scan (shift)  2.257   2.257   0.868   0.868   2.795      2.793     0.495      0.496      2
+slow    ``mat_*``             -0.052  -0.052  1.758   1.758   4.612      4.607     3.899      3.899      5
+slow    ``coef_*``            2.093   2.093   1.529   1.529   4.160      4.159     3.000      3.000      4
+slow    ``s_axi_*``           0.273   0.273   1.925   1.925   3.538      3.538     2.704      2.704      1
+slow    TAP (functional)      1.828   1.828   -0.424  -0.424  1.112      1.111     0.956      0.956      1
+typ     ``mat_*``             -0.104  -0.104  1.176   1.176   2.992      2.992     2.490      2.491      1
+typ     ``coef_*``            1.304   1.304   1.035   1.035   2.674      2.673     1.935      1.936      2
+typ     ``s_axi_*``           0.141   0.141   1.280   1.280   2.294      2.294     1.748      1.748      1
+typ     TAP (functional)      1.151   1.151   -0.242  -0.242  0.718      0.719     0.616      0.616      0
+fast    ``mat_*``             -0.138  -0.138  0.843   0.843   2.030      2.030     1.707      1.708      0
+fast    ``coef_*``            0.820   0.820   0.755   0.755   1.799      1.798     1.322      1.322      1
+fast    ``s_axi_*``           0.048   0.047   0.897   0.897   1.568      1.568     1.201      1.201      1
+fast    TAP (functional)      0.752   0.752   -0.143  -0.143  0.490      0.491     0.421      0.421      0
+slow    TAP and scan (shift)  9.396   9.396   1.865   1.865   6.426      6.422     0.956      0.956      5
+fast    TAP and scan (shift)  3.715   3.715   0.860   0.860   2.797      2.796     0.421      0.421      2
 ======  ====================  ======  ======  ======  ======  =========  ========  =========  =========  ========
 
 No port's figure differs by more than 20 ps between the model and the block.

@@ -1008,3 +1008,13 @@ Release 3.0's closing run (``make signoff`` on a clean clone of commit
 11a8307) gave SIGNOFF PASS, and every project step passed. The record
 "Release 3.0: design faults mended in the RTL, laid out once" gives it with
 the tries before it.
+
+Release 3.1
+-----------
+
+Release 3.1 is a new layout of release 3.0's RTL, in the same slot and
+with the same floorplan, grid, clock structure and spare cells. Its function
+differs from release 3.0's in one point: done and the fail flags of BIST
+never change at the same clk edge, so a core reset at any edge leaves the
+result of one run or done clear, and BIST_BUSY lasts one cycle longer
+("Memory BIST").

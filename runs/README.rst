@@ -482,3 +482,27 @@ file give the cause and the fix.
      - 0 (routing, drc)
      - 1,541,970
      - "Release 3.0: design faults mended in the RTL, laid out once"
+   * - 27a
+     - release 3.1's working build of 5f267e6 (BIST result mended): one
+       Metal1 short at ``coef_tdata[50]``'s output cell against the notch
+       left after the routed ECO; with the ECO naming the cell under such a
+       marker, none
+     - layout
+     - +0.558 (flow)
+     - 0
+     - +0.047 (flow)
+     - 0
+     - 1, then 0 (router)
+     - --
+     - "Release 3.1: the BIST result across a core reset"
+   * - 27b
+     - release 3.1's closing run, clean clone of 5750c78: SIGNOFF PASS, 29
+       checks; all 44 project steps passed; aclk +0.037 / -0.009 ns
+     - sign-off, whole; project steps, whole
+     - +0.656 (sign-off)
+     - 0
+     - +0.065
+     - 0
+     - 0 (routing, drc)
+     - 1,530,320
+     - "Release 3.1: the BIST result across a core reset"
