@@ -155,3 +155,13 @@ Not checked
   SLVERR though the core carried it out, and the coefficient data can
   read part of the next beat for one cycle at a core reset's first edge
   while ``coef_tvalid`` is low. Both are listed in the README, not changed.
+
+Release run
+-----------
+
+``make release THREADS=8 SIGNOFF_JOBS=8`` on a clean clone of commit
+59ea119 gave SIGNOFF PASS with the release bars, 30 checks, the record
+check matching 25 of 25 figures of ``runs/signoff.csv``, and all 44 project
+steps passed, in 113 minutes
+(``excerpts/release-3.1-release-signoff.txt``). Its final DEF equals the
+closing run's to the byte, and aclk reads +0.037 and -0.009 ns against clk.

@@ -506,3 +506,15 @@ file give the cause and the fix.
      - 0 (routing, drc)
      - 1,530,320
      - "Release 3.1: the BIST result across a core reset"
+   * - 27c
+     - release 3.1's release run, clean clone of 59ea119: SIGNOFF PASS with
+       the release bars, 30 checks (record 25 of 25); all 44 project steps
+       passed
+     - sign-off, whole; project steps, whole
+     - +0.656 (sign-off)
+     - 0
+     - +0.065
+     - 0
+     - 0 (routing, drc)
+     - 1,530,320
+     - "Release 3.1: the BIST result across a core reset"
