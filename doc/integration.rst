@@ -111,9 +111,10 @@ spare cells                        none                             87 clusters 
 Every beat offered on the coefficient stream, and every handshake, is the
 same as in release 1.1. Only the values of ``coef_tdata``, ``coef_tlast``
 and ``coef_tuser`` while ``coef_tvalid`` is low changed: they now hold the
-last beat offered, or zero after a core reset, because the stream's output
-registers are clocked only as a beat enters them. The Liberty models, the
-SDC of each mode, the netlist, the SPEF and the GDS of release 2.0 were new.
+last beat offered, because the stream's output registers are clocked only
+as a beat enters them. Their values in a core reset are given in the
+interface (section "Streams"). The Liberty models, the SDC of each mode, the
+netlist, the SPEF and the GDS of release 2.0 were new.
 
 Changes since release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,8 +151,9 @@ factor valid                       set by every completed factor    kept for a r
 ``ERROR.OVERFLOW``                 not set by a clamp of ``h2``,    set by every clamp before a
                                    and set by some clamps after a   failing pivot or ``gamma``,
                                    failing pivot or ``gamma``       and by none after it
-``coef_tdata``, ``coef_tlast``,    cleared at once, with            cleared at the first clk edge
-``coef_tuser`` at a core reset     ``coef_tvalid``                  of the reset
+``coef_tdata``, ``coef_tlast``,    cleared at once, with            cleared at a clk edge of the
+``coef_tuser`` at a core reset     ``coef_tvalid``                  reset, not at once (interface,
+                                                                    section "Streams")
 AXI slave at a core reset          ready falls at once, and a       ready falls at the second aclk
                                    waiting access is answered       edge, and an access accepted
                                    SLVERR at the next aclk edge     after rst_n falls is answered
@@ -464,8 +466,8 @@ provided that no group was dropped. A group is cut short in two cases:
   most two, and then sends nothing more in that pass.
 * A core reset drops ``coef_tvalid`` at once, whatever the output registers
   hold. ``coef_tdata``, ``coef_tlast`` and ``coef_tuser`` change only at clk
-  edges and read zero from the first clk edge of the reset, so a beat that
-  you take is always whole.
+  edges, so a beat that you take is always whole; the interface (section
+  "Streams") gives their values in the reset.
 
 In both cases the cut group has no ``coef_tlast`` and is dropped at the next
 ``coef_tuser[0]``, which is the first beat of the next pass. Your consumer

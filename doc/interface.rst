@@ -66,14 +66,17 @@ high and every beat is discarded, until the next pass start.
 The coefficient stream carries one coefficient matrix a group of an update
 pass. ``coef_tvalid`` falls at once when ``rst_n`` is asserted and is low in
 reset. ``coef_tdata``, ``coef_tlast`` and ``coef_tuser`` change only at clk
-edges, and read zero from the first clk edge of a core reset, so a beat that
-you take is always whole. In functional and BIST mode, while ``coef_tvalid``
-is low, they hold the last beat offered, or zero after a core reset. In test
+edges, so a beat that you take is always whole. They read zero from the
+second clk edge of a core reset, and from its first edge to its second their
+value is free. In functional and BIST mode, while ``coef_tvalid`` is low,
+they hold the last beat offered, or zero from that second edge. In test
 mode their registers are clocked at every rising edge of tck, so while
-``coef_tvalid`` is low they follow the block's internal beat data, and they
-read zero from the first tck edge of a core reset. A core reset can end a
-group early, and the consumer drops that group when the next
-``coef_tuser[0]`` arrives.
+``coef_tvalid`` is low they follow the block's internal beat data. There the
+core reset is ``rst_n`` itself, with no synchronizer: their value is free at
+its first tck edge, and they read zero at each later tck edge while
+``rst_n`` stays asserted and scan_en is low. A core reset can end a group
+early, and the consumer drops that group when the next ``coef_tuser[0]``
+arrives.
 
 Registers
 ---------

@@ -517,10 +517,11 @@ adds no delay to the macro's read path, and each macro has its own gate so
 that the gate can be placed beside the macro. The main registers of the
 streams are clocked only as a beat enters them, so that between beats the
 coefficient ports hold the last beat offered. A core reset drops
-``coef_tvalid`` at once and enables the coefficient main register's gate, so
-``coef_tdata``, ``coef_tlast`` and ``coef_tuser`` change only at clk edges and
-read zero from the first clk edge of the reset. A beat that the consumer
-takes as the reset asserts is therefore whole. The BIST controller holds its
+``coef_tvalid`` at once and enables the coefficient main register's gate,
+and the register clears synchronously, so ``coef_tdata``, ``coef_tlast`` and
+``coef_tuser`` change only at clk edges. A beat that the consumer takes as
+the reset asserts is therefore whole. Their values in the reset are given in
+"Dawsonite-VPC interface" (section "Streams"). The BIST controller holds its
 idle values between marches, and the gate stays open through every core
 reset, which clears its BIST pin flops.
 
@@ -989,8 +990,8 @@ named gives the behaviour in full.
   pass", "Cycle budget").
 * Factor valid covers a kept range of groups, and an update pass outside it
   is refused ("Factor valid and the stored mask").
-* A core reset clears ``coef_tdata``, ``coef_tlast`` and ``coef_tuser`` at its
-  first clk edge rather than at once, so a beat taken as it asserts is whole
+* A core reset clears ``coef_tdata``, ``coef_tlast`` and ``coef_tuser`` at a
+  clk edge rather than at once, so a beat taken as it asserts is whole
   ("Clock gating").
 * The AXI slave sees a core reset at aclk edges, and answers an access that
   it accepts before it sees the reset with SLVERR, without carrying it out
